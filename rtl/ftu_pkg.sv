@@ -16,6 +16,7 @@ package ftu_pkg;
   // operations
   localparam logic [1:0] OP_BUCKET = 2'd0;
   localparam logic [1:0] OP_LOG_BUCKET = 2'd1;
+  // op bit 1 selects the hash, so op 3 hashes too
   localparam logic [1:0] OP_HASH = 2'd2;
 
   // tables
