@@ -1,0 +1,187 @@
+==========================
+Brachium-FTU Design Review
+==========================
+
+The architecture was reviewed against the requirements before design work
+began, by reviewers who had no part in writing it, and its fixes were reviewed
+again. Findings R1 to R13 come from the first review and C1 to C5 from the
+second, and D1 was found during design. Every fix is part of *Brachium-FTU
+Specification*. Runs named ``+test=`` are runs of the top-level testbench, and
+checks marked as planned do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8 26 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1 Die too short for the south band
+     - A 420 um die with two 170 um slice rows leaves 80 um for both bands and
+       the channel, but the output buffer's upright SRAMs are 84 um tall plus
+       their halo.
+     - serious
+     - The die is derived from the bottom up (south band 94 um, north band
+       30 um, channels at most 12 um) and the slice takes its shape from the
+       die ratio.
+     - planned: the CI floorplan check (die ratio, channel widths, slice
+       utilization)
+   * - R2 Output buffer at half rate after backpressure
+     - After ``lkp_ready`` is low for 10 to 64 cycles, every beat needs a
+       write and a read of the single-port SRAMs, so the unit stays at four
+       elements per cycle until the input pauses.
+     - serious
+     - Issue pauses while the SRAMs drain, and bypass resumes when they are
+       empty.
+     - ``+test=workload`` (``sustained_pct`` with a backpressure episode) and
+       ``+test=backpressure`` (stalls at full rate)
+   * - R3 Batch ends make more beats than credits
+     - With 7 elements of batch A pending, a cycle with 2 more of A and 6 of B
+       sends two beats against one credit, and batches of 4 to 12 elements
+       under backpressure overrun the buffer without a stall.
+     - serious
+     - At most one batch end per issued cycle, which takes two credits and is
+       followed by an empty cycle, and a two-beat tail in the packer.
+     - ``+test=short_batches`` (batches of 4, 9 and 12 elements under long
+       backpressure), with the credit and overflow assertions
+   * - R4 Partial beats make latency unbounded
+     - With one kept element per cycle the first element of a beat waits 7
+       cycles for it to fill (31 cycles in all), a truncated tail holds a beat
+       for over 100 cycles, and a batch whose indices have left sends no
+       ``lkp_last``.
+     - serious
+     - Partial beats are flushed by age, a cycle of dropped elements counts as
+       empty, and a batch end with nothing pending sends a beat of count 0.
+     - ``latency_cycles`` from ``+test=workload``, ``+test=latency`` (one
+       element per cycle, truncated tails, dropped cycles) and ``+test=edges``
+       (empty lists)
+   * - R5 No AXI4-Lite clock phase at the boundary
+     - An internal divider can start on either ``clk`` edge, and with the
+       master on the other one a 740 ps input delay leaves
+       740.7 - 740 - 22 < 0 ps, which timing against the internal clock does
+       not show.
+     - serious
+     - The chip sends its divider's phase on ``axi_phase``, which enables the
+       ``axi_clk`` clock gate.
+     - every bench run, which starts ``axi_phase`` at random, and
+       ``+test=axi``, and (planned) the func constraints timing
+       ``s_axi_*`` against ``axi_clk``
+   * - R6 Kit SRAM models OR writes into the old word
+     - A reloaded table row reads old OR new, buffer row 0 reads beat 1 OR
+       beat 257 after a wrap, and in four-state simulation the first write
+       leaves every zero bit unknown.
+     - serious
+     - The project's own overwrite models of all three SRAMs, named in both
+       sign-off configurations.
+     - ``+test=tables`` (rows reloaded under traffic) and
+       ``+test=backpressure`` (a stall longer than the buffer)
+   * - R7 Length queue cannot take four entries per cycle
+     - 64 one-element lists bring four list ends per cycle, and the two
+       single-port banks take at most two while the port reads, so entries
+       are lost.
+     - serious
+     - At most two list starts per issued cycle, one entry per bank, and
+       writes before reads.
+     - ``+test=short_batches`` (one-element and empty lists under
+       ``lkp_len_ready`` backpressure) and ``+test=backpressure``
+   * - R8 ``scan_en`` switch makes clock edges on slice 2
+     - With divide-by-four phases of 50% duty, phase 2 is the inverse of
+       phase 0, so one of the two ``scan_en`` switches of every pattern makes
+       an edge on slice 2.
+     - serious
+     - Pulse phases from clock gates on ``test_clk``, all low while it is low,
+       and ``scan_en`` and ``test_mode`` change only with ``test_clk`` stopped
+       low.
+     - planned: the scan shift simulation on the final netlist, with the
+       switches from shift to capture and back
+   * - R9 Commit reaches elements accepted before it
+     - A beat in the input register or the distributor while the lanes are
+       empty reads the new row.
+     - minor
+     - A commit stops the element traffic at a list boundary and waits until
+       the lanes are empty.
+     - ``+test=tables`` (commits in mid-traffic, checked element by element
+       against the reference model)
+   * - R10 Lockup latch across two phases
+     - A lockup latch is safe only for a step to the next phase, and two
+       phases on it is a race that timing analysis passes.
+     - minor
+     - Chains stay within one phase.
+     - planned: the chain report (phase of every flop of each chain) and the
+       scan shift simulation
+   * - R11 Handshakes continue after reset
+     - With two-flop synchronizers inside, the handshakes went on for three
+       cycles after a reset pin fell.
+     - minor
+     - Both resets are synchronous at the pins and registered once, and the
+       handshakes clear in the next cycle.
+     - ``+test=resets`` and ``+test=commit_resets``
+   * - R12 Table size 0 gives index 0
+     - Index 0 is not below a table size of 0.
+     - minor
+     - Elements of such a feature are dropped.
+     - ``+test=tables`` and ``+test=edges``
+   * - R13 IR split looser than the requirement
+     - Where the workload is below peak power, 2.4% at the workload's power is
+       looser than 3% at 1.25 times the peak.
+     - minor
+     - None to the limits. The project's own analysis at 1.25 times the peak
+       is binding, and the grid is designed for it.
+     - planned: the IR analysis at 1.25 times peak power on the final layout
+   * - C1 Credit leak when issued cycles merge
+     - Credits came back only per beat sent, so issued cycles whose elements
+       merged into one beat, or were all dropped, kept theirs, and issue
+       stopped for good after enough of them.
+     - serious
+     - The packer returns every credit that an issued cycle does not need and
+       keeps one for its pending partial beat.
+     - the credit assertions in every run, ``+test=latency`` (cycles of
+       dropped elements) and ``+test=short_batches``
+   * - C2 Long list deadlock with a feature-first engine
+     - Entries were made at list end, so an engine that takes a list's entry
+       before its indices waits forever on a list of more than 2,048 kept
+       elements, which fills the output buffer before its entry exists.
+     - serious
+     - Entries are made at list start, with the length computed from the
+       input length, max_length and table_size, and commits take effect only
+       between lists.
+     - ``+test=engines`` (feature-first and data-first engines), and
+       (planned) a list of more than 2,048 kept elements against a
+       feature-first engine
+   * - C3 Elastic buffer holds only about 20 beats
+     - Issue stopped as soon as a beat entered the SRAMs, so the buffer never
+       held more than the beats in flight, and a short stall cost about 40
+       cycles (its length, 20 of drain and 20 of refill).
+     - serious
+     - Issue continues during a stall while credits last, pauses only to
+       drain, and restarts so that the refill overlaps the drain.
+     - ``+test=workload`` (``sustained_pct`` with a backpressure episode) and
+       ``+test=backpressure``
+   * - C4 SRAMs active in scan
+     - In shift the SRAM enables follow scan data, so the SRAMs write while
+       ``tbl_data`` changes every cycle, which breaks the two-cycle write-data
+       exception, and draw access power instead of 0.05 mW each.
+     - serious
+     - The wrappers hold the SRAM chip enables low while ``test_mode`` is 1.
+     - planned: the scan shift simulation with the SRAM enables checked low,
+       and the shift IR analysis
+   * - C5 Latency over 28 after a batch end or several short lists
+     - The partial-beat wait was counted at the packer, so an element issued
+       late behind a split beat or the empty cycle after a batch end waited
+       the full age on top and passed 28 cycles.
+     - serious
+     - The wait is counted from acceptance at ``dma_*`` with a time stamp per
+       beat, and ``dma_ready`` is held low so that an accepted beat does not
+       wait.
+     - ``latency_cycles`` from ``+test=workload``, and ``+test=latency``
+       (partial beats after a batch end and after eight one-element lists)
+   * - D1 Beat with eight batch ends
+     - A beat of eight one-element batches needs eight output beats and 15
+       issued cycles, so its last element leaves after about 38 cycles, and
+       four batch ends in one beat already pass 28.
+     - serious
+     - None yet. The case is open and stated as a known limit.
+     - ``+test=latency`` (a beat of eight one-element batches, outside the
+       limit)

@@ -1,0 +1,361 @@
+======================
+Brachium-FTU Interface
+======================
+
+``ftu_top`` takes elements and list descriptors from the DMA engine and sends
+indices and list entries to the lookup engine, on four valid/ready streams
+clocked by ``clk``. Its tables are loaded over an AXI4-Lite port on
+``axi_clk``. A 530-bit bus from a neighbouring unit passes through it, and test
+ports drive the scan chains. The function behind the ports is described in
+*Brachium-FTU Specification*.
+
+
+Top Ports
+=========
+
+Every output comes straight from a flop, apart from ``scan_out`` and the upper
+halves of the ``lkp_data`` slots, which are tied to 0. ``TOP_SCAN_CHAINS`` is a
+constant of the package ``ftu_pkg``.
+
+=======================  =====  ===================  =========  ==============================================
+Port                     Dir    Width                Clock      Description
+=======================  =====  ===================  =========  ==============================================
+``clk``                  in     1                                core clock, 740.7 ps
+``rst_n``                in     1                    clk        core reset, active low
+``axi_phase``            in     1                    clk        high in the ``clk`` cycle that ends on an
+                                                                ``axi_clk`` rising edge
+``dma_data``             in     512                  clk        slot i in bits [64i+63:64i]
+``dma_count``            in     4                    clk        valid slots, 0 to 8, filled from slot 0,
+                                                                and 9 to 15 count as 8
+``dma_valid``            in     1                    clk
+``dma_ready``            out    1                    clk
+``dma_len_length``       in     16                   clk        list length, 0 to 65535
+``dma_len_feature``      in     6                    clk        feature of the list
+``dma_len_last``         in     1                    clk        the list ends its batch
+``dma_len_valid``        in     1                    clk
+``dma_len_ready``        out    1                    clk
+``lkp_data``             out    512                  clk        slot j in bits [64j+63:64j], index in the low
+                                                                32 bits, 0 from slot ``lkp_count`` upward
+``lkp_count``            out    4                    clk        indices in the beat, 0 to 8
+``lkp_last``             out    1                    clk        the beat ends a batch
+``lkp_valid``            out    1                    clk
+``lkp_ready``            in     1                    clk
+``lkp_len_length``       out    16                   clk        truncated length (kept elements)
+``lkp_len_offset``       out    32                   clk        position of the list's first kept index among
+                                                                the kept indices of its batch
+``lkp_len_feature``      out    6                    clk        feature of the list
+``lkp_len_last``         out    1                    clk        the list ends its batch
+``lkp_len_valid``        out    1                    clk
+``lkp_len_ready``        in     1                    clk
+``pool_in``              in     530                  clk        pass-through input
+``pool_out``             out    530                  clk        ``pool_in`` two cycles later
+``s_axi_aresetn``        in     1                    axi_clk    AXI4-Lite reset, active low
+``s_axi_awaddr``         in     16                   axi_clk    write address, in bytes
+``s_axi_awvalid``        in     1                    axi_clk
+``s_axi_awready``        out    1                    axi_clk
+``s_axi_wdata``          in     32                   axi_clk
+``s_axi_wstrb``          in     4                    axi_clk    byte strobes
+``s_axi_wvalid``         in     1                    axi_clk
+``s_axi_wready``         out    1                    axi_clk
+``s_axi_bresp``          out    2                    axi_clk    OKAY (0) or SLVERR (2)
+``s_axi_bvalid``         out    1                    axi_clk
+``s_axi_bready``         in     1                    axi_clk
+``s_axi_araddr``         in     16                   axi_clk    read address, in bytes
+``s_axi_arvalid``        in     1                    axi_clk
+``s_axi_arready``        out    1                    axi_clk
+``s_axi_rdata``          out    32                   axi_clk
+``s_axi_rresp``          out    2                    axi_clk    OKAY (0) or SLVERR (2)
+``s_axi_rvalid``         out    1                    axi_clk
+``s_axi_rready``         in     1                    axi_clk
+``test_clk``             in     1                               test clock, 1000 ps
+``test_mode``            in     1                               selects the test clocks
+``scan_en``              in     1                               selects shift
+``scan_in``              in     ``TOP_SCAN_CHAINS``  test       chain inputs
+``scan_out``             out    ``TOP_SCAN_CHAINS``  test       chain outputs, 0 until the chains are
+                                                                stitched
+=======================  =====  ===================  =========  ==============================================
+
+The AXI4-Lite port has no PROT signals. Test ports are timed against the shift
+and capture clocks.
+
+
+Slice Ports
+===========
+
+``ftu_slice`` has the parameter ``LANES`` (L below), which the top sets to
+``LANES_PER_SLICE``. Lane l of a slice uses bits [64l+63:64l] of ``in_data``
+and ``out_index``, [6l+5:6l] of ``in_feature``, [16l+15:16l] of
+``in_position`` and bit l of the one-bit-per-lane ports. ``SLICE_SCAN_CHAINS``
+(C below) is a constant of ``ftu_pkg``. All ports are on the slice's ``clk``.
+
+=================  =====  ======  ==========================================================
+Port               Dir    Width   Description
+=================  =====  ======  ==========================================================
+``clk``            in     1       slice clock, driven by the top's clock mux in every mode
+``rst_n``          in     1       core reset, active low, registered once in the slice
+``in_valid``       in     L       element valid, registered at the slice edge (L0)
+``in_data``        in     64L     FP32 value in the low 32 bits, or the 64-bit ID
+``in_feature``     in     6L      feature
+``in_position``    in     16L     position in the list, from 0
+``out_valid``      out    L       ``in_valid`` 12 cycles earlier
+``out_keep``       out    L       element kept (``position < max_length`` and
+                                  ``table_size != 0``)
+``out_index``      out    64L     index in bits [31:0], bits [63:32] tied to 0
+``tbl_write``      in     1       one-cycle table write strobe, registered in the slice
+``tbl_table``      in     2       0 configuration, 1 first-level separators,
+                                  2 second-level groups, 3 none
+``tbl_feature``    in     6       row feature
+``tbl_group``      in     3       boundary group, table 2 only
+``tbl_data``       in     256     row data, not registered in the slice
+``test_mode``      in     1       test mode, holds the SRAMs idle
+``scan_en``        in     1       shift
+``scan_in``        in     C       chain inputs
+``scan_out``       out    C       chain outputs, 0 until the chains are stitched
+=================  =====  ======  ==========================================================
+
+An element on the ``in_`` ports in cycle c appears on the ``out_`` ports in
+cycle c+12. The slice never stalls. ``tbl_data`` must be stable from at least
+one cycle before ``tbl_write`` rises until at least two cycles after it falls,
+and no element may be in the lanes from the cycle in which ``tbl_write`` is
+high until the write has been applied in the cycle after.
+
+
+Streams
+=======
+
+A transfer takes place at a rising edge of ``clk`` at which valid and ready are
+both 1. A source that raises valid keeps it high, with its data unchanged,
+until the transfer. The unit follows that rule on ``lkp_*`` and ``lkp_len_*``
+except in a core reset, and requires it of the DMA engine. The unit's ready
+outputs are registered and never depend on the same cycle's inputs, and they
+may be high while no valid is.
+
+DMA Streams
+-----------
+
+The data stream carries the elements of consecutive lists back to back. A beat
+holds ``dma_count`` elements in slots 0 upward, a list can span beats, and a
+beat with a count of 0 carries nothing. The length stream carries one
+descriptor for every list, in the same order. A list of length n owns the next
+n elements of the data stream, and a list of length 0 owns none. A batch ends
+with the list whose descriptor has ``dma_len_last`` set.
+
+The unit needs a list's descriptor before it can pass on the list's first
+element. It buffers up to eight descriptors and two beats, and takes no further
+beat while one waits for its descriptor. An engine may send each descriptor
+before the elements of its list, or drive the two streams independently. It
+must not hold a descriptor back until elements of its own list or of later
+lists have been accepted.
+
+Lookup Streams
+--------------
+
+The data stream carries the kept indices of each batch in input order, packed
+from slot 0, up to eight in a beat. A beat holds indices of one batch only, but
+can hold those of several lists. The last beat of a batch has ``lkp_last`` set.
+If all indices of a batch have already left when the batch ends, its last beat
+has a count of 0. Each index is below its feature's table size for a hashed
+feature, and at most 63 for a bucketized one.
+
+The length stream carries one entry for every input list, in input order, with
+empty lists and lists whose elements were all dropped given length 0. The
+length is ``min(input length, max_length)``, or 0 when the feature's table size
+is 0. The offset is the sum of the lengths of the earlier lists of the same
+batch, and ``lkp_len_last`` marks the list that ends its batch. In each batch
+the lengths therefore add up to the number of indices in its beats.
+
+``lkp_ready`` and ``lkp_len_ready`` are independent. An entry is made when its
+list starts, so it reaches the length and offset queue before the first index
+of its list reaches the output buffer. The lookup engine may therefore make
+either ready wait on the other stream, in these ways:
+
+- feature-first, where ``lkp_ready`` waits until the entry of the list whose
+  indices come next has been taken
+- data-first, where ``lkp_len_ready`` waits until every index of the list whose
+  entry is offered has been taken.
+
+The engine must not make ``lkp_ready`` wait for the entry of any later list. A
+list longer than the output buffer (about 2,048 indices) would fill it before the
+next list could start, and neither stream would move again.
+
+
+AXI4-Lite
+=========
+
+The port follows AXI4-Lite with 32-bit data and 16-bit byte addresses, on
+``axi_clk``. Address bits [1:0] are ignored. Bits [15:14] select the region.
+
+==============  =============================  ==============  ============  ============
+addr[15:14]     Region                         addr[13:11]     addr[10:5]    addr[4:2]
+==============  =============================  ==============  ============  ============
+00              configuration table            must be 0       feature       word
+01              first-level separator table    must be 0       feature       word
+10              second-level boundary groups   group           feature       word
+11              registers                      see below
+==============  =============================  ==============  ============  ============
+
+Tables are written one 32-bit word at a time into a 256-bit staging register.
+Word w is row bits [32w+31:32w], and the bytes whose ``s_axi_wstrb`` bit is set
+replace those of the staging word. A write of word 7 also commits the staged
+row, whatever its strobes, to the table, feature and group of its own address.
+The staging words carry no address of their own, and the staging register
+keeps its contents after a commit. The committing write's B response is sent
+after the row has been written into every lane. Tables are write-only.
+
+The port takes one write at a time and one read at a time.
+``s_axi_awready`` and ``s_axi_wready`` rise together, once both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high, so AW and W are always
+accepted in the same cycle. The next write is accepted only after the B
+transfer of the previous one, which for a committing write means after the row
+is in every lane. Reads are served while a commit is pending.
+
+Table Rows
+----------
+
+Configuration row, one per feature:
+
+==============  ==============  ====================================================
+Bits            Field           Format
+==============  ==============  ====================================================
+[1:0]           op              0 BUCKET, 1 LOG_BUCKET, 2 and 3 HASH
+[15:2]          reserved        ignored
+[31:16]         scale           unsigned Q4.12
+[63:32]         clamp_lo        FP32
+[95:64]         clamp_hi        FP32
+[159:96]        salt            64 bits
+[191:160]       table_size      unsigned 32 bits
+[207:192]       max_length      unsigned 16 bits
+[255:208]       reserved        ignored
+==============  ==============  ====================================================
+
+A first-level separator row holds the FP32 separators S[0] to S[7] of its
+feature in words 0 to 7. A second-level row holds boundary group g of its
+feature, G[0] to G[7] in words 0 to 7. The way the two levels are searched,
+and the layout of a well-formed table, are given in *Brachium-FTU
+Specification*, section Bucket Search.
+
+Registers
+---------
+
+=========  ==========  ======  ================  ===================================================
+Address    Name        Access  Value at reset    Contents
+=========  ==========  ======  ================  ===================================================
+0xC000     ID          read    0x46545501        constant
+0xC004     STATUS      read    follows state     bit 0 a commit is pending, bit 1 the core is in
+                                                 reset, other bits 0
+0xC008     COMMITS     read    0                 rows committed since the AXI reset, wrapping at
+                                                 2^32
+=========  ==========  ======  ================  ===================================================
+
+Responses
+---------
+
+==========================================================  ===================  ==========================
+Access                                                      Response             Effect
+==========================================================  ===================  ==========================
+write in region 00 or 01 with addr[13:11] at 0              OKAY                 staging word written,
+                                                                                 word 7 commits
+write in region 10                                          OKAY                 staging word written,
+                                                                                 word 7 commits
+write in region 00 or 01 with addr[13:11] not 0             SLVERR               none
+write in region 11                                          SLVERR               none
+read in regions 00, 01 and 10                               SLVERR, rdata 0      none
+read of ID, STATUS or COMMITS                               OKAY                 none
+read of any other address in region 11                      SLVERR, rdata 0      none
+==========================================================  ===================  ==========================
+
+Commits
+-------
+
+A commit holds the element traffic at a list boundary. The open list is
+completed first, then no further list starts until the row has been written
+into every lane. Every element of a list that started before the commit sees
+the old row, and every element of a later list sees the new one. The length
+entries follow the same rule. While the DMA engine leaves a list unfinished,
+the commit and its B response wait for it.
+
+
+Concurrent Requests
+===================
+
+==================================================  ===============================================================
+Requests                                            Outcome
+==================================================  ===============================================================
+AW and W in either order, or in one cycle           Both are accepted together once both are valid, so the outcome
+                                                    is the same in every order.
+write and read in the same cycle                    Served independently. A read of STATUS or COMMITS that meets a
+                                                    committing write may return the value before or after it.
+two writes to one staging word                      Applied one after the other, so the later write's strobed
+                                                    bytes are kept.
+two commits of one row                              The second is accepted only after the first's B transfer. The
+                                                    row ends with the second, and lists started between the two
+                                                    commits see the first.
+commit against element traffic                      Split at a list boundary, as in Commits above.
+read of STATUS during a commit                      Bit 0 is 1 for a read accepted after the committing write and
+                                                    before ``s_axi_bvalid`` rises, and 0 for one accepted after
+                                                    the B transfer unless another commit is pending. From
+                                                    ``s_axi_bvalid`` rising to the B transfer the order is free.
+read of COMMITS during a commit                     A read accepted after the B transfer counts the row, and one
+                                                    accepted before the committing write does not. In between the
+                                                    order is free.
+write to a table while the core is in reset         Accepted. A commit waits until the core reset has ended.
+==================================================  ===============================================================
+
+
+Resets
+======
+
+Both resets are synchronous to their clock at the pins and are registered once
+there. The minimum lengths are given in *Brachium-FTU Specification*, section
+Resets.
+
+Core Reset
+----------
+
+Let E be the ``clk`` edge at which ``rst_n`` is first sampled low. From edge
+E+1 until the reset ends, ``dma_ready``, ``dma_len_ready``, ``lkp_valid`` and
+``lkp_len_valid`` are 0, and a beat or an entry that was offered and not taken
+is withdrawn. Transfers at E and E+1 still complete at the ports, but
+everything held in the core after E+1 is dropped, so no index and no entry of
+an element or a descriptor accepted before the reset appears after it. STATUS bit
+1 reads 1 while the core is in reset. The tables and the pass-through are not
+affected.
+
+Let R be the first edge at which ``rst_n`` is sampled high. The ready outputs
+rise after edge R+1 at the earliest, so the first transfer can complete at R+2.
+A valid offered from the cycle after R waits for ready and is then handled
+normally.
+
+AXI4-Lite Reset
+---------------
+
+The same rule holds on ``axi_clk``. From the edge after the one at which
+``s_axi_aresetn`` is first sampled low, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0, and no response
+is sent for a request accepted before the reset. The staging register is
+cleared and COMMITS returns to 0. The core keeps running.
+
+Reset During a Commit
+---------------------
+
+The core takes a commit when the open list has ended and the lanes are empty,
+and copies the staged row at that point. Whatever the reset, a row is never
+left partly written, and every lane holds either the old row or the new one,
+the same in every lane.
+
+==============================  ===================================================================
+Reset                           Outcome
+==============================  ===================================================================
+core reset alone                The commit stays pending and is carried out after the core reset
+                                ends, even if the row had been written before the reset, in which
+                                case it is written again with the same data. It gets one B response
+                                and one COMMITS count.
+AXI reset alone                 A commit that the core has not taken is withdrawn, with no row
+                                written. One that the core has taken is completed in every lane
+                                with the staged row. Neither gets a B response or a COMMITS count.
+                                When the core takes a commit depends on the traffic, so either
+                                outcome is correct.
+both resets                     Every element and descriptor in flight is dropped and the staging
+                                register is cleared. The commit is withdrawn unless its row is
+                                already being written, in which case the write completes.
+==============================  ===================================================================

@@ -1,0 +1,707 @@
+==========================
+Brachium-FTU Specification
+==========================
+
+Brachium-FTU is the feature transform unit of a recommendation inference
+accelerator. The accelerator carries eight of them, one for each
+embedding-lookup cluster. The unit takes ragged feature lists from the DMA
+engine, turns every element into a bucket index or a hashed index, and sends
+the indices to the lookup engine in packed 512-bit beats, with the truncated
+length and the offset of every list on a side stream. It is built in ASAP7 for
+a core clock of 1.35 GHz (740.7 ps) at SS, 0.63 V and 100 C.
+
+The unit has two physical levels. ``ftu_slice`` is a hardened partition that
+holds two transform lanes and their twelve SRAMs. ``ftu_top`` places four
+copies of it (``u_slice0`` to ``u_slice3``) and contains the shared logic: the
+input buffer and distributor, the transport stages, the packer, the output
+elastic buffer, the length and offset queue, the AXI4-Lite table loader, the
+pass-through bus, and the clock and scan logic. The number of lanes in a slice
+is the package parameter ``LANES_PER_SLICE``. The design is built with 2, which
+gives eight lanes, and 1 is allowed if the slice does not fit.
+
+========================  ==========================================  ============================  ==========================
+Level                     Contents                                    Instances (estimate)          SRAMs
+========================  ==========================================  ============================  ==========================
+``ftu_slice``             two lanes, table write port, scan           70,000 (40,000 at one lane)   4 x 64x256, 8 x 256x128
+``ftu_top`` own logic     input, distributor, transport, packer,      30,000                        4 x 256x128, 2 x 256x64
+                          queues, AXI4-Lite, pass-through, clocks
+Whole unit                                                            310,000                       54
+========================  ==========================================  ============================  ==========================
+
+The instance counts are estimates and will be replaced by the figures of the
+first synthesis. Ports, handshakes and the register map are specified in
+*Brachium-FTU Interface*, and what the chip must provide in *Brachium-FTU
+Integration Notes*.
+
+
+Data Flow
+=========
+
+Elements move from north to south. The DMA stream enters at the north edge,
+where element slot i of every beat goes to lane i, that is lane i mod 2 of
+slice i/2 (rounded down). Because a slot always feeds the same lane, the input
+needs no crossbar. List boundaries are carried by tagging every slot with its
+feature, its position in its list and the list events of its cycle. The lanes
+return one result per element to the south band, where the packer compacts
+the kept indices into beats for the lookup engine.
+
+Slices 0 and 1 form the top row and slices 2 and 3 the bottom row, with slices
+0 and 2 on the west side. The distributor and the AXI4-Lite loader sit in the
+north band. The packer, the output elastic buffer and the length and offset
+queue sit in the south band.
+
+
+Lane Function
+=============
+
+A lane takes one element per cycle with its feature (0 to 63) and its position
+in its list (counted from 0), and returns an index and a keep flag exactly 12
+cycles later. Lanes never stall. The feature's configuration row selects the
+operation. Its fields (op, scale, clamp_lo, clamp_hi, salt, table_size and
+max_length) are laid out in *Brachium-FTU Interface*, section Table Rows.
+
+====  ==============  =====================================================
+op    Name            Function
+====  ==============  =====================================================
+0     BUCKET          bucket search on the raw FP32 value
+1     LOG_BUCKET      log, scale and clamp, then bucket search
+2, 3  HASH            salted hash of the 64-bit ID, reduced to table_size
+====  ==============  =====================================================
+
+Dense features carry the FP32 value in bits [31:0] of the element, and bits
+[63:32] are ignored. Sparse features use all 64 bits as the ID.
+
+Truncation
+----------
+
+For every operation an element is kept when ``position < max_length`` and
+``table_size != 0``. A dropped element still travels through the lane with its
+keep flag at 0, and its index is not defined. Table size 0 therefore drops
+every element of its feature, for the bucket operations too. For a hashed
+feature the multiply-high would give index 0, which is not below the table
+size.
+
+FP32 Order
+----------
+
+The clamp and every boundary compare use one total order on 32-bit patterns.
+A pattern is NaN when its exponent is all ones and its mantissa is not zero,
+whatever its sign. For any other pattern x, with -0 (0x80000000) first
+replaced by +0, the key is ``x ^ 0x80000000`` when the sign bit is 0 and ``~x``
+when it is 1. Keys compare as unsigned 32-bit numbers, so denormals are ordered
+by value, -0 equals +0, and the infinities lie at the two ends.
+
+The predicate ``le(b, v)``, boundary b at or below value v, is false when b is
+NaN, true when v is NaN and b is not, and ``key(b) <= key(v)`` otherwise.
+
+Normalization
+-------------
+
+Operation 1 replaces the value x by a fixed-point log of its magnitude, scaled
+and converted back to FP32. The sign of x is ignored. With
+``a = x & 0x7FFFFFFF``:
+
+===============================  =========================================
+Input                            Result y
+===============================  =========================================
+a > 0x7F800000 (NaN)             0x7FC00000 (NaN)
+a == 0x7F800000 (infinity)       0x7F800000 (+infinity)
+a < 0x00800000 (zero, denormal)  0xFF800000 (-infinity)
+any other                        log, scale and conversion below
+===============================  =========================================
+
+The log is ``L = a - 0x3F800000`` as a signed 32-bit number. It is log2 of
+``|x|`` in fixed point with 23 fraction bits, exact at powers of two and
+following Mitchell's approximation between them. The product ``P = L *
+scale`` is a signed 48-bit number with 35 fraction bits, since scale is
+unsigned Q4.12.
+
+P is converted to FP32 by truncation. P = 0 gives 0x00000000. Otherwise the
+sign bit is set when P is negative, e is the index of the highest set bit of
+``m = |P|``, the exponent field is ``e - 35 + 127`` and the mantissa field is
+the 23 bits of m below bit e, filled with zeros on the right where e < 23.
+There is no rounding. Because ``|L| < 2^30`` and ``scale < 2^16``, the exponent
+field lies between 92 and 137, so the result is never infinite or denormal.
+
+The result, including the infinities of the table above, is then clamped. A
+NaN stays NaN. Otherwise y is replaced by
+clamp_lo when clamp_lo is not NaN and ``key(y) < key(clamp_lo)``, or else by
+clamp_hi when clamp_hi is not NaN and ``key(y) > key(clamp_hi)``. A bound
+equal to y leaves y as it is, and a NaN bound disables its side. Only
+operation 1 clamps.
+
+Bucket Search
+-------------
+
+Operations 0 and 1 search the value v (x for operation 0, the clamped y for
+operation 1) in two levels of eight.
+
+1. The first-level row of the feature holds S[0] to S[7], with S[j] in bits
+   [32j+31:32j]. ``c1`` is the number of j with ``le(S[j], v)``, and
+   ``k = min(c1, 7)``.
+2. Boundary group k of the feature holds G[0] to G[7], with G[i] in bits
+   [32i+31:32i]. ``c2`` is the number of i with ``le(G[i], v)``.
+3. The index is ``min(8k + c2, 63)``, zero-extended.
+
+A well-formed table holds up to 63 ascending boundaries B[0] to B[62], with
+every unused boundary and B[63] set to NaN, ``S[j] = B[8j+7]`` and group g
+holding B[8g] to B[8g+7]. The index is then the number of boundaries at or
+below v, and a NaN value lands in the last used bucket. Tables that are not
+well formed still give the index defined above.
+
+Hash
+----
+
+Operations 2 and 3 hash the 64-bit ID with the feature's salt. All products
+are taken modulo 2^64 except the last::
+
+    h = id ^ salt
+    h = h ^ (h >> 33)
+    h = h * 0xFF51AFD7ED558CCD
+    h = h ^ (h >> 33)
+    h = h * 0xC4CEB9FE1A85EC53
+    h = h ^ (h >> 33)
+    index = (h * table_size) >> 64
+
+The index is the high 32 bits of the 96-bit product, so it is always below
+table_size.
+
+Lane Pipeline
+-------------
+
+The lane is 12 register stages from the slice input register (L0) to the slice
+output register (L11). The split of work below is the budget, and only the
+total is fixed.
+
+========  ===========================================  ===========================================
+Stage     Bucket path (ops 0 and 1)                     Hash path (ops 2 and 3)
+========  ===========================================  ===========================================
+L0        slice input register                          same
+L1, L2    configuration SRAM read, row decode           same
+L3 to L6  log, scale, convert and clamp, first-level    salt and mix, two 64x64 low products
+          SRAM read issued by L6
+L7        separators registered, eight compares         multiply-high by table_size (64x32),
+                                                        L7 to L10
+L8        flags registered, encoder, second-level
+          address and read
+L9, L10   group registered, eight compares, encoder
+L11       result select, keep flag, output register     same
+========  ===========================================  ===========================================
+
+The first-level SRAM is addressed by the feature alone, so it can be read as
+early as the configuration SRAM. The four 256x128 SRAMs (B0 to B3) are read
+together at ``{feature, k[2:1]}``, and k[0] picks ``{B1, B0}`` or ``{B3, B2}``
+as the 256-bit group. No SRAM output feeds more logic in its cycle than the
+period leaves after its 240 ps clock-to-output.
+
+
+Top Function
+============
+
+Lists and Beats
+---------------
+
+The DMA data stream carries the elements of consecutive lists back to back,
+and a list can span beats. Each beat holds ``dma_count`` elements in slots 0
+upward. The length stream carries one descriptor per list in the same order
+(length, feature, and whether the list ends its batch). A list of length n owns
+the next n element slots of the data stream, and a list of length 0 owns none.
+A beat with a count of 0 is accepted and carries nothing.
+
+Distributor
+-----------
+
+Descriptors wait in an eight-entry flop queue, and accepted beats in a
+two-beat buffer until the list tracker has issued all of their slots. The
+tracker walks
+the slots in order and gives each one its feature and position. Wherever the
+open list has no elements left it starts the next list from the queue. An empty
+list is started when it is reached, whether a beat is present or not, and
+counts as a list end.
+
+In one issued cycle the tracker starts at most two lists and ends at most one
+batch. Slots beyond these limits are issued in the following cycles, and the
+cycle after an issued batch end issues nothing, which gives the packer time for
+a second beat. An issued cycle sends valid, data, feature and position to each
+lane, and a tag to the packer's delay line with the batch end, the slot after
+which the batch ends (split, 0 to 8) and the acceptance time of the beat.
+
+A length entry is made for each list when the list starts, before any of its
+elements reach the lanes. Its fields are:
+
+- length, which is 0 when the feature's table size is 0 and
+  ``min(input length, max_length)`` otherwise
+- offset, the sum of the lengths of the earlier lists of the batch, a 32-bit
+  sum that restarts at 0 after every batch end
+- feature, and last, which is set for the list that ends the batch.
+
+The length is taken from a copy of max_length and of ``table_size != 0`` for
+every feature (64 x 17 flops), which is written with every configuration row
+commit. The copy has no reset, so it stays equal to the configuration SRAMs
+across resets. Because commits take effect only between lists, the entry's
+length always equals the number of the list's kept elements.
+
+Credits
+-------
+
+Lanes never stall, so everything issued must find room downstream. The
+distributor holds beat credits for the output elastic buffer and entry credits
+for the length and offset queue, and issues a cycle only when it holds the
+credits that the cycle takes.
+
+============================  =============================================  ==============================================
+Credit                        Initial count                                  Taken
+============================  =============================================  ==============================================
+beat                          256, the buffer's SRAM capacity                1 per issued cycle, 2 if it holds a batch end
+entry                         512, the queue's SRAM capacity                 1 per length entry
+============================  =============================================  ==============================================
+
+A beat credit comes back when a beat leaves on ``lkp_*``. The packer holds
+one credit for its pending partial beat and returns every other credit that an
+issued cycle turned out not to need, as soon as it has processed that cycle.
+Cycles whose elements merge into one beat therefore return their spare credits
+at once. An entry credit comes back when an entry leaves on ``lkp_len_*``.
+Assertions check that no credit counter underflows and that neither queue
+overflows.
+
+Transport
+---------
+
+Every lane has two transport stages on the way in and two on the way out, so
+all lanes have the same latency and results reach the packer in issue order.
+Top-row slices take both input stages in the north band, and bottom-row slices
+take the second one in the centre channel. On the way out, top-row slices pass
+their first stage in the centre channel, and bottom-row slices take both in the
+south band.
+
+Packer
+------
+
+The packer takes the eight lane results of one issued cycle together with its
+tag. It appends the kept indices in slot order behind the pending ones and
+sends a beat when one of these holds:
+
+- the beat is full (eight indices)
+- the batch ends, in which case the beat holding the batch's last kept index
+  has ``lkp_last`` set, and a batch whose indices have all left already ends
+  with a beat of ``lkp_count`` 0 and ``lkp_last`` 1
+- the oldest pending index has reached the flush age.
+
+The flush age is counted from the cycle in which the index's beat was accepted
+at ``dma_*``, and is the age at which a beat sent at once still reaches
+``lkp_*`` within the 28-cycle limit of the latency table below. Beats never mix
+batches, but a beat can hold the indices of several lists. The packer sends at
+most one beat per cycle, and a two-beat tail holds the second beat of a batch
+end.
+
+Output Elastic Buffer
+---------------------
+
+Four 256x128 SRAMs side by side hold 256 beats of 512 bits. They are
+single-port, so in one cycle they either write a beat or read one. While the
+lookup engine takes beats, they pass through a flop head and the SRAMs stay
+idle. Under backpressure the arriving beats are written into the SRAMs, in
+order behind the head, and issue continues while beat credits last. A write
+always has priority over a read.
+
+When ``lkp_ready`` returns and the SRAMs hold beats, the buffer pauses issue.
+The beats already in flight keep arriving and are written, and the SRAMs are
+read in the cycles without a write. Issue restarts early enough that the first
+new beat arrives just as the SRAMs become empty, and bypass then resumes.
+
+Let S be the length of a stall, F the cycles from issue to the buffer's input
+register (transport, lane, packer and that register, 20 cycles) and d the delay
+of the pause signal from the buffer to the distributor. The SRAMs collect about
+S beats during the stall. After it, the pause takes d cycles to act and the
+beats in flight arrive for F more cycles, so the SRAMs hold about ``S + d + F``
+beats before they can be read, and drain at one beat per cycle. Issue restarts
+``d + F`` cycles before they are empty, so it stops for about ``S + d + F``
+cycles in all, which is the input that the stall costs. At the present depths
+(d = 1) that is about S + 21 cycles, a figure for a backpressure run of the
+testbench to confirm. A stall longer than the credits cover also stops issue
+during the stall.
+
+Length and Offset Queue
+-----------------------
+
+Two 256x64 SRAMs form even and odd banks of 512 entries, behind a flop front
+end that feeds the port. Up to two entries are written per cycle, one into each
+bank, and writes have priority over reads. An entry is stored as feature in
+bits [5:0], length in [21:6], offset in [53:22] and last in bit 54.
+
+
+Latency
+=======
+
+Latency is counted in ``clk`` cycles from the cycle in which an element is
+accepted at ``dma_*`` to the cycle in which it is first presented on
+``lkp_*``, without backpressure.
+
+===============================================================  ===========  ======
+Step                                                             Where        Cycles
+===============================================================  ===========  ======
+input beat buffer                                                north band   1
+distributor (list tracker decision and issue registers)          north band   2
+transport to the slice                                           top          2
+lane, slice input register to slice output register              slice        12
+transport to the packer                                          top          2
+packer (gather, compaction, beat assembly)                       south band   3
+output buffer head and output register                           south band   2
+element that fills a beat                                                     24
+longest wait of a partial beat                                   south band   4
+limit                                                                         28
+===============================================================  ===========  ======
+
+A partial beat is sent once its oldest index reaches the flush age, and the
+wait is counted from acceptance, so every element stays within 28 cycles even
+if its issue was delayed. For the same reason an accepted beat must not wait
+long in the distributor. A beat is therefore accepted only into an empty
+buffer or behind a beat that has just arrived, so ``dma_ready`` is low while a
+beat is issued over several cycles. It is also low while issue is held by
+credits, by the buffer's drain or by a commit, and while the core is in
+reset. The limit also assumes that a list's descriptor is accepted
+no later than its first element.
+
+Known Limit
+-----------
+
+A beat that needs more issued cycles than the four cycles of margin cover
+exceeds the limit. Each pair of list starts takes one cycle, and each batch end
+takes two, because the cycle after it issues nothing. A beat of eight
+one-element batches needs eight output beats and 15 issued cycles, so its last
+element leaves after about 38 cycles. Any beat with four or more batch ends
+can exceed 28 cycles, and so can a long run of empty lists, since every two
+of them take a cycle. These cases are outside the limit and are not fixed.
+
+
+Throughput
+==========
+
+The unit takes one element per lane per cycle, eight per cycle or 10.8 G
+elements per second, while every beat is full and no rule holds issue. On the
+sustained workload, with lists of 20 elements on average, it must keep at
+least seven eighths of that. The costs of the rules are:
+
+=========================================  =============================================
+Event                                      Input cycles lost
+=========================================  =============================================
+beat with more than two list starts        1 for every further two starts
+batch end                                  1
+stall of S cycles that reaches the SRAMs   about S + 21
+table row commit                           about 25 after the open list ends
+=========================================  =============================================
+
+At 20 elements per list most beats hold at most two list starts, so the
+workload loses mainly the empty cycle after each batch end and its
+backpressure episodes. The workload run of the testbench measures the
+sustained rate as ``sustained_pct`` (input elements per lane per cycle, in
+percent) with one backpressure episode included, and the target is 87.5.
+
+
+Tables and Commits
+==================
+
+Every lane holds the tables of all 64 features, so any element can go to any
+lane. Tables are written over AXI4-Lite into a 256-bit staging register, one
+32-bit word at a time, and the write of a row's last word commits the row.
+
+A commit waits until the list tracker is between lists and every accepted
+element has left the lanes. During the wait the open list is completed, but no
+new list is started and the slots behind it stay in the beat buffer. Then
+one broadcast on the ``tbl_*`` bus writes the row into every lane of every
+slice in the same cycle, and a configuration row also updates the top's copy of
+max_length and ``table_size != 0``. Every element of a list started before the
+commit sees the old row, and every element of a later list sees the new one.
+
+The slice registers ``tbl_write`` and writes every SRAM that the table code
+selects:
+
+==========  =======================================  ==================================================
+Table       SRAMs                                    Row and data
+==========  =======================================  ==================================================
+0           configuration, 64x256                    row feature, all 256 bits
+1           first-level separators, 64x256           row feature, all 256 bits
+2           second-level groups, four 256x128        row ``{feature, group[2:1]}`` of B0 (bits [127:0])
+                                                     and B1 (bits [255:128]) for an even group, of B2
+                                                     and B3 for an odd one
+3           none                                     ignored
+==========  =======================================  ==================================================
+
+``tbl_data`` is not registered in the slice and goes straight to the SRAMs'
+write data. The top holds it stable from at least one cycle before
+``tbl_write`` rises until at least two cycles after it falls, so the
+constraints time ``tbl_data`` to the SRAM data pins as a two-cycle path. An
+assertion in ``ftu_slice`` checks the stability. This saves the hold buffers
+of about 2,000 write-data pins in every slice. The lanes do not read an SRAM
+while a write is applied, because they are empty then.
+
+
+Clocks
+======
+
+==================================  ===============================================  ===========  ================
+Clock                               Source                                           Period       Modes
+==================================  ===============================================  ===========  ================
+``clk``                             port                                             740.7 ps     func
+``axi_clk``                         clock gate on the group 0 clock, enabled by      1481.5 ps    func
+                                    ``axi_phase``
+``test_clk``                        port, from the chip's test controller            1000 ps      shift, capture
+``shift_clk0`` to ``shift_clk3``    clock gates on ``test_clk``, 500 ps pulses       4000 ps      shift
+                                    rising at 0, 1, 2 and 3 ns of every 4 ns
+``capture_clk``                     the phase 0 pulse, to every slice and group      4000 ps      capture
+==================================  ===============================================  ===========  ================
+
+The chip's clock controller divides ``clk`` by two for its AXI interconnect and
+sends the phase of that division on ``axi_phase``, high in the ``clk`` cycle
+that ends on an ``axi_clk`` rising edge. ``axi_clk`` is the kit's clock gate
+(wrapper ``ftu_clock_gate``) on the group 0 clock with ``axi_phase`` as its
+enable and ``test_mode`` as its test enable. Its edges therefore match those of
+the master's clock. It is a divided clock, synchronous to ``clk``, and the
+crossings between the two are timed paths with no synchronizers.
+
+The phase generator is a two-bit counter on ``test_clk``, held at 0 while
+``test_mode`` is 0. These two flops are the only unscanned flops of the unit,
+because they make the shift clocks. Its decoded states enable four clock gates
+on ``test_clk`` with their test enables tied low. At most one phase is high at
+a time, and all are low while ``test_clk`` is low.
+
+Eight clock muxes (wrapper ``ftu_clock_mux``) at the die centre drive the four
+slice clocks and the four top group clocks. Clock k is ``clk`` when
+``test_mode`` is 0, ``shift_clk{k}`` when ``test_mode`` and ``scan_en`` are 1,
+and the phase 0 pulse when ``test_mode`` is 1 and ``scan_en`` is 0. Slice k
+runs on slice clock k through its single ``clk`` port in every mode. The top's
+flops are split into four groups by quadrant: north-west 0, north-east 1,
+south-west 2 and south-east 3. The pass-through's first stage is in group 0
+and its second in group 1, and the AXI4-Lite logic runs on ``axi_clk`` from
+group 0.
+
+
+Resets
+======
+
+``rst_n`` resets the core and ``s_axi_aresetn`` the AXI4-Lite side. Both are
+active low and synchronous to their clock at the pins, since the chip's reset
+controller synchronizes them, and both are timed inputs. Each is registered
+once at the pin, and the registered reset clears the handshake outputs of its
+ports in the next cycle. The core reset is then pipelined to the top groups and
+to the slices, which register it once more. Every flop has a synchronous reset
+or none, so every flop is a plain scan flop. SRAM contents survive both resets.
+
+A core reset alone drops every element, descriptor, beat, length entry and
+credit in flight. The AXI4-Lite side keeps its staging register and a pending
+commit, which is carried out once the core reset has ended. An AXI reset alone
+clears the staging register and the COMMITS count and withdraws a commit that
+the core has not yet taken, while the core keeps running. With both resets the
+unit returns to its state after power-up, except for the SRAM contents, the
+copy of max_length and ``table_size != 0``, and the pass-through stages. The
+outcome at the ports, including a reset during a commit, is given in
+*Brachium-FTU Interface*, section Resets.
+
+Minimum Lengths
+---------------
+
+========================  ======================  =====================
+Reset                     Minimum length          Equal to
+========================  ======================  =====================
+``rst_n``                 16 ``clk`` cycles       11.9 ns
+``s_axi_aresetn``         8 ``axi_clk`` cycles    11.9 ns
+========================  ======================  =====================
+
+Every stage of the core must be in reset in one common cycle. Otherwise an
+element, a tag or a credit could pass from a stage that has already left reset
+into one that has not yet entered it. The pin register's output clears the
+port handshakes and the south band. One register later in each top group it
+clears the distributor, the transport stages and the table loader, and the
+slices register it once more before they clear their lanes, whose valid flops
+are reset stage by stage. The reset therefore reaches every core flop within
+three cycles of the pin register, and a reset of three cycles is the least
+that holds all of them in reset together. The required 16 cycles leave room
+for further distribution stages, should the reset tree of a slice need them.
+The RTL must confirm the depth of three cycles.
+
+The AXI reset clears the handshakes, the staging register and the commit
+request one ``axi_clk`` cycle after its pin register. A commit that the core
+has already taken must then finish its row write and see the request
+withdrawn before a new request can arrive, or the new request would be answered
+by the old commit's completion. The core needs up to six ``clk`` cycles (three
+``axi_clk`` cycles) for that, so the reset must last five ``axi_clk`` cycles,
+and the required 8 leave three to spare. The RTL must confirm the six cycles of
+the table loader.
+
+
+Modes and Scan
+==============
+
+===========  ==================================  ============================================
+Mode         Case analysis                       Clocks
+===========  ==================================  ============================================
+func         ``test_mode`` 0, ``scan_en`` 0      ``clk``, ``axi_clk``
+shift        ``test_mode`` 1, ``scan_en`` 1      ``test_clk``, ``shift_clk0`` to ``shift_clk3``
+capture      ``test_mode`` 1, ``scan_en`` 0      ``test_clk``, ``capture_clk``
+===========  ==================================  ============================================
+
+Every flop is scanned, the pass-through flops included, except the two flops
+of the phase generator. ASAP7 scan flops have no asynchronous reset and only an
+inverted output, so the RTL uses synchronous resets and the chains invert.
+Slice k shifts on ``shift_clk{k}`` and each top group on the phase of its
+quadrant, so the four phases step 1 ns apart and each edge moves only the flops
+of one slice and one top group. Capture runs every flop on the phase 0 pulse
+at 250 MHz. The SRAM wrappers hold the SRAMs' chip enables low while
+``test_mode`` is 1, so the SRAMs neither draw access power nor write during
+test, and the write-data timing exception of the table bus holds in every
+mode. Any clock gate that synthesis adds takes ``scan_en`` on its test enable.
+
+Chains stay within one shift phase. A chain may cross to the next phase only
+through a lockup latch, because a step of two phases or more is a race that
+timing analysis does not show, and the present design needs none. Chains are
+stitched by placement after global placement, hold at most 400 flops, are
+balanced within 5% over the whole unit, and no shift edge may carry more than
+30% of the unit's flops. Each slice has its own chains on its ``scan_in`` and
+``scan_out`` ports, which the top brings out to its own ports. The chain counts
+(``SLICE_SCAN_CHAINS`` and ``TOP_OWN_SCAN_CHAINS``) are set from the flop count
+of the first synthesis as the flop count divided by 400, rounded up, and then
+evened out between the levels.
+
+With F_s flops in a slice and F_k in top group k, phase k carries
+``F_s + F_k`` of ``4 F_s + F_top`` flops. The groups are balanced so that
+``F_s + F_k`` stays within 30% of the total, which allows a top group at most
+``0.2 F_s + 0.3 F_top`` flops. The flop counts wait for the first synthesis.
+
+
+Floorplan and Clocking
+======================
+
+::
+
+                  north edge: dma_*, s_axi_*, axi_phase, clocks, resets
+     +---------------------------------------------------------------+
+     | north band: input buffer, distributor, AXI4-Lite, tables      |
+     |   pool_in -> first stage (west)  ...  second stage (east) ->  |
+     +----------------------------+----+-----------------------------+
+     | u_slice0 (R0)              | cc | u_slice1 (MY)               |
+     +----------------------------+----+-----------------------------+
+     | u_slice2 (R0)              | cc | u_slice3 (MY)               |
+     +----------------------------+----+-----------------------------+
+     | south band: packer, 4 x 256x128 buffer, 2 x 256x64 queue      |
+     +---------------------------------------------------------------+
+                  south edge: lkp_*
+
+The slices sit 2x2 with the centre channel (cc) between the columns and a
+second channel between the rows. Slices 1 and 3 are mirrored (MY) so that the
+inner edges of all four face the centre. The clock muxes and the phase
+generator sit where the channels cross, and each slice's ``clk`` pin is on its
+inner edge, so the four slice clocks have trunks of equal length. The
+``dma_data`` pins are grouped above the slice column that their lanes sit in.
+The lane buses of the bottom row run over the top-row slices, and those of the
+top row over the bottom-row slices, on M7.
+
+The pass-through runs west to east along the north band on M4 and M6, with its
+first stage at the west end and its second at the east end. Its 530 wires cross
+the vertical lane buses at right angles instead of sharing their channels.
+
+Slices route on M1 to M5 and bring their supply out as M5 straps. The top
+routes on M1 to M7, with M6 and M7 over the slices, and M8 and M9 carry the
+supply from the bumps.
+
+Slice
+-----
+
+Slice utilization is 62% at the start of placement, counted as the flow and
+sign-off count it (cells, taps and macros over the core). The twelve SRAMs
+take 17,460 um2 (four 64x256 of 33.25 x 46.8 um and eight 256x128 of 16.72 x
+84 um). With the first estimate of 9,500 um2 of cells, the slice core is
+(17,460 + 9,500) / 0.62 = 43,500 um2. The slice outline adds 2 um around the
+core, and its shape follows from the die ratio below.
+
+Lane 0 takes the west half of the slice and lane 1 the east half, mirrored.
+Each lane's separator SRAM sits beside its second-level SRAMs, because the
+separator read, the compares and the encoder feed the second-level address.
+SRAM pins face the lane logic, macros use only R0, MX, MY and R180, and the
+pin-access channels are kept clear.
+
+Die
+---
+
+The die is derived from the bottom up and is 1.2 times wider than tall.
+
+- The south band must hold the output buffer's 256x128 SRAMs upright, with
+  their pins on a side edge. It is at least one SRAM height (84 um) plus a 5 um
+  halo above and below, 94 um.
+- The north band carries the 530 ``pool_in`` pins on the west edge. On M4
+  (48 nm pitch) and M6 (64 nm pitch), each at every second track, an edge takes
+  10.4 plus 7.8 pins per um, so 530 pins need 29 um and the band is 30 um.
+- Plain channels between the slices are at most 12 um wide.
+
+With slice width w and height h, the die is ``W = 2w + 12`` wide and
+``H = 30 + 2h + 12 + 94`` tall, and ``W = 1.2 H`` gives ``w = 1.2 h + 75.6``.
+With the slice core ``(w - 4)(h - 4) = 43,500 um2`` this gives the first
+estimate:
+
+====================  ==================  =================
+Item                  Size                Area
+====================  ==================  =================
+slice core            270 x 161 um        43,500 um2
+slice outline         274 x 165 um        45,200 um2
+die                   560 x 466 um        0.261 mm2
+====================  ==================  =================
+
+These sizes will be derived again from the cell area of the first synthesis.
+
+
+Power and IR Drop
+=================
+
+The static IR drop must stay within 3% of the supply (18.9 mV at 0.63 V) on
+each rail at 1.25 times the peak functional power, and within the same limit in
+shift with the activity of a shift simulation. Sign-off computes the drop at
+the workload's own power, so its limit is 3% / 1.25 = 2.4%. The drops of the
+two levels add, so the limit is shared out between them:
+
+==================  =============  ==========  ============================
+Level               Limit          At 0.63 V   Measured from
+==================  =============  ==========  ============================
+``ftu_slice``       0.6%           3.8 mV      the slice's M5 supply pins
+``ftu_top``         1.8%           11.3 mV     the bumps
+whole unit          2.4%           15.1 mV
+==================  =============  ==========  ============================
+
+Where the workload's power is below the peak, the 2.4% at the workload is
+looser than 3% at 1.25 times the peak. The project's own analysis at 1.25
+times the peak power is then the binding one, and the grid is designed for it.
+
+For IR analysis the SRAMs are counted at 2.0 mW per 256x128, 1.6 mW per
+64x256 and 1.0 mW per 256x64 at one access per cycle, and at 0.05 mW each in
+shift.
+
+==================  ==========================  ==================
+Level               SRAM power, one access      SRAM power, shift
+                    per cycle
+==================  ==========================  ==================
+``ftu_slice``       22.4 mW                     0.60 mW
+``ftu_top`` own     10.0 mW                     0.30 mW
+whole unit          99.6 mW                     2.70 mW
+==================  ==========================  ==================
+
+The logic power, and with it the peak functional power, waits for the first
+synthesis and the workload's activity.
+
+
+SRAM Models
+===========
+
+The SRAMs are the kit's ``fakeram7_64x256``, ``fakeram_256x128`` and
+``fakeram_256x64``, each behind a wrapper (``ftu_sram_64x256``,
+``ftu_sram_256x128``, ``ftu_sram_256x64``) with the ports ``clk``,
+``test_mode``, ``ce``, ``we``, ``addr``, ``wdata`` and ``rdata``. All three are
+single-port, with their pins on one edge on M4.
+
+The kit ships no model of ``fakeram7_64x256``, and its models of the other two
+OR the written data into the old word. The project therefore uses its own
+models of all three. A cycle with the chip enable high either writes, which
+replaces the word and leaves the read data unchanged, or reads, which updates
+the read data at the clock edge. With the chip enable low the read data keeps
+its value.
+
+The kit gives only a typical timing view (218 ps clock-to-output, 50 ps setup
+and hold), which sign-off derates by 10% to 240 ps. Every timing and power
+figure that involves an SRAM is therefore an estimate.
