@@ -59,7 +59,14 @@ module ftu_head_fifo #(
     if (push) begin
       spare[write_slot] <= push_data;
     end
-    if (load) begin
+  end
+
+  // the output register loads only a real entry and starts from zero, so the
+  // port's control fields are never unknown after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_data <= '0;
+    end else if (take) begin
       out_data <= spare_valid[0] ? spare[read_slot] : push_data;
     end
   end
