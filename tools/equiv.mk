@@ -1,0 +1,22 @@
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 900
+
+.PHONY: slice-equiv top-equiv
+
+# $(1) level, $(2) database, $(3) clock ports, $(4) hardened blocks
+run_equiv = EQUIV_TOP=$(1) EQUIV_DB=$(2) EQUIV_CLOCKS="$(3)" EQUIV_BOXES="$(4)" \
+  EQUIV_RTL="$($(1)_RTL)" EQUIV_LIBS="$(SYNTH_CELL_LIBS) $(SRAM_VIEWS)" \
+  EQUIV_STAGES=$(BUILD)/$(1)/synth/stages EQUIV_WORK=$(BUILD)/equiv/$(1) \
+  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv/check.sh
+
+# $(1) level
+equiv_inputs = designs/$(1).json $($(1)_RTL) $(SYNTH_CELL_LIBS) $(SRAM_VIEWS) \
+  tools/equiv.mk $(wildcard tools/equiv/*)
+
+slice-equiv: slice-place
+	$(call stage,$(BUILD)/equiv/ftu_slice-equiv.sum,$(call equiv_inputs,ftu_slice) $(ftu_slice_RESULTS)/3_place.odb,\
+	  $(call run_equiv,ftu_slice,$(ftu_slice_RESULTS)/3_place.odb,clk,))
+
+top-equiv: top-place
+	$(call stage,$(BUILD)/equiv/ftu_top-equiv.sum,$(call equiv_inputs,ftu_top) $(ftu_top_RESULTS)/3_place.odb,\
+	  $(call run_equiv,ftu_top,$(ftu_top_RESULTS)/3_place.odb,clk test_clk,ftu_slice))
