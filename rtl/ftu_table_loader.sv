@@ -40,8 +40,11 @@ module ftu_table_loader
 
   state_t state;
   logic   settle_count;
+  logic   capture;
 
-  // A request withdrawn by an AXI reset before LOAD is dropped. From LOAD on
+  assign capture = state == DRAIN && commit_request && commit_boundary && lanes_empty;
+
+  // A request withdrawn by an AXI reset before it is taken is dropped. Once taken
   // the row is held here, so the write completes whatever the AXI side does.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -55,10 +58,10 @@ module ftu_table_loader
           end
         end
         DRAIN: begin
-          if (!commit_request) begin
-            state <= IDLE;
-          end else if (commit_boundary && lanes_empty) begin
+          if (capture) begin
             state <= LOAD;
+          end else if (!commit_request) begin
+            state <= IDLE;
           end
         end
         LOAD: begin
@@ -100,14 +103,16 @@ module ftu_table_loader
       limits_write <= 1'b0;
     end else begin
       tbl_write <= state == SETUP;
-      limits_write <= state == LOAD && commit_table == TABLE_CONFIG;
+      limits_write <= state == LOAD && tbl_table == TABLE_CONFIG;
     end
   end
 
-  // tbl_data is loaded a cycle before the strobe and then held until the
-  // next commit, so its paths to the lane SRAMs are timed over two cycles.
+  // The row is copied on the edge that takes the commit, before an AXI reset
+  // on that same edge can clear the staging register. tbl_data is then held
+  // until the next commit, so its paths to the lane SRAMs are timed over two
+  // cycles.
   always_ff @(posedge clk) begin
-    if (state == LOAD) begin
+    if (capture) begin
       tbl_table <= commit_table;
       tbl_feature <= commit_feature;
       tbl_group <= commit_group;
