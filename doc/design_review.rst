@@ -5,9 +5,10 @@ Brachium-FTU Design Review
 The architecture was reviewed against the requirements before design work
 began, by reviewers who had no part in writing it, and its fixes were reviewed
 again. Findings R1 to R13 come from the first review and C1 to C5 from the
-second, and D1 was found during design. Every fix is part of *Brachium-FTU
-Specification*. Runs named ``+test=`` are runs of the top-level testbench, and
-checks marked as planned do not exist yet.
+second, and D1 to D4 were found during design. Every fix is part of
+*Brachium-FTU Specification*, which also states the findings that are still
+open. Runs named ``+test=`` are runs of the top-level testbench, and checks
+marked as planned do not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +101,9 @@ checks marked as planned do not exist yet.
      - A beat in the input register or the distributor while the lanes are
        empty reads the new row.
      - minor
-     - A commit stops the element traffic at a list boundary and waits until
-       the lanes are empty.
+     - A commit takes effect at a list boundary once the lanes are empty.
+       Lists accepted before the committing write see the old row, and lists
+       accepted on or after its B response the new one.
      - ``+test=tables`` (commits in mid-traffic, checked element by element
        against the reference model)
    * - R10 Lockup latch across two phases
@@ -173,15 +175,44 @@ checks marked as planned do not exist yet.
        the full age on top and passed 28 cycles.
      - serious
      - The wait is counted from acceptance at ``dma_*`` with a time stamp per
-       beat, and ``dma_ready`` is held low so that an accepted beat does not
-       wait.
+       beat and a flush age of 24, and a beat is accepted only into an empty
+       buffer or behind a head that has not been worked on.
      - ``latency_cycles`` from ``+test=workload``, and ``+test=latency``
        (partial beats after a batch end and after eight one-element lists)
-   * - D1 Beat with eight batch ends
-     - A beat of eight one-element batches needs eight output beats and 15
-       issued cycles, so its last element leaves after about 38 cycles, and
-       four batch ends in one beat already pass 28.
+   * - D1 Beat with several batch ends
+     - Every batch end in a beat takes an issued cycle and the empty cycle
+       after it, which delays the elements behind it. A beat with two batch
+       ends was measured at 29 cycles, and a beat of eight one-element
+       batches, which needs eight output beats and 15 issued cycles, at 38.
      - serious
      - None yet. The case is open and stated as a known limit.
      - ``+test=latency`` (a beat of eight one-element batches, outside the
-       limit)
+       limit), and ``+test=latency +seed=2``, whose random partial beats
+       include one with two batch ends
+   * - D2 Commit deadlock on an open list
+     - A pending commit that held ``dma_ready`` low at once waited for the open
+       list to end, while the rest of that list was in beats that could no
+       longer be accepted.
+     - serious
+     - The open list runs to its end and takes the beats it needs. Beats
+       accepted while the commit waits are marked, and no list starts in them
+       until the row is written.
+     - ``+test=tables`` (commits in mid-traffic with lists spanning beats)
+   * - D3 Output rate under frequent short stalls
+     - With ``lkp_ready`` high in a random 90% of cycles, only about 55% of
+       the cycles with ``lkp_ready`` high carry a beat, because after every
+       stall the arriving beats take the single SRAM port from the reads.
+     - minor
+     - None. Writes must keep priority, or beats in flight would be lost
+       because lanes never stall. The case is open and stated as a known
+       weakness.
+     - the stall costs measured on the output buffer alone, and
+       ``+test=engines`` (``lkp_ready`` at 90%, checked for content only)
+   * - D4 AXI reset on the edge that takes a commit
+     - The table loader copied the staging register one cycle after it took
+       the commit, so an AXI reset on that edge cleared the staging register
+       first and the row was written as all zeros in every lane.
+     - minor
+     - The loader copies the row on the edge at which it takes the commit.
+     - ``+test=commit_resets`` (an AXI reset in each cycle of the commit
+       hand-off)

@@ -4,8 +4,8 @@ Brachium-FTU Integration Notes
 
 One Brachium-FTU is placed in each of the accelerator's eight embedding-lookup
 clusters, between the cluster's DMA engine and its lookup engine. It is
-delivered as a hardened block of about 560 x 466 um (the first estimate of
-*Brachium-FTU Specification*, section Floorplan and Clocking) with the DMA
+delivered as a hardened block of 512.244 x 425.250 um, derived in
+*Brachium-FTU Specification*, section Floorplan and Clocking, with the DMA
 streams and AXI4-Lite on the north edge, the lookup streams on the south edge
 and a neighbour's pooled-embedding bus passing from west to east. Ports and
 their behaviour are specified in *Brachium-FTU Interface*.
@@ -48,9 +48,11 @@ The lengths are derived in *Brachium-FTU Specification*, section Resets.
 
 The table SRAMs keep their contents through both resets and are unknown after
 power-up. Software must load every table row of the features it uses before
-their first element is sent. A scan test overwrites the top's copy of the
-configuration fields while the SRAMs keep their rows, so after a test both
-resets must be applied and every configuration row must be written again.
+their first element is sent. The top keeps its own copy of every feature's
+max_length and ``table_size != 0``, which has no reset and which a scan test
+overwrites while the SRAMs keep their rows. After a test both resets must
+therefore be applied and every configuration row must be written again. A row
+whose commit met an AXI reset must also be written again.
 
 
 Test Protocol
@@ -58,20 +60,21 @@ Test Protocol
 
 The unit shifts its scan chains on four staggered 250 MHz phases of
 ``test_clk``, one per slice and top group, and captures on one phase. The
-phases come from a two-bit counter on ``test_clk`` that is cleared while
-``test_mode`` is 0. ``test_mode`` and ``scan_en`` drive the clock muxes, so
-they must change only while ``test_clk`` is stopped low. ``test_mode`` also
-switches the muxes away from ``clk``, which must be stopped low as well when
-``test_mode`` changes.
+phases come from a two-bit counter on ``test_clk``. The counter has no reset
+and is unknown from power-up until ``test_clk`` runs with ``test_mode`` at 0,
+which clears it, so every test must begin that way. ``test_mode`` and
+``scan_en`` drive the clock muxes, so they must change only while ``test_clk``
+is stopped low. ``test_mode`` also switches the muxes away from ``clk``, which
+must be stopped low as well whenever ``test_mode`` changes.
 
 A pattern is applied as follows.
 
-1. With ``test_mode`` at 0, give ``test_clk`` at least one cycle to clear the
-   phase counter, and stop ``clk`` and ``test_clk`` low.
+1. With ``test_mode`` at 0, run ``test_clk`` for at least one cycle to clear
+   the phase counter, and stop ``clk`` and ``test_clk`` low.
 2. Set ``test_mode`` and ``scan_en`` to 1.
 3. Shift by running ``test_clk`` at 1 GHz in frames of four cycles. Phase k
    pulses in cycle k of every frame, so every chain moves one bit per frame,
-   and a chain of 400 flops loads in 400 frames (1.6 us).
+   and the longest chain, of 384 flops, loads in 384 frames (1.54 us).
 4. Stop ``test_clk`` low and set ``scan_en`` to 0.
 5. Capture by running one frame. Every flop captures on the pulse of its first
    cycle.
@@ -80,11 +83,11 @@ A pattern is applied as follows.
 
 Because ``test_clk`` always runs in whole frames, every frame starts on phase
 0. The chip's test controller must apply ``scan_in`` and sample ``scan_out``
-around the pulse of each chain's phase, which the chain definitions list. The
-SRAMs are held idle while ``test_mode`` is 1 and their outputs keep their last
-values, so pattern generation must treat the SRAM outputs as unknown. To leave
-test, stop both clocks low, set ``test_mode`` to 0, and reset the unit as
-described under Resets.
+around the pulse of each chain's phase, as given in *Brachium-FTU Interface*,
+section Scan Ports. The SRAMs are held idle while ``test_mode`` is 1 and their
+outputs keep their last values, so pattern generation must treat the SRAM
+outputs as unknown. To leave test, stop both clocks low, set ``test_mode`` to
+0, and reset the unit as described under Resets.
 
 
 Port Budgets
@@ -92,8 +95,8 @@ Port Budgets
 
 Each budget is the delay that the chip may spend outside a port, before an
 input or after an output, counted from the mean clock arrival at the unit's
-registers. The minimum external delay is 0 on every port. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and
-every output sees 5 fF.
+registers. The minimum external delay is 0 on every port. Every input is driven
+by a ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
 
 ==========================  ======================================  =============  =======================
 Interface                   Ports                                   Clock          Budget each way
@@ -118,15 +121,18 @@ north       ``dma_*``                                              543
 north       ``s_axi_*``, ``s_axi_aresetn``                         115
 north       ``clk``, ``rst_n``, ``axi_phase``, ``test_clk``,       6
             ``test_mode``, ``scan_en``
+north       ``scan_in``, ``scan_out``                              130
 south       ``lkp_*``                                              576
 west        ``pool_in``, within the north band on M4 and M6        530
 east        ``pool_out``, within the north band on M4 and M6       530
 ==========  =====================================================  ======
 
-``dma_data`` slots 0, 1, 4 and 5 feed the west column of slices and lie over
-the west half of the north edge, and slots 2, 3, 6 and 7 lie over the east
-half. The scan ports are placed with the chains after stitching, and the
-layout's pin report gives their positions.
+Pins on the north and south edges are on M5. ``dma_data`` slots 0, 1, 4 and 5
+feed the west column of slices and lie over the west half of the north edge,
+and slots 2, 3, 6 and 7 lie over the east half. The clock, reset and test
+control pins stand at the middle of the north edge and the scan ports east of
+it. On the south edge the ``lkp_len_*`` pins lie in the west half and the rest
+of ``lkp_*`` in the east half.
 
 
 Pass-Through

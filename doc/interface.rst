@@ -15,7 +15,7 @@ Top Ports
 
 Every output comes straight from a flop, apart from ``scan_out`` and the upper
 halves of the ``lkp_data`` slots, which are tied to 0. ``TOP_SCAN_CHAINS`` is a
-constant of the package ``ftu_pkg``.
+constant of the package ``ftu_pkg`` and is 65.
 
 =======================  =====  ===================  =========  ==============================================
 Port                     Dir    Width                Clock      Description
@@ -77,6 +77,31 @@ Port                     Dir    Width                Clock      Description
 
 The AXI4-Lite port has no PROT signals. Test ports are timed against the shift
 and capture clocks.
+
+
+Scan Ports
+==========
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The ports of slice k
+connect straight to its own ``scan_in`` and ``scan_out`` ports, and the top's
+own chains follow them, group by group. Each chain shifts on the pulse of its
+phase, so its ``scan_in`` bit is sampled and its ``scan_out`` bit changes at
+that pulse's rising edge.
+
+==============  ================  =====  ======
+Ports           Chains of         Phase  Chains
+==============  ================  =====  ======
+0 to 8          ``u_slice0``      0      9
+9 to 17         ``u_slice1``      1      9
+18 to 26        ``u_slice2``      2      9
+27 to 35        ``u_slice3``      3      9
+36 to 43        top group 0       0      8
+44 to 50        top group 1       1      7
+51 to 56        top group 2       2      6
+57 to 64        top group 3       3      8
+==============  ================  =====  ======
+
+The chain definitions of the hand-off list the flops of each chain in order.
 
 
 Slice Ports
@@ -207,7 +232,9 @@ The port takes one write at a time and one read at a time.
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, so AW and W are always
 accepted in the same cycle. The next write is accepted only after the B
 transfer of the previous one, which for a committing write means after the row
-is in every lane. Reads are served while a commit is pending.
+is in every lane, and only once the core has finished every commit, including
+one whose request an AXI reset withdrew. Reads are served while a commit is
+pending.
 
 Table Rows
 ----------
@@ -267,12 +294,24 @@ read of any other address in region 11                      SLVERR, rdata 0     
 Commits
 -------
 
-A commit holds the element traffic at a list boundary. The open list is
-completed first, then no further list starts until the row has been written
-into every lane. Every element of a list that started before the commit sees
-the old row, and every element of a later list sees the new one. The length
-entries follow the same rule. While the DMA engine leaves a list unfinished,
-the commit and its B response wait for it.
+Every list sees either the old row or the new one, for all of its elements
+and its length entry. A list counts as accepted with the beat that holds its
+first element. An empty list has length 0 under either row.
+
+============================================================  ==================
+List accepted                                                 Row seen
+============================================================  ==================
+before the committing write is accepted                       old row
+after the committing write, before its B transfer             old or new row
+on or after the B transfer                                    new row
+============================================================  ==================
+
+While a commit waits, beats are accepted under the usual rules until no list is
+open and every list in a beat accepted before the request reached the core has
+started. The open list is completed with whatever beats it needs, so a pending
+commit never stops the DMA engine from finishing a list. ``dma_ready`` is then
+low until the row has been written, for about 25 cycles. While the DMA engine
+leaves a list unfinished, the commit and its B response wait for it.
 
 
 Concurrent Requests
@@ -288,8 +327,9 @@ write and read in the same cycle                    Served independently. A read
 two writes to one staging word                      Applied one after the other, so the later write's strobed
                                                     bytes are kept.
 two commits of one row                              The second is accepted only after the first's B transfer. The
-                                                    row ends with the second, and lists started between the two
-                                                    commits see the first.
+                                                    row ends with the second. A list accepted on or after the
+                                                    first B transfer and before the second committing write sees
+                                                    the first.
 commit against element traffic                      Split at a list boundary, as in Commits above.
 read of STATUS during a commit                      Bit 0 is 1 for a read accepted after the committing write and
                                                     before ``s_axi_bvalid`` rises, and 0 for one accepted after
@@ -338,10 +378,9 @@ cleared and COMMITS returns to 0. The core keeps running.
 Reset During a Commit
 ---------------------
 
-The core takes a commit when the open list has ended and the lanes are empty,
-and copies the staged row at that point. Whatever the reset, a row is never
-left partly written, and every lane holds either the old row or the new one,
-the same in every lane.
+The core takes a commit when it has reached a list boundary and the lanes are
+empty, and copies the staged row in the next cycle. Whatever the reset, a row
+is never left partly written, and every lane holds the same row.
 
 ==============================  ===================================================================
 Reset                           Outcome
@@ -354,7 +393,9 @@ AXI reset alone                 A commit that the core has not taken is withdraw
                                 written. One that the core has taken is completed in every lane
                                 with the staged row. Neither gets a B response or a COMMITS count.
                                 When the core takes a commit depends on the traffic, so either
-                                outcome is correct.
+                                outcome is correct. The core copies the row on the edge at
+                                which it takes the commit, so a reset on that edge still writes
+                                the staged row.
 both resets                     Every element and descriptor in flight is dropped and the staging
                                 register is cleared. The commit is withdrawn unless its row is
                                 already being written, in which case the write completes.

@@ -16,22 +16,31 @@ copies of it (``u_slice0`` to ``u_slice3``) and contains the shared logic: the
 input buffer and distributor, the transport stages, the packer, the output
 elastic buffer, the length and offset queue, the AXI4-Lite table loader, the
 pass-through bus, and the clock and scan logic. The number of lanes in a slice
-is the package parameter ``LANES_PER_SLICE``. The design is built with 2, which
-gives eight lanes, and 1 is allowed if the slice does not fit.
+is the package parameter ``LANES_PER_SLICE``, which may be 1 or 2. It is set
+to 2, which gives eight lanes.
 
-========================  ==========================================  ============================  ==========================
-Level                     Contents                                    Instances (estimate)          SRAMs
-========================  ==========================================  ============================  ==========================
-``ftu_slice``             two lanes, table write port, scan           70,000 (40,000 at one lane)   4 x 64x256, 8 x 256x128
-``ftu_top`` own logic     input, distributor, transport, packer,      30,000                        4 x 256x128, 2 x 256x64
-                          queues, AXI4-Lite, pass-through, clocks
-Whole unit                                                            310,000                       54
-========================  ==========================================  ============================  ==========================
+=====================  ===============================  =============  ======  ==========  =========================
+Level                  Contents                         Cells          Flops   Area (um2)  SRAMs
+=====================  ===============================  =============  ======  ==========  =========================
+``ftu_slice``          two lanes, table write port      34,525         3,371   21,649      4 x 64x256, 8 x 256x128
+``ftu_top`` own logic  input, distributor, transport,   32,819         10,663  11,629      4 x 256x128, 2 x 256x64
+                       packer, queues, AXI4-Lite,
+                       pass-through, clocks
+whole unit                                              about 171,000  24,147  98,225      54
+=====================  ===============================  =============  ======  ==========  =========================
 
-The instance counts are estimates and will be replaced by the figures of the
-first synthesis. Ports, handshakes and the register map are specified in
-*Brachium-FTU Interface*, and what the chip must provide in *Brachium-FTU
-Integration Notes*.
+These are the figures of the first synthesis, a trial at the 740.7 ps period
+and the slow corner, before scan insertion, clock tree and repair. The cell
+counts include the SRAMs. In the slice the SRAMs take 17,077 um2 and the
+standard cells 4,572 um2, and in the top the six SRAMs take 6,880 um2. The
+plan had estimated 70,000 instances for a slice of two lanes and 40,000 for
+one. A slice of one lane synthesizes to 16,838 cells, so ``LANES_PER_SLICE``
+stays at 2, the value nearest the planned size. The whole unit comes to
+4 x 34,525 + 32,819 cells, about 171,000, before scan, clock tree and repair.
+
+Ports, handshakes and the register map are specified in *Brachium-FTU
+Interface*, and what the chip must provide in *Brachium-FTU Integration
+Notes*.
 
 
 Data Flow
@@ -170,29 +179,37 @@ Lane Pipeline
 -------------
 
 The lane is 12 register stages from the slice input register (L0) to the slice
-output register (L11). The split of work below is the budget, and only the
-total is fixed.
+output register (L11). The table gives what the register of each stage holds.
+An SRAM read issued in one stage gives its data in the next, and each SRAM is
+read only for a valid element of an operation that uses it.
 
-========  ===========================================  ===========================================
-Stage     Bucket path (ops 0 and 1)                     Hash path (ops 2 and 3)
-========  ===========================================  ===========================================
-L0        slice input register                          same
-L1, L2    configuration SRAM read, row decode           same
-L3 to L6  log, scale, convert and clamp, first-level    salt and mix, two 64x64 low products
-          SRAM read issued by L6
-L7        separators registered, eight compares         multiply-high by table_size (64x32),
-                                                        L7 to L10
-L8        flags registered, encoder, second-level
-          address and read
-L9, L10   group registered, eight compares, encoder
-L11       result select, keep flag, output register     same
-========  ===========================================  ===========================================
+=====  ==============================================  ==============================================
+Stage  Bucket path (ops 0 and 1)                       Hash path (ops 2 and 3)
+=====  ==============================================  ==============================================
+L0     slice input register, configuration read        same
+       issued
+L1     configuration row                               same
+L2     log2 of the magnitude, class of the value,      ``id ^ salt`` after its first xor-shift,
+       keep flag                                       keep flag
+L3     scaled log (30 x 16 product)                    first multiply, partial products
+L4     FP32 conversion, first-level read issued        first multiply, xor-shift
+L5     clamped value, separators                       second multiply, partial products
+L6     eight first-level flags, group k, second-level  second multiply, xor-shift
+       read issued
+L7     boundary group                                  multiply-high by table_size, low products
+L8     eight second-level flags                        multiply-high, low carry
+L9     bucket index                                    multiply-high, high products
+L10    bucket index, delayed                           index
+L11    result select, output register                  same
+=====  ==============================================  ==============================================
 
-The first-level SRAM is addressed by the feature alone, so it can be read as
-early as the configuration SRAM. The four 256x128 SRAMs (B0 to B3) are read
-together at ``{feature, k[2:1]}``, and k[0] picks ``{B1, B0}`` or ``{B3, B2}``
-as the 256-bit group. No SRAM output feeds more logic in its cycle than the
-period leaves after its 240 ps clock-to-output.
+The first-level SRAM is addressed by the feature alone. It is read at L4, so
+that the separators and the clamped value meet at L5. The four 256x128 SRAMs
+(B0 to B3) hold two groups in each row. They are addressed together at
+``{feature, k[2:1]}``, and only the pair that k[0] selects is enabled, ``{B1,
+B0}`` for an even group and ``{B3, B2}`` for an odd one. No SRAM output feeds
+more logic in its cycle than the period leaves after its 240 ps
+clock-to-output.
 
 
 Top Function
@@ -213,21 +230,31 @@ Distributor
 
 Descriptors wait in an eight-entry flop queue, and accepted beats in a
 two-beat buffer until the list tracker has issued all of their slots. The
-tracker walks
-the slots in order and gives each one its feature and position. Wherever the
-open list has no elements left it starts the next list from the queue. An empty
-list is started when it is reached, whether a beat is present or not, and
-counts as a list end.
+tracker walks the slots in order and gives each one its feature and position.
+Wherever the open list has no elements left it starts the next list from the
+queue. An empty list is started when it is reached, whether a beat is present
+or not, and counts as a list end. A list with elements starts only in a cycle
+that issues at least one of them.
 
 In one issued cycle the tracker starts at most two lists and ends at most one
 batch. Slots beyond these limits are issued in the following cycles, and the
 cycle after an issued batch end issues nothing, which gives the packer time for
-a second beat. An issued cycle sends valid, data, feature and position to each
-lane, and a tag to the packer's delay line with the batch end, the slot after
-which the batch ends (split, 0 to 8) and the acceptance time of the beat.
+a second beat. The tracker's decision is registered, and the issue register of
+each slot sends valid, data, feature and position to its lane one cycle later.
+The decision register also sends a tag to the packer with the batch end, the
+slot after which the batch ends (split, 0 to 8) and the acceptance stamp of
+the beat.
 
-A length entry is made for each list when the list starts, before any of its
-elements reach the lanes. Its fields are:
+A beat is taken only into an empty buffer or behind a head beat that has not
+yet been worked on, because a beat behind a head that needs several issue
+cycles would wait too long for the latency limit. ``dma_ready`` is therefore
+low while a beat is issued over several cycles. It is also low while issue
+lacks credits or is paused by the output buffer, while a pending commit has
+reached its list boundary (section Tables and Commits), and while the core is
+in reset.
+
+A length entry is made for each list when the list starts, from its
+descriptor, so it does not wait for the list's elements. Its fields are:
 
 - length, which is 0 when the feature's table size is 0 and
   ``min(input length, max_length)`` otherwise
@@ -238,8 +265,11 @@ elements reach the lanes. Its fields are:
 The length is taken from a copy of max_length and of ``table_size != 0`` for
 every feature (64 x 17 flops), which is written with every configuration row
 commit. The copy has no reset, so it stays equal to the configuration SRAMs
-across resets. Because commits take effect only between lists, the entry's
-length always equals the number of the list's kept elements.
+across resets, but a scan test overwrites it. The entries are built in the
+south band. The lengths of the cycle's two entries are summed one stage ahead,
+so the 32-bit running offset adds a single term per cycle. Because every list
+sees one row for all of its elements, the entry's length always equals the
+number of the list's kept elements.
 
 Credits
 -------
@@ -249,20 +279,23 @@ distributor holds beat credits for the output elastic buffer and entry credits
 for the length and offset queue, and issues a cycle only when it holds the
 credits that the cycle takes.
 
-============================  =============================================  ==============================================
-Credit                        Initial count                                  Taken
-============================  =============================================  ==============================================
-beat                          256, the buffer's SRAM capacity                1 per issued cycle, 2 if it holds a batch end
-entry                         512, the queue's SRAM capacity                 1 per length entry
-============================  =============================================  ==============================================
+========  =================================  ===============================================
+Credit    Initial count                      Taken
+========  =================================  ===============================================
+beat      256, the buffer's SRAM capacity    1 per issued cycle, 2 if it holds a batch end
+entry     512, the queue's SRAM capacity     1 per length entry
+========  =================================  ===============================================
 
-A beat credit comes back when a beat leaves on ``lkp_*``. The packer holds
-one credit for its pending partial beat and returns every other credit that an
-issued cycle turned out not to need, as soon as it has processed that cycle.
-Cycles whose elements merge into one beat therefore return their spare credits
-at once. An entry credit comes back when an entry leaves on ``lkp_len_*``.
-Assertions check that no credit counter underflows and that neither queue
-overflows.
+The queue's flops add no capacity to the entry count, because an entry cannot
+wait in them. A beat credit comes back when a beat leaves on ``lkp_*``. The
+packer holds one credit for its pending partial beat and returns every other
+credit that an issued cycle turned out not to need, as soon as it has merged
+that cycle. Cycles whose elements merge into one beat, or are all dropped,
+therefore return their spare credits at once. An entry credit comes back when
+an entry leaves on ``lkp_len_*``. Takes reach a counter one cycle after the
+decision register that spends them, so issue needs at least four credits of
+each kind in hand. Assertions check that no credit counter underflows and
+that neither queue overflows.
 
 Transport
 ---------
@@ -274,12 +307,20 @@ take the second one in the centre channel. On the way out, top-row slices pass
 their first stage in the centre channel, and bottom-row slices take both in the
 south band.
 
+The tag of each issued cycle leaves the decision register with it and passes a
+delay line of 17 stages, as many as the issue register, the feed, the lane and
+the return together (1 + 2 + 12 + 2). It therefore meets the cycle's eight
+results at the packer input, 18 cycles after the tracker's decision
+(``ISSUE_TO_PACKER``).
+
 Packer
 ------
 
 The packer takes the eight lane results of one issued cycle together with its
-tag. It appends the kept indices in slot order behind the pending ones and
-sends a beat when one of these holds:
+tag. Its three register stages hold the counted results, the compacted
+indices and the outgoing beat. In the merge cycle, between the second and the
+third, the compacted indices join the pending ones in slot order, and a beat
+is sent when one of these holds:
 
 - the beat is full (eight indices)
 - the batch ends, in which case the beat holding the batch's last kept index
@@ -287,47 +328,77 @@ sends a beat when one of these holds:
   with a beat of ``lkp_count`` 0 and ``lkp_last`` 1
 - the oldest pending index has reached the flush age.
 
-The flush age is counted from the cycle in which the index's beat was accepted
-at ``dma_*``, and is the age at which a beat sent at once still reaches
-``lkp_*`` within the 28-cycle limit of the latency table below. Beats never mix
-batches, but a beat can hold the indices of several lists. The packer sends at
-most one beat per cycle, and a two-beat tail holds the second beat of a batch
-end.
+The age of the oldest pending index is the cycle count minus the acceptance
+stamp of its beat, both 5 bits wide, modulo 32. The stamp counter in the north
+band and the packer's counter leave reset on the same edge, so they always
+agree. A partial beat is flushed in merge cycle m once the age reaches
+``FLUSH_AGE`` = 24. The beat is presented on ``lkp_*`` in cycle m+3, or m+4
+when it is the second beat of a batch end, so an index waits at most
+24 + 3 + 1 = 28 cycles. This holds while every element reaches the packer
+within 21 cycles of its acceptance, which is 19 cycles of straight passage and
+at most 2 cycles of issue delay.
+
+Beats never mix batches, but a beat can hold the indices of several lists. The
+packer sends at most one beat per cycle, and a two-beat tail holds the second
+beat of a batch end.
 
 Output Elastic Buffer
 ---------------------
 
 Four 256x128 SRAMs side by side hold 256 beats of 512 bits. They are
 single-port, so in one cycle they either write a beat or read one. While the
-lookup engine takes beats, they pass through a flop head and the SRAMs stay
-idle. Under backpressure the arriving beats are written into the SRAMs, in
-order behind the head, and issue continues while beat credits last. A write
-always has priority over a read.
+lookup engine takes beats, the beats pass from an input register into a
+three-entry flop head, whose first entry is the output register, and the SRAMs
+stay idle. Once the head is full, every arriving beat is written into the
+SRAMs until they are empty again, so order is kept, and issue continues while
+beat credits last. A write always has priority over a read.
 
-When ``lkp_ready`` returns and the SRAMs hold beats, the buffer pauses issue.
+When ``lkp_ready`` is high and the SRAMs hold beats, the buffer pauses issue.
 The beats already in flight keep arriving and are written, and the SRAMs are
-read in the cycles without a write. Issue restarts early enough that the first
-new beat arrives just as the SRAMs become empty, and bypass then resumes.
+read in the cycles without a write. The pause is lifted in time for the first
+new beat to arrive as the SRAMs become empty. From the pause falling to that
+beat in the input register takes 23 cycles: 1 for the distributor's register
+on the pause (``PAUSE_DELAY``), 18 to the packer (``ISSUE_TO_PACKER``), 3 in
+the packer and 1 into the buffer. The pause is lifted when the beats in the
+SRAMs, plus twice the number of cycles in which beats issued before the pause
+can still arrive, fall below that time. A beat still to come counts twice,
+because its write also takes a cycle from the reads. If the SRAMs still hold
+beats once the refill time has passed, issue is paused again, and a stall
+during the pause lifts it so that issue continues while credits last.
 
-Let S be the length of a stall, F the cycles from issue to the buffer's input
-register (transport, lane, packer and that register, 20 cycles) and d the delay
-of the pause signal from the buffer to the distributor. The SRAMs collect about
-S beats during the stall. After it, the pause takes d cycles to act and the
-beats in flight arrive for F more cycles, so the SRAMs hold about ``S + d + F``
-beats before they can be read, and drain at one beat per cycle. Issue restarts
-``d + F`` cycles before they are empty, so it stops for about ``S + d + F``
-cycles in all, which is the input that the stall costs. At the present depths
-(d = 1) that is about S + 21 cycles, a figure for a backpressure run of the
-testbench to confirm. A stall longer than the credits cover also stops issue
-during the stall.
+The cost of a stall was measured on the output buffer alone with a stream of
+one beat per cycle:
+
+====================  ====================
+Stall (cycles)        Output cycles lost
+====================  ====================
+4                     27
+16                    39
+64                    87
+300                   301
+====================  ====================
+
+A stall of up to 64 cycles costs about 23 cycles more than its length, because
+the beats still in flight take the SRAM port from the reads, and full rate
+returns 26 cycles after the stall ends. A stall long enough to use up the beat
+credits stops issue during the stall itself and then costs only one cycle more
+than its length.
+
+Frequent short stalls are a known weakness of the single-port buffer with
+write priority. With ``lkp_ready`` high in a random 90% of cycles, only about
+55% of the cycles with ``lkp_ready`` high carry a beat, because after every
+stall the arriving beats keep taking the port from the reads.
 
 Length and Offset Queue
 -----------------------
 
-Two 256x64 SRAMs form even and odd banks of 512 entries, behind a flop front
-end that feeds the port. Up to two entries are written per cycle, one into each
-bank, and writes have priority over reads. An entry is stored as feature in
-bits [5:0], length in [21:6], offset in [53:22] and last in bit 54.
+Two 256x64 SRAMs form even and odd banks of 512 entries. Entries alternate
+between the banks in order, so the two entries of one cycle always go to
+different banks. Each entry is registered on arrival and written in the next
+cycle, and writes have priority over reads. A bank is read only in a cycle in
+which it is not written, into a three-entry flop head whose first entry drives
+``lkp_len_*``. An entry is stored as feature in bits [5:0], length in [21:6],
+offset in [53:22] and last in bit 54.
 
 
 Latency
@@ -346,32 +417,27 @@ transport to the slice                                           top          2
 lane, slice input register to slice output register              slice        12
 transport to the packer                                          top          2
 packer (gather, compaction, beat assembly)                       south band   3
-output buffer head and output register                           south band   2
+output buffer input register and output register                 south band   2
 element that fills a beat                                                     24
 longest wait of a partial beat                                   south band   4
 limit                                                                         28
 ===============================================================  ===========  ======
 
-A partial beat is sent once its oldest index reaches the flush age, and the
-wait is counted from acceptance, so every element stays within 28 cycles even
-if its issue was delayed. For the same reason an accepted beat must not wait
-long in the distributor. A beat is therefore accepted only into an empty
-buffer or behind a beat that has just arrived, so ``dma_ready`` is low while a
-beat is issued over several cycles. It is also low while issue is held by
-credits, by the buffer's drain or by a commit, and while the core is in
-reset. The limit also assumes that a list's descriptor is accepted
-no later than its first element.
+A partial beat is flushed at the age given under Packer, and the age is
+counted from acceptance, so an element whose issue was delayed still leaves
+within 28 cycles. The limit assumes that a list's descriptor is accepted no
+later than its first element.
 
 Known Limit
 -----------
 
-A beat that needs more issued cycles than the four cycles of margin cover
-exceeds the limit. Each pair of list starts takes one cycle, and each batch end
-takes two, because the cycle after it issues nothing. A beat of eight
-one-element batches needs eight output beats and 15 issued cycles, so its last
-element leaves after about 38 cycles. Any beat with four or more batch ends
-can exceed 28 cycles, and so can a long run of empty lists, since every two
-of them take a cycle. These cases are outside the limit and are not fixed.
+Beats whose elements need more issue delay than the flush age allows exceed
+the limit. Every pair of list starts beyond the first two in a beat takes one
+more issued cycle, and every batch end takes two, because the cycle after it
+issues nothing. A beat with two batch ends has been measured at 29 cycles, and
+a beat of eight one-element batches, which needs eight output beats and 15
+issued cycles, at 38. A long run of empty lists also delays issue, since every
+two of them take a cycle. These cases are outside the limit and are not fixed.
 
 
 Throughput
@@ -383,12 +449,13 @@ sustained workload, with lists of 20 elements on average, it must keep at
 least seven eighths of that. The costs of the rules are:
 
 =========================================  =============================================
-Event                                      Input cycles lost
+Event                                      Cost
 =========================================  =============================================
-beat with more than two list starts        1 for every further two starts
-batch end                                  1
-stall of S cycles that reaches the SRAMs   about S + 21
-table row commit                           about 25 after the open list ends
+beat with more than two list starts        1 input cycle for every further two starts
+batch end                                  1 input cycle
+stall of S cycles, up to 64                about S + 23 output cycles
+stall that uses up the beat credits        about S + 1 output cycles
+table row commit                           about 25 input cycles after the open list ends
 =========================================  =============================================
 
 At 20 elements per list most beats hold at most two list starts, so the
@@ -405,16 +472,28 @@ Every lane holds the tables of all 64 features, so any element can go to any
 lane. Tables are written over AXI4-Lite into a 256-bit staging register, one
 32-bit word at a time, and the write of a row's last word commits the row.
 
-A commit waits until the list tracker is between lists and every accepted
-element has left the lanes. During the wait the open list is completed, but no
-new list is started and the slots behind it stay in the beat buffer. Then
-one broadcast on the ``tbl_*`` bus writes the row into every lane of every
-slice in the same cycle, and a configuration row also updates the top's copy of
-max_length and ``table_size != 0``. Every element of a list started before the
-commit sees the old row, and every element of a later list sees the new one.
+A commit takes effect between lists. From the cycle in which the table loader
+takes the commit request, every beat accepted at ``dma_*`` is marked, and no
+list starts in a marked beat. Lists in beats accepted earlier still start, and
+the open list runs to its end, taking further beats from the DMA engine as it
+needs them, so a pending commit does not block the beats that the open list
+needs to finish. Once no list is open and the head beat, if there is one, is
+marked, ``dma_ready`` is held low and the loader waits until every issued
+element has left the lanes, 18 cycles after the last issue. Then one broadcast
+on the ``tbl_*`` bus writes the row into every lane of every slice in the same
+cycle. A configuration row also updates the top's copy of max_length and
+``table_size != 0``. The marks are then cleared, traffic resumes, and the
+committing write's B response follows.
 
-The slice registers ``tbl_write`` and writes every SRAM that the table code
-selects:
+Every list sees either the old row or the new one, for all of its elements and
+its length entry. A list is counted as accepted with the beat that holds its
+first element. Lists accepted before the committing write see the old row, and
+lists accepted on or after its B response see the new row. A list accepted in
+between may see either.
+
+The loader copies the staged row one cycle before it raises the write strobe
+and holds it until the next commit. The slice registers ``tbl_write`` and
+writes every SRAM that the table code selects:
 
 ==========  =======================================  ==================================================
 Table       SRAMs                                    Row and data
@@ -459,21 +538,30 @@ enable and ``test_mode`` as its test enable. Its edges therefore match those of
 the master's clock. It is a divided clock, synchronous to ``clk``, and the
 crossings between the two are timed paths with no synchronizers.
 
-The phase generator is a two-bit counter on ``test_clk``, held at 0 while
-``test_mode`` is 0. These two flops are the only unscanned flops of the unit,
-because they make the shift clocks. Its decoded states enable four clock gates
-on ``test_clk`` with their test enables tied low. At most one phase is high at
-a time, and all are low while ``test_clk`` is low.
+The phase generator is a two-bit counter on ``test_clk``, cleared by every
+``test_clk`` edge while ``test_mode`` is 0 and unknown until the first such
+edge. These two flops are the only unscanned flops of the unit, because they
+make the shift clocks. Its decoded states enable four clock gates on
+``test_clk`` with their test enables tied low. At most one phase is high at a
+time, and all are low while ``test_clk`` is low.
 
 Eight clock muxes (wrapper ``ftu_clock_mux``) at the die centre drive the four
 slice clocks and the four top group clocks. Clock k is ``clk`` when
 ``test_mode`` is 0, ``shift_clk{k}`` when ``test_mode`` and ``scan_en`` are 1,
 and the phase 0 pulse when ``test_mode`` is 1 and ``scan_en`` is 0. Slice k
 runs on slice clock k through its single ``clk`` port in every mode. The top's
-flops are split into four groups by quadrant: north-west 0, north-east 1,
-south-west 2 and south-east 3. The pass-through's first stage is in group 0
-and its second in group 1, and the AXI4-Lite logic runs on ``axi_clk`` from
-group 0.
+flops are split into four groups by quadrant, and each transport stage belongs
+to the group of the quadrant that it sits in.
+
+=====  ==========  ==================================================================
+Group  Quadrant    Contents
+=====  ==========  ==================================================================
+0      north-west  reset pin registers, descriptor queue, distributor, slots 0, 1, 4
+                   and 5, AXI4-Lite slave on ``axi_clk``, first pass-through stage
+1      north-east  slots 2, 3, 6 and 7, table loader, second pass-through stage
+2      south-west  tag delay line, packer, length and offset queue
+3      south-east  entry builder, output elastic buffer
+=====  ==========  ==================================================================
 
 
 Resets
@@ -483,9 +571,9 @@ Resets
 active low and synchronous to their clock at the pins, since the chip's reset
 controller synchronizes them, and both are timed inputs. Each is registered
 once at the pin, and the registered reset clears the handshake outputs of its
-ports in the next cycle. The core reset is then pipelined to the top groups and
-to the slices, which register it once more. Every flop has a synchronous reset
-or none, so every flop is a plain scan flop. SRAM contents survive both resets.
+ports in the next cycle. The core reset is then registered once more in each
+top group and once more in each slice. Every flop has a synchronous reset or
+none, so every flop is a plain scan flop. SRAM contents survive both resets.
 
 A core reset alone drops every element, descriptor, beat, length entry and
 credit in flight. The AXI4-Lite side keeps its staging register and a pending
@@ -510,23 +598,21 @@ Reset                     Minimum length          Equal to
 Every stage of the core must be in reset in one common cycle. Otherwise an
 element, a tag or a credit could pass from a stage that has already left reset
 into one that has not yet entered it. The pin register's output clears the
-port handshakes and the south band. One register later in each top group it
-clears the distributor, the transport stages and the table loader, and the
-slices register it once more before they clear their lanes, whose valid flops
-are reset stage by stage. The reset therefore reaches every core flop within
-three cycles of the pin register, and a reset of three cycles is the least
-that holds all of them in reset together. The required 16 cycles leave room
-for further distribution stages, should the reset tree of a slice need them.
-The RTL must confirm the depth of three cycles.
+port handshakes, the packer, the output buffer and the length queue. One
+register later in each top group it clears the rest of the top, and the slices
+register it once more before they clear every valid flop of their lanes at
+once. The reset therefore passes three register levels, and a reset of three
+cycles is the least that holds every stage in reset together. The required 16
+cycles leave room for further distribution stages, should the reset tree of a
+slice need them.
 
 The AXI reset clears the handshakes, the staging register and the commit
-request one ``axi_clk`` cycle after its pin register. A commit that the core
-has already taken must then finish its row write and see the request
-withdrawn before a new request can arrive, or the new request would be answered
-by the old commit's completion. The core needs up to six ``clk`` cycles (three
-``axi_clk`` cycles) for that, so the reset must last five ``axi_clk`` cycles,
-and the required 8 leave three to spare. The RTL must confirm the six cycles of
-the table loader.
+request one ``axi_clk`` cycle after its pin register, so two ``axi_clk``
+cycles are the least. A commit that the core has already taken finishes its
+row write within six ``clk`` cycles, and the AXI4-Lite slave accepts no write
+until the table loader is idle again. No new request can therefore be answered
+by the old commit's completion, whatever the length of the reset. The required
+8 cycles leave room for a deeper reset tree.
 
 
 Modes and Scan
@@ -543,29 +629,41 @@ capture      ``test_mode`` 1, ``scan_en`` 0      ``test_clk``, ``capture_clk``
 Every flop is scanned, the pass-through flops included, except the two flops
 of the phase generator. ASAP7 scan flops have no asynchronous reset and only an
 inverted output, so the RTL uses synchronous resets and the chains invert.
-Slice k shifts on ``shift_clk{k}`` and each top group on the phase of its
-quadrant, so the four phases step 1 ns apart and each edge moves only the flops
-of one slice and one top group. Capture runs every flop on the phase 0 pulse
-at 250 MHz. The SRAM wrappers hold the SRAMs' chip enables low while
-``test_mode`` is 1, so the SRAMs neither draw access power nor write during
-test, and the write-data timing exception of the table bus holds in every
-mode. Any clock gate that synthesis adds takes ``scan_en`` on its test enable.
+Slice k shifts on ``shift_clk{k}`` and top group k on the same phase, so the
+four phases step 1 ns apart and each edge moves only the flops of one slice
+and one top group. Capture runs every flop on the phase 0 pulse at 250 MHz.
+The SRAM wrappers hold the SRAMs' chip enables low while ``test_mode`` is 1, so
+the SRAMs neither draw access power nor write during test, and the write-data
+timing exception of the table bus holds in every mode. Any clock gate that
+synthesis adds takes ``scan_en`` on its test enable.
 
 Chains stay within one shift phase. A chain may cross to the next phase only
 through a lockup latch, because a step of two phases or more is a race that
 timing analysis does not show, and the present design needs none. Chains are
-stitched by placement after global placement, hold at most 400 flops, are
-balanced within 5% over the whole unit, and no shift edge may carry more than
-30% of the unit's flops. Each slice has its own chains on its ``scan_in`` and
-``scan_out`` ports, which the top brings out to its own ports. The chain counts
-(``SLICE_SCAN_CHAINS`` and ``TOP_OWN_SCAN_CHAINS``) are set from the flop count
-of the first synthesis as the flop count divided by 400, rounded up, and then
-evened out between the levels.
+stitched by placement after global placement and hold at most 400 flops.
+Every chain is within 5% of the mean chain length of the whole unit, and no
+shift edge may carry more than 30% of the unit's flops. Each slice has its own
+chains on its ``scan_in`` and ``scan_out`` ports, which the top brings out to
+its own ports. The top's chains are shared out between its groups in
+proportion to their flops. The chain counts are the package constants
+``SLICE_SCAN_CHAINS`` (9) and ``TOP_OWN_SCAN_CHAINS`` (29), set from the flop
+counts of the first synthesis:
 
-With F_s flops in a slice and F_k in top group k, phase k carries
-``F_s + F_k`` of ``4 F_s + F_top`` flops. The groups are balanced so that
-``F_s + F_k`` stays within 30% of the total, which allows a top group at most
-``0.2 F_s + 0.3 F_top`` flops. The flop counts wait for the first synthesis.
+===============  =====  ======  ======  =============
+Chains of        Phase  Flops   Chains  Longest chain
+===============  =====  ======  ======  =============
+slice k          k      3,371   9       375
+top group 0      0      3,066   8       384
+top group 1      1      2,511   7       359
+top group 2      2      2,223   6       371
+top group 3      3      2,861   8       358
+===============  =====  ======  ======  =============
+
+The 24,145 scanned flops in 65 chains give a mean of 371.5 flops, so every
+chain must hold between 353 and 390. The phase with the most flops is phase 0,
+with slice 0 and group 0, which carries 3,371 + 3,066 = 6,437 of the unit's
+24,147 flops, or 26.7%. The ports of each chain are listed in *Brachium-FTU
+Interface*, section Scan Ports.
 
 
 Floorplan and Clocking
@@ -573,7 +671,7 @@ Floorplan and Clocking
 
 ::
 
-                  north edge: dma_*, s_axi_*, axi_phase, clocks, resets
+           north edge: dma_*, s_axi_*, axi_phase, clocks, resets, test
      +---------------------------------------------------------------+
      | north band: input buffer, distributor, AXI4-Lite, tables      |
      |   pool_in -> first stage (west)  ...  second stage (east) ->  |
@@ -582,22 +680,27 @@ Floorplan and Clocking
      +----------------------------+----+-----------------------------+
      | u_slice2 (R0)              | cc | u_slice3 (MY)               |
      +----------------------------+----+-----------------------------+
-     | south band: packer, 4 x 256x128 buffer, 2 x 256x64 queue      |
+     | south band: 2 x 256x64 queue        4 x 256x128 buffer        |
      +---------------------------------------------------------------+
-                  south edge: lkp_*
+                  south edge: lkp_len_* (west), lkp_* (east)
 
 The slices sit 2x2 with the centre channel (cc) between the columns and a
 second channel between the rows. Slices 1 and 3 are mirrored (MY) so that the
 inner edges of all four face the centre. The clock muxes and the phase
 generator sit where the channels cross, and each slice's ``clk`` pin is on its
 inner edge, so the four slice clocks have trunks of equal length. The
-``dma_data`` pins are grouped above the slice column that their lanes sit in.
+``dma_data`` pins of each lane stand above that lane in its slice column.
 The lane buses of the bottom row run over the top-row slices, and those of the
 top row over the bottom-row slices, on M7.
 
 The pass-through runs west to east along the north band on M4 and M6, with its
 first stage at the west end and its second at the east end. Its 530 wires cross
 the vertical lane buses at right angles instead of sharing their channels.
+
+The south band holds the length and offset queue's two SRAMs in its west half
+and the output buffer's four in its east half, each pair facing across a
+16.2 um channel that holds its read logic. ``lkp_len_*`` leaves below the
+queue and ``lkp_*`` below the buffer.
 
 Slices route on M1 to M5 and bring their supply out as M5 straps. The top
 routes on M1 to M7, with M6 and M7 over the slices, and M8 and M9 carry the
@@ -607,17 +710,38 @@ Slice
 -----
 
 Slice utilization is 62% at the start of placement, counted as the flow and
-sign-off count it (cells, taps and macros over the core). The twelve SRAMs
-take 17,460 um2 (four 64x256 of 33.25 x 46.8 um and eight 256x128 of 16.72 x
-84 um). With the first estimate of 9,500 um2 of cells, the slice core is
-(17,460 + 9,500) / 0.62 = 43,500 um2. The slice outline adds 2 um around the
-core, and its shape follows from the die ratio below.
+sign-off count it (cells, taps and macros over the core). The core fills the
+whole slice outline. The floorplan derives the core from the synthesized
+netlist at every run, with these figures for the present one:
 
-Lane 0 takes the west half of the slice and lane 1 the east half, mirrored.
-Each lane's separator SRAM sits beside its second-level SRAMs, because the
-separator read, the compares and the encoder feed the second-level address.
-SRAM pins face the lane logic, macros use only R0, MX, MY and R180, and the
-pin-access channels are kept clear.
+=====================  ================
+Item                   Area
+=====================  ================
+standard cells         4,876 um2
+twelve SRAMs           17,460 um2
+taps                   0.6% of the core
+core for 62%           36,380 um2
+=====================  ================
+
+The standard cells are those of the synthesized netlist, with every flop
+counted as the scan flop that replaces it. The SRAMs are counted by their LEF
+outlines, four 64x256 of 33.25 x 46.8 um and eight 256x128 of 16.72 x 84 um,
+which are larger than the 17,077 um2 of Liberty area that synthesis reports.
+Taps stand every 25 um along each row and at each end of a row. The core is
+therefore (4,876 + 17,460) / (0.62 - 0.006) = 36,380 um2. The slice's shape
+follows from the die ratio below, and the result is rounded to a grid of
+0.432 um across and 2.16 um up, which holds whole sites, rows and M4 and M5
+tracks at both levels.
+
+Each lane keeps its six SRAMs at its own end of the slice, lane 0 in the west
+and lane 1 mirrored in the east. The four second-level SRAMs stand along the
+south edge of the slice in two facing pairs, each pair around a 16.2 um
+pin-access channel that holds the read-data logic. The separator and
+configuration SRAMs stand along the north edge above them, the separator with
+its pins toward the second-level channels and the configuration SRAM with its
+pins toward the lane logic in the middle. The channels are 300 sites wide, so
+that their rows, less the halos, stay over the 14 um that taps need. Macros
+use only R0, MX, MY and R180.
 
 Die
 ---
@@ -634,18 +758,20 @@ The die is derived from the bottom up and is 1.2 times wider than tall.
 
 With slice width w and height h, the die is ``W = 2w + 12`` wide and
 ``H = 30 + 2h + 12 + 94`` tall, and ``W = 1.2 H`` gives ``w = 1.2 h + 75.6``.
-With the slice core ``(w - 4)(h - 4) = 43,500 um2`` this gives the first
-estimate:
+With the slice core ``w h = 36,380 um2`` this gives ``w = 250.1 um`` and
+``h = 145.4 um``, and after rounding to the grid:
 
-====================  ==================  =================
-Item                  Size                Area
-====================  ==================  =================
-slice core            270 x 161 um        43,500 um2
-slice outline         274 x 165 um        45,200 um2
-die                   560 x 466 um        0.261 mm2
-====================  ==================  =================
+====================  ========================  ============
+Item                  Size                      Area
+====================  ========================  ============
+slice                 250.128 x 144.720 um      36,199 um2
+die                   512.244 x 425.250 um      0.218 mm2
+====================  ========================  ============
 
-These sizes will be derived again from the cell area of the first synthesis.
+The slice's utilization comes to 62.3%. The die's edges are rounded down to
+the site and row grid, which leaves a centre channel of 11.988 um, a channel of
+11.88 um between the rows, a north band of 29.97 um and a south band of
+93.96 um. The die is 1.205 times wider than tall.
 
 
 Power and IR Drop
@@ -682,8 +808,8 @@ Level               SRAM power, one access      SRAM power, shift
 whole unit          99.6 mW                     2.70 mW
 ==================  ==========================  ==================
 
-The logic power, and with it the peak functional power, waits for the first
-synthesis and the workload's activity.
+The logic power, and with it the peak functional power, waits for the
+workload's activity on the final netlist.
 
 
 SRAM Models
