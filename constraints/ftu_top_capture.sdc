@@ -1,0 +1,42 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name test_clk -period 1000 [get_ports test_clk]
+
+# phase 0 gate
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  if {[string match *g_phase?0?* [get_full_name $gate]]} {
+    set first_phase [get_pins -of_objects $gate -filter "direction == output"]
+  }
+}
+
+# in capture every slice and group takes the phase 0 gate's pass of the
+# first test_clk pulse in every four, a 500 ps pulse every 4 ns.
+create_generated_clock -name capture_clk -source [get_ports test_clk] -edges {1 2 9} $first_phase
+
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# test_mode high selects the test clocks and holds the SRAMs idle
+set_case_analysis 1 [get_ports test_mode]
+# scan_en low makes every scan flop capture its D input, all on phase 0
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation, wider on the typical-only SRAM views
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# port budgets, a quarter of the capture period each way
+set outside [at_mean_arrival capture_clk]
+set inputs [get_ports * -filter "direction == input"]
+set inputs [lsearch -all -inline -not -exact $inputs [get_ports test_clk]]
+set_input_delay {*}$outside -max 1000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 1000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
