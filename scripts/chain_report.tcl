@@ -72,7 +72,7 @@ proc scan_source {net} {
     }
     set inst [$driver getInst]
     set cell [cell_of $inst]
-    if {[regexp {^(BUF|HB|INV)} $cell]} {
+    if {[regexp {^(CK)?(BUF|HB|INV)} $cell]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^(DHL|DLL)} $cell]} {
       lappend latches $inst
@@ -96,9 +96,9 @@ proc clock_source {net through_gates} {
     }
     set inst [$driver getInst]
     set cell [cell_of $inst]
-    if {[regexp {^(BUF|HB)} $cell]} {
+    if {[regexp {^(CK)?(BUF|HB)} $cell]} {
       set net [[$inst findITerm A] getNet]
-    } elseif {[string match INV* $cell]} {
+    } elseif {[regexp {^(CK)?INV} $cell]} {
       set inverted [expr {!$inverted}]
       set net [[$inst findITerm A] getNet]
     } elseif {$through_gates && [string match ICG* $cell]} {

@@ -1,0 +1,127 @@
+BUILD := $(CURDIR)/build
+NUM_CORES ?= 8
+
+include tools/flow.mk
+
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-check
+.PHONY: top-synth top-floorplan top-place top-check
+
+# sources of each level, as its design description lists them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+SRAM_VIEWS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+
+# a stage runs again only when the content of its inputs changes. Its stamp
+# holds the checksum of those inputs, and a later stage lists that stamp
+# among its own inputs.
+# $(1) stamp, $(2) input files, $(3) commands
+define stage
+	@mkdir -p $(dir $(1))
+	@sum=$$(cat $(2) | sha256sum | cut -c1-64); \
+	if [ "$$sum" = "$$(cat $(1) 2>/dev/null)" ]; then \
+	  echo "$(notdir $(basename $(1))) is up to date"; \
+	else \
+	  rm -f $(1); \
+	  ( $(3) ) && echo $$sum > $(1); \
+	fi
+endef
+
+# per level: stamps, inputs and results
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_RTL := $(call design_files,$(1))
+$(1)_RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
+$(1)_SDC := $(wildcard constraints/$(1)_*.sdc)
+$(1)_FLOW := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(wildcard flow/*.tcl) tools/flow.mk
+endef
+$(eval $(call level_rules,ftu_slice))
+$(eval $(call level_rules,ftu_top))
+
+# pictures and the floorplan check, by the open tool from DEF
+# $(1) DEF, $(2) picture, $(3) LEF views of hardened blocks
+draw_image = IMAGE_DEF=$(1) IMAGE_FILE=$(2) IMAGE_LEFS="$(LAYOUT_LEFS) $(3)" \
+  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(2:.png=.log) 2>&1
+
+# $(1) level, $(2) stage, $(3) DEF, $(4) chain file or nothing, $(5) LEF views of hardened blocks,
+# $(6) their chain file
+check_floorplan = CHECK_LEVEL=$(1) CHECK_STAGE=$(2) CHECK_DEF=$(3) CHECK_LEFS="$(LAYOUT_LEFS) $(5)" \
+  $(if $(4),CHECK_CHAINS=$(4)) $(if $(6),CHECK_BLOCK_CHAINS=$(6)) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# slice
+slice-synth:
+	$(call stage,$(ftu_slice_DIR)/synth.sum,designs/ftu_slice.json $(ftu_slice_RTL) $(ftu_slice_SDC) tools/synth.tcl tools/flow.mk,\
+	  $(call run_synthesis,ftu_slice,$(ftu_slice_DIR)/synth,constraints/ftu_slice_func.sdc,$(ftu_slice_RTL),$(SRAM_VIEWS)))
+
+slice-floorplan: slice-synth
+	$(call stage,$(ftu_slice_DIR)/floorplan.sum,$(ftu_slice_DIR)/synth/ftu_slice.v $(ftu_slice_SDC) $(ftu_slice_FLOW),\
+	  $(call run_orfs,ftu_slice,do-yosys do-1_synth do-floorplan))
+
+slice-place: slice-floorplan
+	$(call stage,$(ftu_slice_DIR)/place.sum,$(ftu_slice_DIR)/floorplan.sum $(ftu_slice_FLOW),\
+	  $(call run_orfs,ftu_slice,do-place) && \
+	  $(call write_def,ftu_slice,$(ftu_slice_RESULTS)/2_floorplan.odb,$(ftu_slice_DIR)/floorplan.def) && \
+	  $(call write_def,ftu_slice,$(ftu_slice_RESULTS)/3_place.odb,$(ftu_slice_DIR)/place.def) && \
+	  cp $(ftu_slice_RESULTS)/scan_chains.tsv $(ftu_slice_DIR)/ftu_slice.scan_chains.tsv && \
+	  $(call report_place,ftu_slice,$(ftu_slice_RESULTS)/3_place.odb,constraints/ftu_slice_func.sdc,$(SRAM_VIEWS)) && \
+	  $(call draw_image,$(ftu_slice_DIR)/place.def,$(ftu_slice_DIR)/place.png))
+
+# The views that the top reads are written from an SDC without driving
+# cells, whose delay would otherwise be counted into every arc of the view.
+slice-abstract: slice-place
+	$(call stage,$(ftu_slice_DIR)/abstract.sum,$(ftu_slice_DIR)/place.sum flow/abstract.tcl tools/flow.mk,\
+	  grep -v set_driving_cell constraints/ftu_slice_func.sdc > $(ftu_slice_DIR)/abstract.sdc && \
+	  $(call write_abstract,ftu_slice,$(ftu_slice_RESULTS)/3_place.odb,$(ftu_slice_DIR)/abstract.sdc,$(SRAM_VIEWS)))
+
+slice-check: slice-place
+	$(call check_floorplan,ftu_slice,floorplan,$(ftu_slice_DIR)/floorplan.def)
+	$(call check_floorplan,ftu_slice,place,$(ftu_slice_DIR)/place.def,$(ftu_slice_DIR)/ftu_slice.scan_chains.tsv)
+
+# top, with the slices as hardened blocks
+SLICE_VIEWS := $(ftu_slice_DIR)/ftu_slice_slow.lib
+SLICE_LEF := $(ftu_slice_DIR)/ftu_slice.lef
+
+top-synth: slice-abstract
+	$(call stage,$(ftu_top_DIR)/synth.sum,designs/ftu_top.json $(ftu_top_RTL) $(ftu_top_SDC) $(SLICE_VIEWS) tools/synth.tcl tools/flow.mk,\
+	  $(call run_synthesis,ftu_top,$(ftu_top_DIR)/synth,constraints/ftu_top_func.sdc,$(ftu_top_RTL),$(SRAM_VIEWS) $(SLICE_VIEWS),ftu_slice))
+
+include tools/equiv.mk
+
+top-floorplan: top-synth
+	$(call stage,$(ftu_top_DIR)/floorplan.sum,$(ftu_top_DIR)/synth/ftu_top.v $(ftu_top_SDC) $(ftu_top_FLOW) $(ftu_slice_DIR)/abstract.sum,\
+	  $(call run_orfs,ftu_top,do-yosys do-1_synth do-floorplan))
+
+top-place: top-floorplan
+	$(call stage,$(ftu_top_DIR)/place.sum,$(ftu_top_DIR)/floorplan.sum $(ftu_top_FLOW),\
+	  $(call run_orfs,ftu_top,do-place) && \
+	  $(call write_def,ftu_top,$(ftu_top_RESULTS)/2_floorplan.odb,$(ftu_top_DIR)/floorplan.def) && \
+	  $(call write_def,ftu_top,$(ftu_top_RESULTS)/3_place.odb,$(ftu_top_DIR)/place.def) && \
+	  cp $(ftu_top_RESULTS)/scan_chains.tsv $(ftu_top_DIR)/ftu_top.scan_chains.tsv && \
+	  $(call report_place,ftu_top,$(ftu_top_RESULTS)/3_place.odb,constraints/ftu_top_func.sdc,$(SRAM_VIEWS) $(SLICE_VIEWS)) && \
+	  $(call draw_image,$(ftu_top_DIR)/place.def,$(ftu_top_DIR)/place.png,$(SLICE_LEF)))
+
+top-check: top-place
+	$(call check_floorplan,ftu_top,floorplan,$(ftu_top_DIR)/floorplan.def,,$(SLICE_LEF))
+	$(call check_floorplan,ftu_top,place,$(ftu_top_DIR)/place.def,$(ftu_top_DIR)/ftu_top.scan_chains.tsv,$(SLICE_LEF),$(ftu_slice_DIR)/ftu_slice.scan_chains.tsv)
+include scripts/checks.mk
+
+# function, early sign-off and the continuous-integration set
+.PHONY: model-check slice-function top-function slice-early top-early ci
+
+model-check:
+	python3 model/ftu_model.py --self-test
+	python3 model/gen_cases.py --check
+
+slice-function:
+	signoff run signoff/ftu_slice.toml --only lock,design,bench,mutants --out build/signoff/ftu_slice.function
+
+top-function:
+	signoff run signoff/ftu_top.toml --only lock,design,bench,mutants --out build/signoff/ftu_top.function
+
+slice-early: slice-place
+	signoff run signoff/ftu_slice.toml --early $(ftu_slice_DIR)/place.def
+
+top-early: top-place
+	signoff run signoff/ftu_top.toml --early $(ftu_top_DIR)/place.def
+
+ci: model-check reset-xcheck slice-function top-function \
+    slice-check slice-equiv slice-early slice-targets \
+    top-check top-equiv top-early top-targets
