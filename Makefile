@@ -125,3 +125,10 @@ top-early: top-place
 ci: model-check reset-xcheck slice-function top-function \
     slice-check slice-equiv slice-early slice-targets \
     top-check top-equiv top-early top-targets
+
+# the README's picture, drawn from the placed top at 0.7 um a pixel
+.PHONY: picture
+picture: top-place
+	mkdir -p doc/images
+	IMAGE_RESOLUTION=0.7 $(call draw_image,$(ftu_top_DIR)/place.def,$(ftu_top_DIR)/readme.png,$(ftu_slice_DIR)/ftu_slice.lef)
+	cp $(ftu_top_DIR)/readme.png doc/images/ftu_top_place.png

@@ -1,0 +1,143 @@
+Runs
+====
+
+Every run that decided something is listed here. Timing is at the slow corner
+in functional mode with 22 ps of setup uncertainty, from the flow's own
+estimate after placement (no clock tree, wires estimated), unless a row says
+otherwise. Areas are standard-cell and macro area as the flow reports it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - note
+   * - S1
+     - slice
+     - synthesis
+     - +9 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 21,649
+     - 34,525 cells, 3,371 flops at two lanes; one lane gives 16,838 cells
+   * - S2
+     - top
+     - synthesis
+     - +1 (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 101,957 with slices
+     - 35,055 own cells, 10,688 flops
+   * - P1
+     - slice
+     - placement
+     - -45
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 22,488
+     - one repair pass, SLVT 30 to 38%
+   * - P2
+     - top
+     - placement
+     - -57.9
+     - -2,357
+     - +0.4
+     - n/a
+     - n/a
+     - 159,099
+     - entry builder, descriptor queue and slice outputs
+   * - P3
+     - both
+     - placement
+     - +20.2 / +2.3
+     - 0 / 0
+     - +3.6 / +9.2
+     - n/a
+     - n/a
+     - 22,810 / 159,075
+     - 9 and 29 chains, 357 to 384 flops
+   * - P4
+     - both
+     - placement
+     - +13.5 / +1.6
+     - 0 / 0
+     - +3.4 / +1.5
+     - n/a
+     - n/a
+     - 22,995 / 159,050
+     - 12 and 38 chains, 277 to 287 flops
+   * - B1
+     - top
+     - bench on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - sustained 96.5%, latency 27 cycles on the workload
+
+The records below give cause and fix for the runs that changed something.
+
+S1 and S2, first synthesis
+--------------------------
+
+The slice synthesized to 34,525 cells with two lanes, about half of the plan's
+70,000, and to 16,838 with one. ``LANES_PER_SLICE`` stays at 2, the value in
+range nearest the plan. The top's own logic came to 35,055 cells. The SRAMs are
+17,077 um2 of the slice's 21,649 um2, so the slice core is set by its macros.
+The chain counts were first set from these flop counts.
+
+P1 and P2, first placements
+---------------------------
+
+A single repair pass at placement left the slice at 30 to 38% SLVT, over the
+28% limit. Repair now runs a pass without SLVT, then one with it, and swaps
+SLVT cells with 60 ps and then 40 ps of slack back to LVT (``flow/place_repair.tcl``).
+At the top the worst paths were the per-feature max_length lookup in the entry
+builder (-48 ps), ``dma_len_valid`` to ``dma_len_ready`` behind the 300 ps
+input budget (-47 ps) and slice outputs with 454 ps slew into long top nets
+(-24 ps). The AXI clock gate was moved out of the channel crossing because its
+enable, with a 370 ps budget on ``axi_phase``, missed by 112 ps there.
+
+.. code-block:: text
+
+   worst slack max -57.9
+   tns max -2356.8
+
+P3, chain balance
+-----------------
+
+With 9 chains a slice and 29 in the top, the top's chains ran 357 to 384 flops,
+7.5% apart, which the floorplan check rejects. With 12 and 38 (split 11, 9, 8
+and 10 over the four top groups by their flop counts) they run 277 to 287.
+
+P4, chain check through repair inverters
+----------------------------------------
+
+After placement repair the slice check failed with
+``chain 0 is broken before g_lane[0].u_lane.u_bucket_search.value_key_l6[14]``.
+Repair had put an inverter pair (``CKINVDCx16`` and ``INVx2``) on that scan
+path. The checks followed only cells whose names start with ``INV`` or ``BUF``,
+so the trace stopped at the clock-class inverter. Both chain checks now follow
+``CK`` inverters and buffers. Note that repair uses clock-class cells on data
+paths, which costs area; it is not barred yet.
+
+Not run yet
+-----------
+
+Clock trees, routing, GDS, hold repair, IR analysis and the whole sign-off run
+have not been done at either level.

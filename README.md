@@ -1,0 +1,84 @@
+# Brachium-FTU
+
+Brachium-FTU is the feature transform unit of a recommendation inference
+accelerator. It takes ragged feature lists from the DMA engine as a 512-bit
+stream of eight elements a beat, bucketizes dense FP32 values (optionally after
+log and clamp normalization) or hashes sparse 64-bit IDs into each feature's
+table, truncates each list to its maximum length, and sends the indices with
+per-list lengths and offsets to the embedding lookup engine. It is built in
+ASAP7 for 1.35 GHz at SS, 0.63 V, 100 C: four hardened slices (`ftu_slice`, two
+lanes and twelve SRAMs each) in a 2x2 array inside a top level (`ftu_top`) that
+holds the distributor, the packer, the output queues, the AXI4-Lite table loader,
+a 530-bit pass-through and the clock and scan logic. The specification is
+[doc/specification.rst](doc/specification.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), and the chip's side is in
+[doc/integration.rst](doc/integration.rst).
+
+![The placed top level: four slices, the north band, the centre channels and the south band with the output buffer and queue SRAMs](doc/images/ftu_top_place.png)
+
+The picture is drawn by `make picture` from the placed top level.
+
+## Status
+
+The design is **not signed off**. Both levels are synthesized at full size and
+placed on their floorplans at 740.7 ps. Clock trees, routing, GDS and the
+whole sign-off run have not been done yet. The figures below come from the
+runs in [runs/README.rst](runs/README.rst), made at the commit that carries this
+README.
+
+| target (the specification's) | limit | measured | where |
+|---|---|---|---|
+| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +13.5 ps, top +1.6 ps, functional mode after placement | run P4 |
+| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | not measured (no clock tree yet) | |
+| sustained throughput | at least 87.5% | 96.5% (`+test=workload`) | run B1 |
+| latency without backpressure | at most 28 cycles | 27 on the workload; 31 on a directed case of several batch ends in one beat (open) | run B1 |
+| SLVT instances | at most 28% | 19.7% slice, 0.3% top, 15.4% unit, after placement | run P4 |
+| hold buffers | under 7% of cell area | not measured (no hold repair yet) | |
+| slice starting utilization | 62% | 62.0% (63.5% after placement) | run P4 |
+| plain top channels | at most 12 um | 11.88 um | run P4 |
+| scan chains | at most 400 flops, within 5% | 86 chains of 277 to 287 flops, 2.1% from the mean | run P4 |
+| flops on one shift edge | at most 30% | 26.6% | run P4 |
+| static IR drop | 3% a rail at 1.25 times peak | not measured | |
+
+Closed: the specification, the reference model, the full RTL, the testbench
+(12 runs), the constraints of both levels in the three modes, synthesis,
+floorplan, power grid, scan insertion and placement of both levels, the
+equivalence proof of the placed slice against the RTL, and the project's own
+checks of SLVT share, chains and shift-edge share, floorplan and reset.
+Open items stand in [signoff/pending](signoff/pending) with their figures.
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It checks the reference model, runs the four-state reset check, runs the sign-off
+command's lock, design, bench and mutant checks at both levels, synthesizes,
+floorplans and places both levels at full size, proves the placed netlists equal
+to the RTL, runs the early sign-off on the placed layouts, and holds them to the
+floorplan, scan and Vt targets. Single stages are `make slice-place`,
+`make top-place`, `make slice-equiv` and so on; a stage is redone only when the
+content of its inputs changes. Results go to `build/`.
+
+The project needs the installed sign-off command `signoff` (its verdict
+SIGNOFF PASS is the only sign-off), OpenROAD-flow-scripts with the ASAP7
+platform, OpenROAD, Verilator and Python 3. The synthesis, layout, simulation
+and equivalence tools, and which step each runs, are listed in
+[tools/README.rst](tools/README.rst).
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `macros/` | simulation models of the kit's SRAMs (a write replaces the word) and of its clock-gate cell |
+| `model/` | bit-exact reference model and the generator of `tests/cases/` |
+| `tb/` | self-checking top-level testbench |
+| `constraints/` | SDC of each level and mode |
+| `flow/` | flow configuration and the floorplan, power grid, scan and repair scripts |
+| `scripts/` | the project's own checks |
+| `designs/`, `signoff/` | sign-off descriptions, configurations, locked limits and open items |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table and run records |
+| `tools/` | tool bindings and their notes |
