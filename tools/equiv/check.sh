@@ -38,6 +38,14 @@ grep -h "^equivalence:" "$work/netlist.log"
 # synthesis stages guide the search
 cp -rL "${EQUIV_STAGES:?}" "$work/in/stages"
 
+# the stages name hardened blocks without defining them, so each gets the
+# reference's box definitions, or the search cannot read it
+if [ -n "${EQUIV_BOXES:-}" ]; then
+  for stage in "$work"/in/stages/*.v; do
+    tail -n +2 "$work/in/ref.v.boxes" >> "$stage"
+  done
+fi
+
 # glitches and crossings go unchecked with several clocks
 clock_list=
 for clock in ${EQUIV_CLOCKS:?}; do
