@@ -87,13 +87,18 @@ module ftu_axi_slave
 
   // The word that commits is written into the staging register on the same
   // edge as the request, and the row is then held until the response.
+  // Byte lanes are decoded at fixed positions. Yosys writes a part-select
+  // with a variable base back out at a negative offset, which Verilator
+  // takes as offset 0.
   always_ff @(posedge clk) begin
     if (rst) begin
       staging <= '0;
     end else if (write_pending && write_to_table) begin
-      for (int b = 0; b < 4; b++) begin
-        if (write_strobe[b]) begin
-          staging[32*write_word + 8*b +: 8] <= write_data[8*b +: 8];
+      for (int w = 0; w < 8; w++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (write_word == 3'(w) && write_strobe[b]) begin
+            staging[32*w + 8*b +: 8] <= write_data[8*b +: 8];
+          end
         end
       end
     end
