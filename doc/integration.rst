@@ -74,7 +74,7 @@ A pattern is applied as follows.
 2. Set ``test_mode`` and ``scan_en`` to 1.
 3. Shift by running ``test_clk`` at 1 GHz in frames of four cycles. Phase k
    pulses in cycle k of every frame, so every chain moves one bit per frame,
-   and the longest chain, of 384 flops, loads in 384 frames (1.54 us).
+   and the longest chain, of 287 flops, loads in 287 frames (1.15 us).
 4. Stop ``test_clk`` low and set ``scan_en`` to 0.
 5. Capture by running one frame. Every flop captures on the pulse of its first
    cycle.
@@ -121,7 +121,7 @@ north       ``dma_*``                                              543
 north       ``s_axi_*``, ``s_axi_aresetn``                         115
 north       ``clk``, ``rst_n``, ``axi_phase``, ``test_clk``,       6
             ``test_mode``, ``scan_en``
-north       ``scan_in``, ``scan_out``                              130
+north       ``scan_in``, ``scan_out``                              172
 south       ``lkp_*``                                              576
 west        ``pool_in``, within the north band on M4 and M6        530
 east        ``pool_out``, within the north band on M4 and M6       530

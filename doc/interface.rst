@@ -15,7 +15,7 @@ Top Ports
 
 Every output comes straight from a flop, apart from ``scan_out`` and the upper
 halves of the ``lkp_data`` slots, which are tied to 0. ``TOP_SCAN_CHAINS`` is a
-constant of the package ``ftu_pkg`` and is 65.
+constant of the package ``ftu_pkg`` and is 86.
 
 =======================  =====  ===================  =========  ==============================================
 Port                     Dir    Width                Clock      Description
@@ -91,14 +91,14 @@ that pulse's rising edge.
 ==============  ================  =====  ======
 Ports           Chains of         Phase  Chains
 ==============  ================  =====  ======
-0 to 8          ``u_slice0``      0      9
-9 to 17         ``u_slice1``      1      9
-18 to 26        ``u_slice2``      2      9
-27 to 35        ``u_slice3``      3      9
-36 to 43        top group 0       0      8
-44 to 50        top group 1       1      7
-51 to 56        top group 2       2      6
-57 to 64        top group 3       3      8
+0 to 11         ``u_slice0``      0      12
+12 to 23        ``u_slice1``      1      12
+24 to 35        ``u_slice2``      2      12
+36 to 47        ``u_slice3``      3      12
+48 to 58        top group 0       0      11
+59 to 67        top group 1       1      9
+68 to 75        top group 2       2      8
+76 to 85        top group 3       3      10
 ==============  ================  =====  ======
 
 The chain definitions of the hand-off list the flops of each chain in order.

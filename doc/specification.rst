@@ -646,23 +646,25 @@ shift edge may carry more than 30% of the unit's flops. Each slice has its own
 chains on its ``scan_in`` and ``scan_out`` ports, which the top brings out to
 its own ports. The top's chains are shared out between its groups in
 proportion to their flops. The chain counts are the package constants
-``SLICE_SCAN_CHAINS`` (9) and ``TOP_OWN_SCAN_CHAINS`` (29), set from the flop
-counts of the first synthesis:
+``SLICE_SCAN_CHAINS`` (12) and ``TOP_OWN_SCAN_CHAINS`` (38), set from the flop
+counts of the first synthesis. The stitching gives the top's chains to its
+groups in proportion to their flops:
 
-===============  =====  ======  ======  =============
-Chains of        Phase  Flops   Chains  Longest chain
-===============  =====  ======  ======  =============
-slice k          k      3,371   9       375
-top group 0      0      3,066   8       384
-top group 1      1      2,511   7       359
-top group 2      2      2,223   6       371
-top group 3      3      2,861   8       358
-===============  =====  ======  ======  =============
+===============  =====  ======  ======  ==============
+Chains of        Phase  Flops   Chains  Chain lengths
+===============  =====  ======  ======  ==============
+slice k          k      3,371   12      280 to 281
+top group 0      0      3,069   11      279
+top group 1      1      2,533   9       281 to 282
+top group 2      2      2,223   8       277 to 278
+top group 3      3      2,861   10      286 to 287
+===============  =====  ======  ======  ==============
 
-The 24,145 scanned flops in 65 chains give a mean of 371.5 flops, so every
-chain must hold between 353 and 390. The phase with the most flops is phase 0,
-with slice 0 and group 0, which carries 3,371 + 3,066 = 6,437 of the unit's
-24,147 flops, or 26.7%. The ports of each chain are listed in *Brachium-FTU
+The 24,170 scanned flops in 86 chains give a mean of 281.0 flops, so every
+chain must hold between 267 and 295. The phase with the most flops is phase 0,
+with slice 0 and group 0, which carries 3,371 + 3,069 = 6,440 of the unit's
+24,172 flops, or 26.6%. These counts are from the placed layout of both levels.
+The ports of each chain are listed in *Brachium-FTU
 Interface*, section Scan Ports.
 
 
