@@ -1,0 +1,700 @@
+package ftu_scoreboard_pkg;
+
+  import ftu_ref_pkg::*;
+
+  localparam int FEATURES = 64;
+  localparam int NO_GENERATION = 32'h7fff_ffff;
+
+  localparam int TABLE_CONFIG = 0;
+  localparam int TABLE_SEPARATOR = 1;
+  localparam int TABLE_BOUNDARY = 2;
+
+  typedef struct {
+    int feature;
+    int length;
+    bit last;
+    int batch;
+    int first;
+    int accepted;
+    int low;
+    int high;
+    bit descriptor_accepted;
+    longint descriptor_cycle;
+    bit ambiguous;
+    bit inconsistent;
+  } list_t;
+
+  typedef struct {
+    int list;
+    int position;
+    logic [63:0] data;
+    int beat_cycles;
+    int generation;
+    bit alternate;
+    logic [31:0] index;
+    logic [31:0] alternate_index;
+    bit keep;
+    bit alternate_keep;
+    longint accept_cycle;
+  } element_t;
+
+  typedef struct {
+    bit beat_end;
+    logic [63:0] value;
+    int slot;
+    int count;
+    bit last;
+    longint cycle;
+  } token_t;
+
+  class ftu_scoreboard;
+
+    // table model
+    row_t config_row[FEATURES];
+    row_t separator_row[FEATURES];
+    row_t boundary_row[FEATURES][8];
+    bit config_known[FEATURES];
+    bit separator_known[FEATURES];
+    bit boundary_known[FEATURES][8];
+    int generation[FEATURES];
+    row_t config_history[FEATURES][$];
+
+    bit commit_pending;
+    int commit_table;
+    int commit_feature;
+    int commit_group;
+    row_t commit_row;
+    int commits_applied;
+
+    // streams
+    list_t lists[$];
+    element_t elements[$];
+    token_t tokens[$];
+    int ambiguous_lists[FEATURES][$];
+    int next_batch;
+    int last_beat_start;
+    int accept_list;
+    int descriptor_list;
+    int data_list;
+    int data_position;
+    int data_batch;
+    int length_list;
+    longint length_offset;
+    int beats;
+    int partial_beats;
+    int empty_last_beats;
+
+    // latency
+    longint exclusion_start[$];
+    longint exclusion_end[$];
+    int latency_limit;
+    int latency_margin;
+    longint latency_max;
+    longint latency_max_all;
+    longint latency_max_excluded;
+    longint latency_checked;
+
+    // errors
+    int errors;
+    int error_limit;
+    longint now;
+
+    function new();
+      errors = 0;
+      error_limit = 20;
+      now = 0;
+      beats = 0;
+      partial_beats = 0;
+      empty_last_beats = 0;
+      issue_cycle = 0;
+      issue_starts = 0;
+      issue_batch_end = 0;
+      commit_table = 0;
+      commit_feature = 0;
+      commit_group = 0;
+      commit_row = '0;
+      latency_limit = 0;
+      latency_margin = 4;
+      latency_max = 0;
+      latency_max_all = 0;
+      latency_max_excluded = 0;
+      latency_checked = 0;
+      commits_applied = 0;
+      commit_pending = 0;
+      for (int f = 0; f < FEATURES; f++) begin
+        config_known[f] = 0;
+        separator_known[f] = 0;
+        for (int g = 0; g < 8; g++) begin
+          boundary_known[f][g] = 0;
+          boundary_row[f][g] = '0;
+        end
+        generation[f] = 0;
+        config_row[f] = '0;
+        separator_row[f] = '0;
+        config_history[f].push_back('0);
+      end
+      flush();
+    endfunction
+
+    function void error(string message);
+      errors++;
+      if (errors <= error_limit)
+        $display("ERROR cycle %0d: %s", now, message);
+    endfunction
+
+    // tables
+
+    function bit feature_known(int feature);
+      if (!config_known[feature])
+        return 0;
+      if (config_op(config_row[feature])[1])
+        return 1;
+      if (!separator_known[feature])
+        return 0;
+      for (int g = 0; g < 8; g++)
+        if (!boundary_known[feature][g])
+          return 0;
+      return 1;
+    endfunction
+
+    function bit feature_busy(int feature);
+      return commit_pending && commit_feature == feature;
+    endfunction
+
+    // the commit splits the lists of its feature at a boundary that the ports do not show, so every list
+    // not yet seen at the output may use either row, as long as the rows stay in order and equal within a list
+    function void commit_start(int table_id, int feature, int group, row_t row);
+      int first_open;
+      if (commit_pending)
+        error("a table write was accepted while a row commit was pending");
+      commit_pending = 1;
+      commit_table = table_id;
+      commit_feature = feature;
+      commit_group = group;
+      commit_row = row;
+      first_open = data_list + int'(data_position > 0);
+      if (length_list > first_open)
+        first_open = length_list;
+      for (int list = first_open; list < lists.size(); list++) begin
+        if (lists[list].feature != feature || lists[list].accepted == 0 ||
+            lists[list].high != generation[feature])
+          continue;
+        for (int index = lists[list].first; index < lists[list].first + lists[list].accepted; index++)
+          if (!elements[index].alternate) begin
+            elements[index].alternate = 1;
+            compute(feature, elements[index].position, elements[index].data, 1, elements[index].alternate_index,
+                    elements[index].alternate_keep);
+          end
+        lists[list].high = generation[feature] + 1;
+        if (!lists[list].ambiguous) begin
+          lists[list].ambiguous = 1;
+          ambiguous_lists[feature].push_back(list);
+        end
+      end
+    endfunction
+
+    function void apply_row(int table_id, int feature, int group, row_t row);
+      case (table_id)
+        TABLE_CONFIG: begin
+          config_row[feature] = row;
+          config_known[feature] = 1;
+        end
+        TABLE_SEPARATOR: begin
+          separator_row[feature] = row;
+          separator_known[feature] = 1;
+        end
+        default: begin
+          boundary_row[feature][group] = row;
+          boundary_known[feature][group] = 1;
+        end
+      endcase
+      generation[feature]++;
+      config_history[feature].push_back(config_row[feature]);
+    endfunction
+
+    // elements accepted on the edge at which the B response appears see the new row
+    function void commit_done();
+      int feature;
+      if (!commit_pending)
+        return;
+      feature = commit_feature;
+      apply_row(commit_table, commit_feature, commit_group, commit_row);
+      commit_pending = 0;
+      commits_applied++;
+      for (int index = last_beat_start; index < elements.size(); index++)
+        if (elements[index].accept_cycle == now && elements[index].alternate &&
+            lists[elements[index].list].feature == feature)
+          narrow(elements[index].list, elements[index].generation + 1, elements[index].generation + 1,
+                 "an element accepted with the B response");
+    endfunction
+
+    // an AXI reset can withdraw the commit or let it finish, so the row is no longer known
+    function void commit_lost();
+      if (!commit_pending)
+        return;
+      case (commit_table)
+        TABLE_CONFIG: config_known[commit_feature] = 0;
+        TABLE_SEPARATOR: separator_known[commit_feature] = 0;
+        default: boundary_known[commit_feature][commit_group] = 0;
+      endcase
+      commit_pending = 0;
+    endfunction
+
+    function row_t config_at(int feature, int gen);
+      if (gen < config_history[feature].size())
+        return config_history[feature][gen];
+      if (commit_pending && commit_feature == feature && commit_table == TABLE_CONFIG)
+        return commit_row;
+      return config_row[feature];
+    endfunction
+
+    function void compute(int feature, int position, logic [63:0] data, bit with_commit,
+                          output logic [31:0] index, output bit keep);
+      row_t configuration;
+      row_t separators;
+      groups_t groups;
+      configuration = config_row[feature];
+      separators = separator_row[feature];
+      for (int g = 0; g < 8; g++)
+        groups[256*g +: 256] = boundary_row[feature][g];
+      if (with_commit) begin
+        case (commit_table)
+          TABLE_CONFIG: configuration = commit_row;
+          TABLE_SEPARATOR: separators = commit_row;
+          default: groups[256*commit_group +: 256] = commit_row;
+        endcase
+      end
+      index = lane_index(data, configuration, separators, groups);
+      keep = lane_keep(position, configuration);
+    endfunction
+
+    // stimulus side
+
+    function void flush();
+      lists.delete();
+      elements.delete();
+      tokens.delete();
+      for (int f = 0; f < FEATURES; f++)
+        ambiguous_lists[f].delete();
+      next_batch = 0;
+      last_beat_start = 0;
+      accept_list = 0;
+      descriptor_list = 0;
+      data_list = 0;
+      data_position = 0;
+      data_batch = 0;
+      length_list = 0;
+      length_offset = 0;
+    endfunction
+
+    function void add_list(int feature, int length, bit last);
+      list_t list;
+      list.feature = feature;
+      list.length = length;
+      list.last = last;
+      list.batch = next_batch;
+      list.first = -1;
+      list.accepted = 0;
+      list.low = 0;
+      list.high = NO_GENERATION;
+      list.descriptor_accepted = 0;
+      list.descriptor_cycle = 0;
+      list.ambiguous = 0;
+      list.inconsistent = 0;
+      lists.push_back(list);
+      if (last)
+        next_batch++;
+    endfunction
+
+    // generations that a list may be computed with
+    function void narrow(int index, int low, int high, string reason);
+      int feature;
+      int new_low;
+      int new_high;
+      feature = lists[index].feature;
+      new_low = (lists[index].low > low) ? lists[index].low : low;
+      new_high = (lists[index].high < high) ? lists[index].high : high;
+      if (new_low > new_high) begin
+        if (lists[index].inconsistent)
+          return;
+        lists[index].inconsistent = 1;
+        error($sformatf("list %0d (feature %0d): %s needs table generation %0d to %0d, its other elements %0d to %0d",
+                        index, feature, reason, low, high, lists[index].low, lists[index].high));
+        return;
+      end
+      if (new_low == lists[index].low && new_high == lists[index].high)
+        return;
+      lists[index].low = new_low;
+      lists[index].high = new_high;
+      if (new_high > new_low && new_high != NO_GENERATION && !lists[index].ambiguous) begin
+        lists[index].ambiguous = 1;
+        ambiguous_lists[feature].push_back(index);
+      end
+
+      // a commit takes effect between lists, so generations never go back
+      foreach (ambiguous_lists[feature][k]) begin
+        int other;
+        other = ambiguous_lists[feature][k];
+        if (other > index && lists[other].low < new_low)
+          lists[other].low = new_low;
+        if (other < index && lists[other].high > new_high)
+          lists[other].high = new_high;
+        if (lists[other].low > lists[other].high)
+          error($sformatf("lists %0d and %0d of feature %0d see a table commit in the wrong order",
+                          other, index, feature));
+      end
+    endfunction
+
+    function void accept_descriptor(longint cycle);
+      now = cycle;
+      if (descriptor_list >= lists.size()) begin
+        error("bench: a descriptor was accepted with no list behind it");
+        return;
+      end
+      lists[descriptor_list].descriptor_accepted = 1;
+      lists[descriptor_list].descriptor_cycle = cycle;
+      narrow(descriptor_list, generation[lists[descriptor_list].feature], NO_GENERATION,
+             "descriptor acceptance");
+      descriptor_list++;
+    endfunction
+
+    // issued cycles of a beat under the distributor's rules (two list starts and one batch end per cycle,
+    // and an empty cycle after a batch end), counting the empty lists ahead of a slot against its beat
+    int issue_cycle;
+    int issue_starts;
+    bit issue_batch_end;
+
+    function void issue_list_start();
+      if (issue_batch_end || issue_starts == 2) begin
+        issue_cycle += issue_batch_end ? 2 : 1;
+        issue_starts = 0;
+        issue_batch_end = 0;
+      end
+      issue_starts++;
+    endfunction
+
+    function void issue_slot();
+      if (issue_batch_end) begin
+        issue_cycle += 2;
+        issue_starts = 0;
+        issue_batch_end = 0;
+      end
+    endfunction
+
+    function void accept_beat(longint cycle, logic [511:0] data, int count);
+      now = cycle;
+      if (count > 8)
+        count = 8;
+      last_beat_start = elements.size();
+      issue_cycle = 0;
+      issue_starts = 0;
+      issue_batch_end = 0;
+      for (int slot = 0; slot < count; slot++) begin
+        element_t element;
+        int feature;
+        logic [63:0] value;
+        while (accept_list < lists.size() && lists[accept_list].accepted == lists[accept_list].length) begin
+          if (lists[accept_list].length == 0) begin
+            issue_list_start();
+            issue_batch_end = lists[accept_list].last;
+          end
+          accept_list++;
+        end
+        if (accept_list >= lists.size()) begin
+          error("bench: an element was accepted with no list behind it");
+          return;
+        end
+        feature = lists[accept_list].feature;
+        if (!feature_known(feature))
+          error($sformatf("bench: element of feature %0d whose table rows are not known", feature));
+        value = data[64*slot +: 64];
+        if (lists[accept_list].accepted == 0) begin
+          lists[accept_list].first = elements.size();
+          issue_list_start();
+        end
+        issue_slot();
+        element.list = accept_list;
+        element.position = lists[accept_list].accepted;
+        element.data = value;
+        element.generation = generation[feature];
+        element.alternate = commit_pending && commit_feature == feature;
+        element.accept_cycle = cycle;
+        compute(feature, element.position, value, 0, element.index, element.keep);
+        element.alternate_index = element.index;
+        element.alternate_keep = element.keep;
+        if (element.alternate)
+          compute(feature, element.position, value, 1, element.alternate_index, element.alternate_keep);
+        elements.push_back(element);
+        lists[accept_list].accepted++;
+        if (lists[accept_list].accepted == lists[accept_list].length && lists[accept_list].last)
+          issue_batch_end = 1;
+        narrow(accept_list, element.generation, element.generation + int'(element.alternate),
+               "an element's acceptance time");
+      end
+      for (int index = last_beat_start; index < elements.size(); index++)
+        elements[index].beat_cycles = issue_cycle + 1;
+    endfunction
+
+    // length and offset stream
+
+    function void check_length(longint cycle, int feature, int length, longint offset, bit last);
+      int index;
+      int low;
+      int high;
+      int matching_low;
+      int matching_high;
+      int expected;
+      now = cycle;
+      if (length_list >= lists.size()) begin
+        error($sformatf("length entry with no list pending (feature %0d, length %0d, offset %0d, last %0d)",
+                        feature, length, offset, last));
+        return;
+      end
+      index = length_list;
+      if (!lists[index].descriptor_accepted)
+        error($sformatf("length entry of list %0d before its descriptor was accepted", index));
+      if (feature != lists[index].feature || last != lists[index].last)
+        error($sformatf("length entry of list %0d: feature %0d last %0d, expected feature %0d last %0d",
+                        index, feature, last, lists[index].feature, lists[index].last));
+      if (offset != length_offset)
+        error($sformatf("length entry of list %0d: offset %0d, expected %0d", index, offset, length_offset));
+
+      // the entry may use any generation still open for the list
+      low = lists[index].low;
+      high = lists[index].high;
+      if (high == NO_GENERATION)
+        high = generation[lists[index].feature] + int'(feature_busy(lists[index].feature));
+      matching_low = NO_GENERATION;
+      matching_high = -1;
+      expected = -1;
+      for (int gen = low; gen <= high; gen++) begin
+        int kept;
+        kept = kept_length(lists[index].length, config_at(lists[index].feature, gen));
+        if (expected < 0)
+          expected = kept;
+        if (kept == length) begin
+          if (gen < matching_low)
+            matching_low = gen;
+          matching_high = gen;
+        end
+      end
+      if (matching_high < 0)
+        error($sformatf("length entry of list %0d (feature %0d, length %0d): length %0d, expected %0d",
+                        index, lists[index].feature, lists[index].length, length, expected));
+      else if (lists[index].length != 0)
+        narrow(index, matching_low, matching_high, "its length entry");
+
+      length_offset = last ? 0 : length_offset + longint'(length);
+      length_list++;
+      advance_data();
+    endfunction
+
+    // lookup data stream
+
+    function void check_beat(longint cycle, logic [511:0] data, int count, bit last);
+      token_t token;
+      now = cycle;
+      beats++;
+      if (count > 8) begin
+        error($sformatf("lkp_count %0d", count));
+        count = 8;
+      end
+      for (int slot = count; slot < 8; slot++)
+        if (data[64*slot +: 64] !== 64'd0) begin
+          error($sformatf("beat slot %0d at or above lkp_count %0d is %h", slot, count, data[64*slot +: 64]));
+          break;
+        end
+      if (count == 0 && !last)
+        error("beat with lkp_count 0 and no lkp_last");
+      if (count == 0)
+        empty_last_beats++;
+      else if (count < 8 && !last)
+        partial_beats++;
+      for (int slot = 0; slot < count; slot++) begin
+        token.beat_end = 0;
+        token.value = data[64*slot +: 64];
+        token.slot = slot;
+        token.count = count;
+        token.last = last;
+        token.cycle = cycle;
+        tokens.push_back(token);
+      end
+      token.beat_end = 1;
+      token.value = '0;
+      token.slot = count;
+      token.count = count;
+      token.last = last;
+      token.cycle = cycle;
+      tokens.push_back(token);
+      advance_data();
+    endfunction
+
+    function bit excluded(longint first, longint last);
+      foreach (exclusion_start[k])
+        if (first <= exclusion_end[k] && last >= exclusion_start[k])
+          return 1;
+      return 0;
+    endfunction
+
+    // keep and index of an element for the generations still open for its list
+    function void element_state(int element_index, output bit keep, output bit keep_known,
+                               output logic [31:0] index, output logic [31:0] other_index,
+                               output bit index_ambiguous);
+      element_t element;
+      list_t list;
+      bit keep_low;
+      bit keep_high;
+      element = elements[element_index];
+      list = lists[element.list];
+      keep_low = (list.low > element.generation) ? element.alternate_keep : element.keep;
+      keep_high = (list.high > element.generation) ? element.alternate_keep : element.keep;
+      keep = keep_low;
+      keep_known = keep_low == keep_high;
+      index = (list.low > element.generation) ? element.alternate_index : element.index;
+      other_index = (list.high > element.generation) ? element.alternate_index : element.index;
+      index_ambiguous = index != other_index;
+    endfunction
+
+    function void advance_data();
+      while (tokens.size() > 0) begin
+        token_t token;
+        token = tokens[0];
+        if (!token.beat_end) begin
+          int element_index;
+          bit keep;
+          bit keep_known;
+          bit index_ambiguous;
+          logic [31:0] index;
+          logic [31:0] other_index;
+          longint latency;
+
+          // find the next kept element
+          element_index = -1;
+          while (element_index < 0) begin
+            if (data_list >= lists.size()) begin
+              error($sformatf("beat element %h with no element pending", token.value));
+              void'(tokens.pop_front());
+              return;
+            end
+            if (lists[data_list].batch != data_batch) begin
+              error($sformatf("beat element %h belongs to batch %0d, but batch %0d has had no lkp_last",
+                              token.value, lists[data_list].batch, data_batch));
+              data_batch = lists[data_list].batch;
+            end
+            if (data_position >= lists[data_list].length) begin
+              data_list++;
+              data_position = 0;
+              continue;
+            end
+            if (data_position >= lists[data_list].accepted) begin
+              error($sformatf("beat element %h sent before list %0d element %0d was accepted",
+                              token.value, data_list, data_position));
+              void'(tokens.pop_front());
+              return;
+            end
+            element_state(lists[data_list].first + data_position, keep, keep_known, index,
+                                other_index, index_ambiguous);
+            if (!keep_known)
+              return;
+            if (!keep) begin
+              data_position++;
+              continue;
+            end
+            element_index = lists[data_list].first + data_position;
+          end
+
+          if (token.value[63:32] !== 32'd0 || (token.value[31:0] !== index &&
+                                               token.value[31:0] !== other_index))
+            error($sformatf("list %0d (feature %0d) element %0d: index %h, expected %h%s", data_list,
+                            lists[data_list].feature, data_position, token.value, index,
+                            index_ambiguous ? $sformatf(" or %h", other_index) : ""));
+          else if (index_ambiguous) begin
+            element_t element;
+            element = elements[element_index];
+            if (token.value[31:0] === element.index)
+              narrow(data_list, element.generation, element.generation, "an element's index");
+            else
+              narrow(data_list, element.generation + 1, element.generation + 1, "an element's index");
+          end
+
+          // the limit holds for elements whose descriptor came no later than they did and whose beat
+          // needs no more issued cycles than the margin covers
+          latency = token.cycle - elements[element_index].accept_cycle;
+          if (latency > latency_max_all)
+            latency_max_all = latency;
+          if (excluded(elements[element_index].accept_cycle, token.cycle) ||
+              lists[data_list].descriptor_cycle > elements[element_index].accept_cycle ||
+              elements[element_index].beat_cycles > latency_margin + 1) begin
+            if (latency > latency_max_excluded)
+              latency_max_excluded = latency;
+          end else begin
+            latency_checked++;
+            if (latency > latency_max)
+              latency_max = latency;
+            // a beat that is neither full nor last leaves only when its oldest index is due
+            if (latency_limit > 0 && token.slot == 0 && token.count < 8 && !token.last &&
+                latency < longint'(latency_limit - 1))
+              error($sformatf("beat of %0d indices without lkp_last sent %0d cycles after its oldest was accepted",
+                              token.count, latency));
+            if (latency_limit > 0 && latency > longint'(latency_limit))
+              error($sformatf("list %0d element %0d: latency %0d cycles, accepted at cycle %0d",
+                              data_list, data_position, latency, elements[element_index].accept_cycle));
+          end
+          data_position++;
+          void'(tokens.pop_front());
+        end else begin
+          if (token.last) begin
+            // every kept element of the batch must have been sent
+            while (data_list < lists.size() && lists[data_list].batch == data_batch) begin
+              if (data_position >= lists[data_list].length) begin
+                data_list++;
+                data_position = 0;
+                continue;
+              end
+              if (data_position >= lists[data_list].accepted) begin
+                error($sformatf("lkp_last before list %0d element %0d of batch %0d was accepted",
+                                data_list, data_position, data_batch));
+                break;
+              end
+              begin
+                bit keep;
+                bit keep_known;
+                bit index_ambiguous;
+                logic [31:0] index;
+                logic [31:0] other_index;
+                element_state(lists[data_list].first + data_position, keep, keep_known, index,
+                                    other_index, index_ambiguous);
+                if (!keep_known)
+                  return;
+                if (keep) begin
+                  error($sformatf("lkp_last while list %0d element %0d of batch %0d is still to be sent",
+                                  data_list, data_position, data_batch));
+                  break;
+                end
+              end
+              data_position++;
+            end
+            if (data_list >= lists.size() && next_batch <= data_batch)
+              error("lkp_last with no batch end pending");
+            while (data_list < lists.size() && lists[data_list].batch == data_batch)
+              data_list++;
+            data_position = 0;
+            data_batch++;
+          end
+          void'(tokens.pop_front());
+        end
+      end
+    endfunction
+
+    function bit idle();
+      return tokens.size() == 0 && length_list == lists.size() && data_batch == next_batch;
+    endfunction
+
+    function string state();
+      return $sformatf("lists %0d, length entries checked %0d, batches ended %0d of %0d, tokens waiting %0d",
+                       lists.size(), length_list, data_batch, next_batch, tokens.size());
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,2334 @@
+`timescale 1ns/1ps
+
+module ftu_tb;
+
+  import ftu_ref_pkg::*;
+  import ftu_scoreboard_pkg::*;
+
+  localparam int SCAN_CHAINS = ftu_pkg::TOP_SCAN_CHAINS;
+  localparam int LATENCY_LIMIT = 28;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int AXI_RESET_CYCLES = 8;
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+
+  localparam logic [15:0] ID_ADDRESS = 16'hc000;
+  localparam logic [15:0] STATUS_ADDRESS = 16'hc004;
+  localparam logic [15:0] COMMITS_ADDRESS = 16'hc008;
+  localparam logic [31:0] ID_VALUE = 32'h4654_5501;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [31:0] FP_MINUS_20 = 32'hc1a0_0000;
+  localparam logic [31:0] FP_PLUS_20 = 32'h41a0_0000;
+  localparam logic [31:0] FP_MINUS_24 = 32'hc1c0_0000;
+  localparam logic [31:0] FP_PLUS_24 = 32'h41c0_0000;
+  localparam logic [31:0] FP_MINUS_1000 = 32'hc47a_0000;
+  localparam logic [31:0] FP_PLUS_1000 = 32'h447a_0000;
+  localparam logic [31:0] FP_MINUS_2000 = 32'hc4fa_0000;
+  localparam logic [31:0] FP_PLUS_2000 = 32'h44fa_0000;
+  localparam logic [31:0] FP_QUIET_NAN = 32'h7fc0_0000;
+
+  // design ports
+  logic clk = 1'b0;
+  logic rst_n;
+  logic axi_phase;
+  logic [511:0] dma_data;
+  logic [3:0] dma_count;
+  logic dma_valid;
+  logic dma_ready;
+  logic [15:0] dma_len_length;
+  logic [5:0] dma_len_feature;
+  logic dma_len_last;
+  logic dma_len_valid;
+  logic dma_len_ready;
+  logic [511:0] lkp_data;
+  logic [3:0] lkp_count;
+  logic lkp_last;
+  logic lkp_valid;
+  logic lkp_ready;
+  logic [15:0] lkp_len_length;
+  logic [31:0] lkp_len_offset;
+  logic [5:0] lkp_len_feature;
+  logic lkp_len_last;
+  logic lkp_len_valid;
+  logic lkp_len_ready;
+  logic [529:0] pool_in;
+  logic [529:0] pool_out;
+  logic [15:0] s_axi_awaddr;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [15:0] s_axi_araddr;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic s_axi_aresetn;
+  logic test_clk;
+  logic test_mode;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  ftu_top dut (.*);
+
+  ftu_scoreboard scoreboard;
+  string test_name;
+  longint cycle = 0;
+  longint cycle_limit = 0;
+  bit run_over = 0;
+
+  // random numbers
+  bit [63:0] random_state = '0;
+
+  function automatic bit [63:0] random64();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return (limit <= 1) ? 0 : int'(random64() % 64'(limit));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic logic [31:0] random_between(logic [31:0] low, logic [31:0] high);
+    return low + 32'(random64() % (64'(high - low) + 64'd1));
+  endfunction
+
+  function automatic logic [511:0] random_beat();
+    logic [511:0] value;
+    for (int slot = 0; slot < 8; slot++)
+      value[64*slot +: 64] = random64();
+    return value;
+  endfunction
+
+  function automatic void error(string message);
+    scoreboard.error(message);
+  endfunction
+
+  // clocks
+  real period_ns = 0.0;
+  int high_ps = 0;
+  int low_ps = 0;
+
+  initial begin
+    period_ns = 0.7407;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ps = int'(period_ns * 500.0);
+    low_ps = int'(period_ns * 1000.0) - high_ps;
+    forever begin
+      #(low_ps / 1000.0) clk = 1;
+      #(high_ps / 1000.0) clk = 0;
+    end
+  end
+
+  // core reset
+  int core_reset_left = 0;
+  bit core_reset_now = 0;
+  bit core_reset_before = 0;
+  bit core_judged = 0;
+  longint core_reset_first = 0;
+  longint core_reset_low_since = 0;
+  longint core_reset_high_since = 0;
+  int core_resets = 0;
+
+  function automatic void core_reset_sample();
+    core_reset_before = core_reset_now;
+    core_reset_now = !rst_n;
+    if (core_reset_now && !core_reset_before) begin
+      core_reset_first = cycle;
+      core_resets++;
+    end
+    if (core_reset_now) begin
+      core_reset_high_since = NEVER;
+      if (core_reset_low_since == NEVER)
+        core_reset_low_since = cycle;
+    end else begin
+      core_reset_low_since = NEVER;
+      if (core_reset_high_since == NEVER)
+        core_reset_high_since = cycle;
+    end
+    if (core_reset_before)
+      core_judged = 1;
+
+    // handshake outputs are cleared from the edge after the first low sample
+    if (core_judged && core_reset_before &&
+        (dma_ready !== 1'b0 || dma_len_ready !== 1'b0 || lkp_valid !== 1'b0 || lkp_len_valid !== 1'b0))
+      error($sformatf("core reset: dma_ready %b dma_len_ready %b lkp_valid %b lkp_len_valid %b",
+                      dma_ready, dma_len_ready, lkp_valid, lkp_len_valid));
+    if (core_judged && $isunknown({dma_ready, dma_len_ready, lkp_valid, lkp_len_valid}))
+      error("unknown value on a stream handshake output");
+  endfunction
+
+  function automatic bit core_inputs_dropped();
+    return core_reset_now || core_reset_before || !core_judged;
+  endfunction
+
+  // axi reset
+  int axi_reset_left = 0;
+  bit axi_edge = 0;
+  bit axi_reset_now = 0;
+  bit axi_reset_before = 0;
+  bit axi_judged = 0;
+  longint axi_reset_first = 0;
+  longint axi_previous_edge = 0;
+  int axi_resets = 0;
+
+  function automatic void axi_reset_sample();
+    axi_reset_before = axi_reset_now;
+    axi_reset_now = !s_axi_aresetn;
+    if (axi_reset_now && !axi_reset_before) begin
+      axi_reset_first = cycle;
+      axi_resets++;
+    end
+    if (axi_reset_before)
+      axi_judged = 1;
+    if (axi_judged && axi_reset_before &&
+        (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
+         s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+      error($sformatf("AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b", s_axi_awready,
+                      s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+    if (axi_judged && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+      error("unknown value on an AXI handshake output");
+  endfunction
+
+  // pass-through
+  logic [529:0] pool_one_back = '0;
+  logic [529:0] pool_two_back = '0;
+
+  function automatic void pool_step();
+    if (cycle >= 3 && pool_out !== pool_two_back)
+      error("pool_out is not pool_in of two cycles before");
+    pool_two_back = pool_one_back;
+    for (int part = 0; part < 9; part++)
+      pool_one_back = 530'({pool_one_back, random64()});
+    pool_in = pool_one_back;
+  endfunction
+
+  // stimulus
+  typedef struct {
+    int feature;
+    int length;
+    bit last;
+  } descriptor_t;
+
+  descriptor_t descriptors[$];
+  logic [63:0] element_values[$];
+  int element_lists[$];
+  int lists_added = 0;
+  int descriptors_taken = 0;
+  bit descriptors_first = 0;
+
+  int traffic_features[$];
+  bit traffic_on = 0;
+  bit traffic_stop = 0;
+  int length_min = 0;
+  int length_max = 0;
+  int empty_pct = 0;
+  int long_pct = 0;
+  int long_length = 0;
+  int long_lists = 0;
+  int batch_min = 0;
+  int batch_max = 0;
+  int batch_left = 0;
+
+  int dma_gap_pct = 0;
+  int length_gap_pct = 0;
+  int beat_size = 0;
+  int partial_pct = 0;
+  int zero_beat_pct = 0;
+  int overflow_pct = 0;
+  int lookup_ready_pct = 0;
+  int entry_ready_pct = 0;
+  int lookup_stall_left = 0;
+  int entry_stall_left = 0;
+  bit feature_first = 0;
+  bit data_first = 0;
+  int special_pct = 0;
+
+  typedef struct {
+    logic [511:0] data;
+    logic [3:0] count;
+  } beat_t;
+
+  beat_t replay_beats[$];
+
+  function automatic logic [31:0] special_value();
+    logic [31:0] specials[14] = '{32'h0000_0000, 32'h8000_0000, 32'h7f80_0000, 32'hff80_0000, 32'h7fc0_0000,
+                                  32'hffc0_0001, 32'h7f80_0001, 32'h0000_0001, 32'h807f_ffff, 32'h0080_0000,
+                                  32'h7f7f_ffff, 32'hff7f_ffff, 32'h3f80_0000, 32'hbf80_0000};
+    return specials[random_below(14)];
+  endfunction
+
+  function automatic logic [63:0] element_value(int feature);
+    row_t configuration;
+    logic [31:0] value;
+    int group;
+    logic [63:0] upper;
+    configuration = scoreboard.config_row[feature];
+    if (config_op(configuration)[1]) begin
+      if (!chance(10))
+        return random64();
+
+      // a few identifiers near 0 and near all ones
+      upper = chance(50) ? 64'hffff_ffff_ffff_fffc : 64'd0;
+      return upper | 64'(random_below(4));
+    end
+    upper = random64();
+    if (chance(special_pct))
+      return {upper[31:0], special_value()};
+    case (random_below(20))
+      0: value = special_value();
+      1, 2: begin
+        group = random_below(8);
+        value = scoreboard.boundary_row[feature][group][32*random_below(8) +: 32];
+        if (!is_nan(value))
+          value = value_of_key(order_key(value) + 32'(random_range(-1, 1)));
+      end
+      default:
+        if (config_op(configuration) == 2'd0)
+          value = value_of_key(random_between(order_key(FP_MINUS_2000), order_key(FP_PLUS_2000)));
+        else begin
+          value = 32'(random64());
+          value[30:23] = 8'(random_range(127 - 40, 127 + 40));
+        end
+    endcase
+    return {upper[31:0], value};
+  endfunction
+
+  function automatic void add_list(int feature, int length, bit last, bit with_values = 1);
+    descriptor_t descriptor;
+    descriptor.feature = feature;
+    descriptor.length = length;
+    descriptor.last = last;
+    descriptors.push_back(descriptor);
+    scoreboard.add_list(feature, length, last);
+    if (with_values)
+      for (int k = 0; k < length; k++) begin
+        element_values.push_back(element_value(feature));
+        element_lists.push_back(lists_added);
+      end
+    lists_added++;
+  endfunction
+
+  function automatic void refill();
+    while (traffic_on && descriptors.size() < 64 && (descriptors.size() < 8 || element_values.size() < 64)) begin
+      int feature;
+      int length;
+      bit last;
+      if (traffic_stop && batch_left == 0) begin
+        traffic_on = 0;
+        traffic_stop = 0;
+        break;
+      end
+      if (batch_left == 0)
+        batch_left = random_range(batch_min, batch_max);
+      batch_left--;
+      last = batch_left == 0 || traffic_stop;
+      if (last)
+        batch_left = 0;
+      feature = traffic_features[random_below(traffic_features.size())];
+      if (chance(empty_pct))
+        length = 0;
+      else if (chance(long_pct)) begin
+        length = long_length;
+        long_lists++;
+      end
+      else
+        length = random_range(length_min, length_max);
+      add_list(feature, length, last);
+    end
+  endfunction
+
+  function automatic void traffic_defaults();
+    length_min = 1;
+    length_max = 39;
+    empty_pct = 5;
+    long_pct = 0;
+    long_length = 400;
+    batch_min = 4;
+    batch_max = 24;
+    dma_gap_pct = 20;
+    length_gap_pct = 20;
+    beat_size = 8;
+    partial_pct = 5;
+    zero_beat_pct = 2;
+    overflow_pct = 5;
+    lookup_ready_pct = 80;
+    entry_ready_pct = 80;
+    special_pct = 0;
+  endfunction
+
+  // dma data stream
+  bit dma_busy = 0;
+  bit dma_transfer = 0;
+  int dma_slots = 0;
+  longint elements_accepted = 0;
+  longint dma_idle_cycles = 0;
+
+  function automatic void dma_collect();
+    if (!dma_transfer)
+      return;
+    dma_busy = 0;
+    if (core_inputs_dropped())
+      return;
+    scoreboard.accept_beat(cycle, dma_data, dma_slots);
+    elements_accepted += longint'(dma_slots);
+  endfunction
+
+  function automatic void dma_drive(bit in_reset);
+    logic [511:0] data;
+    int limit;
+    int slots;
+    if (in_reset) begin
+      dma_busy = 0;
+      dma_valid = chance(50);
+      dma_data = random_beat();
+      dma_count = 4'(random64());
+      return;
+    end
+    if (dma_busy)
+      return;
+    dma_valid = 0;
+    if (chance(dma_gap_pct))
+      return;
+    if (replay_beats.size() > 0) begin
+      beat_t beat;
+      beat = replay_beats.pop_front();
+      dma_data = beat.data;
+      dma_count = beat.count;
+      dma_slots = (beat.count > 8) ? 8 : int'(beat.count);
+      dma_valid = 1;
+      dma_busy = 1;
+      return;
+    end
+    if (chance(zero_beat_pct))
+      slots = 0;
+    else begin
+      limit = chance(partial_pct) ? random_range(1, beat_size) : beat_size;
+      slots = (element_values.size() < limit) ? element_values.size() : limit;
+      if (slots == 0 || (slots < limit && traffic_on))
+        return;
+
+      // the latency limit holds when a list's descriptor is accepted no later than its first element
+      if (descriptors_first && element_lists[slots - 1] >= descriptors_taken)
+        return;
+    end
+    data = random_beat();
+    for (int slot = 0; slot < slots; slot++) begin
+      data[64*slot +: 64] = element_values.pop_front();
+      void'(element_lists.pop_front());
+    end
+    dma_data = data;
+    dma_count = (slots == 8 && chance(overflow_pct)) ? 4'(random_range(9, 15)) : 4'(slots);
+    dma_slots = slots;
+    dma_valid = 1;
+    dma_busy = 1;
+  endfunction
+
+  // dma length stream
+  bit length_busy = 0;
+  bit length_transfer = 0;
+
+  function automatic void length_collect();
+    if (!length_transfer)
+      return;
+    length_busy = 0;
+    if (core_inputs_dropped())
+      return;
+    scoreboard.accept_descriptor(cycle);
+    descriptors_taken++;
+  endfunction
+
+  function automatic void length_drive(bit in_reset);
+    descriptor_t descriptor;
+    if (in_reset) begin
+      length_busy = 0;
+      dma_len_valid = chance(50);
+      dma_len_length = 16'(random64());
+      dma_len_feature = 6'(random64());
+      dma_len_last = 1'(random64());
+      return;
+    end
+    if (length_busy)
+      return;
+    dma_len_valid = 0;
+    if (descriptors.size() == 0 || chance(length_gap_pct))
+      return;
+    descriptor = descriptors.pop_front();
+    dma_len_length = 16'(descriptor.length);
+    dma_len_feature = 6'(descriptor.feature);
+    dma_len_last = descriptor.last;
+    dma_len_valid = 1;
+    length_busy = 1;
+  endfunction
+
+  // lookup engine: data and entries
+  bit lookup_transfer = 0;
+  bit lookup_waiting = 0;
+  logic [511:0] lookup_data_seen = '0;
+  logic [3:0] lookup_count_seen = '0;
+  logic lookup_last_seen = '0;
+  bit entry_transfer = 0;
+  bit entry_waiting = 0;
+  logic [54:0] entry_seen = '0;
+  longint beats_received = 0;
+  longint entries_received = 0;
+
+  int engine_data_batch = 0;
+  int engine_data_received = 0;
+  int engine_entry_batch = 0;
+  longint engine_cover[int];
+  bit engine_complete[int];
+
+  bit stall_active = 0;
+  longint stall_start = 0;
+  longint engine_waits = 0;
+  bit release_ready = 0;
+
+  bit cases_mode = 0;
+  logic [31:0] case_indices[$];
+  logic [31:0] case_batch_ends[$];
+  logic [54:0] case_entries[$];
+  int case_index_next = 0;
+  int case_batch_next = 0;
+  int case_entry_next = 0;
+
+  function automatic void compare_with_cases();
+    if (lookup_transfer) begin
+      for (int slot = 0; slot < int'(lookup_count_seen) && slot < 8; slot++) begin
+        if (case_index_next >= case_indices.size())
+          error("more indices than the reference model's stream case");
+        else if (lookup_data_seen[64*slot +: 32] !== case_indices[case_index_next])
+          error($sformatf("index %0d of the stream case is %h, the reference model gives %h", case_index_next,
+                          lookup_data_seen[64*slot +: 32], case_indices[case_index_next]));
+        case_index_next++;
+      end
+      if (lookup_last_seen) begin
+        if (case_batch_next >= case_batch_ends.size() || case_index_next != int'(case_batch_ends[case_batch_next]))
+          error($sformatf("batch %0d of the stream case ends after index %0d", case_batch_next, case_index_next));
+        case_batch_next++;
+      end
+    end
+    if (entry_transfer) begin
+      if (case_entry_next >= case_entries.size() || entry_seen !== case_entries[case_entry_next])
+        error($sformatf("entry %0d of the stream case is %h, the reference model gives %h", case_entry_next,
+                        entry_seen, (case_entry_next < case_entries.size()) ? case_entries[case_entry_next] : 'x));
+      case_entry_next++;
+    end
+  endfunction
+
+  function automatic void engine_clear();
+    engine_data_batch = 0;
+    engine_data_received = 0;
+    engine_entry_batch = 0;
+    engine_cover.delete();
+    engine_complete.delete();
+  endfunction
+
+  function automatic void lookup_collect();
+    if (cases_mode)
+      compare_with_cases();
+    if (lookup_transfer) begin
+      scoreboard.check_beat(cycle, lookup_data_seen, int'(lookup_count_seen), lookup_last_seen);
+      beats_received++;
+      engine_data_received += int'(lookup_count_seen);
+      if (lookup_last_seen) begin
+        engine_data_batch++;
+        engine_data_received = 0;
+      end
+    end
+    if (entry_transfer) begin
+      scoreboard.check_length(cycle, int'(entry_seen[5:0]), int'(entry_seen[21:6]), longint'(entry_seen[53:22]),
+                              entry_seen[54]);
+      entries_received++;
+      if (!engine_cover.exists(engine_entry_batch) ||
+          engine_cover[engine_entry_batch] < longint'(entry_seen[53:22]) + longint'(entry_seen[21:6]))
+        engine_cover[engine_entry_batch] = longint'(entry_seen[53:22]) + longint'(entry_seen[21:6]);
+      if (entry_seen[54]) begin
+        engine_complete[engine_entry_batch] = 1;
+        engine_entry_batch++;
+      end
+    end
+
+    // an offered beat or entry stays until taken, except in a core reset
+    if (lookup_waiting && !core_reset_before &&
+        (lkp_valid !== 1'b1 || lkp_data !== lookup_data_seen || lkp_count !== lookup_count_seen ||
+         lkp_last !== lookup_last_seen))
+      error("lkp_* changed while a beat was offered and not taken");
+    if (entry_waiting && !core_reset_before &&
+        (lkp_len_valid !== 1'b1 ||
+         {lkp_len_last, lkp_len_offset, lkp_len_length, lkp_len_feature} !== entry_seen))
+      error("lkp_len_* changed while an entry was offered and not taken");
+  endfunction
+
+  function automatic bit engine_has_entry();
+    return engine_complete.exists(engine_data_batch) ||
+           (engine_cover.exists(engine_data_batch) && engine_cover[engine_data_batch] > longint'(engine_data_received));
+  endfunction
+
+  function automatic bit engine_has_data();
+    if (!lkp_len_valid)
+      return 1;
+    if (engine_entry_batch < engine_data_batch)
+      return 1;
+    return engine_entry_batch == engine_data_batch &&
+           longint'(engine_data_received) >= longint'(lkp_len_offset) + longint'(lkp_len_length);
+  endfunction
+
+  function automatic void lookup_drive(bit in_reset);
+    if (in_reset) begin
+      lkp_ready = chance(50);
+      lkp_len_ready = chance(50);
+      release_ready = 1;
+      return;
+    end
+
+    // both streams are ready in the first cycles after a core reset
+    if (release_ready) begin
+      release_ready = 0;
+      lkp_ready = 1;
+      lkp_len_ready = 1;
+      return;
+    end
+    if (feature_first && lkp_valid === 1'b1 && !engine_has_entry())
+      engine_waits++;
+    if (data_first && lkp_len_valid === 1'b1 && !engine_has_data())
+      engine_waits++;
+    if (lookup_stall_left > 0) begin
+      lookup_stall_left--;
+      lkp_ready = 0;
+    end else if (feature_first)
+      lkp_ready = engine_has_entry() && chance(lookup_ready_pct);
+    else
+      lkp_ready = chance(lookup_ready_pct);
+    if (entry_stall_left > 0) begin
+      entry_stall_left--;
+      lkp_len_ready = 0;
+    end else if (data_first)
+      lkp_len_ready = engine_has_data() && chance(entry_ready_pct);
+    else
+      lkp_len_ready = chance(entry_ready_pct);
+  endfunction
+
+  function automatic void lookup_sample();
+    bit stalled;
+    lookup_transfer = core_judged && lkp_valid && lkp_ready;
+    lookup_waiting = core_judged && lkp_valid && !lkp_ready;
+    lookup_data_seen = lkp_data;
+    lookup_count_seen = lkp_count;
+    lookup_last_seen = lkp_last;
+    entry_transfer = core_judged && lkp_len_valid && lkp_len_ready;
+    entry_waiting = core_judged && lkp_len_valid && !lkp_len_ready;
+    entry_seen = {lkp_len_last, lkp_len_offset, lkp_len_length, lkp_len_feature};
+    if (lookup_transfer && $isunknown({lkp_data, lkp_count, lkp_last}))
+      error("unknown value in a lkp_* beat");
+    if (entry_transfer && $isunknown(entry_seen))
+      error("unknown value in a lkp_len_* entry");
+
+    // latency is judged only outside backpressure and what follows it
+    stalled = lookup_waiting || entry_waiting;
+    if (stalled && !stall_active) begin
+      stall_active = 1;
+      stall_start = cycle + 1;
+      scoreboard.exclusion_start.push_back(cycle + 1);
+      scoreboard.exclusion_end.push_back(NEVER);
+    end else if (!stalled && stall_active) begin
+      stall_active = 0;
+      scoreboard.exclusion_end[scoreboard.exclusion_end.size() - 1] = 2 * (cycle + 1) - stall_start + 64;
+    end
+  endfunction
+
+  // axi master
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    logic [1:0] response;
+    bit address_done;
+    bit data_done;
+    bit accepted;
+    bit commit;
+    bit commit_known;
+  } write_t;
+
+  typedef struct {
+    logic [15:0] address;
+    int commits_low;
+    int commits_high;
+    bit status_one;
+    bit status_zero;
+    bit reset_one;
+    bit reset_zero;
+  } read_t;
+
+  write_t writes[$];
+  read_t reads[$];
+  int write_address_next = 0;
+  int write_data_next = 0;
+  int write_accept_next = 0;
+  int read_address_next = 0;
+  bit write_address_busy = 0;
+  bit write_data_busy = 0;
+  bit read_address_busy = 0;
+  int write_address_delay = 0;
+  int write_data_delay = 0;
+  int read_address_delay = 0;
+  int axi_delay_max = 0;
+  int response_ready_pct = 0;
+
+  bit address_transfer = 0;
+  bit data_transfer = 0;
+  bit response_transfer = 0;
+  bit read_transfer = 0;
+  bit read_data_transfer = 0;
+  logic [1:0] response_seen_value = '0;
+  logic [31:0] read_data_seen = '0;
+  logic [1:0] read_response_seen = '0;
+  bit response_waiting = 0;
+  bit read_data_waiting = 0;
+
+  logic [255:0] staging = '0;
+  logic [31:0] staging_known = '0;
+  bit response_seen = 0;
+  bit commit_outstanding = 0;
+  longint commit_accept_cycle = 0;
+  int commits_counted = 0;
+  longint writes_done = 0;
+  longint reads_done = 0;
+  int status_bits_checked = 0;
+  bit commit_in_core_reset = 0;
+
+  function automatic bit table_address(logic [15:0] address);
+    return address[15:14] == 2'b10 || (address[15] == 1'b0 && address[13:11] == 3'd0);
+  endfunction
+
+  function automatic logic [15:0] row_address(int table_id, int feature, int group, int word);
+    return {2'(table_id), 3'(group), 6'(feature), 3'(word), 2'b00};
+  endfunction
+
+  function automatic void write_word(logic [15:0] address, logic [31:0] data, logic [3:0] strobe);
+    write_t request;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    request.response = table_address(address) ? OKAY : SLVERR;
+    request.address_done = 0;
+    request.data_done = 0;
+    request.accepted = 0;
+    request.commit = 0;
+    request.commit_known = 0;
+    writes.push_back(request);
+  endfunction
+
+  function automatic void read_word(logic [15:0] address);
+    read_t request;
+    request.address = address;
+    request.commits_low = 0;
+    request.commits_high = 0;
+    request.status_one = 0;
+    request.status_zero = 0;
+    request.reset_one = 0;
+    request.reset_zero = 0;
+    reads.push_back(request);
+  endfunction
+
+  function automatic void write_row(int table_id, int feature, int group, row_t row);
+    for (int word = 0; word < 8; word++)
+      write_word(row_address(table_id, feature, group, word), row[32*word +: 32], 4'hf);
+  endfunction
+
+  function automatic void accept_write(int index);
+    write_t request;
+    int word;
+    request = writes[index];
+    writes[index].accepted = 1;
+    if (commit_outstanding)
+      error($sformatf("write to %h accepted while a row commit was pending", request.address));
+    word = int'(request.address[4:2]);
+    if (!table_address(request.address))
+      return;
+    for (int byte_index = 0; byte_index < 4; byte_index++)
+      if (request.strobe[byte_index]) begin
+        staging[32*word + 8*byte_index +: 8] = request.data[8*byte_index +: 8];
+        staging_known[4*word + byte_index] = 1;
+      end
+    if (word != 7)
+      return;
+    writes[index].commit = 1;
+    writes[index].commit_known = &staging_known;
+    commit_outstanding = 1;
+    commit_accept_cycle = cycle;
+    commit_in_core_reset = core_reset_low_since <= cycle - 4;
+    scoreboard.commit_start(int'(request.address[15:14]), int'(request.address[10:5]),
+                            int'(request.address[13:11]), staging);
+  endfunction
+
+  function automatic void axi_flush();
+    if (commit_outstanding && !response_seen)
+      scoreboard.commit_lost();
+    writes.delete();
+    reads.delete();
+    write_address_next = 0;
+    write_data_next = 0;
+    write_accept_next = 0;
+    read_address_next = 0;
+    write_address_busy = 0;
+    write_data_busy = 0;
+    read_address_busy = 0;
+    response_seen = 0;
+    commit_outstanding = 0;
+    commits_counted = 0;
+    staging = '0;
+    staging_known = '1;
+  endfunction
+
+  function automatic void check_read(read_t request, logic [31:0] data, logic [1:0] response);
+    logic [15:0] word_address;
+    word_address = {request.address[15:2], 2'b00};
+    if (request.address[15:14] != 2'b11) begin
+      if (response !== SLVERR || data !== 32'd0)
+        error($sformatf("read of table address %h: rresp %b rdata %h, expected SLVERR and 0", request.address,
+                        response, data));
+      return;
+    end
+    case (word_address)
+      ID_ADDRESS:
+        if (response !== OKAY || data !== ID_VALUE)
+          error($sformatf("read of ID: rresp %b rdata %h", response, data));
+      STATUS_ADDRESS: begin
+        if (response !== OKAY || data[31:2] !== 30'd0)
+          error($sformatf("read of STATUS: rresp %b rdata %h", response, data));
+        if ((request.status_one && data[0] !== 1'b1) || (request.status_zero && data[0] !== 1'b0))
+          error($sformatf("STATUS bit 0 is %b, expected %b", data[0], request.status_one));
+        if ((request.reset_one && data[1] !== 1'b1) || (request.reset_zero && data[1] !== 1'b0))
+          error($sformatf("STATUS bit 1 is %b, expected %b", data[1], request.reset_one));
+        status_bits_checked += int'(request.status_one) + int'(request.status_zero) + int'(request.reset_one) +
+                               int'(request.reset_zero);
+      end
+      COMMITS_ADDRESS:
+        if (response !== OKAY || int'(data) < request.commits_low || int'(data) > request.commits_high)
+          error($sformatf("read of COMMITS: rresp %b rdata %0d, expected %0d to %0d", response, data,
+                          request.commits_low, request.commits_high));
+      default:
+        if (response !== SLVERR || data !== 32'd0)
+          error($sformatf("read of unused register %h: rresp %b rdata %h, expected SLVERR and 0",
+                          request.address, response, data));
+    endcase
+  endfunction
+
+  function automatic void axi_collect();
+    bit outstanding_before;
+    bit seen_before;
+    int commits_before;
+    outstanding_before = commit_outstanding;
+    seen_before = response_seen;
+    commits_before = commits_counted;
+
+    // responses
+    if (response_transfer) begin
+      if (writes.size() == 0 || !writes[0].accepted)
+        error("B response with no write accepted");
+      else begin
+        if (response_seen_value !== writes[0].response)
+          error($sformatf("write to %h: bresp %b, expected %b", writes[0].address, response_seen_value,
+                          writes[0].response));
+        if (writes[0].commit) begin
+          commit_outstanding = 0;
+          commits_counted++;
+        end
+        void'(writes.pop_front());
+        write_address_next--;
+        write_data_next--;
+        write_accept_next--;
+        writes_done++;
+      end
+      response_seen = 0;
+    end
+    if (read_data_transfer) begin
+      if (reads.size() == 0 || read_address_next == 0)
+        error("R response with no read accepted");
+      else begin
+        check_read(reads[0], read_data_seen, read_response_seen);
+        void'(reads.pop_front());
+        read_address_next--;
+        reads_done++;
+      end
+    end
+
+    // requests, which still complete at the port on the first two edges of a reset
+    if (address_transfer) begin
+      write_address_busy = 0;
+      writes[write_address_next].address_done = 1;
+      write_address_next++;
+    end
+    if (data_transfer) begin
+      write_data_busy = 0;
+      writes[write_data_next].data_done = 1;
+      write_data_next++;
+    end
+    while (write_accept_next < writes.size() && writes[write_accept_next].address_done &&
+           writes[write_accept_next].data_done) begin
+      accept_write(write_accept_next);
+      write_accept_next++;
+    end
+    if (read_transfer) begin
+      int index;
+      read_address_busy = 0;
+      index = read_address_next;
+      reads[index].commits_low = commits_before;
+      reads[index].commits_high = commits_counted + int'(commit_outstanding);
+      reads[index].status_one = outstanding_before && commit_accept_cycle < cycle && !seen_before &&
+                                s_axi_bvalid !== 1'b1;
+      reads[index].status_zero = !outstanding_before && !commit_outstanding;
+      reads[index].reset_one = core_reset_low_since <= cycle - 4;
+      reads[index].reset_zero = core_reset_high_since <= cycle - 12;
+      read_address_next++;
+    end
+
+    // a commit completes when its B response appears
+    if (axi_judged && s_axi_bvalid === 1'b1 && !response_seen) begin
+      if (writes.size() == 0 || !writes[0].accepted)
+        error("s_axi_bvalid with no write accepted");
+      else begin
+        response_seen = 1;
+
+        // a commit taken during a core reset is written only after the reset
+        if (writes[0].commit && commit_in_core_reset && core_reset_low_since <= cycle - 4)
+          error("B response of a commit accepted during a core reset while the core is still in reset");
+        if (writes[0].commit) begin
+          if (writes[0].commit_known)
+            scoreboard.commit_done();
+          else
+            scoreboard.commit_lost();
+        end
+      end
+    end
+    if (axi_judged && s_axi_rvalid === 1'b1 && read_address_next == 0)
+      error("s_axi_rvalid with no read accepted");
+
+    // responses stay until taken
+    if (response_waiting && !axi_reset_before &&
+        (s_axi_bvalid !== 1'b1 || s_axi_bresp !== response_seen_value))
+      error("B channel changed while a response was offered and not taken");
+    if (read_data_waiting && !axi_reset_before &&
+        (s_axi_rvalid !== 1'b1 || s_axi_rdata !== read_data_seen || s_axi_rresp !== read_response_seen))
+      error("R channel changed while a response was offered and not taken");
+  endfunction
+
+  function automatic void axi_drive(bit in_reset);
+    s_axi_bready = chance(response_ready_pct);
+    s_axi_rready = chance(response_ready_pct);
+    if (in_reset) begin
+      write_address_busy = 0;
+      write_data_busy = 0;
+      read_address_busy = 0;
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_arvalid = 0;
+      s_axi_awaddr = 16'(random64());
+      s_axi_wdata = 32'(random64());
+      s_axi_wstrb = 4'(random64());
+      s_axi_araddr = 16'(random64());
+      return;
+    end
+    if (!write_address_busy) begin
+      s_axi_awvalid = 0;
+      if (write_address_next < writes.size()) begin
+        if (write_address_delay > 0)
+          write_address_delay--;
+        else begin
+          s_axi_awvalid = 1;
+          s_axi_awaddr = writes[write_address_next].address;
+          write_address_busy = 1;
+          write_address_delay = random_range(0, axi_delay_max);
+        end
+      end
+    end
+    if (!write_data_busy) begin
+      s_axi_wvalid = 0;
+      if (write_data_next < writes.size()) begin
+        if (write_data_delay > 0)
+          write_data_delay--;
+        else begin
+          s_axi_wvalid = 1;
+          s_axi_wdata = writes[write_data_next].data;
+          s_axi_wstrb = writes[write_data_next].strobe;
+          write_data_busy = 1;
+          write_data_delay = random_range(0, axi_delay_max);
+        end
+      end
+    end
+    if (!read_address_busy) begin
+      s_axi_arvalid = 0;
+      if (read_address_next < reads.size()) begin
+        if (read_address_delay > 0)
+          read_address_delay--;
+        else begin
+          s_axi_arvalid = 1;
+          s_axi_araddr = reads[read_address_next].address;
+          read_address_busy = 1;
+          read_address_delay = random_range(0, axi_delay_max);
+        end
+      end
+    end
+  endfunction
+
+  // resets placed at a given edge after a committing write
+  bit plan_waiting = 0;
+  bit plan_armed = 0;
+  bit plan_core = 0;
+  bit plan_axi = 0;
+  bit plan_core_started = 0;
+  bit plan_axi_started = 0;
+  int plan_offset = 0;
+  longint plan_edge = 0;
+
+  function automatic bit commit_completes_next();
+    int index;
+    bit address_ok;
+    bit data_ok;
+    index = write_accept_next;
+    if (index >= writes.size() || !table_address(writes[index].address) || writes[index].address[4:2] != 3'd7)
+      return 0;
+    address_ok = writes[index].address_done ||
+                 (write_address_next == index && s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1);
+    data_ok = writes[index].data_done ||
+              (write_data_next == index && s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1);
+    return address_ok && data_ok;
+  endfunction
+
+  function automatic void axi_sample();
+    address_transfer = axi_judged && s_axi_awvalid && s_axi_awready;
+    data_transfer = axi_judged && s_axi_wvalid && s_axi_wready;
+    response_transfer = axi_judged && s_axi_bvalid && s_axi_bready;
+    read_transfer = axi_judged && s_axi_arvalid && s_axi_arready;
+    read_data_transfer = axi_judged && s_axi_rvalid && s_axi_rready;
+    response_waiting = axi_judged && s_axi_bvalid && !s_axi_bready;
+    read_data_waiting = axi_judged && s_axi_rvalid && !s_axi_rready;
+    response_seen_value = s_axi_bresp;
+    read_data_seen = s_axi_rdata;
+    read_response_seen = s_axi_rresp;
+  endfunction
+
+  // one step per cycle, at the falling edge, for the rising edge that follows
+  function automatic void step();
+    bit core_in_reset;
+    cycle++;
+    scoreboard.now = cycle;
+    axi_edge = axi_phase;
+
+    core_reset_sample();
+    length_collect();
+    dma_collect();
+    if (axi_edge) begin
+      axi_reset_sample();
+      axi_collect();
+      if (axi_reset_before && axi_reset_first == axi_previous_edge)
+        axi_flush();
+      axi_previous_edge = cycle;
+    end
+    lookup_collect();
+    pool_step();
+
+    // everything held in the core is dropped after the edge behind the first low sample
+    if (core_reset_before && core_reset_first == cycle - 1) begin
+      scoreboard.flush();
+      descriptors.delete();
+      element_values.delete();
+      element_lists.delete();
+      lists_added = 0;
+      descriptors_taken = 0;
+      batch_left = 0;
+      engine_clear();
+    end
+    refill();
+
+    if (plan_armed && plan_core && !plan_core_started && cycle + 1 >= plan_edge) begin
+      plan_core_started = 1;
+      core_reset_left = CORE_RESET_CYCLES;
+    end
+    if (core_reset_left > 0) begin
+      core_reset_left--;
+      rst_n = 0;
+    end else
+      rst_n = 1;
+    core_in_reset = !rst_n;
+    length_drive(core_in_reset);
+    dma_drive(core_in_reset);
+    lookup_drive(core_in_reset);
+    dma_transfer = core_judged && dma_valid && dma_ready;
+    length_transfer = core_judged && dma_len_valid && dma_len_ready;
+    lookup_sample();
+    if (!dma_valid && !core_in_reset)
+      dma_idle_cycles++;
+
+    if (axi_edge) begin
+      axi_drive(axi_reset_now);
+      if (plan_waiting && !plan_armed && commit_completes_next()) begin
+        plan_armed = 1;
+        plan_edge = cycle + 2 + longint'(plan_offset);
+      end
+      if (plan_armed && plan_axi && !plan_axi_started && cycle + 2 >= plan_edge) begin
+        plan_axi_started = 1;
+        axi_reset_left = AXI_RESET_CYCLES;
+      end
+      if (axi_reset_left > 0) begin
+        axi_reset_left--;
+        s_axi_aresetn = 0;
+      end else
+        s_axi_aresetn = 1;
+    end
+    axi_phase = !axi_phase;
+    if (axi_phase)
+      axi_sample();
+
+    if (cycle >= cycle_limit && !run_over) begin
+      error($sformatf("watchdog: run still going after %0d cycles (%s)", cycle, scoreboard.state()));
+      end_run();
+    end
+    if (scoreboard.errors >= scoreboard.error_limit && !run_over)
+      end_run();
+  endfunction
+
+  // a simulator that starts the clock from an unknown value sees a falling edge at time 0
+  always @(negedge clk)
+    if ($realtime > 0)
+      step();
+
+  // run control
+  function automatic void end_run();
+    run_over = 1;
+    $display("cycles %0d, elements accepted %0d, beats %0d (%0d partial, %0d empty with lkp_last), entries %0d",
+             cycle, elements_accepted, beats_received, scoreboard.partial_beats, scoreboard.empty_last_beats,
+             entries_received);
+    $display("table commits %0d, AXI writes %0d, reads %0d (%0d STATUS bits checked), core resets %0d, AXI resets %0d",
+             scoreboard.commits_applied, writes_done, reads_done, status_bits_checked, core_resets, axi_resets);
+    $display("latency outside backpressure %0d cycles over %0d elements, %0d cycles overall",
+             scoreboard.latency_max, scoreboard.latency_checked, scoreboard.latency_max_all);
+    if (scoreboard.errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", scoreboard.errors);
+      $display("BENCH FAIL");
+    end
+    $finish(0);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_axi_idle(int limit = 20000);
+    longint start;
+    start = cycle;
+    while (writes.size() != 0 || reads.size() != 0) begin
+      if (cycle - start > longint'(limit)) begin
+        error($sformatf("AXI requests still pending after %0d cycles", limit));
+        end_run();
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic bit streams_idle();
+    return !traffic_on && descriptors.size() == 0 && element_values.size() == 0 && !dma_busy && !length_busy &&
+           scoreboard.idle();
+  endfunction
+
+  task automatic drain(int limit = 20000);
+    longint start;
+    start = cycle;
+    if (traffic_on)
+      traffic_stop = 1;
+    while (!streams_idle()) begin
+      if (cycle - start > longint'(limit)) begin
+        error($sformatf("streams not drained after %0d cycles: %s, descriptors to send %0d, elements to send %0d",
+                        limit, scoreboard.state(), descriptors.size(), element_values.size()));
+        end_run();
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic core_reset(int length = CORE_RESET_CYCLES);
+    core_reset_left = length;
+    while (core_reset_left > 0 || core_reset_now)
+      @(posedge clk);
+  endtask
+
+  task automatic axi_reset(int length = AXI_RESET_CYCLES);
+    axi_reset_left = length;
+    while (axi_reset_left > 0 || axi_reset_now || !s_axi_aresetn)
+      @(posedge clk);
+  endtask
+
+  // rows of features that carry no traffic
+  function automatic void write_random_row();
+    int table_id;
+    int feature;
+    int group;
+    table_id = random_below(3);
+    feature = random_range(40, 47);
+    group = random_below(8);
+    write_row(table_id, feature, group, random_row());
+  endfunction
+
+  function automatic void write_random_word();
+    logic [15:0] address;
+    logic [31:0] data;
+    address = row_address(random_below(3), 40, 0, 0);
+    address[10:5] = 6'(random_range(40, 47));
+    address[13:11] = address[15] ? 3'(random_below(8)) : 3'd0;
+    address[4:2] = 3'(random_below(8));
+    data = 32'(random64());
+    write_word(address, data, 4'(random64()));
+  endfunction
+
+  // requests queued during the reset go out in the first AXI cycle after it
+  task automatic axi_reset_with_requests();
+    axi_reset_left = AXI_RESET_CYCLES;
+    while (!(axi_reset_now && axi_reset_before))
+      @(posedge clk);
+    read_word(ID_ADDRESS);
+    write_word(row_address(TABLE_BOUNDARY, 45, 3, 2), 32'(random64()), 4'hf);
+    read_word(COMMITS_ADDRESS);
+    while (axi_reset_left > 0 || axi_reset_now)
+      @(posedge clk);
+  endtask
+
+  task automatic start_traffic(int features[$]);
+    traffic_features = features;
+    foreach (features[k])
+      if (!scoreboard.feature_known(features[k])) begin
+        error($sformatf("bench: traffic on feature %0d before its rows are loaded", features[k]));
+        end_run();
+      end
+    traffic_stop = 0;
+    traffic_on = 1;
+  endtask
+
+  // table contents
+  function automatic logic [31:0] random_table_size();
+    logic [31:0] sizes[10] = '{32'd1, 32'd2, 32'd3, 32'd97, 32'd1000, 32'd65536, 32'd1000003, 32'h7fff_ffff,
+                               32'hffff_ffff, 32'd4096};
+    return chance(80) ? sizes[random_below(10)] : (32'(random64()) | 32'd1);
+  endfunction
+
+  function automatic row_t random_config(int op, int max_length, logic [31:0] table_size);
+    row_t configuration;
+    logic [15:0] scale;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] salt;
+    case (random_below(6))
+      0: scale = 16'h0800;
+      1: scale = 16'h2000;
+      2: scale = 16'(random64());
+      default: scale = 16'h1000;
+    endcase
+    low = chance(85) ? FP_MINUS_20 : FP_QUIET_NAN;
+    high = chance(85) ? FP_PLUS_20 : 32'hffc0_0000;
+    salt = random64();
+    configuration = make_config(2'(op), scale, low, high, salt, table_size, 16'(max_length));
+
+    // reserved fields must be ignored
+    configuration[15:2] = 14'(random64());
+    configuration[255:208] = 48'(random64());
+    return configuration;
+  endfunction
+
+  function automatic void random_boundaries(bit log_domain, output row_t separators, output groups_t groups);
+    logic [31:0] keys[$];
+    logic [31:0] boundary[64];
+    logic [31:0] low;
+    logic [31:0] high;
+    int used;
+    used = chance(70) ? 63 : random_range(1, 62);
+    low = order_key(log_domain ? FP_MINUS_24 : FP_MINUS_1000);
+    high = order_key(log_domain ? FP_PLUS_24 : FP_PLUS_1000);
+    for (int k = 0; k < used; k++)
+      keys.push_back(random_between(low, high));
+    keys.sort();
+    for (int k = 0; k < 64; k++)
+      boundary[k] = (k < used) ? value_of_key(keys[k]) : (chance(50) ? FP_QUIET_NAN : 32'hffc0_0000);
+    for (int j = 0; j < 8; j++)
+      separators[32*j +: 32] = boundary[8*j + 7];
+    for (int g = 0; g < 8; g++)
+      for (int i = 0; i < 8; i++)
+        groups[256*g + 32*i +: 32] = boundary[8*g + i];
+  endfunction
+
+  function automatic row_t random_row();
+    row_t row;
+    for (int word = 0; word < 8; word++)
+      row[32*word +: 32] = chance(15) ? special_value() : 32'(random64());
+    return row;
+  endfunction
+
+  function automatic void load_feature(int feature, row_t configuration);
+    row_t separators;
+    groups_t groups;
+    write_row(TABLE_CONFIG, feature, 0, configuration);
+    if (config_op(configuration)[1])
+      return;
+    random_boundaries(config_op(configuration) == 2'd1, separators, groups);
+    write_row(TABLE_SEPARATOR, feature, 0, separators);
+    for (int g = 0; g < 8; g++)
+      write_row(TABLE_BOUNDARY, feature, g, groups[256*g +: 256]);
+  endfunction
+
+  task automatic load_features(int features[$], int ops[$], int max_length = 65535);
+    foreach (features[k]) begin
+      logic [31:0] size;
+      size = random_table_size();
+      load_feature(features[k], random_config(ops[k], max_length, size));
+    end
+    wait_axi_idle();
+  endtask
+
+  // the usual dense and sparse set
+  task automatic load_standard_features(int max_length = 65535);
+    load_features('{0, 1, 2, 3, 8, 9, 10, 11}, '{0, 0, 1, 1, 2, 3, 2, 2}, max_length);
+  endtask
+
+  // tests
+  function automatic real input_rate(longint elements, longint cycles);
+    return (cycles <= 0) ? 0.0 : 100.0 * real'(elements) / (8.0 * real'(cycles));
+  endfunction
+
+  task automatic full_rate();
+    dma_gap_pct = 0;
+    length_gap_pct = 0;
+    partial_pct = 0;
+    zero_beat_pct = 0;
+    lookup_ready_pct = 100;
+    entry_ready_pct = 100;
+  endtask
+
+  task automatic feed_list(int feature, int length, bit last);
+    while (descriptors.size() >= 32 || element_values.size() >= 512)
+      @(posedge clk);
+    add_list(feature, length, last);
+  endtask
+
+  task automatic quiet(int count = 60);
+    while (descriptors.size() != 0 || element_values.size() != 0 || dma_busy || length_busy)
+      @(posedge clk);
+    wait_cycles(count);
+  endtask
+
+  // sustained rate and latency on the reference workload
+  task automatic test_workload();
+    longint window_start;
+    longint window_cycles;
+    longint accepted_start;
+    longint idle_start;
+    real sustained;
+    row_t configuration;
+    int features[$] = '{0, 1, 2, 3, 8, 9, 10, 11};
+    int ops[$] = '{0, 0, 1, 1, 2, 3, 2, 2};
+
+    cycle_limit = 12000;
+    axi_delay_max = 0;
+    response_ready_pct = 100;
+    foreach (features[k]) begin
+      logic [31:0] size;
+      size = random_table_size();
+      configuration = random_config(ops[k], (k % 4 == 3) ? 16 : 64, size);
+      load_feature(features[k], configuration);
+    end
+    wait_axi_idle();
+
+    full_rate();
+    descriptors_first = 1;
+    scoreboard.latency_limit = LATENCY_LIMIT;
+    overflow_pct = 5;
+    length_min = 1;
+    length_max = 39;
+    empty_pct = 3;
+    batch_min = 16;
+    batch_max = 48;
+    start_traffic(features);
+    while (elements_accepted == 0)
+      @(posedge clk);
+    wait_cycles(200);
+
+    window_start = cycle;
+    accepted_start = elements_accepted;
+    idle_start = dma_idle_cycles;
+    wait_cycles(1000);
+    lookup_stall_left = 48;
+    wait_cycles(2000);
+    window_cycles = cycle - window_start;
+    sustained = input_rate(elements_accepted - accepted_start, window_cycles);
+    if (dma_idle_cycles != idle_start)
+      error($sformatf("dma_valid was low for %0d cycles of the measuring window", dma_idle_cycles - idle_start));
+    drain();
+
+    $display("measuring window %0d cycles, %0d elements accepted", window_cycles, elements_accepted - accepted_start);
+    $display("FIGURE sustained_pct %0.1f", sustained);
+    $display("FIGURE latency_cycles %0d", scoreboard.latency_max);
+    if (sustained < 87.5)
+      error($sformatf("sustained rate %0.1f%% is below the specification's 87.5%%", sustained));
+    if (scoreboard.latency_max > longint'(LATENCY_LIMIT))
+      error($sformatf("latency %0d cycles is above the specification's %0d", scoreboard.latency_max,
+                      LATENCY_LIMIT));
+    if (scoreboard.latency_checked == 0)
+      error("no element was measured for latency");
+  endtask
+
+  // output backpressure, recovery and a stall longer than the buffer
+  task automatic stall_cost(int stall, output real baseline, output real recovered, output longint lost);
+    longint start;
+    longint accepted;
+    int window;
+    window = 2 * stall + 300;
+    start = elements_accepted;
+    wait_cycles(window);
+    baseline = input_rate(elements_accepted - start, longint'(window));
+    start = elements_accepted;
+    lookup_stall_left = stall;
+    wait_cycles(window);
+    accepted = elements_accepted - start;
+    lost = longint'(real'(window) - 100.0 * real'(accepted) / (8.0 * baseline));
+    start = elements_accepted;
+    wait_cycles(256);
+    recovered = input_rate(elements_accepted - start, 256);
+  endtask
+
+  task automatic test_backpressure();
+    real baseline;
+    real recovered;
+    longint lost;
+    longint start;
+
+    cycle_limit = 16000;
+    axi_delay_max = 0;
+    load_standard_features(64);
+
+    // random readiness on both streams
+    lookup_ready_pct = 50;
+    entry_ready_pct = 50;
+    start_traffic('{0, 1, 2, 3, 8, 9, 10, 11});
+    wait_cycles(1000);
+
+    // stalls at full rate, one longer than the buffer
+    full_rate();
+    length_min = 10;
+    length_max = 30;
+    empty_pct = 0;
+    batch_min = 24;
+    batch_max = 48;
+    wait_cycles(200);
+    stall_cost(48, baseline, recovered, lost);
+    $display("stall of 48 cycles: %0d input cycles lost, rate %0.1f%% before and %0.1f%% after", lost, baseline,
+             recovered);
+    if (recovered < 87.5)
+      error($sformatf("input rate %0.1f%% after a 48-cycle stall, not back to full rate", recovered));
+    start = elements_accepted;
+    stall_cost(400, baseline, recovered, lost);
+    $display("stall of 400 cycles: %0d input cycles lost, rate %0.1f%% before and %0.1f%% after", lost, baseline,
+             recovered);
+    if (recovered < 87.5)
+      error($sformatf("input rate %0.1f%% after a 400-cycle stall, not back to full rate", recovered));
+    if (elements_accepted - start < 8 * 300)
+      error("fewer than 300 beats passed through the output buffer in the long stall");
+
+    // entries held back while short lists keep coming, until the queue stops the input
+    length_min = 0;
+    length_max = 3;
+    batch_min = 8;
+    batch_max = 64;
+    entry_stall_left = 800;
+    wait_cycles(600);
+    start = elements_accepted;
+    wait_cycles(150);
+    if (elements_accepted != start)
+      error($sformatf("%0d elements accepted while the length queue had been held for 600 cycles",
+                      elements_accepted - start));
+    wait_cycles(250);
+
+    // both streams held, then random again
+    length_min = 1;
+    length_max = 39;
+    lookup_stall_left = 300;
+    entry_stall_left = 300;
+    wait_cycles(600);
+    lookup_ready_pct = 30;
+    entry_ready_pct = 30;
+    dma_gap_pct = 10;
+    wait_cycles(800);
+  endtask
+
+  // batches of 4, 9 and 12 elements, and one-element and empty lists
+  task automatic test_short_batches();
+    int sizes[3] = '{4, 9, 12};
+    cycle_limit = 16000;
+    axi_delay_max = 0;
+    load_standard_features(65535);
+    full_rate();
+    overflow_pct = 5;
+    traffic_features = '{0, 1, 2, 3, 8, 9, 10, 11};
+
+    for (int batch = 0; batch < 360; batch++) begin
+      int remaining;
+      remaining = sizes[random_below(3)];
+      while (remaining > 0) begin
+        int length;
+        length = (remaining > 1 && chance(60)) ? random_range(1, remaining - 1) : remaining;
+        remaining -= length;
+        feed_list(traffic_features[random_below(8)], length, remaining == 0);
+      end
+      if (batch % 90 == 10)
+        lookup_stall_left = 350;
+      if (batch % 90 == 50)
+        lookup_ready_pct = 40;
+      if (batch % 90 == 80)
+        lookup_ready_pct = 100;
+    end
+    quiet();
+
+    lookup_ready_pct = 70;
+    entry_ready_pct = 30;
+    for (int batch = 0; batch < 40; batch++) begin
+      int lists;
+      lists = random_range(1, 64);
+      for (int k = 0; k < lists; k++)
+      begin
+        int feature;
+        feature = traffic_features[random_below(8)];
+        feed_list(feature, random_below(2), k == lists - 1);
+      end
+      if (batch == 5)
+        entry_stall_left = 700;
+    end
+  endtask
+
+  // partial beats, truncated tails and the latency cases
+  task automatic test_latency();
+    int bucket_feature = 0;
+    int truncated_feature = 8;
+    int dropped_feature = 9;
+    int log_feature = 2;
+
+    cycle_limit = 12000;
+    axi_delay_max = 0;
+    load_feature(bucket_feature, random_config(0, 65535, 64));
+    load_feature(log_feature, random_config(1, 65535, 64));
+    load_feature(truncated_feature, random_config(2, 5, 1000));
+    load_feature(dropped_feature, random_config(3, 65535, 0));
+    wait_axi_idle();
+    full_rate();
+    descriptors_first = 1;
+    scoreboard.latency_limit = LATENCY_LIMIT;
+
+    // partial beat after a batch end
+    add_list(bucket_feature, 3, 1);
+    add_list(bucket_feature, 5, 0);
+    quiet();
+    add_list(bucket_feature, 2, 1);
+    quiet();
+
+    // eight one-element lists, then a partial beat
+    for (int k = 0; k < 8; k++)
+      add_list(bucket_feature, 1, 0);
+    add_list(log_feature, 3, 0);
+    quiet();
+    add_list(log_feature, 0, 1);
+    quiet();
+
+    // a beat that needs nine issued cycles, with a full beat of one list right behind it
+    add_list(bucket_feature, 1, 1);
+    add_list(log_feature, 0, 1);
+    add_list(bucket_feature, 2, 1);
+    add_list(log_feature, 0, 1);
+    add_list(bucket_feature, 13, 1);
+    quiet();
+
+    // one element a cycle
+    beat_size = 1;
+    for (int k = 0; k < 12; k++)
+      add_list((k % 2 != 0) ? bucket_feature : log_feature, random_range(1, 30), k == 11);
+    quiet();
+    beat_size = 8;
+
+    // truncated tails and cycles of dropped elements
+    add_list(truncated_feature, 100, 0);
+    quiet();
+    add_list(bucket_feature, 3, 0);
+    add_list(dropped_feature, 40, 0);
+    quiet();
+    add_list(truncated_feature, 7, 0);
+    add_list(dropped_feature, 20, 1);
+    quiet();
+
+    // partial beats and gaps at random
+    partial_pct = 40;
+    dma_gap_pct = 30;
+    for (int k = 0; k < 120; k++) begin
+      int feature;
+      int length;
+      feature = chance(50) ? bucket_feature : (chance(50) ? truncated_feature : dropped_feature);
+      length = random_range(0, 20);
+      feed_list(feature, length, chance(15) || k == 119);
+    end
+    quiet();
+    full_rate();
+
+    // a beat of eight one-element batches is outside the limit
+    scoreboard.exclusion_start.push_back(cycle);
+    scoreboard.exclusion_end.push_back(cycle + 200);
+    for (int k = 0; k < 8; k++)
+      add_list(bucket_feature, 1, 1);
+    quiet(100);
+    $display("beat of eight one-element batches: %0d cycles", scoreboard.latency_max_excluded);
+  endtask
+
+  // lookup engines that make one stream wait on the other
+  task automatic test_engines();
+    cycle_limit = 16000;
+    axi_delay_max = 0;
+    load_standard_features(65535);
+    dma_gap_pct = 10;
+    length_gap_pct = 10;
+    length_min = 0;
+    length_max = 60;
+    long_pct = 3;
+    long_length = 400;
+
+    feature_first = 1;
+    length_max = 20;
+    lookup_ready_pct = 90;
+    entry_ready_pct = 25;
+    start_traffic('{0, 1, 2, 3, 8, 9, 10, 11});
+    wait_cycles(2500);
+    drain();
+    $display("feature-first engine held lkp_ready in %0d cycles", engine_waits);
+    if (engine_waits == 0)
+      error("the feature-first engine never had to wait for an entry");
+
+    feature_first = 0;
+    data_first = 1;
+    engine_waits = 0;
+    length_max = 60;
+    lookup_ready_pct = 70;
+    entry_ready_pct = 90;
+    start_traffic('{0, 1, 2, 3, 8, 9, 10, 11});
+    wait_cycles(2500);
+    drain();
+    data_first = 0;
+    $display("data-first engine held lkp_len_ready in %0d cycles", engine_waits);
+    if (engine_waits == 0)
+      error("the data-first engine never had to wait for indices");
+    if (long_lists == 0)
+      error("no list of 400 elements was sent");
+  endtask
+
+  // table loads, reloads and commits in mid-traffic
+  task automatic test_tables();
+    int features[$] = '{0, 1, 2, 3, 8, 9, 10, 11};
+    int max_lengths[5] = '{0, 1, 5, 20, 65535};
+    row_t separators;
+    groups_t groups;
+
+    cycle_limit = 30000;
+    axi_delay_max = 1;
+    load_standard_features(65535);
+
+    // every feature gets search tables, so any of them can change operation
+    foreach (features[k]) begin
+      random_boundaries(chance(50), separators, groups);
+      write_row(TABLE_SEPARATOR, features[k], 0, separators);
+      for (int g = 0; g < 8; g++)
+        write_row(TABLE_BOUNDARY, features[k], g, groups[256*g +: 256]);
+    end
+    wait_axi_idle();
+
+    length_min = 1;
+    length_max = 39;
+    start_traffic(features);
+    for (int change = 0; change < 60; change++) begin
+      int feature;
+      feature = (change % 7 == 6) ? random_range(40, 47) : features[random_below(8)];
+      case (random_below(6))
+        0, 1: begin
+          int op;
+          int max_length;
+          logic [31:0] size;
+          op = random_below(4);
+          max_length = chance(30) ? max_lengths[random_below(5)] : 65535;
+          size = chance(15) ? 32'd0 : random_table_size();
+          write_row(TABLE_CONFIG, feature, 0, random_config(op, max_length, size));
+        end
+        2: begin
+          random_boundaries(chance(50), separators, groups);
+          write_row(TABLE_SEPARATOR, feature, 0, separators);
+        end
+        3: begin
+          int group;
+          group = random_below(8);
+          write_row(TABLE_BOUNDARY, feature, group, random_row());
+        end
+        4: write_row(TABLE_SEPARATOR, feature, 0, random_row());
+        default: begin
+          random_boundaries(chance(50), separators, groups);
+          for (int g = 0; g < 8; g++)
+            write_row(TABLE_BOUNDARY, feature, g, groups[256*g +: 256]);
+        end
+      endcase
+      if (chance(60))
+        wait_axi_idle();
+      wait_cycles(random_below(80));
+      if (change == 30) begin
+        length_max = 400;
+        lookup_ready_pct = 100;
+        dma_gap_pct = 0;
+      end
+    end
+    wait_axi_idle();
+  endtask
+
+  // register map, responses, strobes and both axi_phase alignments
+  task automatic axi_sequence(int target);
+    row_t row;
+    logic [15:0] noise;
+    int op;
+    int max_length;
+    logic [31:0] size;
+    op = 2 + random_below(2);
+    max_length = random_range(1, 65535);
+    size = random_table_size();
+    row = random_config(op, max_length, size);
+
+    read_word(ID_ADDRESS);
+    read_word(ID_ADDRESS | 16'd3);
+    read_word(STATUS_ADDRESS);
+    read_word(COMMITS_ADDRESS | 16'd1);
+    read_word(16'hc00c);
+    read_word(16'hc010);
+    read_word(16'hfffc);
+    read_word(row_address(TABLE_CONFIG, target, 0, 3));
+    read_word(row_address(TABLE_SEPARATOR, 5, 0, 0));
+    read_word(row_address(TABLE_BOUNDARY, 5, 7, 7));
+    read_word(16'h0800);
+    read_word(16'h7804);
+
+    // staged with partial strobes, at addresses of other rows, with rejected writes in between
+    for (int word = 0; word < 7; word++) begin
+      noise = row_address((word % 2 != 0) ? TABLE_BOUNDARY : TABLE_SEPARATOR, random_below(64), 0, word);
+      noise[13:11] = (word % 2 != 0) ? 3'(random_below(8)) : 3'd0;
+      noise[1:0] = 2'(random_below(4));
+      write_word(noise, 32'(random64()), 4'hf);
+      write_word(16'hc000 | 16'(4 * word), 32'(random64()), 4'hf);
+      write_word(16'h0800 | 16'(4 * word), 32'(random64()), 4'hf);
+      write_word(noise, row[32*word +: 32], 4'b0101);
+      write_word(noise | 16'd2, row[32*word +: 32], 4'b1010);
+      if (word == 3)
+        read_word(STATUS_ADDRESS);
+    end
+    write_word(row_address(TABLE_CONFIG, target, 0, 7), row[32*7 +: 32] ^ 32'hffff_0000, 4'b0011);
+    write_word(row_address(TABLE_CONFIG, target, 0, 7) | 16'd1, row[32*7 +: 32], 4'b1100);
+    read_word(STATUS_ADDRESS);
+    read_word(COMMITS_ADDRESS);
+
+    // a second commit of the same row right behind the first, with strobes off
+    write_word(row_address(TABLE_CONFIG, target, 0, 7), 32'(random64()), 4'b0000);
+    read_word(STATUS_ADDRESS);
+    read_word(COMMITS_ADDRESS);
+    wait_axi_idle();
+    read_word(STATUS_ADDRESS);
+    read_word(COMMITS_ADDRESS);
+    wait_axi_idle();
+
+    // the committed rows in use
+    for (int k = 0; k < 6; k++)
+      add_list(target, random_range(1, 20), k == 5);
+    quiet();
+  endtask
+
+  task automatic test_axi();
+    cycle_limit = 12000;
+    axi_delay_max = 3;
+    response_ready_pct = 60;
+    read_word(COMMITS_ADDRESS);
+    read_word(STATUS_ADDRESS);
+    wait_axi_idle();
+    load_standard_features(65535);
+    lookup_ready_pct = 90;
+    axi_sequence(20);
+    axi_sequence(21);
+
+    // the other alignment of the core reset against axi_clk
+    axi_reset_left = AXI_RESET_CYCLES;
+    core_reset_left = CORE_RESET_CYCLES + 1;
+    while (core_reset_left > 0 || core_reset_now || axi_reset_left > 0 || axi_reset_now)
+      @(posedge clk);
+    read_word(COMMITS_ADDRESS);
+    axi_sequence(22);
+
+    // writes and reads with traffic running
+    start_traffic('{0, 1, 2, 3, 8, 9, 10, 11});
+    for (int k = 0; k < 40; k++) begin
+      write_random_word();
+      read_word(chance(50) ? STATUS_ADDRESS : COMMITS_ADDRESS);
+    end
+    wait_axi_idle();
+  endtask
+
+  // lengths 0 and 65535, maximum length 0, table sizes 0 and 1, odd counts and values
+  task automatic test_edges();
+    row_t configuration;
+    int long_feature = 0;
+    int irregular_feature = 1;
+    int flat_feature = 2;
+    int steep_feature = 3;
+    int size_zero = 8;
+    int size_one = 9;
+    int length_zero = 10;
+    int special_feature = 4;
+    int tail_feature = 11;
+    int size_max = 12;
+
+    cycle_limit = 20000;
+    axi_delay_max = 0;
+    load_feature(long_feature, random_config(0, 65535, 64));
+    write_row(TABLE_CONFIG, irregular_feature, 0, random_config(0, 65535, 64));
+    write_row(TABLE_SEPARATOR, irregular_feature, 0, random_row());
+    for (int g = 0; g < 8; g++)
+      write_row(TABLE_BOUNDARY, irregular_feature, g, random_row());
+    load_feature(flat_feature, make_config(2'd1, 16'd0, FP_QUIET_NAN, FP_QUIET_NAN, 64'd0, 32'd64, 16'd65535));
+    load_feature(steep_feature, make_config(2'd1, 16'hffff, FP_PLUS_20, FP_MINUS_20, 64'd0, 32'd64, 16'd65535));
+    load_feature(size_zero, make_config(2'd2, 16'd0, 32'd0, 32'd0, 64'(random64()), 32'd0, 16'd100));
+    load_feature(size_one, make_config(2'd3, 16'd0, 32'd0, 32'd0, 64'(random64()), 32'd1, 16'd65535));
+    load_feature(length_zero, make_config(2'd2, 16'd0, 32'd0, 32'd0, 64'd0, 32'hffff_ffff, 16'd0));
+    load_feature(tail_feature, make_config(2'd2, 16'd0, 32'd0, 32'd0, 64'hffff_ffff_ffff_ffff, 32'd1000, 16'd300));
+    load_feature(size_max, make_config(2'd3, 16'd0, 32'd0, 32'd0, random64(), 32'hffff_ffff, 16'd65535));
+
+    // boundaries at the specials, bounds at -0 and +inf
+    configuration = make_config(2'd1, 16'h1000, 32'h8000_0000, 32'h7f80_0000, 64'd0, 32'd64, 16'd65535);
+    write_row(TABLE_CONFIG, special_feature, 0, configuration);
+    write_row(TABLE_SEPARATOR, special_feature, 0,
+              {32'h7fc0_0000, 32'h7f80_0000, 32'h7f80_0000, 32'h7f7f_ffff, 32'h4000_0000, 32'h0000_0000,
+               32'hbf80_0000, 32'h807f_ffff});
+    for (int g = 0; g < 8; g++)
+      write_row(TABLE_BOUNDARY, special_feature, g,
+                {32'h7fc0_0000, 32'h7f80_0000, 32'h3f80_0000, 32'h0000_0001, 32'h0000_0000, 32'h8000_0000,
+                 32'h8000_0001, 32'hff80_0000});
+    wait_axi_idle();
+    special_pct = 30;
+    lookup_ready_pct = 90;
+    entry_ready_pct = 90;
+    dma_gap_pct = 10;
+
+    // empty lists everywhere
+    add_list(long_feature, 0, 1);
+    add_list(size_one, 0, 0);
+    add_list(size_one, 0, 1);
+    add_list(long_feature, 5, 0);
+    add_list(size_zero, 0, 0);
+    add_list(long_feature, 0, 1);
+    add_list(long_feature, 3, 0);
+    add_list(size_zero, 4, 1);
+    quiet(30);
+
+    // odd counts, special values and every edge feature
+    zero_beat_pct = 10;
+    overflow_pct = 30;
+    partial_pct = 20;
+    length_min = 0;
+    length_max = 30;
+    empty_pct = 20;
+    batch_min = 1;
+    batch_max = 12;
+    start_traffic('{irregular_feature, flat_feature, steep_feature, size_zero, size_one, length_zero,
+                    special_feature, long_feature});
+    wait_cycles(1200);
+    drain();
+
+    // index and clamp steps, each value in every lane
+    full_rate();
+    hash_steps(size_max);
+    clamp_steps(24);
+
+    // a truncated tail of 2,700 elements
+    add_list(tail_feature, 3000, 0);
+    add_list(size_one, 10, 1);
+    quiet(30);
+
+    // the longest list, started second in its cycle, with a list behind it whose offset needs 17 bits
+    add_list(size_one, 3, 0);
+    add_list(long_feature, 65535, 0);
+    add_list(size_one, 100, 0);
+    add_list(long_feature, 1000, 0);
+    add_list(size_zero, 50, 1);
+    quiet(30);
+  endtask
+
+  // identifiers whose index sits next to a step of the multiply-high, where a flip in a low bit of the
+  // hash moves it
+  function automatic logic [63:0] inverse_of(logic [63:0] factor);
+    logic [63:0] inverse;
+    inverse = factor;
+    for (int k = 0; k < 6; k++)
+      inverse = inverse * (64'd2 - factor * inverse);
+    return inverse;
+  endfunction
+
+  function automatic logic [63:0] identifier_for_hash(logic [63:0] hash, logic [63:0] salt);
+    logic [63:0] h;
+    h = hash ^ (hash >> 33);
+    h = h * inverse_of(64'hc4ce_b9fe_1a85_ec53);
+    h = h ^ (h >> 33);
+    h = h * inverse_of(64'hff51_afd7_ed55_8ccd);
+    h = h ^ (h >> 33);
+    return h ^ salt;
+  endfunction
+
+  task automatic hash_steps(int feature);
+    logic [63:0] salt;
+    salt = config_salt(scoreboard.config_row[feature]);
+    for (int k = 0; k < 32; k++)
+      for (int copy = 0; copy < 2; copy++) begin
+        logic [31:0] high;
+        logic [31:0] low;
+        high = 32'(random64());
+        low = chance(50) ? high - (32'd1 << k) : high + (32'd1 << k) - 32'd1;
+        add_list(feature, 8, 0, 0);
+        for (int slot = 0; slot < 8; slot++) begin
+          element_values.push_back(identifier_for_hash({high, low}, salt));
+          element_lists.push_back(lists_added - 1);
+        end
+      end
+    add_list(feature, 0, 1);
+    quiet(30);
+  endtask
+
+  // clamp bounds placed one step either side of the values sent, with boundaries at the bounds
+  task automatic clamp_steps(int first_feature);
+    logic [31:0] low_value;
+    logic [31:0] high_value;
+    logic [31:0] low_x;
+    logic [31:0] high_x;
+    row_t open_config;
+    low_x = {1'b0, 8'd127 - 8'(random_range(5, 20)), 23'(random64())};
+    high_x = {1'b1, 8'd127 + 8'(random_range(5, 20)), 23'(random64())};
+    open_config = make_config(2'd1, 16'h1000, FP_QUIET_NAN, FP_QUIET_NAN, 64'd0, 32'd64, 16'd65535);
+    low_value = normalize(low_x, open_config);
+    high_value = normalize(high_x, open_config);
+    for (int step = -2; step <= 2; step++) begin
+      int feature;
+      logic [31:0] keys[$];
+      logic [31:0] low_key;
+      logic [31:0] high_key;
+      logic [31:0] boundary[64];
+      row_t separators;
+      groups_t groups;
+      feature = first_feature + step + 2;
+      low_key = order_key(low_value) + 32'(step);
+      high_key = order_key(high_value) - 32'(step);
+      write_row(TABLE_CONFIG, feature, 0, make_config(2'd1, 16'h1000, value_of_key(low_key), value_of_key(high_key),
+                                                      64'd0, 32'd64, 16'd65535));
+      for (int d = -1; d <= 1; d++) begin
+        keys.push_back(low_key + 32'(d));
+        keys.push_back(high_key + 32'(d));
+      end
+      while (keys.size() < 63)
+        keys.push_back(random_between(order_key(FP_MINUS_24), order_key(FP_PLUS_24)));
+      keys.sort();
+      for (int k = 0; k < 63; k++)
+        boundary[k] = value_of_key(keys[k]);
+      boundary[63] = FP_QUIET_NAN;
+      for (int j = 0; j < 8; j++)
+        separators[32*j +: 32] = boundary[8*j + 7];
+      for (int g = 0; g < 8; g++)
+        for (int i = 0; i < 8; i++)
+          groups[256*g + 32*i +: 32] = boundary[8*g + i];
+      write_row(TABLE_SEPARATOR, feature, 0, separators);
+      for (int g = 0; g < 8; g++)
+        write_row(TABLE_BOUNDARY, feature, g, groups[256*g +: 256]);
+    end
+    wait_axi_idle();
+
+    // every value in all eight slots
+    for (int step = -2; step <= 2; step++)
+      for (int side = 0; side < 2; side++) begin
+        add_list(first_feature + step + 2, 8, 0, 0);
+        for (int slot = 0; slot < 8; slot++) begin
+          element_values.push_back({32'(random64()), side ? high_x : low_x});
+          element_lists.push_back(lists_added - 1);
+        end
+      end
+    add_list(first_feature, 0, 1);
+    quiet(30);
+  endtask
+
+  // each reset alone, both together, at the minimum length and longer
+  task automatic test_resets();
+    cycle_limit = 16000;
+    axi_delay_max = 2;
+    load_standard_features(65535);
+    start_traffic('{0, 1, 2, 3, 8, 9, 10, 11});
+    wait_cycles(300);
+
+    core_reset();
+    wait_cycles(300);
+
+    // AXI reset with table writes to unused rows in flight
+    for (int k = 0; k < 24; k++)
+      write_random_row();
+    wait_cycles(random_range(20, 60));
+    axi_reset_with_requests();
+    wait_axi_idle();
+    wait_cycles(200);
+
+    // both at once
+    for (int k = 0; k < 4; k++)
+      write_random_row();
+    wait_cycles(random_range(10, 40));
+    core_reset_left = CORE_RESET_CYCLES;
+    axi_reset_with_requests();
+    while (core_reset_left > 0 || core_reset_now)
+      @(posedge clk);
+    wait_axi_idle();
+    wait_cycles(300);
+
+    // a commit held by a long core reset, and STATUS during it
+    core_reset_left = 120;
+    wait_cycles(6);
+    write_row(TABLE_CONFIG, 41, 0, random_config(2, 100, 1000));
+    while (!commit_outstanding)
+      @(posedge clk);
+    wait_cycles(6);
+    read_word(STATUS_ADDRESS);
+    read_word(COMMITS_ADDRESS);
+    while (core_reset_left > 0 || core_reset_now)
+      @(posedge clk);
+    wait_axi_idle();
+    read_word(STATUS_ADDRESS);
+    read_word(COMMITS_ADDRESS);
+    wait_axi_idle();
+    wait_cycles(100);
+
+    // resets of random length at random points
+    for (int k = 0; k < 8; k++) begin
+      for (int row = 0; row < 3; row++)
+        write_random_row();
+      read_word(STATUS_ADDRESS);
+      wait_cycles(random_range(30, 200));
+      case (random_below(3))
+        0: core_reset_left = random_range(CORE_RESET_CYCLES, 30);
+        1: axi_reset_left = random_range(AXI_RESET_CYCLES, 14);
+        default: begin
+          core_reset_left = random_range(CORE_RESET_CYCLES, 30);
+          wait_cycles(random_below(20));
+          axi_reset_left = random_range(AXI_RESET_CYCLES, 14);
+        end
+      endcase
+      wait_cycles(40);
+    end
+    wait_axi_idle();
+    wait_cycles(200);
+  endtask
+
+  // resets placed in every cycle of the hand-off of a commit to the core
+  task automatic commit_with_reset(int target, int kind, int offset);
+    row_t row;
+    int op;
+    logic [31:0] size;
+    op = 2 + random_below(2);
+    size = random_table_size();
+    row = random_config(op, 65535, size);
+    for (int word = 0; word < 7; word++)
+      write_word(row_address(TABLE_CONFIG, target, 0, word), row[32*word +: 32], 4'hf);
+    wait_axi_idle();
+    plan_core = kind != 1;
+    plan_axi = kind != 0;
+    plan_offset = offset;
+    plan_armed = 0;
+    plan_core_started = 0;
+    plan_axi_started = 0;
+    plan_waiting = 1;
+    write_word(row_address(TABLE_CONFIG, target, 0, 7), row[32*7 +: 32], 4'hf);
+    while (!plan_armed)
+      @(posedge clk);
+    while ((plan_core && (!plan_core_started || core_reset_left > 0 || core_reset_now)) ||
+           (plan_axi && (!plan_axi_started || axi_reset_left > 0 || axi_reset_now)))
+      @(posedge clk);
+    plan_waiting = 0;
+    plan_armed = 0;
+    wait_axi_idle();
+
+    // a row left unknown by an AXI reset is written again
+    if (!scoreboard.config_known[target]) begin
+      write_row(TABLE_CONFIG, target, 0, random_config(2, 65535, random_table_size()));
+      wait_axi_idle();
+    end
+    for (int k = 0; k < 3; k++)
+      add_list(target, random_range(1, 12), k == 2);
+    add_list(0, random_range(1, 12), 1);
+    quiet(30);
+  endtask
+
+  task automatic test_commit_resets();
+    int target = 20;
+    int handoff;
+    longint accepted;
+
+    cycle_limit = 20000;
+    axi_delay_max = 0;
+    response_ready_pct = 100;
+    full_rate();
+    load_features('{0, target}, '{0, 2});
+
+    // the hand-off without a reset sets the range of offsets
+    write_row(TABLE_CONFIG, target, 0, random_config(2, 65535, random_table_size()));
+    while (!commit_outstanding)
+      @(posedge clk);
+    accepted = commit_accept_cycle;
+    while (commit_outstanding && !response_seen)
+      @(posedge clk);
+    handoff = int'(cycle - accepted);
+    wait_axi_idle();
+    $display("commit hand-off: B response %0d cycles after the committing write", handoff);
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset <= handoff + 2; offset += (kind == 1) ? 2 : 1)
+        commit_with_reset(target, kind, offset);
+  endtask
+
+  // the reference model's own case
+  task automatic test_cases();
+    logic [31:0] counts[4];
+    logic [7:0] features[16];
+    row_t configs[64];
+    row_t separators[64];
+    row_t boundaries[512];
+    logic [127:0] vectors[2000];
+    logic [515:0] beats[4096];
+    logic [31:0] descriptor_words[1024];
+    logic [31:0] indices[16384];
+    logic [31:0] batch_ends[1024];
+    logic [54:0] entries[1024];
+    int mismatches;
+
+    cycle_limit = 16000;
+    axi_delay_max = 0;
+    counts = '{default: '0};
+    $readmemh("tests/cases/stream_counts.hex", counts);
+    $readmemh("tests/cases/table_features.hex", features);
+    $readmemh("tests/cases/table_config.hex", configs);
+    $readmemh("tests/cases/table_separator.hex", separators);
+    $readmemh("tests/cases/table_boundary.hex", boundaries);
+    $readmemh("tests/cases/lane_vectors.hex", vectors);
+    $readmemh("tests/cases/stream_beats.hex", beats);
+    $readmemh("tests/cases/stream_descriptors.hex", descriptor_words);
+    $readmemh("tests/cases/stream_indices.hex", indices);
+    $readmemh("tests/cases/stream_batch_ends.hex", batch_ends);
+    $readmemh("tests/cases/stream_entries.hex", entries);
+    if (counts[0] == 0 || counts[1] == 0 || counts[0] > 4096 || counts[1] > 1024 || counts[2] > 16384 ||
+        counts[3] > 1024) begin
+      error("the reference model's cases in tests/cases are missing or too large");
+      return;
+    end
+
+    // this bench's lane reference against the model's vectors
+    mismatches = 0;
+    foreach (vectors[k]) begin
+      int feature;
+      groups_t groups;
+      logic [31:0] index;
+      bit keep;
+      feature = int'(vectors[k][87:80]);
+      for (int g = 0; g < 8; g++)
+        groups[256*g +: 256] = boundaries[8*feature + g];
+      index = lane_index(vectors[k][63:0], configs[feature], separators[feature], groups);
+      keep = lane_keep(int'(vectors[k][79:64]), configs[feature]);
+      if (keep !== vectors[k][88] || (keep && index !== vectors[k][127:96])) begin
+        mismatches++;
+        if (mismatches <= 5)
+          error($sformatf("lane vector %0d (feature %0d, element %h, position %0d): keep %0d index %h, the model gives %0d and %h",
+                          k, feature, vectors[k][63:0], vectors[k][79:64], keep, index, vectors[k][88],
+                          vectors[k][127:96]));
+      end
+    end
+    $display("lane vectors: %0d of 2000 differ from the reference model", mismatches);
+
+    // the model's tables, then its stream
+    foreach (features[k]) begin
+      int feature;
+      feature = int'(features[k]);
+      write_row(TABLE_CONFIG, feature, 0, configs[feature]);
+      write_row(TABLE_SEPARATOR, feature, 0, separators[feature]);
+      for (int g = 0; g < 8; g++)
+        write_row(TABLE_BOUNDARY, feature, g, boundaries[8*feature + g]);
+    end
+    wait_axi_idle();
+
+    for (int k = 0; k < int'(counts[2]); k++)
+      case_indices.push_back(indices[k]);
+    for (int k = 0; k < int'(counts[3]); k++)
+      case_batch_ends.push_back(batch_ends[k]);
+    for (int k = 0; k < int'(counts[1]); k++) begin
+      case_entries.push_back(entries[k]);
+      add_list(int'(descriptor_words[k][21:16]), int'(descriptor_words[k][15:0]), descriptor_words[k][24], 0);
+    end
+    for (int k = 0; k < int'(counts[0]); k++) begin
+      beat_t beat;
+      beat.data = beats[k][511:0];
+      beat.count = beats[k][515:512];
+      replay_beats.push_back(beat);
+    end
+    cases_mode = 1;
+    dma_gap_pct = 15;
+    length_gap_pct = 15;
+    lookup_ready_pct = 75;
+    entry_ready_pct = 75;
+    while (replay_beats.size() != 0)
+      @(posedge clk);
+    drain();
+    if (case_index_next != case_indices.size() || case_entry_next != case_entries.size() ||
+        case_batch_next != case_batch_ends.size())
+      error($sformatf("stream case: %0d of %0d indices, %0d of %0d entries, %0d of %0d batches", case_index_next,
+                      case_indices.size(), case_entry_next, case_entries.size(), case_batch_next,
+                      case_batch_ends.size()));
+    cases_mode = 0;
+  endtask
+
+  // a mix of everything
+  task automatic test_random();
+    int features[$] = '{0, 1, 2, 3, 8, 9, 10, 11};
+    cycle_limit = 16000;
+    axi_delay_max = 2;
+    load_standard_features(65535);
+    start_traffic(features);
+    for (int phase = 0; phase < 12; phase++) begin
+      dma_gap_pct = random_below(40);
+      length_gap_pct = random_below(40);
+      partial_pct = random_below(30);
+      lookup_ready_pct = random_range(30, 100);
+      entry_ready_pct = random_range(30, 100);
+      length_max = random_range(1, 80);
+      empty_pct = random_below(20);
+      batch_max = random_range(1, 40);
+      if (chance(40)) begin
+        int feature;
+        int op;
+        int max_length;
+        logic [31:0] size;
+        feature = features[random_below(8)];
+        op = 2 + random_below(2);
+        max_length = random_range(0, 80);
+        size = random_table_size();
+        write_row(TABLE_CONFIG, feature, 0, random_config(op, max_length, size));
+      end
+      if (chance(30))
+        lookup_stall_left = random_range(50, 300);
+      if (chance(20))
+        core_reset_left = random_range(CORE_RESET_CYCLES, 24);
+      if (chance(15))
+        axi_reset_left = random_range(AXI_RESET_CYCLES, 12);
+      wait_cycles(random_range(200, 500));
+      wait_axi_idle();
+    end
+  endtask
+
+  initial begin
+    int seed;
+    longint hash;
+    scoreboard = new();
+    test_name = "random";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    hash = 64'hcbf2_9ce4_8422_2325;
+    for (int k = 0; k < test_name.len(); k++)
+      hash = (hash ^ longint'(test_name[k])) * 64'h0000_0100_0000_01b3;
+    random_state = 64'(hash) ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
+    if (random_state == 0)
+      random_state = 1;
+
+    // random start, both resets asserted from the first edge
+    cycle = 0;
+    cycle_limit = 20000;
+    traffic_defaults();
+    axi_delay_max = 2;
+    response_ready_pct = 80;
+    core_reset_now = 0;
+    core_reset_before = 0;
+    core_reset_low_since = NEVER;
+    core_reset_high_since = NEVER;
+    axi_reset_now = 0;
+    axi_reset_before = 0;
+    rst_n = 0;
+    s_axi_aresetn = 0;
+    core_reset_left = CORE_RESET_CYCLES - 1;
+    axi_reset_left = AXI_RESET_CYCLES - 1;
+    axi_phase = chance(50);
+    test_clk = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    dma_valid = chance(50);
+    dma_data = random_beat();
+    dma_count = 4'(random64());
+    dma_len_valid = chance(50);
+    dma_len_length = 16'(random64());
+    dma_len_feature = 6'(random64());
+    dma_len_last = 1'(random64());
+    lkp_ready = chance(50);
+    lkp_len_ready = chance(50);
+    pool_in = '0;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    s_axi_bready = chance(50);
+    s_axi_rready = chance(50);
+    s_axi_awaddr = 16'(random64());
+    s_axi_wdata = 32'(random64());
+    s_axi_wstrb = 4'(random64());
+    s_axi_araddr = 16'(random64());
+    staging = '0;
+    staging_known = '1;
+    engine_clear();
+
+    wait (core_judged && axi_judged && !core_reset_now && !axi_reset_now);
+    @(posedge clk);
+    case (test_name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "short_batches": test_short_batches();
+      "latency": test_latency();
+      "engines": test_engines();
+      "tables": test_tables();
+      "axi": test_axi();
+      "edges": test_edges();
+      "resets": test_resets();
+      "commit_resets": test_commit_resets();
+      "cases": test_cases();
+      "random": test_random();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    wait_axi_idle();
+    end_run();
+  end
+
+endmodule
