@@ -175,8 +175,9 @@ marked as planned do not exist yet.
        the full age on top and passed 28 cycles.
      - serious
      - The wait is counted from acceptance at ``dma_*`` with a time stamp per
-       beat and a flush age of 24, and a beat is accepted only into an empty
-       buffer or behind a head that has not been worked on.
+       beat and a flush age of 24, and ``dma_ready`` admits a beat only when it
+       will be issued in the cycle after its acceptance, so no beat waits
+       behind one that needs several issued cycles.
      - ``latency_cycles`` from ``+test=workload``, and ``+test=latency``
        (partial beats after a batch end and after eight one-element lists)
    * - D1 Beat with several batch ends

@@ -245,13 +245,27 @@ The decision register also sends a tag to the packer with the batch end, the
 slot after which the batch ends (split, 0 to 8) and the acceptance stamp of
 the beat.
 
-A beat is taken only into an empty buffer or behind a head beat that has not
-yet been worked on, because a beat behind a head that needs several issue
-cycles would wait too long for the latency limit. ``dma_ready`` is therefore
-low while a beat is issued over several cycles. It is also low while issue
-lacks credits or is paused by the output buffer, while a pending commit has
-reached its list boundary (section Tables and Commits), and while the core is
-in reset.
+A beat is accepted only when it can be issued in the cycle after its
+acceptance, because the latency limit leaves an element two cycles of issue
+delay and a beat that is issued over three cycles needs both for itself
+(section Latency). ``dma_ready`` is registered, so it is set for the next
+cycle only when the buffer will then be empty, or will hold exactly one fresh
+beat that is known to leave in one issued cycle without a batch end. The fresh
+beat is counted as eight elements. It is known to leave in one cycle when the
+current cycle issues no batch end and one of these lists continues past the
+rest of the current head and the eight slots after it:
+
+- the open list
+- the first list in the queue, when the open list does not end a batch
+- the second list in the queue, when neither the open list nor the first list
+  ends a batch.
+
+Otherwise ``dma_ready`` is low in the cycle in which the fresh beat is issued.
+It is also low while issue lacks credits or is paused by the output buffer,
+while a pending commit has reached its list boundary (section Tables and
+Commits), and while the core is in reset. An assertion checks that a beat
+accepted while no commit, pause or credit shortage holds issue is the only
+beat in the buffer in the next cycle.
 
 A length entry is made for each list when the list starts, from its
 descriptor, so it does not wait for the list's elements. Its fields are:
@@ -425,8 +439,11 @@ limit                                                                         28
 
 A partial beat is flushed at the age given under Packer, and the age is
 counted from acceptance, so an element whose issue was delayed still leaves
-within 28 cycles. The limit assumes that a list's descriptor is accepted no
-later than its first element.
+within 28 cycles. A beat is accepted only when it can be issued in the next
+cycle (section Distributor), so its issue delay comes from its own lists and
+the empty lists ahead of it, and the limit holds for every beat that these
+take at most three issued cycles. The limit assumes that a list's descriptor
+is accepted no later than its first element.
 
 Known Limit
 -----------
@@ -438,6 +455,8 @@ issues nothing. A beat with two batch ends has been measured at 29 cycles, and
 a beat of eight one-element batches, which needs eight output beats and 15
 issued cycles, at 38. A long run of empty lists also delays issue, since every
 two of them take a cycle. These cases are outside the limit and are not fixed.
+They delay only the elements of their own beat, because the next beat is not
+accepted until it can be issued at once.
 
 
 Throughput
@@ -452,6 +471,7 @@ least seven eighths of that. The costs of the rules are:
 Event                                      Cost
 =========================================  =============================================
 beat with more than two list starts        1 input cycle for every further two starts
+fresh beat not known to issue at once      1 input cycle
 batch end                                  1 input cycle
 stall of S cycles, up to 64                about S + 23 output cycles
 stall that uses up the beat credits        about S + 1 output cycles
@@ -459,10 +479,11 @@ table row commit                           about 25 input cycles after the open 
 =========================================  =============================================
 
 At 20 elements per list most beats hold at most two list starts, so the
-workload loses mainly the empty cycle after each batch end and its
-backpressure episodes. The workload run of the testbench measures the
-sustained rate as ``sustained_pct`` (input elements per lane per cycle, in
-percent) with one backpressure episode included, and the target is 87.5.
+workload loses mainly the beats that end two lists or more, the empty cycle
+after each batch end and its backpressure episodes. The workload run of the
+testbench measures the sustained rate as ``sustained_pct`` (input elements per
+lane per cycle, in percent) with one backpressure episode included, and the
+target is 87.5.
 
 
 Tables and Commits

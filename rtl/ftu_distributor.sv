@@ -251,11 +251,33 @@ module ftu_distributor
     end
   end
 
-  // A beat is taken only into an empty buffer or behind a head that has not
-  // been worked on yet. A beat behind a head that needs several issue cycles
-  // would wait too long for the latency limit. Only the pin's reset register
-  // clears dma_ready, because the group reset leaves on the edge at which
-  // the first transfer can complete.
+  // A partial beat is flushed in the merge cycle in which its oldest element
+  // is 24 cycles past acceptance, and reaches lkp_* 3 or 4 cycles later. An
+  // element merged with a batch end waits one more cycle for that flush, so
+  // every element must merge within 23 cycles of acceptance. The straight
+  // path to the merge takes 21, which leaves 2 cycles of issue delay, and a
+  // beat issued over three cycles needs both for itself. A beat is therefore
+  // taken only when it can be issued in the cycle after acceptance: into an
+  // empty buffer, or behind a fresh head that the open list and the next two
+  // descriptors show to leave in one issued cycle without a batch end. The
+  // fresh head is counted as eight elements.
+  logic [4:0]  covered_reach;
+  logic [16:0] reach_first;
+  logic [17:0] reach_second;
+  logic        open_batch_pending;
+  logic        next_head_single;
+
+  assign covered_reach = 5'(head_avail) + 5'd8;
+  assign reach_first = 17'(open_remaining) + 17'(first_length);
+  assign reach_second = 18'(reach_first) + 18'(second_length);
+  assign open_batch_pending = open_active && open_last;
+  assign next_head_single = open_remaining > 16'(covered_reach)
+                            || (!open_batch_pending && first_valid && reach_first > 17'(covered_reach))
+                            || (!open_batch_pending && second_valid && !first_last
+                                && reach_second > 18'(covered_reach));
+
+  // Only the pin's reset register clears dma_ready, because the group reset
+  // leaves on the edge at which the first transfer can complete.
   always_ff @(posedge clk) begin
     if (ready_block) begin
       dma_ready <= 1'b0;
@@ -264,7 +286,8 @@ module ftu_distributor
                    && !issue_pause_q
                    && beat_credit_ok
                    && entry_credit_ok
-                   && (beat_count_next == 2'd0 || (beat_count_next == 2'd1 && head_changes));
+                   && (beat_count_next == 2'd0
+                       || (beat_count_next == 2'd1 && head_changes && !batch_end && next_head_single));
     end
   end
 
@@ -400,8 +423,12 @@ module ftu_distributor
   assign beat_take = issue_valid ? (issue_batch_end ? 2'd2 : 2'd1) : 2'd0;
   assign entry_take = 2'(issue_start[0]) + 2'(issue_start[1]);
 
-  // no buffer overflow, lists end inside the head beat
+  // no buffer overflow, lists end inside the head beat, an accepted beat is
+  // the head one cycle later unless issue was held
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(buffer_write && beat_count == 2'd2));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) head_base + head_avail == head_count);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   buffer_write && !commit_hold && !issue_pause_q && beat_credit_ok && entry_credit_ok
+                   |=> beat_count == 2'd1);
 
 endmodule

@@ -161,8 +161,9 @@ package ftu_scoreboard_pkg;
       return commit_pending && commit_feature == feature;
     endfunction
 
-    // the commit splits the lists of its feature at a boundary that the ports do not show, so every list
-    // not yet seen at the output may use either row, as long as the rows stay in order and equal within a list
+    // The commit splits the lists of its feature at a list boundary, so a list that starts in the beat
+    // accepted last, or later, may use either row, as long as the rows stay in order and equal within a
+    // list. Earlier beats were issued before that beat was accepted, so their lists started before the commit.
     function void commit_start(int table_id, int feature, int group, row_t row);
       int first_open;
       if (commit_pending)
@@ -176,7 +177,7 @@ package ftu_scoreboard_pkg;
       if (length_list > first_open)
         first_open = length_list;
       for (int list = first_open; list < lists.size(); list++) begin
-        if (lists[list].feature != feature || lists[list].accepted == 0 ||
+        if (lists[list].feature != feature || lists[list].accepted == 0 || lists[list].first < last_beat_start ||
             lists[list].high != generation[feature])
           continue;
         for (int index = lists[list].first; index < lists[list].first + lists[list].accepted; index++)

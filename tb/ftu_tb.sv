@@ -350,8 +350,7 @@ module ftu_tb;
       else if (chance(long_pct)) begin
         length = long_length;
         long_lists++;
-      end
-      else
+      end else
         length = random_range(length_min, length_max);
       add_list(feature, length, last);
     end
@@ -1362,7 +1361,7 @@ module ftu_tb;
     scoreboard.latency_limit = LATENCY_LIMIT;
     overflow_pct = 5;
     length_min = 1;
-    length_max = 39;
+    length_max = 40;
     empty_pct = 3;
     batch_min = 16;
     batch_max = 48;
@@ -1443,12 +1442,18 @@ module ftu_tb;
              recovered);
     if (recovered < 87.5)
       error($sformatf("input rate %0.1f%% after a 48-cycle stall, not back to full rate", recovered));
+
+    // a stall costs about its own length plus the drain and refill (S + 21), so allow some slack
+    if (lost > 48 + 32)
+      error($sformatf("a 48-cycle stall cost %0d input cycles", lost));
     start = elements_accepted;
     stall_cost(400, baseline, recovered, lost);
     $display("stall of 400 cycles: %0d input cycles lost, rate %0.1f%% before and %0.1f%% after", lost, baseline,
              recovered);
     if (recovered < 87.5)
       error($sformatf("input rate %0.1f%% after a 400-cycle stall, not back to full rate", recovered));
+    if (lost > 400 + 32)
+      error($sformatf("a 400-cycle stall cost %0d input cycles", lost));
     if (elements_accepted - start < 8 * 300)
       error("fewer than 300 beats passed through the output buffer in the long stall");
 
@@ -1807,7 +1812,7 @@ module ftu_tb;
     int tail_feature = 11;
     int size_max = 12;
 
-    cycle_limit = 20000;
+    cycle_limit = 30000;
     axi_delay_max = 0;
     load_feature(long_feature, random_config(0, 65535, 64));
     write_row(TABLE_CONFIG, irregular_feature, 0, random_config(0, 65535, 64));
@@ -1865,6 +1870,7 @@ module ftu_tb;
 
     // index and clamp steps, each value in every lane
     full_rate();
+    descriptors_first = 1;
     hash_steps(size_max);
     clamp_steps(24);
 
@@ -1972,7 +1978,7 @@ module ftu_tb;
       for (int side = 0; side < 2; side++) begin
         add_list(first_feature + step + 2, 8, 0, 0);
         for (int slot = 0; slot < 8; slot++) begin
-          element_values.push_back({32'(random64()), side ? high_x : low_x});
+          element_values.push_back({32'(random64()), (side != 0) ? high_x : low_x});
           element_lists.push_back(lists_added - 1);
         end
       end
