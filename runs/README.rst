@@ -88,7 +88,18 @@ otherwise. Areas are standard-cell and macro area as the flow reports it.
      - n/a
      - n/a
      - n/a
-     - sustained 96.5%, latency 27 cycles on the workload
+     - sustained 96.5%, latency 27 cycles on the workload, 31 on a beat
+       behind one with four batch ends
+   * - B2
+     - top
+     - bench on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - sustained 94.4%, latency 27 cycles on every checked case
 
 The records below give cause and fix for the runs that changed something.
 
@@ -135,6 +146,24 @@ path. The checks followed only cells whose names start with ``INV`` or ``BUF``,
 so the trace stopped at the clock-class inverter. Both chain checks now follow
 ``CK`` inverters and buffers. Note that repair uses clock-class cells on data
 paths, which costs area; it is not barred yet.
+
+B1 and B2, latency behind a slow beat
+-------------------------------------
+
+In B1 the latency run failed with ``list 17 element 5: latency 31 cycles``.
+The beat buffer took a full beat behind a head with four batch ends, which
+needed nine issued cycles, and the second beat waited seven of them. The
+packer's flush age of 24 leaves only two cycles of issue delay. ``dma_ready``
+now admits a beat only when it will be issued in the cycle after acceptance.
+The latency run passes at 27 cycles, and the workload's sustained rate fell
+from 96.5% to 94.4%, because some beats wait one input cycle.
+
+==========================  ======  ======
+figure                      B1      B2
+==========================  ======  ======
+``sustained_pct``           96.5    94.4
+worst latency, all runs     31      27
+==========================  ======  ======
 
 Not run yet
 -----------

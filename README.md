@@ -30,8 +30,8 @@ README.
 |---|---|---|---|
 | setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +13.5 ps, top +1.6 ps, functional mode after placement | run P4 |
 | hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | not measured (no clock tree yet) | |
-| sustained throughput | at least 87.5% | 96.5% (`+test=workload`) | run B1 |
-| latency without backpressure | at most 28 cycles | 27 on the workload; 31 on a directed case of several batch ends in one beat (open) | run B1 |
+| sustained throughput | at least 87.5% | 94.4% (`+test=workload`) | run B2 |
+| latency without backpressure | at most 28 cycles | 27 on the workload and on every directed case but one; a beat of eight one-element batches takes 38 (open) | run B2 |
 | SLVT instances | at most 28% | 19.7% slice, 0.3% top, 15.4% unit, after placement | run P4 |
 | hold buffers | under 7% of cell area | not measured (no hold repair yet) | |
 | slice starting utilization | 62% | 62.0% (63.5% after placement) | run P4 |
