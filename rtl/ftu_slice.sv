@@ -43,7 +43,7 @@ module ftu_slice #(
   // tbl_data reaches the SRAM write data unregistered and is timed over
   // two cycles, which holds only while the top keeps it stable around
   // the registered strobe
-  assert property (@(posedge clk) table_write || $past(table_write) |-> $stable(tbl_data))
+  assert property (@(posedge clk) disable iff (reset || !rst_n) table_write || $past(table_write) |-> $stable(tbl_data))
     else $error("tbl_data changed within two cycles of a table write");
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

@@ -83,6 +83,9 @@ package ftu_scoreboard_pkg;
     int beats;
     int partial_beats;
     int empty_last_beats;
+    int issue_cycle;
+    int issue_starts;
+    bit issue_batch_end;
 
     // latency
     longint exclusion_start[$];
@@ -361,10 +364,6 @@ package ftu_scoreboard_pkg;
 
     // issued cycles of a beat under the distributor's rules (two list starts and one batch end per cycle,
     // and an empty cycle after a batch end), counting the empty lists ahead of a slot against its beat
-    int issue_cycle;
-    int issue_starts;
-    bit issue_batch_end;
-
     function void issue_list_start();
       if (issue_batch_end || issue_starts == 2) begin
         issue_cycle += issue_batch_end ? 2 : 1;

@@ -1127,6 +1127,7 @@ module ftu_tb;
     else begin
       $display("%0d errors", scoreboard.errors);
       $display("BENCH FAIL");
+      $fatal(1, "bench failed");
     end
     $finish(0);
   endfunction
@@ -2080,6 +2081,10 @@ module ftu_tb;
       @(posedge clk);
     plan_waiting = 0;
     plan_armed = 0;
+    wait_axi_idle();
+
+    // one count for a commit that survives a core reset, none after an AXI reset
+    read_word(COMMITS_ADDRESS);
     wait_axi_idle();
 
     // a row left unknown by an AXI reset is written again
