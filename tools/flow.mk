@@ -30,7 +30,7 @@ PNR_EXE := /usr/local/bin/laypnr
 run_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
   PROJECT_DIR=$(CURDIR) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
-  DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+  DONT_USE_CELLS="$(SYNTH_DONT_USE)" POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl \
   SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/$(1).v $(2)
 
 # a saved stage as DEF, for the open tools that draw and check it
@@ -55,8 +55,16 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # $(6) name of the view, $(7) also the LEF when not empty
 abstract_corner = ABSTRACT_LIBS="$(call cell_libs,$(2)) $(5)" ABSTRACT_DB=$(3) ABSTRACT_SDC=$(4) \
   ABSTRACT_VIEW=$(BUILD)/$(1)/$(1)_$(6).lib $(if $(7),ABSTRACT_LEF=$(BUILD)/$(1)/$(1).lef) \
-  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -no_splash flow/abstract.tcl > $(BUILD)/$(1)/abstract_$(6).log 2>&1
+  PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) $(PNR_EXE) -exit -no_splash flow/abstract.tcl > $(BUILD)/$(1)/abstract_$(6).log 2>&1
 # $(1) level, $(2) database, $(3) constraints, $(4) macro views
 write_abstract = $(call abstract_corner,$(1),SS,$(2),$(3),$(4),slow,lef) && \
   $(call abstract_corner,$(1),TT,$(2),$(3),$(4),typical) && \
   $(call abstract_corner,$(1),FF,$(2),$(3),$(4),fast)
+
+# slack of every mode and corner after a stage, from the stage's own report
+# $(1) level, $(2) stage
+stage_figures = grep -h "^$(2) " $(BUILD)/$(1)/reports/asap7/$(1)/base/$(2)_modes.rpt
+
+# router violations left after detailed routing
+# $(1) level
+route_figures = echo "router violations: $$(grep -c '^violation type' $(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt 2>/dev/null)"
