@@ -21,7 +21,9 @@ define stage
 	  echo "$(notdir $(basename $(1))) is up to date"; \
 	else \
 	  rm -f $(1); \
-	  ( $(3) ) && echo $$sum > $(1); \
+	  start=$$(date +%s); \
+	  ( $(3) ) && echo $$sum > $(1) && \
+	  echo "$(notdir $(basename $(1))) took $$(( $$(date +%s) - start )) s"; \
 	fi
 endef
 
@@ -31,7 +33,13 @@ $(1)_DIR := $(BUILD)/$(1)
 $(1)_RTL := $(call design_files,$(1))
 $(1)_RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
 $(1)_SDC := $(wildcard constraints/$(1)_*.sdc)
-$(1)_FLOW := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) $(wildcard flow/*.tcl) tools/flow.mk
+$(1)_FLOW := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/plan.tcl flow/taps.tcl \
+  flow/scan_swap.tcl flow/parasitics.tcl tools/flow.mk
+$(1)_PLACE := flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl flow/image.tcl
+$(1)_CTS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/modes.tcl flow/clock_report.tcl
+$(1)_ROUTE := flow/route_prepare.tcl flow/route_report.tcl flow/modes.tcl flow/clock_report.tcl \
+  tools/route_repair.tcl
+$(1)_FINAL := flow/final_timing.tcl flow/modes.tcl flow/clock_report.tcl
 endef
 $(eval $(call level_rules,ftu_slice))
 $(eval $(call level_rules,ftu_top))
@@ -56,7 +64,7 @@ slice-floorplan: slice-synth
 	  $(call run_orfs,ftu_slice,do-yosys do-1_synth do-floorplan))
 
 slice-place: slice-floorplan
-	$(call stage,$(ftu_slice_DIR)/place.sum,$(ftu_slice_DIR)/floorplan.sum $(ftu_slice_FLOW),\
+	$(call stage,$(ftu_slice_DIR)/place.sum,$(ftu_slice_DIR)/floorplan.sum $(ftu_slice_PLACE),\
 	  $(call run_orfs,ftu_slice,do-place) && \
 	  $(call write_def,ftu_slice,$(ftu_slice_RESULTS)/2_floorplan.odb,$(ftu_slice_DIR)/floorplan.def) && \
 	  $(call write_def,ftu_slice,$(ftu_slice_RESULTS)/3_place.odb,$(ftu_slice_DIR)/place.def) && \
@@ -64,12 +72,47 @@ slice-place: slice-floorplan
 	  $(call report_place,ftu_slice,$(ftu_slice_RESULTS)/3_place.odb,constraints/ftu_slice_func.sdc,$(SRAM_VIEWS)) && \
 	  $(call draw_image,$(ftu_slice_DIR)/place.def,$(ftu_slice_DIR)/place.png))
 
-# The views that the top reads are written from an SDC without driving
-# cells, whose delay would otherwise be counted into every arc of the view.
-slice-abstract: slice-place
-	$(call stage,$(ftu_slice_DIR)/abstract.sum,$(ftu_slice_DIR)/place.sum flow/abstract.tcl tools/flow.mk,\
+# clock tree, routing and the final layout of either level, each stage
+# restarting from the database that the one before it saved
+# $(1) level, $(2) target prefix, $(3) LEF views of hardened blocks, $(4) their GDS
+define layout_stages
+.PHONY: $(2)-cts $(2)-route $(2)-final
+$(2)-cts: $(2)-place
+	$$(call stage,$$($(1)_DIR)/cts.sum,$$($(1)_DIR)/place.sum $$($(1)_CTS),\
+	  $$(call run_orfs,$(1),do-cts) && \
+	  $$(call write_def,$(1),$$($(1)_RESULTS)/4_cts.odb,$$($(1)_DIR)/cts.def) && \
+	  $$(call stage_figures,$(1),cts))
+
+$(2)-route: $(2)-cts
+	$$(call stage,$$($(1)_DIR)/grt.sum,$$($(1)_DIR)/cts.sum $$($(1)_ROUTE),\
+	  $$(call run_orfs,$(1),do-5_1_grt) && \
+	  $$(call stage_figures,$(1),grt))
+	$$(call stage,$$($(1)_DIR)/route.sum,$$($(1)_DIR)/grt.sum,\
+	  $$(call run_orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc) && \
+	  $$(call write_def,$(1),$$($(1)_RESULTS)/5_route.odb,$$($(1)_DIR)/route.def) && \
+	  $$(call stage_figures,$(1),route) && \
+	  $$(call route_figures,$(1)) && \
+	  $$(call draw_image,$$($(1)_DIR)/route.def,$$($(1)_DIR)/route.png,$(3)))
+
+$(2)-final: $(2)-route
+	$$(call stage,$$($(1)_DIR)/final.sum,$$($(1)_DIR)/route.sum $$($(1)_FINAL) $(4),\
+	  $$(call run_orfs,$(1),do-finish do-gds) && \
+	  mkdir -p $$($(1)_DIR)/final && \
+	  cp $$($(1)_RESULTS)/6_final.def $$($(1)_DIR)/final/$(1).def && \
+	  cp $$($(1)_RESULTS)/6_final.gds $$($(1)_DIR)/final/$(1).gds && \
+	  cp $$($(1)_RESULTS)/6_final.v $$($(1)_DIR)/final/$(1).v && \
+	  $$(call stage_figures,$(1),final))
+endef
+
+$(eval $(call layout_stages,ftu_slice,slice,))
+
+# The views that the top reads come from the routed slice, each corner in a
+# session of its own and from an SDC without driving cells, whose delay would
+# otherwise be counted into every arc of the view.
+slice-abstract: slice-route
+	$(call stage,$(ftu_slice_DIR)/abstract.sum,$(ftu_slice_DIR)/route.sum flow/abstract.tcl flow/modes.tcl tools/flow.mk,\
 	  grep -v set_driving_cell constraints/ftu_slice_func.sdc > $(ftu_slice_DIR)/abstract.sdc && \
-	  $(call write_abstract,ftu_slice,$(ftu_slice_RESULTS)/3_place.odb,$(ftu_slice_DIR)/abstract.sdc,$(SRAM_VIEWS)))
+	  $(call write_abstract,ftu_slice,$(ftu_slice_RESULTS)/5_route.odb,$(ftu_slice_DIR)/abstract.sdc,$(SRAM_VIEWS)))
 
 slice-check: slice-place
 	$(call check_floorplan,ftu_slice,floorplan,$(ftu_slice_DIR)/floorplan.def)
@@ -78,6 +121,7 @@ slice-check: slice-place
 # top, with the slices as hardened blocks
 SLICE_VIEWS := $(ftu_slice_DIR)/ftu_slice_slow.lib
 SLICE_LEF := $(ftu_slice_DIR)/ftu_slice.lef
+SLICE_GDS := $(ftu_slice_DIR)/final/ftu_slice.gds
 
 top-synth: slice-abstract
 	$(call stage,$(ftu_top_DIR)/synth.sum,designs/ftu_top.json $(ftu_top_RTL) $(ftu_top_SDC) $(SLICE_VIEWS) tools/synth.tcl tools/flow.mk,\
@@ -90,13 +134,16 @@ top-floorplan: top-synth
 	  $(call run_orfs,ftu_top,do-yosys do-1_synth do-floorplan))
 
 top-place: top-floorplan
-	$(call stage,$(ftu_top_DIR)/place.sum,$(ftu_top_DIR)/floorplan.sum $(ftu_top_FLOW),\
+	$(call stage,$(ftu_top_DIR)/place.sum,$(ftu_top_DIR)/floorplan.sum $(ftu_top_PLACE),\
 	  $(call run_orfs,ftu_top,do-place) && \
 	  $(call write_def,ftu_top,$(ftu_top_RESULTS)/2_floorplan.odb,$(ftu_top_DIR)/floorplan.def) && \
 	  $(call write_def,ftu_top,$(ftu_top_RESULTS)/3_place.odb,$(ftu_top_DIR)/place.def) && \
 	  cp $(ftu_top_RESULTS)/scan_chains.tsv $(ftu_top_DIR)/ftu_top.scan_chains.tsv && \
 	  $(call report_place,ftu_top,$(ftu_top_RESULTS)/3_place.odb,constraints/ftu_top_func.sdc,$(SRAM_VIEWS) $(SLICE_VIEWS)) && \
 	  $(call draw_image,$(ftu_top_DIR)/place.def,$(ftu_top_DIR)/place.png,$(SLICE_LEF)))
+
+$(eval $(call layout_stages,ftu_top,top,$(SLICE_LEF),$(SLICE_GDS)))
+top-final: slice-final
 
 top-check: top-place
 	$(call check_floorplan,ftu_top,floorplan,$(ftu_top_DIR)/floorplan.def,,$(SLICE_LEF))

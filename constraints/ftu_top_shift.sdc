@@ -58,6 +58,9 @@ proc phase_of_pin {pin} {
   return ""
 }
 
+# Every port's phase is found before any delay is set, since each delay set
+# would have the clocks traced again for the next port.
+set inputs {}
 foreach port [get_ports * -filter "direction == input"] {
   if {[get_name $port] eq "test_clk"} continue
   set phase 0
@@ -65,15 +68,23 @@ foreach port [get_ports * -filter "direction == input"] {
     set found [phase_of_pin $pin]
     if {$found ne ""} { set phase $found; break }
   }
-  set_input_delay {*}$outside($phase) -max 1000 $port
-  set_input_delay {*}$outside($phase) -min 0 $port
+  dict lappend inputs $phase $port
 }
+set outputs {}
 foreach port [get_ports * -filter "direction == output"] {
   set phase 0
   foreach pin [lrange [get_fanin -to $port -startpoints_only -flat] 0 3] {
     set found [phase_of_pin $pin]
     if {$found ne ""} { set phase $found; break }
   }
-  set_output_delay {*}$outside($phase) -max 1000 $port
-  set_output_delay {*}$outside($phase) -min 0 $port
+  dict lappend outputs $phase $port
+}
+
+dict for {phase ports} $inputs {
+  set_input_delay {*}$outside($phase) -max 1000 $ports
+  set_input_delay {*}$outside($phase) -min 0 $ports
+}
+dict for {phase ports} $outputs {
+  set_output_delay {*}$outside($phase) -max 1000 $ports
+  set_output_delay {*}$outside($phase) -min 0 $ports
 }

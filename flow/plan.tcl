@@ -18,3 +18,16 @@ set plan_slice_utilization 0.62
 # the top's placement grid and tracks.
 set plan_grid_x 0.432
 set plan_grid_y 2.16
+
+# Pin-access channels between facing SRAMs hold the read-data logic and the
+# hold buffers on address and enables. They are 300 sites (16.2 um) wide so
+# that their rows, less the halos, stay over the 14 um that taps need.
+set plan_sram_channel 16.2
+
+# Die width of the top from the slice width, two slices and a channel. The
+# east column is mirrored, which puts its slices' pins on the top's tracks
+# only where the die width is 24 nm past a multiple of the 48 nm M5 pitch,
+# with the 54 nm site 216 nm past a multiple of 432 nm.
+proc plan_die_width {slice_width channel grid} {
+  expr {floor((2 * $slice_width + $channel - 0.216) / $grid) * $grid + 0.216}
+}

@@ -12,6 +12,14 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
+# repair at both corners, in every mode, the SRAMs' typical views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TIMING_MODES = func shift capture
+export CONSTRAINTS_STEM = $(PROJECT_DIR)/constraints/ftu_slice
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics.tcl
+
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/ftu_slice/die.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/ftu_slice/pins.tcl
@@ -31,3 +39,20 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# clock tree, then repair with the constraints read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+                      BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_report.tcl
+export SKIP_REPORT_METRICS = 1
+
+# final timing of every mode on the extracted layout
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_timing.tcl

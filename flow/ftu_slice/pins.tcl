@@ -1,3 +1,5 @@
+source $::env(PROJECT_DIR)/flow/plan.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slice_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
@@ -17,31 +19,55 @@ proc bus_bits {port first count} {
   return $bits
 }
 
-proc place_row {names y centre step} {
-  set x [expr {$centre - $step * ([llength $names] - 1) / 2.0}]
+# The slice's M5 supply straps come in pairs every 5.4 um, from 0.3 to
+# 0.612 um past each multiple, and the top's every 10.8 um with the same
+# offset end at the slice's edges. In the mirrored east column the top's
+# pairs fall elsewhere on the slice, at the die width less those offsets. A
+# pin on a track beside a pair is reached only by an M4 jog at the edge,
+# which breaks the end-of-line rules, so pins keep 0.15 um clear of both
+# kinds and a row grows by the tracks that it skips.
+set top_width [plan_die_width $slice_width $plan_channel $plan_grid_x]
+set mirrored [expr {fmod($top_width - 0.612, 5.4)}]
+proc beside_strap {x mirrored} {
+  foreach first [list 0.3 $mirrored] {
+    set phase [expr {fmod($x - $first + 5.4 + 0.15, 5.4)}]
+    if {$phase < 0.612}  { return 1 }
+  }
+  return 0
+}
+
+proc place_row {names y centre step mirrored} {
+  set x [expr {$centre - 1.3 * $step * ([llength $names] - 1) / 2.0}]
   foreach name $names {
-    place_pin -pin_name $name -layer M5 -location [list [on_track $x] $y] -force_to_die_boundary
+    set x [on_track $x]
+    while {[beside_strap $x $mirrored]} {
+      set x [expr {$x + 0.048}]
+    }
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -force_to_die_boundary
     set x [expr {$x + $step}]
   }
 }
 
-# elements enter on the north edge and results leave on the south edge, each
-# lane's bits over its own logic, which lies between its SRAMs and the middle.
+# Elements enter on the north edge over their lane's logic in the top band.
+# Results leave on the south edge at the foot of the channel between the
+# lane's boundary banks 1 and 3, the one that runs up to the lane logic.
+set bank [[ord::get_db] findMaster fakeram_256x128]
+set bank_width [expr {ceil(double([$bank getWidth]) / $dbu / 0.054) * 0.054}]
+set result_channel [expr {3 * $bank_width + 1.5 * $plan_sram_channel + 0.054}]
 set lanes [llength [get_ports in_valid*]]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set inputs [concat [bus_bits in_valid $lane 1] [bus_bits in_feature [expr {6 * $lane}] 6] \
     [bus_bits in_position [expr {16 * $lane}] 16] [bus_bits in_data [expr {64 * $lane}] 64]]
   set outputs [concat [bus_bits out_valid $lane 1] [bus_bits out_keep $lane 1] \
     [bus_bits out_index [expr {64 * $lane}] 64]]
-  set centre [expr {$slice_width * (0.40 + 0.20 * $lane)}]
-  place_row $inputs $slice_height $centre $pin_step
-  place_row $outputs 0 $centre $pin_step
+  place_row $inputs $slice_height [expr {$slice_width * (0.40 + 0.20 * $lane)}] $pin_step $mirrored
+  place_row $outputs 0 [expr {$lane ? $slice_width - $result_channel : $result_channel}] $pin_step $mirrored
 }
 
 # table writes, broadcast to both lanes from the middle of the north edge
 set table [concat tbl_write [bus_bits tbl_table 0 2] [bus_bits tbl_feature 0 6] \
   [bus_bits tbl_group 0 3] [bus_bits tbl_data 0 256]]
-place_row $table $slice_height [expr {$slice_width / 2}] $pin_step
+place_row $table $slice_height [expr {$slice_width / 2}] $pin_step $mirrored
 
 # clock, reset and test pins sit on the inner (east) edge, which faces the
 # channel crossing, in the corridor between the two rows of SRAMs.

@@ -7,12 +7,23 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/ftu_top_func.sdc
 # cells, SRAMs and the placed slice, slow corner
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
+export SLICE_DIR = $(WORK_HOME)/../ftu_slice
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-                         $(PROJECT_DIR)/build/ftu_slice/ftu_slice.lef
+                         $(SLICE_DIR)/ftu_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                         $(PROJECT_DIR)/build/ftu_slice/ftu_slice_slow.lib
+                         $(SLICE_DIR)/ftu_slice_slow.lib
+export ADDITIONAL_GDS = $(SLICE_DIR)/final/ftu_slice.gds
+
+# repair at both corners, in every mode, with each corner's view of the slice
+export CORNERS = slow fast
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_DIR)/ftu_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SLICE_DIR)/ftu_slice_fast.lib
+export TIMING_MODES = func shift capture
+export CONSTRAINTS_STEM = $(PROJECT_DIR)/constraints/ftu_top
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics.tcl
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/ftu_top/die.tcl
@@ -35,3 +46,20 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# clock tree, then repair with the constraints read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+                      BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# global and detailed routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_report.tcl
+export SKIP_REPORT_METRICS = 1
+
+# final timing of every mode on the extracted layout
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_timing.tcl

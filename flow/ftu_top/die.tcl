@@ -8,7 +8,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set slice_width [expr {double([$slice getWidth]) / $dbu}]
 set slice_height [expr {double([$slice getHeight]) / $dbu}]
 
-set width [expr {floor((2 * $slice_width + $plan_channel) / 0.054) * 0.054}]
+set width [plan_die_width $slice_width $plan_channel $plan_grid_x]
 set height [expr {$plan_south_band + 2 * $slice_height + $plan_channel + $plan_north_band}]
 set height [expr {floor($height / 0.27) * 0.27}]
 

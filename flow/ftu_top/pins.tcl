@@ -19,13 +19,26 @@ proc ports_like {pattern} {
   lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]
 }
 
-# a row of pins two M5 tracks apart on the north or south edge
+# Supply straps come in pairs every 10.8 um, on M5 from 0.3 to 0.612 um and
+# on M6 from 0.513 to 1.185 um past each multiple. A pin on a track beside a
+# pair is reached only by a jog at the die edge, which breaks the
+# end-of-line rules, so pins keep 0.15 um clear of the pairs.
+proc beside_strap {value first last} {
+  set phase [expr {fmod($value, 10.8)}]
+  expr {$phase > $first - 0.15 && $phase < $last + 0.15}
+}
+
+# a row of pins two M5 tracks apart on the north or south edge, grown by the
+# tracks that it skips
 proc place_row {names y centre} {
   set step 0.096
-  set x [expr {$centre - $step * ([llength $names] - 1) / 2.0}]
+  set x [expr {$centre - 1.05 * $step * ([llength $names] - 1) / 2.0}]
   foreach name $names {
-    set x_track [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
-    place_pin -pin_name $name -layer M5 -location [list $x_track $y] -force_to_die_boundary
+    set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+    while {[beside_strap $x 0.3 0.612]} {
+      set x [expr {$x + 0.048}]
+    }
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -force_to_die_boundary
     set x [expr {$x + $step}]
   }
 }
@@ -58,21 +71,32 @@ place_row [concat [ports_like lkp_data*] [ports_like lkp_count*] lkp_last lkp_va
   [expr {0.75 * $die_width}]
 place_row [ports_like lkp_len_*] 0 [expr {0.25 * $die_width}]
 
-# the pass-through enters on the west edge and leaves on the east edge in the
-# north band, on M4 and M6 alternately, each two tracks from its neighbour.
-set band_top [expr {$die_height - 0.5}]
+# The pass-through enters on the west edge and leaves on the east edge in the
+# north band, on M4 and M6 two tracks apart and clear of the M6 straps, bits
+# in order from the top of the band down. The band has room for about 500
+# such pins, so the rest take the M4 tracks in between.
+set high [expr {$die_height - 0.5}]
+set low [expr {$die_height - $plan_north_band + 0.5}]
+set slots {}
+for {set y [expr {0.012 + floor(($high - 0.012) / 0.048) * 0.048}]} {$y > $low} {set y [expr {$y - 0.096}]} {
+  lappend slots [list $y M4]
+}
+for {set y [expr {0.016 + floor(($high - 0.016) / 0.064) * 0.064}]} {$y > $low} {set y [expr {$y - 0.128}]} {
+  if {![beside_strap $y 0.513 1.185]} {
+    lappend slots [list $y M6]
+  }
+}
+for {set y [expr {0.012 + floor(($high - 0.060) / 0.048) * 0.048}]} {$y > $low && [llength $slots] < 530} {set y [expr {$y - 0.096}]} {
+  lappend slots [list $y M4]
+}
+if {[llength $slots] < 530} {
+  error "pass-through: [llength $slots] pin places in the north band for 530 bits"
+}
+set slots [lrange [lsort -real -decreasing -index 0 $slots] 0 529]
+
 foreach {direction x} [list pool_in 0 pool_out $die_width] {
-  set y4 $band_top
-  set y6 $band_top
-  set bit 0
-  foreach name [bus_bits $direction 0 530] {
-    if {$bit % 2 == 0 || $y6 < $die_height - $plan_north_band + 0.5} {
-      place_pin -pin_name $name -layer M4 -location [list $x $y4] -force_to_die_boundary
-      set y4 [expr {$y4 - 0.096}]
-    } else {
-      place_pin -pin_name $name -layer M6 -location [list $x $y6] -force_to_die_boundary
-      set y6 [expr {$y6 - 0.128}]
-    }
-    incr bit
+  foreach name [bus_bits $direction 0 530] slot $slots {
+    lassign $slot y layer
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
   }
 }

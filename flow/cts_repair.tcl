@@ -1,0 +1,87 @@
+source $::env(PROJECT_DIR)/flow/clock_report.tcl
+
+# whether a clock tree net, through buffers and inverters, comes from the root net
+proc clock_source_is {net root} {
+  while {$net ne $root} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 1
+}
+
+# Each SRAM clock pin gets a buffer of its own beside it, a copy of the
+# nearest register leaf driver fed from the same net, so that the SRAM is
+# clocked about when the registers around it are.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set leaves [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+}
+
+set index 0
+foreach entry $::detached_clock_pins {
+  lassign $entry pin root
+  set sram [$pin getInst]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set distance 1e30
+  foreach driver [dict values $leaves] {
+    set input [[$driver findITerm A] getNet]
+    if {![clock_source_is $input $root]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set span [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$span < $distance} {
+      set distance $span
+      set best $driver
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no register leaf of [$root getName] for [$sram getName]"
+  }
+
+  set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  # beside the pin, outside the keep-out of the SRAM
+  set box [$sram getBBox]
+  set gap [expr {round(2.0 * $dbu)}]
+  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+    set x [expr {[$box xMin] - $gap - [[$best getMaster] getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked by a copy of %s, %.1f um away" [$sram getName] [$best getName] \
+    [expr {double($distance) / $dbu}]]
+  incr index
+}
+detailed_placement
+
+# constraints of every mode, now with the tree's latency at the ports
+source $::env(PROJECT_DIR)/flow/modes.tcl
+estimate_parasitics -placement
+report_clock_tree cts_before_repair
+
+repair_timing_helper
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_clock_tree cts
+report_modes cts

@@ -1,0 +1,2 @@
+report_clock_tree grt
+report_modes grt
