@@ -13,10 +13,10 @@ run_equiv = EQUIV_TOP=$(1) EQUIV_DB=$(2) EQUIV_CLOCKS="$(3)" EQUIV_BOXES="$(4)" 
 equiv_inputs = designs/$(1).json $($(1)_RTL) $(SYNTH_CELL_LIBS) $(SRAM_VIEWS) \
   tools/equiv.mk $(wildcard tools/equiv/*)
 
-slice-equiv: slice-place
-	$(call stage,$(BUILD)/equiv/ftu_slice-equiv.sum,$(call equiv_inputs,ftu_slice) $(ftu_slice_RESULTS)/3_place.odb,\
-	  $(call run_equiv,ftu_slice,$(ftu_slice_RESULTS)/3_place.odb,clk,))
+slice-equiv: slice-final
+	$(call stage,$(BUILD)/equiv/ftu_slice-equiv.sum,$(call equiv_inputs,ftu_slice) $(ftu_slice_RESULTS)/6_final.odb,\
+	  $(call run_equiv,ftu_slice,$(ftu_slice_RESULTS)/6_final.odb,clk,))
 
-top-equiv: top-place
-	$(call stage,$(BUILD)/equiv/ftu_top-equiv.sum,$(call equiv_inputs,ftu_top) $(ftu_top_RESULTS)/3_place.odb,\
-	  $(call run_equiv,ftu_top,$(ftu_top_RESULTS)/3_place.odb,clk test_clk,ftu_slice))
+top-equiv: top-final
+	$(call stage,$(BUILD)/equiv/ftu_top-equiv.sum,$(call equiv_inputs,ftu_top) $(ftu_top_RESULTS)/6_final.odb,\
+	  $(call run_equiv,ftu_top,$(ftu_top_RESULTS)/6_final.odb,clk test_clk,ftu_slice))
