@@ -170,8 +170,8 @@ top-early: top-place
 	signoff run signoff/ftu_top.toml --early $(ftu_top_DIR)/place.def
 
 ci: model-check reset-xcheck slice-function top-function \
-    slice-check slice-equiv slice-early slice-targets \
-    top-check top-equiv top-early top-targets
+    slice-check slice-final slice-layout-check slice-equiv slice-early slice-targets \
+    top-check top-final top-layout-check top-equiv top-early top-targets
 
 # the README's picture, drawn from the placed top at 0.7 um a pixel
 .PHONY: picture
@@ -179,3 +179,11 @@ picture: top-place
 	mkdir -p doc/images
 	IMAGE_RESOLUTION=0.7 $(call draw_image,$(ftu_top_DIR)/place.def,$(ftu_top_DIR)/readme.png,$(ftu_slice_DIR)/ftu_slice.lef)
 	cp $(ftu_top_DIR)/readme.png doc/images/ftu_top_place.png
+
+# slack in every mode and corner and the router's checks on the final layout
+.PHONY: slice-layout-check top-layout-check
+slice-layout-check: slice-final
+	signoff run signoff/ftu_slice.toml --only slack,routing --out build/signoff/ftu_slice.layout
+
+top-layout-check: top-final
+	signoff run signoff/ftu_top.toml --only slack,routing --out build/signoff/ftu_top.layout
