@@ -101,6 +101,27 @@ otherwise. Areas are standard-cell and macro area as the flow reports it.
      - n/a
      - sustained 94.4%, latency 27 cycles on every checked case
 
+   * - R1
+     - slice
+     - GDS, sign-off timing, routing, grid, DRC, LVS
+     - +17.8
+     - 0
+     - +11.2
+     - 0 after detailed routing
+     - 0
+     - 5,491 cells, 36,199 die
+     - every mode at SS and FF, extracted
+   * - R2
+     - top
+     - GDS, sign-off timing and routing
+     - +28.4
+     - 0
+     - +7.4
+     - 0 after detailed routing
+     - 0
+     - 8,157 cells, 217,790 die
+     - every mode at SS and FF, extracted, slices by their views
+
 The records below give cause and fix for the runs that changed something.
 
 S1 and S2, first synthesis
@@ -165,8 +186,44 @@ figure                      B1      B2
 worst latency, all runs     31      27
 ==========================  ======  ======
 
+R1 and R2, first routed layouts
+-------------------------------
+
+Both levels were taken through the clock tree, timing repair at the slow and
+fast corners in the three modes, global and detailed routing and the GDS
+merge, and the sign-off command's layout and timing checks were run on the
+final databases. The top's first detailed routes left router violations
+(260 after five rounds) at the centre channel; the routing preparation and the
+repair after detailed routing were changed until the router closed with none.
+Lines from the sign-off reports:
+
+.. code-block:: text
+
+   ftu_slice
+   PASS  slack        54 of 54 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   figures: setup_slack_ns=0.017785 hold_slack_ns=0.011164
+
+   ftu_top
+   PASS  slack        54 of 54 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       27 of 27 items passed
+   figures: setup_slack_ns=0.028423 hold_slack_ns=0.007377
+
+The slice's DRC ran on 78 of its 390 windows, and its 19,842 markers lie in ten
+rules that stock blocks break too, which the command does not judge. The top
+is timed by the slice's Liberty views, not flat, and its SRAM paths rest on
+typical-only views, so they are estimates.
+
 Not run yet
 -----------
 
-Clock trees, routing, GDS, hold repair, IR analysis and the whole sign-off run
-have not been done at either level.
+The whole sign-off run at either level (gate-level simulation, equivalence and
+structure, crossings, power, IR drop, the top's grid, DRC and LVS, levels),
+the project's scan shift simulation, the IR analysis at 1.25 times peak power
+and in shift, flat timing across the hierarchy, and the hold-buffer share on
+the routed layouts.

@@ -20,20 +20,25 @@ The picture is drawn by `make picture` from the placed top level.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at full size and
-placed on their floorplans at 740.7 ps. Clock trees, routing, GDS and the
-whole sign-off run have not been done yet. The figures below come from the
-runs in [runs/README.rst](runs/README.rst), made at the commit that carries this
+The design is **not signed off**. Both levels are synthesized at full size,
+placed on their floorplans, given clock trees, routed and streamed to GDS at
+740.7 ps, and the sign-off command's timing, clock, electrical, placement,
+macro and routing checks pass on both final layouts; the slice's grid, DRC and
+LVS pass too. The whole sign-off run (gate-level simulation, equivalence and
+structure checks, crossings, power and IR, the top's DRC and LVS, and the
+levels check) has not been run yet, nor have the project's scan shift
+simulation and IR analysis. The figures below come from the runs in
+[runs/README.rst](runs/README.rst), made at the commit that carries this
 README.
 
 | target (the specification's) | limit | measured | where |
 |---|---|---|---|
-| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +13.5 ps, top +1.6 ps, functional mode after placement | run P4 |
-| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | not measured (no clock tree yet) | |
+| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +17.8 ps, top +28.4 ps, routed, extracted, three modes | runs R1, R2 |
+| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | slice +11.2 ps, top +7.4 ps, routed, extracted, three modes | runs R1, R2 |
 | sustained throughput | at least 87.5% | 94.4% (`+test=workload`) | run B2 |
 | latency without backpressure | at most 28 cycles | 27 on the workload and on every directed case but one; a beat of eight one-element batches takes 38 (open) | run B2 |
 | SLVT instances | at most 28% | 19.7% slice, 0.3% top, 15.4% unit, after placement | run P4 |
-| hold buffers | under 7% of cell area | not measured (no hold repair yet) | |
+| hold buffers | under 7% of cell area | not measured on the routed layouts yet | |
 | slice starting utilization | 62% | 62.0% (63.5% after placement) | run P4 |
 | plain top channels | at most 12 um | 11.88 um | run P4 |
 | scan chains | at most 400 flops, within 5% | 86 chains of 277 to 287 flops, 2.1% from the mean | run P4 |
@@ -42,9 +47,10 @@ README.
 
 Closed: the specification, the reference model, the full RTL, the testbench
 (12 runs), the constraints of both levels in the three modes, synthesis,
-floorplan, power grid, scan insertion and placement of both levels, the
-equivalence proof of the placed slice against the RTL, and the project's own
-checks of SLVT share, chains and shift-edge share, floorplan and reset.
+floorplan, power grid, scan insertion, placement, clock trees, routing and GDS
+of both levels, the equivalence proofs of both final netlists against the RTL,
+and the project's own checks of SLVT share, chains and shift-edge share,
+floorplan and reset.
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 
 ## Building and testing
@@ -54,9 +60,10 @@ The test command, which CI runs, is
     make ci
 
 It checks the reference model, runs the four-state reset check, runs the sign-off
-command's lock, design, bench and mutant checks at both levels, synthesizes,
-floorplans and places both levels at full size, proves the placed netlists equal
-to the RTL, runs the early sign-off on the placed layouts, and holds them to the
+command's lock, design, bench and mutant checks at both levels, takes both
+levels at full size from synthesis to GDS, runs the sign-off command's slack
+and routing checks on the final layouts, proves the final netlists equal to the
+RTL, runs the early sign-off on the placed layouts, and holds them to the
 floorplan, scan and Vt targets. Single stages are `make slice-place`,
 `make top-place`, `make slice-equiv` and so on; a stage is redone only when the
 content of its inputs changes. Results go to `build/`.
