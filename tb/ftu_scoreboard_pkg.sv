@@ -29,6 +29,7 @@ package ftu_scoreboard_pkg;
     int position;
     logic [63:0] data;
     int beat_cycles;
+    int issue_offset;
     int generation;
     bit alternate;
     logic [31:0] index;
@@ -92,6 +93,7 @@ package ftu_scoreboard_pkg;
     longint exclusion_end[$];
     int latency_limit;
     int latency_margin;
+    int fill_latency;
     longint latency_max;
     longint latency_max_all;
     longint latency_max_excluded;
@@ -118,6 +120,7 @@ package ftu_scoreboard_pkg;
       commit_row = '0;
       latency_limit = 0;
       latency_margin = 4;
+      fill_latency = 0;
       latency_max = 0;
       latency_max_all = 0;
       latency_max_excluded = 0;
@@ -413,6 +416,7 @@ package ftu_scoreboard_pkg;
           issue_list_start();
         end
         issue_slot();
+        element.issue_offset = issue_cycle;
         element.list = accept_list;
         element.position = lists[accept_list].accepted;
         element.data = value;
@@ -529,6 +533,17 @@ package ftu_scoreboard_pkg;
       advance_data();
     endfunction
 
+    // windows in which issue can be held, so latency is not judged
+    function int open_window(longint start);
+      exclusion_start.push_back(start);
+      exclusion_end.push_back(64'h3fff_ffff_ffff_ffff);
+      return exclusion_start.size() - 1;
+    endfunction
+
+    function void close_window(int window, longint last);
+      exclusion_end[window] = last;
+    endfunction
+
     function bit excluded(longint first, longint last);
       foreach (exclusion_start[k])
         if (first <= exclusion_end[k] && last >= exclusion_start[k])
@@ -639,6 +654,13 @@ package ftu_scoreboard_pkg;
             if (latency_limit > 0 && latency > longint'(latency_limit))
               error($sformatf("list %0d element %0d: latency %0d cycles, accepted at cycle %0d",
                               data_list, data_position, latency, elements[element_index].accept_cycle));
+
+            // a beat is issued in the cycle after its acceptance, so an index from its first issued cycle
+            // that fills a beat leaves after exactly the fill latency
+            if (fill_latency > 0 && token.slot == 7 && elements[element_index].issue_offset == 0 &&
+                latency != longint'(fill_latency))
+              error($sformatf("list %0d element %0d fills a beat %0d cycles after its acceptance, expected %0d",
+                              data_list, data_position, latency, fill_latency));
           end
           data_position++;
           void'(tokens.pop_front());

@@ -7,6 +7,7 @@ module ftu_tb;
 
   localparam int SCAN_CHAINS = ftu_pkg::TOP_SCAN_CHAINS;
   localparam int LATENCY_LIMIT = 28;
+  localparam int FILL_LATENCY = 24;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
@@ -127,6 +128,7 @@ module ftu_tb;
   real period_ns = 0.0;
   int high_ps = 0;
   int low_ps = 0;
+  bit clock_stopped = 0;
 
   initial begin
     period_ns = 0.7407;
@@ -136,6 +138,7 @@ module ftu_tb;
     forever begin
       #(low_ps / 1000.0) clk = 1;
       #(high_ps / 1000.0) clk = 0;
+      wait (!clock_stopped);
     end
   end
 
@@ -491,6 +494,10 @@ module ftu_tb;
   longint beats_received = 0;
   longint entries_received = 0;
 
+  // the length queue alternates its two SRAM banks from the core reset on
+  logic [54:0] entry_banks[2];
+  int entries_since_reset = 0;
+
   int engine_data_batch = 0;
   int engine_data_received = 0;
   int engine_entry_batch = 0;
@@ -499,6 +506,7 @@ module ftu_tb;
 
   bit stall_active = 0;
   longint stall_start = 0;
+  int stall_window = 0;
   longint engine_waits = 0;
   bit release_ready = 0;
 
@@ -558,6 +566,8 @@ module ftu_tb;
       scoreboard.check_length(cycle, int'(entry_seen[5:0]), int'(entry_seen[21:6]), longint'(entry_seen[53:22]),
                               entry_seen[54]);
       entries_received++;
+      entry_banks[entries_since_reset % 2] = entry_seen;
+      entries_since_reset++;
       if (!engine_cover.exists(engine_entry_batch) ||
           engine_cover[engine_entry_batch] < longint'(entry_seen[53:22]) + longint'(entry_seen[21:6]))
         engine_cover[engine_entry_batch] = longint'(entry_seen[53:22]) + longint'(entry_seen[21:6]);
@@ -647,11 +657,10 @@ module ftu_tb;
     if (stalled && !stall_active) begin
       stall_active = 1;
       stall_start = cycle + 1;
-      scoreboard.exclusion_start.push_back(cycle + 1);
-      scoreboard.exclusion_end.push_back(NEVER);
+      stall_window = scoreboard.open_window(cycle + 1);
     end else if (!stalled && stall_active) begin
       stall_active = 0;
-      scoreboard.exclusion_end[scoreboard.exclusion_end.size() - 1] = 2 * (cycle + 1) - stall_start + 64;
+      scoreboard.close_window(stall_window, 2 * (cycle + 1) - stall_start + 64);
     end
   endfunction
 
@@ -714,6 +723,7 @@ module ftu_tb;
   longint reads_done = 0;
   int status_bits_checked = 0;
   bit commit_in_core_reset = 0;
+  int commit_window = 0;
 
   function automatic bit table_address(logic [15:0] address);
     return address[15:14] == 2'b10 || (address[15] == 1'b0 && address[13:11] == 3'd0);
@@ -775,14 +785,18 @@ module ftu_tb;
     writes[index].commit_known = &staging_known;
     commit_outstanding = 1;
     commit_accept_cycle = cycle;
+    commit_window = scoreboard.open_window(cycle - 2);
     commit_in_core_reset = core_reset_low_since <= cycle - 4;
     scoreboard.commit_start(int'(request.address[15:14]), int'(request.address[10:5]),
                             int'(request.address[13:11]), staging);
   endfunction
 
   function automatic void axi_flush();
-    if (commit_outstanding && !response_seen)
+    // a commit that the core has taken still holds issue until its row is written
+    if (commit_outstanding && !response_seen) begin
       scoreboard.commit_lost();
+      scoreboard.close_window(commit_window, cycle + 40);
+    end
     writes.delete();
     reads.delete();
     write_address_next = 0;
@@ -913,6 +927,7 @@ module ftu_tb;
         if (writes[0].commit && commit_in_core_reset && core_reset_low_since <= cycle - 4)
           error("B response of a commit accepted during a core reset while the core is still in reset");
         if (writes[0].commit) begin
+          scoreboard.close_window(commit_window, cycle + 2);
           if (writes[0].commit_known)
             scoreboard.commit_done();
           else
@@ -948,8 +963,11 @@ module ftu_tb;
       s_axi_araddr = 16'(random64());
       return;
     end
+
+    // address and data are junk while valid is low, and change as valid rises
     if (!write_address_busy) begin
       s_axi_awvalid = 0;
+      s_axi_awaddr = 16'(random64());
       if (write_address_next < writes.size()) begin
         if (write_address_delay > 0)
           write_address_delay--;
@@ -963,6 +981,8 @@ module ftu_tb;
     end
     if (!write_data_busy) begin
       s_axi_wvalid = 0;
+      s_axi_wdata = 32'(random64());
+      s_axi_wstrb = 4'(random64());
       if (write_data_next < writes.size()) begin
         if (write_data_delay > 0)
           write_data_delay--;
@@ -977,6 +997,7 @@ module ftu_tb;
     end
     if (!read_address_busy) begin
       s_axi_arvalid = 0;
+      s_axi_araddr = 16'(random64());
       if (read_address_next < reads.size()) begin
         if (read_address_delay > 0)
           read_address_delay--;
@@ -989,6 +1010,296 @@ module ftu_tb;
       end
     end
   endfunction
+
+  // capture mode, where every flop runs on the phase 0 pulse at the start of each 4 ns frame
+  logic [529:0] capture_stage[2];
+  logic [15:0] capture_write_address[$];
+  logic [31:0] capture_write_data[$];
+  descriptor_t capture_descriptors[$];
+  int capture_write_frames = 0;
+  bit capture_write_offered = 0;
+  bit capture_address_transfer = 0;
+  bit capture_response_transfer = 0;
+  bit capture_descriptor_transfer = 0;
+  bit capture_entry_transfer = 0;
+  bit capture_beat_transfer = 0;
+  logic [1:0] capture_response = '0;
+  logic [54:0] capture_entry = '0;
+  logic [4:0] capture_beat = '0;
+  int capture_entries = 0;
+  int capture_batches = 0;
+  int capture_batches_expected = 0;
+
+  function automatic logic [529:0] random_pool();
+    logic [529:0] value;
+    for (int part = 0; part < 9; part++)
+      value = 530'({value, random64()});
+    return value;
+  endfunction
+
+  // sample and drive 0.75 ns after the pulse, within the input budget of the capture clock
+  function automatic void capture_step();
+    // pass-through, two flops deep
+    capture_stage[1] = capture_stage[0];
+    capture_stage[0] = pool_in;
+    if (pool_out !== capture_stage[1])
+      error("capture: pool_out is not pool_in of two phase 0 pulses before");
+    pool_in = random_pool();
+
+    // table writes, one at a time
+    if (capture_response_transfer) begin
+      if (capture_response !== OKAY)
+        error($sformatf("capture: write to %h answered with bresp %b", capture_write_address[0], capture_response));
+      void'(capture_write_address.pop_front());
+      void'(capture_write_data.pop_front());
+      capture_write_offered = 0;
+      capture_write_frames = 0;
+    end
+    if (capture_address_transfer)
+      s_axi_awvalid = 0;
+    if (!capture_write_offered && capture_write_address.size() > 0) begin
+      s_axi_awvalid = 1;
+      s_axi_awaddr = capture_write_address[0];
+      s_axi_wdata = capture_write_data[0];
+      s_axi_wstrb = 4'hf;
+      capture_write_offered = 1;
+    end
+    if (!s_axi_awvalid) begin
+      s_axi_awaddr = 16'(random64());
+      s_axi_wdata = 32'(random64());
+      s_axi_wstrb = 4'(random64());
+    end
+    s_axi_wvalid = s_axi_awvalid;
+    if (capture_write_offered)
+      capture_write_frames++;
+    if (capture_write_frames == 200)
+      error($sformatf("capture: write to %h not answered in 200 frames", capture_write_address[0]));
+
+    // descriptors of empty lists
+    if (capture_descriptor_transfer)
+      void'(capture_descriptors.pop_front());
+    dma_len_valid = capture_descriptors.size() > 0;
+    if (dma_len_valid) begin
+      dma_len_length = 16'(capture_descriptors[0].length);
+      dma_len_feature = 6'(capture_descriptors[0].feature);
+      dma_len_last = capture_descriptors[0].last;
+    end
+
+    // The length queue's SRAMs are idle in test mode, so every entry repeats the last one read from its bank.
+    if (capture_entry_transfer) begin
+      if (capture_entry !== entry_banks[entries_since_reset % 2])
+        error($sformatf("capture: length entry %h, expected %h, the last one read from its SRAM bank",
+                        capture_entry, entry_banks[entries_since_reset % 2]));
+      entries_since_reset++;
+      capture_entries++;
+    end
+
+    // empty lists give only empty last beats
+    if (capture_beat_transfer) begin
+      if (capture_beat !== 5'b1_0000)
+        error($sformatf("capture: beat with lkp_last %b and lkp_count %0d from empty lists", capture_beat[4],
+                        capture_beat[3:0]));
+      capture_batches++;
+    end
+
+    capture_address_transfer = s_axi_awvalid && s_axi_awready && s_axi_wready;
+    capture_response_transfer = s_axi_bvalid && s_axi_bready;
+    capture_response = s_axi_bresp;
+    capture_descriptor_transfer = dma_len_valid && dma_len_ready;
+    capture_entry_transfer = lkp_len_valid && lkp_len_ready;
+    capture_entry = {lkp_len_last, lkp_len_offset, lkp_len_length, lkp_len_feature};
+    capture_beat_transfer = lkp_valid && lkp_ready;
+    capture_beat = {lkp_last, lkp_count};
+  endfunction
+
+  task automatic capture_frame();
+    test_clk = 1;
+    #0.5 test_clk = 0;
+    #0.25 capture_step();
+    #0.25;
+    repeat (3) begin
+      test_clk = 1;
+      #0.5 test_clk = 0;
+      #0.5;
+    end
+  endtask
+
+  // values whose index changes when one row of a bucket feature is replaced
+  function automatic void telling_values(int feature, int table_id, int group, row_t row, int count,
+                                         inout logic [31:0] values[$]);
+    row_t configuration;
+    row_t separators;
+    groups_t groups;
+    row_t changed_separators;
+    groups_t changed_groups;
+    int found;
+    configuration = scoreboard.config_row[feature];
+    separators = scoreboard.separator_row[feature];
+    for (int g = 0; g < 8; g++)
+      groups[256*g +: 256] = scoreboard.boundary_row[feature][g];
+    changed_separators = (table_id == TABLE_SEPARATOR) ? row : separators;
+    changed_groups = groups;
+    if (table_id == TABLE_BOUNDARY)
+      changed_groups[256*group +: 256] = row;
+    found = 0;
+    for (int attempt = 0; attempt < 4000 && found < count; attempt++) begin
+      logic [31:0] value;
+      value = value_of_key(random_between(order_key(FP_MINUS_2000), order_key(FP_PLUS_2000)));
+      if (lane_index({32'd0, value}, configuration, separators, groups) !=
+          lane_index({32'd0, value}, configuration, changed_separators, changed_groups)) begin
+        values.push_back(value);
+        found++;
+      end
+    end
+    if (found < count)
+      error($sformatf("bench: no value tells the rows of feature %0d apart", feature));
+  endfunction
+
+  // Test mode must leave the tables as they were. Rows committed in capture mode are not written, and the
+  // results after the test still use the rows loaded before it.
+  task automatic capture_pattern(int feature);
+    row_t separators;
+    groups_t groups;
+    row_t rows[3];
+    int tables[3] = '{TABLE_SEPARATOR, TABLE_BOUNDARY, TABLE_BOUNDARY};
+    int row_groups[3];
+    logic [15:0] addresses[$];
+    logic [31:0] data[$];
+    descriptor_t empty_lists[$];
+    logic [31:0] values[$];
+    int frames;
+
+    // fresh entries in both length queue banks, then all quiet
+    drain();
+    add_list(feature, random_range(1, 20), 0);
+    add_list(feature, random_range(1, 20), 1);
+    quiet(60);
+    wait_axi_idle();
+    if (entries_since_reset < 2)
+      error("bench: no length entries from both SRAM banks before the capture pattern");
+
+    // rows for capture mode, an even and an odd group among them
+    random_boundaries(0, separators, groups);
+    row_groups = '{0, 2 * random_below(4), 2 * random_below(4) + 1};
+    rows[0] = separators;
+    rows[1] = groups[256*row_groups[1] +: 256];
+    rows[2] = groups[256*row_groups[2] +: 256];
+    foreach (rows[k])
+      for (int word = 0; word < 8; word++) begin
+        addresses.push_back(row_address(tables[k], feature, row_groups[k], word));
+        data.push_back(rows[k][32*word +: 32]);
+      end
+    capture_batches_expected = 0;
+    for (int k = 0; k < 6; k++) begin
+      descriptor_t descriptor;
+      descriptor.feature = random_below(64);
+      descriptor.length = 0;
+      descriptor.last = k % 3 == 2;
+      empty_lists.push_back(descriptor);
+      capture_batches_expected += int'(descriptor.last);
+    end
+
+    // both halves of each row are told apart in every lane
+    telling_values(feature, tables[0], 0, rows[0], 2, values);
+    for (int k = 1; k < 3; k++) begin
+      row_t half;
+      half = scoreboard.boundary_row[feature][row_groups[k]];
+      half[127:0] = rows[k][127:0];
+      telling_values(feature, TABLE_BOUNDARY, row_groups[k], half, 2, values);
+      half = scoreboard.boundary_row[feature][row_groups[k]];
+      half[255:128] = rows[k][255:128];
+      telling_values(feature, TABLE_BOUNDARY, row_groups[k], half, 2, values);
+    end
+
+    // stop clk low and clear the phase counter with test_mode low
+    clock_stopped = 1;
+    @(negedge clk);
+    #1;
+    repeat (2) begin
+      test_clk = 1;
+      #0.5 test_clk = 0;
+      #0.5;
+    end
+    test_mode = 1;
+    scan_en = 0;
+    capture_stage[0] = pool_two_back;
+    capture_stage[1] = pool_out;
+    pool_in = random_pool();
+    dma_valid = 0;
+    dma_len_valid = 0;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_arvalid = 0;
+    s_axi_bready = 1;
+    s_axi_rready = 1;
+    lkp_ready = 1;
+    lkp_len_ready = 1;
+    capture_address_transfer = 0;
+    capture_response_transfer = 0;
+    capture_descriptor_transfer = 0;
+    capture_entry_transfer = 0;
+    capture_beat_transfer = 0;
+    capture_write_offered = 0;
+    capture_write_frames = 0;
+    capture_entries = 0;
+    capture_batches = 0;
+    #1;
+
+    // a few frames of the pass-through alone, then table writes and empty lists
+    frames = 0;
+    while (frames < 8 || capture_write_address.size() > 0 || capture_descriptors.size() > 0 ||
+           capture_entries < empty_lists.size() || capture_batches < capture_batches_expected) begin
+      if (frames == 4) begin
+        capture_write_address = addresses;
+        capture_write_data = data;
+        capture_descriptors = empty_lists;
+      end
+      capture_frame();
+      frames++;
+      if (frames > 2000 || scoreboard.errors >= scoreboard.error_limit) begin
+        error($sformatf("capture: %0d writes and %0d descriptors left, %0d entries and %0d batch ends after %0d frames",
+                        capture_write_address.size(), capture_descriptors.size(), capture_entries, capture_batches,
+                        frames));
+        end_run();
+      end
+    end
+    repeat (4)
+      capture_frame();
+    $display("capture pattern: %0d frames, %0d table writes, %0d length entries", frames + 4, addresses.size(),
+             capture_entries);
+
+    // leave test with both clocks stopped low, then both resets as after power-up
+    #1;
+    test_mode = 0;
+    #1;
+    pool_two_back = capture_stage[0];
+    pool_one_back = pool_in;
+    core_reset_now = 0;
+    core_reset_before = 0;
+    core_judged = 0;
+    core_reset_low_since = NEVER;
+    core_reset_high_since = NEVER;
+    axi_reset_now = 0;
+    axi_reset_before = 0;
+    axi_judged = 0;
+    rst_n = 0;
+    s_axi_aresetn = 0;
+    core_reset_left = CORE_RESET_CYCLES - 1;
+    axi_reset_left = AXI_RESET_CYCLES - 1;
+    clock_stopped = 0;
+    wait (core_judged && axi_judged && !core_reset_now && !axi_reset_now);
+    @(posedge clk);
+
+    // every configuration row again, then the values that tell the rows apart
+    for (int f = 0; f < FEATURES; f++)
+      if (scoreboard.config_known[f])
+        write_row(TABLE_CONFIG, f, 0, scoreboard.config_row[f]);
+    wait_axi_idle();
+    foreach (values[k])
+      every_lane(feature, values[k]);
+    add_list(feature, 0, 1);
+    quiet(60);
+  endtask
 
   // resets placed at a given edge after a committing write
   bit plan_waiting = 0;
@@ -1056,6 +1367,7 @@ module ftu_tb;
       lists_added = 0;
       descriptors_taken = 0;
       batch_left = 0;
+      entries_since_reset = 0;
       engine_clear();
     end
     refill();
@@ -1600,8 +1912,7 @@ module ftu_tb;
     full_rate();
 
     // a beat of eight one-element batches is outside the limit
-    scoreboard.exclusion_start.push_back(cycle);
-    scoreboard.exclusion_end.push_back(cycle + 200);
+    scoreboard.close_window(scoreboard.open_window(cycle), cycle + 200);
     for (int k = 0; k < 8; k++)
       add_list(bucket_feature, 1, 1);
     quiet(100);
@@ -1869,11 +2180,13 @@ module ftu_tb;
     wait_cycles(1200);
     drain();
 
-    // index and clamp steps, each value in every lane
+    // index steps, clamp steps and bounds, and every leading-one position, each value in every lane
     full_rate();
     descriptors_first = 1;
     hash_steps(size_max);
     clamp_steps(24);
+    normalize_positions(30);
+    clamp_patterns(32);
 
     // a truncated tail of 2,700 elements
     add_list(tail_feature, 3000, 0);
@@ -1928,6 +2241,39 @@ module ftu_tb;
     quiet(30);
   endtask
 
+  // a well-formed table of the given boundary keys, the unused ones NaN
+  function automatic void table_of_keys(logic [31:0] keys[$], output row_t separators, output groups_t groups);
+    logic [31:0] boundary[64];
+    keys = keys.unique();
+    keys.sort();
+    for (int k = 0; k < 64; k++)
+      boundary[k] = (k < keys.size() && k < 63) ? value_of_key(keys[k]) : FP_QUIET_NAN;
+    for (int j = 0; j < 8; j++)
+      separators[32*j +: 32] = boundary[8*j + 7];
+    for (int g = 0; g < 8; g++)
+      for (int i = 0; i < 8; i++)
+        groups[256*g + 32*i +: 32] = boundary[8*g + i];
+  endfunction
+
+  function automatic void load_search(int feature, row_t configuration, logic [31:0] keys[$]);
+    row_t separators;
+    groups_t groups;
+    table_of_keys(keys, separators, groups);
+    write_row(TABLE_CONFIG, feature, 0, configuration);
+    write_row(TABLE_SEPARATOR, feature, 0, separators);
+    for (int g = 0; g < 8; g++)
+      write_row(TABLE_BOUNDARY, feature, g, groups[256*g +: 256]);
+  endfunction
+
+  // one list of eight copies of a value, so that every lane sees it
+  function automatic void every_lane(int feature, logic [31:0] value);
+    add_list(feature, 8, 0, 0);
+    for (int slot = 0; slot < 8; slot++) begin
+      element_values.push_back({32'(random64()), value});
+      element_lists.push_back(lists_added - 1);
+    end
+  endfunction
+
   // clamp bounds placed one step either side of the values sent, with boundaries at the bounds
   task automatic clamp_steps(int first_feature);
     logic [31:0] low_value;
@@ -1945,44 +2291,93 @@ module ftu_tb;
       logic [31:0] keys[$];
       logic [31:0] low_key;
       logic [31:0] high_key;
-      logic [31:0] boundary[64];
-      row_t separators;
-      groups_t groups;
       feature = first_feature + step + 2;
       low_key = order_key(low_value) + 32'(step);
       high_key = order_key(high_value) - 32'(step);
-      write_row(TABLE_CONFIG, feature, 0, make_config(2'd1, 16'h1000, value_of_key(low_key), value_of_key(high_key),
-                                                      64'd0, 32'd64, 16'd65535));
       for (int d = -1; d <= 1; d++) begin
         keys.push_back(low_key + 32'(d));
         keys.push_back(high_key + 32'(d));
       end
       while (keys.size() < 63)
         keys.push_back(random_between(order_key(FP_MINUS_24), order_key(FP_PLUS_24)));
-      keys.sort();
-      for (int k = 0; k < 63; k++)
-        boundary[k] = value_of_key(keys[k]);
-      boundary[63] = FP_QUIET_NAN;
-      for (int j = 0; j < 8; j++)
-        separators[32*j +: 32] = boundary[8*j + 7];
-      for (int g = 0; g < 8; g++)
-        for (int i = 0; i < 8; i++)
-          groups[256*g + 32*i +: 32] = boundary[8*g + i];
-      write_row(TABLE_SEPARATOR, feature, 0, separators);
-      for (int g = 0; g < 8; g++)
-        write_row(TABLE_BOUNDARY, feature, g, groups[256*g +: 256]);
+      load_search(feature, make_config(2'd1, 16'h1000, value_of_key(low_key), value_of_key(high_key), 64'd0, 32'd64,
+                                       16'd65535), keys);
     end
     wait_axi_idle();
 
     // every value in all eight slots
     for (int step = -2; step <= 2; step++)
-      for (int side = 0; side < 2; side++) begin
-        add_list(first_feature + step + 2, 8, 0, 0);
-        for (int slot = 0; slot < 8; slot++) begin
-          element_values.push_back({32'(random64()), (side != 0) ? high_x : low_x});
-          element_lists.push_back(lists_added - 1);
-        end
+      for (int side = 0; side < 2; side++)
+        every_lane(first_feature + step + 2, (side != 0) ? high_x : low_x);
+    add_list(first_feature, 0, 1);
+    quiet(30);
+  endtask
+
+  // Log values whose scaled product has its leading one at each of the 46 bit positions, with two boundaries
+  // around each result so that a change of one unit in the last place moves the index. A scale of 1 covers
+  // positions 0 to 22 and a scale of 0xffff positions 23 to 45.
+  task automatic normalize_positions(int first_feature);
+    logic [31:0] inputs[2][$];
+    for (int part = 0; part < 2; part++) begin
+      row_t configuration;
+      logic [31:0] keys[$];
+      logic [15:0] scale;
+      scale = (part == 0) ? 16'd1 : 16'hffff;
+      configuration = make_config(2'd1, scale, FP_QUIET_NAN, FP_QUIET_NAN, 64'd0, 32'd64, 16'd65535);
+      for (int position = 23 * part; position < 23 * part + 23; position++) begin
+        longint low;
+        longint high;
+        longint magnitude;
+        logic [31:0] x;
+        logic [31:0] y;
+        low = ((64'd1 << position) + longint'(scale) - 1) / longint'(scale);
+        high = ((64'd1 << (position + 1)) - 1) / longint'(scale);
+        if (high > 64'h3f00_0000)
+          high = 64'h3f00_0000;
+        magnitude = low + longint'(random64() % 64'(high - low + 1));
+        x = chance(50) ? 32'h3f80_0000 + 32'(magnitude) : 32'h3f80_0000 - 32'(magnitude);
+        x[31] = 1'(random64());
+        y = normalize(x, configuration);
+        keys.push_back(order_key(y));
+        keys.push_back(order_key(y) + 32'd1);
+        inputs[part].push_back(x);
       end
+      load_search(first_feature + part, configuration, keys);
+    end
+    wait_axi_idle();
+    for (int part = 0; part < 2; part++)
+      foreach (inputs[part][k])
+        every_lane(first_feature + part, inputs[part][k]);
+    add_list(first_feature, 0, 1);
+    quiet(30);
+  endtask
+
+  // Clamp bounds of a random pattern and of its complement, so that every bit of both bounds is seen at 0
+  // and at 1. Zero and infinite inputs give -inf and +inf, which every bound clamps.
+  task automatic clamp_patterns(int first_feature);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] inputs[6] = '{32'h0000_0000, 32'h8000_0000, 32'h0000_0001, 32'h7f80_0000, 32'hff80_0000,
+                               FP_QUIET_NAN};
+    low = 32'(random64());
+    high = 32'(random64());
+    low[30:23] = 8'(random_range(1, 254));
+    high[30:23] = 8'(random_range(1, 254));
+    for (int part = 0; part < 2; part++) begin
+      logic [31:0] keys[$];
+      for (int d = -1; d <= 1; d++) begin
+        keys.push_back(order_key(low) + 32'(d));
+        keys.push_back(order_key(high) + 32'(d));
+      end
+      load_search(first_feature + part, make_config(2'd1, 16'(random64()), low, high, 64'd0, 32'd64, 16'd65535),
+                  keys);
+      low = ~low;
+      high = ~high;
+    end
+    wait_axi_idle();
+    for (int part = 0; part < 2; part++)
+      foreach (inputs[k])
+        every_lane(first_feature + part, inputs[k]);
     add_list(first_feature, 0, 1);
     quiet(30);
   endtask
@@ -2053,6 +2448,8 @@ module ftu_tb;
     end
     wait_axi_idle();
     wait_cycles(200);
+
+    capture_pattern(0);
   endtask
 
   // resets placed in every cycle of the hand-off of a commit to the core
@@ -2265,6 +2662,7 @@ module ftu_tb;
     int seed;
     longint hash;
     scoreboard = new();
+    scoreboard.fill_latency = FILL_LATENCY;
     test_name = "random";
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
