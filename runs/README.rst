@@ -100,6 +100,17 @@ otherwise. Areas are standard-cell and macro area as the flow reports it.
      - n/a
      - n/a
      - sustained 94.4%, latency 27 cycles on every checked case
+   * - B3
+     - both
+     - bench and mutants on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - sustained 95.1%, latency 27; mutants caught: top 30 of 30 and 17 of
+       20 in control, slice 30 of 30 and 18 of 20
 
    * - R1
      - slice
@@ -185,6 +196,38 @@ figure                      B1      B2
 ``sustained_pct``           96.5    94.4
 worst latency, all runs     31      27
 ==========================  ======  ======
+
+B3, surviving mutants
+---------------------
+
+The mutant check passed at both levels but left survivors, each of which got
+a better test. The resets run now enters capture mode by the test protocol,
+commits table rows and sends lists on the phase-0 pulse, and checks after
+leaving test mode that every SRAM kept its rows (the chip-enable gating of
+the three wrappers and the phase generator). A beat that fills must leave
+exactly 24 cycles after acceptance (the distributor's batch-pending term).
+The edges run walks the leading one of the normalization product over every
+bit position and tests clamp bounds with every bit at 0 and 1. The AXI master
+drives junk while valid is low. The sustained figure moved to 95.1% because
+the workload's stimulus changed with the bench.
+
+=========================  ===========  ===========
+mutants caught             before       after
+=========================  ===========  ===========
+top, all modules           28 of 30     30 of 30
+top, control logic         15 of 20     17 of 20
+slice, all modules         26 of 30     30 of 30
+slice, control logic       17 of 20     18 of 20
+=========================  ===========  ===========
+
+Five survivors are left, none of which a legal test can show at the ports:
+the output buffer's ``read_go`` term only delays the drain restart after a
+one-cycle stall (a throughput change the specification does not bound
+exactly), the length queue's bank enable and the lane's configuration read
+enable only add idle reads (power), the AXI ``write_accept`` inversion is
+equivalent because ``awready`` rises only after both valids are seen, and
+the slice's own reset is redundant while the top's reset lasts its minimum
+of 16 cycles.
 
 R1 and R2, first routed layouts
 -------------------------------

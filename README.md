@@ -35,8 +35,8 @@ README.
 |---|---|---|---|
 | setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +17.8 ps, top +28.4 ps, routed, extracted, three modes | runs R1, R2 |
 | hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | slice +11.2 ps, top +7.4 ps, routed, extracted, three modes | runs R1, R2 |
-| sustained throughput | at least 87.5% | 94.4% (`+test=workload`) | run B2 |
-| latency without backpressure | at most 28 cycles | 27 on the workload and on every directed case but one; a beat of eight one-element batches takes 38 (open) | run B2 |
+| sustained throughput | at least 87.5% | 95.1% (`+test=workload`) | run B3 |
+| latency without backpressure | at most 28 cycles | 27 on the workload and on every directed case but one; a beat of eight one-element batches takes 38 (open) | run B3 |
 | SLVT instances | at most 28% | 19.7% slice, 0.3% top, 15.4% unit, after placement | run P4 |
 | hold buffers | under 7% of cell area | not measured on the routed layouts yet | |
 | slice starting utilization | 62% | 62.0% (63.5% after placement) | run P4 |
