@@ -28,3 +28,7 @@ uncertainty_ns = [0.010, 0.022]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.010, 0.022]
+
+[[goal]]
+figure = "die_area_um2"
+max = 36199

@@ -95,3 +95,7 @@ min = 87.5
 [[goal]]
 figure = "bench_latency_cycles"
 max = 28
+
+[[goal]]
+figure = "die_area_um2"
+max = 217787
