@@ -23,6 +23,50 @@ set plan_grid_y 2.16
 # between them carry most of the slice's drop, which grows with the square
 # of the spacing: at 5.4 um it reached 0.93%, over the slice's 0.6% share.
 set plan_slice_strap_pitch 3.888
+set plan_slice_strap_offset 0.3
+
+# A pair is the VDD strap, a gap and the VSS strap (0.12, 0.072, 0.12 um).
+# It keeps 0.2 um from the side edges of every SRAM, where the SRAM's M4
+# supply bars end: a via that lands on the last nanometres of a bar leaves an
+# M4 notch under the spacing rule (M4.S.2). It also keeps 0.15 um from every
+# M5 pin, which would otherwise need an M4 jog at the edge. Such a pair moves
+# by whole M5 tracks to the nearer side that is clear.
+set plan_strap_pair_width 0.312
+set plan_strap_edge_clearance 0.2
+set plan_strap_pin_clearance 0.15
+
+# pair positions, given the x ranges {low high} that no pair may overlap
+proc plan_slice_straps {width blocked offset pitch pair} {
+  set pitch [expr {round($pitch * 1000)}]
+  set pair [expr {round($pair * 1000)}]
+  set limit [expr {round($width * 1000) - $pair}]
+  set straps {}
+  for {set x [expr {round($offset * 1000)}]} {$x <= $limit} {incr x $pitch} {
+    set placed {}
+    for {set step 0} {$step * 48 < $pitch / 2 && $placed eq {}} {incr step} {
+      foreach candidate [list [expr {$x - $step * 48}] [expr {$x + $step * 48}]] {
+        if {$candidate < 0 || $candidate > $limit} continue
+        set clear 1
+        foreach range $blocked {
+          lassign $range low high
+          if {$candidate < round($high * 1000) && $candidate + $pair > round($low * 1000)} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set placed $candidate
+          break
+        }
+      }
+    }
+    if {$placed eq {}} {
+      error "no clear place for the M5 strap pair at [expr {$x / 1000.0}] um"
+    }
+    lappend straps [expr {$placed / 1000.0}]
+  }
+  return $straps
+}
 
 # Pin-access channels between facing SRAMs hold the read-data logic and the
 # hold buffers on address and enables. They are 300 sites (16.2 um) wide so

@@ -29,20 +29,21 @@ proc bus_bits {port first count} {
 # which covers both columns' 10.8 um pitch.
 set top_width [plan_die_width $slice_width $plan_channel $plan_grid_x]
 set mirrored [expr {fmod($top_width - 0.612, 5.4)}]
-set straps [list 0.3 5.4 $mirrored 5.4 0.3 $plan_slice_strap_pitch]
-proc beside_strap {x straps} {
+set straps [list 0.3 5.4 $mirrored 5.4 $plan_slice_strap_offset $plan_slice_strap_pitch]
+set strap_window [expr {$plan_strap_pair_width + 2 * $plan_strap_pin_clearance}]
+proc beside_strap {x straps clearance window} {
   foreach {first pitch} $straps {
-    set phase [expr {fmod($x - $first + $pitch + 0.15, $pitch)}]
-    if {$phase < 0.612}  { return 1 }
+    set phase [expr {fmod($x - $first + $pitch + $clearance, $pitch)}]
+    if {$phase < $window}  { return 1 }
   }
   return 0
 }
 
-proc place_row {names y centre step straps} {
+proc place_row {names y centre step straps clearance window} {
   set x [expr {$centre - 1.3 * $step * ([llength $names] - 1) / 2.0}]
   foreach name $names {
     set x [on_track $x]
-    while {[beside_strap $x $straps]} {
+    while {[beside_strap $x $straps $clearance $window]} {
       set x [expr {$x + 0.048}]
     }
     place_pin -pin_name $name -layer M5 -location [list $x $y] -force_to_die_boundary
@@ -62,14 +63,14 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     [bus_bits in_position [expr {16 * $lane}] 16] [bus_bits in_data [expr {64 * $lane}] 64]]
   set outputs [concat [bus_bits out_valid $lane 1] [bus_bits out_keep $lane 1] \
     [bus_bits out_index [expr {32 * $lane}] 32]]
-  place_row $inputs $slice_height [expr {$slice_width * (0.40 + 0.20 * $lane)}] $pin_step $straps
-  place_row $outputs 0 [expr {$lane ? $slice_width - $result_channel : $result_channel}] $pin_step $straps
+  place_row $inputs $slice_height [expr {$slice_width * (0.40 + 0.20 * $lane)}] $pin_step $straps $plan_strap_pin_clearance $strap_window
+  place_row $outputs 0 [expr {$lane ? $slice_width - $result_channel : $result_channel}] $pin_step $straps $plan_strap_pin_clearance $strap_window
 }
 
 # table writes, broadcast to both lanes from the middle of the north edge
 set table [concat tbl_write [bus_bits tbl_table 0 2] [bus_bits tbl_feature 0 6] \
   [bus_bits tbl_group 0 3] [bus_bits tbl_data 0 256]]
-place_row $table $slice_height [expr {$slice_width / 2}] $pin_step $straps
+place_row $table $slice_height [expr {$slice_width / 2}] $pin_step $straps $plan_strap_pin_clearance $strap_window
 
 # clock, reset and test pins sit on the inner (east) edge, which faces the
 # channel crossing, in the corridor between the two rows of SRAMs.
