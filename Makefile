@@ -175,9 +175,31 @@ slice-early: slice-place
 top-early: top-place
 	signoff run signoff/ftu_top.toml --early $(ftu_top_DIR)/place.def
 
-ci: model-check reset-xcheck slice-function top-function \
-    slice-check slice-final slice-layout-check slice-equiv slice-early slice-targets \
-    top-check top-final top-layout-check top-equiv top-early top-targets ci-own
+# CI runs three lists side by side, each in its order: the function checks,
+# which read only the RTL, the slice's checks once the slice is routed, and
+# the top's flow and checks. A list's output follows once it ends.
+# $(1) name, $(2) targets
+ci_list = $(MAKE) --no-print-directory $(2) > $(BUILD)/ci/$(1).log 2>&1; echo $$? > $(BUILD)/ci/$(1).status
+ci_report = for list in $(1); do \
+    sed 's/^/$$list: /' $(BUILD)/ci/$$list.log; \
+    echo "$$list: exit $$(cat $(BUILD)/ci/$$list.status)"; \
+  done; \
+  for list in $(1); do [ "$$(cat $(BUILD)/ci/$$list.status)" = 0 ] || exit 1; done
+
+.PHONY: ci-layout
+ci-layout: slice-final slice-abstract
+	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/slice.* $(BUILD)/ci/top.*
+	@( $(call ci_list,slice,slice-check slice-layout-check slice-equiv slice-early slice-targets) ) & \
+	  ( $(call ci_list,top,top-check top-final top-layout-check top-equiv top-early top-targets ci-own) ); \
+	  wait; \
+	  $(call ci_report,slice top)
+
+ci:
+	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/*
+	@( $(call ci_list,function,model-check reset-xcheck slice-function top-function) ) & \
+	  ( $(call ci_list,layout,ci-layout) ); \
+	  wait; \
+	  $(call ci_report,function layout)
 
 # the README's picture, drawn from the placed top at 0.7 um a pixel
 .PHONY: picture
