@@ -153,9 +153,10 @@ handoff-scan: handoff-shift-edges $(SCAN_DIR)/scan_shift.rpt
 # IR maps
 # make ir fails where a level misses its share of the drop, which is a
 # result, not a missing view. Every case must have left a report with a
-# verdict, and maps and voltage tables, newer than the layouts.
+# verdict, and maps and voltage tables, newer than the layouts. The shift
+# case takes its activity from the scan shift simulation, so that runs first.
 HANDOFF_IR_CASES := ftu_slice_func ftu_slice_shift ftu_top_func ftu_top_shift
-handoff-ir: top-final
+handoff-ir: top-final $(SCAN_DIR)/scan_shift.rpt
 	@$(manifest_start)
 	@mkdir -p $(HANDOFF_DIR)/ir $(HANDOFF_WORK)
 	@$(MAKE) --no-print-directory ir > $(HANDOFF_WORK)/ir.log 2>&1; \

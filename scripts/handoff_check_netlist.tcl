@@ -72,7 +72,8 @@ if {[llength $::env(CHECK_SPEF)]} {
   foreach name [string trim [join $listed " "]] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
+      lappend missing $name
+      continue
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net in {"" NULL}} {
