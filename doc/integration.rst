@@ -3,30 +3,139 @@ Brachium-FTU Integration Notes
 ===============================
 
 One Brachium-FTU is placed in each of the accelerator's eight embedding-lookup
-clusters, between the cluster's DMA engine and its lookup engine. It is
-delivered as a hardened block of 512.244 x 425.250 um, derived in
-*Brachium-FTU Specification*, section Floorplan and Clocking, with the DMA
-streams and AXI4-Lite on the north edge, the lookup streams on the south edge
-and a neighbour's pooled-embedding bus passing from west to east. Ports and
-their behaviour are specified in *Brachium-FTU Interface*.
+clusters, between the cluster's DMA engine and its lookup engine. The unit is
+delivered as a hardened block, ``ftu_top``, which contains four copies of the
+hardened slice ``ftu_slice``. Ports and their behaviour are specified in
+*Brachium-FTU Interface*, and the function and floorplan in *Brachium-FTU
+Specification*. The figures below are those of the final layouts of runs W4
+(slice) and W5 (top), on which the hand-off views were built.
+
+
+Outline and Layers
+==================
+
+==============  ==========================  =============  ==========================
+Level           Outline (um)                Signal layers  Supply pins
+==============  ==========================  =============  ==========================
+``ftu_top``     512.136 x 425.250           M1 to M7       VDD and VSS straps on M9
+``ftu_slice``   250.128 x 144.720           M1 to M5       VDD and VSS straps on M5
+==============  ==========================  =============  ==========================
+
+The outline is the boundary layer (100/0) of the GDS and the size of the LEF
+macro. The rails and pins of the layout reach up to 0.023 um past the top's
+outline, and up to 0.063 um past the slice's. The LEF abstract blocks M1 to
+M9 over the whole outline, apart from the pins, so the chip routes no signal
+across the unit.
+
+The SRAMs (``fakeram7_64x256``, ``fakeram_256x128``, ``fakeram_256x64``) are
+empty cells in the GDS, because the kit has no layout for them. The chip's
+GDS merge must fill them with the chip's own SRAM layouts.
+
+
+Pins
+====
+
+Every signal pin is one shape at the die edge, on the layer given below.
+
+===============  ================================================  ====  =====  =========  ==================
+Interface        Ports                                             Pins  Edge   Layer      Position (um)
+===============  ================================================  ====  =====  =========  ==================
+DMA data         ``dma_data`` slots 0, 1, 4 and 5                  256   north  M5         x = 93.7 to 156.5
+DMA data         ``dma_data`` slots 2, 3, 6 and 7                  256   north  M5         x = 355.6 to 418.5
+DMA control      ``dma_count``, ``dma_valid``, ``dma_ready``,      31    north  M5         x = 198.6 to 201.5
+                 ``dma_len_*``
+AXI4-Lite        ``s_axi_*``                                       115   north  M5         x = 224.4 to 235.9
+clock and reset  ``clk``, ``rst_n``, ``axi_phase``, ``test_clk``,  6     north  M5         x = 255.8 to 256.3
+                 ``test_mode``, ``scan_en``
+scan             ``scan_in``                                       86    north  M5         x = 273.4 to 282.2
+scan             ``scan_out``                                      86    north  M5         x = 282.3 to 290.4
+lookup lengths   ``lkp_len_*``                                     57    south  M5         x = 125.2 to 131.2
+lookup data      ``lkp_data``, ``lkp_count``, ``lkp_last``,        519   south  M5         x = 358.0 to 410.2
+                 ``lkp_valid``, ``lkp_ready``
+pass-through     ``pool_in``                                       530   west   M4 and M6  y = 395.8 to 424.7
+pass-through     ``pool_out``                                      530   east   M4 and M6  y = 395.8 to 424.7
+===============  ================================================  ====  =====  =========  ==================
+
+The pass-through pins lie in the north band, in bit order from the top of the
+band down, 326 of them on M4 and 204 on M6 on each side. Each ``pool_out`` bit
+sits at the height of its ``pool_in`` bit. The ``dma_data`` pins of each slot
+stand above the lane that the slot feeds.
+
+The slice's own pins, for its views, are on its north edge (``in_*`` and
+``tbl_*``, M5), its south edge (``out_*``, M5) and its east edge (``clk``,
+``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``, M4).
+Slices 1 and 3 are mirrored, so their east edge faces the centre of the top.
 
 
 Clocks
 ======
 
-``clk`` is the 1.35 GHz core clock. The AXI4-Lite port runs at half that rate
-on ``axi_clk``, which the unit makes from ``clk`` with a clock gate. The chip
-must send the phase of its own divide-by-two on ``axi_phase``, high in the
-``clk`` cycle that ends on a rising edge of the clock of the AXI4-Lite master.
-The unit's ``axi_clk`` then rises on the same ``clk`` edges as the master's
-clock. ``axi_phase`` is an ordinary ``clk`` input with the budget in Port
-Budgets below, and the eight units of the accelerator all take it from the
-divider that clocks their AXI4-Lite interconnect. A unit whose ``axi_phase``
-came from another divider would time its AXI4-Lite ports against the wrong
-edges.
+``clk`` is the 1.35 GHz core clock (740.7 ps). The AXI4-Lite port runs at half
+that rate on ``axi_clk``, which the unit makes from ``clk`` with a clock gate.
+The chip must send the phase of its own divide-by-two on ``axi_phase``, high in
+the ``clk`` cycle that ends on a rising edge of the clock of the AXI4-Lite
+master. The unit's ``axi_clk`` then rises on the same ``clk`` edges as the
+master's clock. The eight units of the accelerator must all take
+``axi_phase`` from the divider that clocks their AXI4-Lite interconnect,
+because a unit whose ``axi_phase`` came from another divider would time its
+AXI4-Lite ports against the wrong edges.
 
-``test_clk`` is the 1 GHz clock of the chip's test controller. It is used only
-while ``test_mode`` is 1.
+``test_clk`` is the 1 GHz clock of the chip's test controller and is used only
+while ``test_mode`` is 1. The unit divides it into four 250 MHz shift phases
+(``shift_clk0`` to ``shift_clk3``), 500 ps pulses that rise at 0, 1, 2 and 3 ns
+of every 4 ns, and into ``capture_clk``, the phase 0 pulse sent to every flop
+of the unit.
+
+Each port is timed against the clock of the registers behind it:
+
+=================  ====================================  ===========  ===================================
+Interface          Ports                                 func         shift
+=================  ====================================  ===========  ===================================
+streams            ``dma_*``, ``lkp_*``, ``pool_in``,    ``clk``      phase of the quadrant that holds the
+                   ``pool_out``                                       port's registers (below)
+AXI4-Lite          ``s_axi_*``                           ``axi_clk``  ``shift_clk0``
+controls           ``rst_n``, ``axi_phase``,             ``clk``      ``shift_clk0``
+                   ``test_mode``, ``scan_en``
+scan               ``scan_in[i]``, ``scan_out[i]``       ``clk``      phase of chain i (section Test)
+=================  ====================================  ===========  ===================================
+
+In shift mode ``dma_*``, ``pool_in`` and ``s_axi_*`` are on ``shift_clk0``
+(``dma_data`` slots 2, 3, 6 and 7 on ``shift_clk1``), ``pool_out`` on
+``shift_clk1``, ``lkp_len_*`` on ``shift_clk2`` and the rest of ``lkp_*`` on
+``shift_clk3``. The upper 32 bits of each ``lkp_data`` slot are tied to 0 and
+reach no register, so they are timed against ``shift_clk0``. The hand-off
+constraints name the clock of every port. In capture mode every port is timed
+against ``capture_clk``.
+
+
+Port Budgets
+============
+
+Each budget is the delay that the chip may spend outside a port, before an
+input or after an output, counted from the mean clock arrival at the unit's
+registers. The minimum external delay is 0 on every port. Every input is driven
+by a ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
+
+==========================  ======================================  ================  ====================
+Interface                   Ports                                   Clock             Budget each way
+==========================  ======================================  ================  ====================
+DMA streams                 ``dma_*``                               ``clk``           300 ps
+lookup streams              ``lkp_*``                               ``clk``           330 ps
+pass-through                ``pool_in``, ``pool_out``               ``clk``           260 ps
+AXI4-Lite                   ``s_axi_*``, ``s_axi_aresetn``          ``axi_clk``       740 ps
+clock phase, core reset,    ``axi_phase``, ``rst_n``,               ``clk``           370 ps (half the
+test controls               ``test_mode``, ``scan_en``,                               period)
+                            ``scan_in``, ``scan_out``
+every port in shift         all but ``test_clk``                    shift phase       1 ns (a quarter of
+                                                                                      the 4 ns period)
+every port in capture       all but ``test_clk``                    ``capture_clk``   1 ns
+==========================  ======================================  ================  ====================
+
+In functional mode setup is not checked from ``scan_in`` or to ``scan_out``,
+because ``scan_en`` is 0 and no flop takes its scan input. The hand-off
+constraints of each corner name the register that stands at the mean clock
+arrival of that corner, and the Liberty views count their arcs from the
+``clk`` pin, so they include the unit's own clock insertion delay.
 
 
 Resets
@@ -34,17 +143,21 @@ Resets
 
 The chip's reset controller must synchronize both resets, so that ``rst_n``
 changes only just after a ``clk`` edge and ``s_axi_aresetn`` only just after an
-``axi_clk`` edge. Both are timed inputs with the budgets below, and each can be
+``axi_clk`` edge. Both are timed inputs with the budgets above. Each can be
 asserted alone or together with the other, in any order.
 
-==================  ==========  =========================
-Reset               Clock       Minimum length
-==================  ==========  =========================
-``rst_n``           clk         16 ``clk`` cycles
-``s_axi_aresetn``   axi_clk     8 ``axi_clk`` cycles
-==================  ==========  =========================
+==================  =============  =========================
+Reset               Clock          Minimum length
+==================  =============  =========================
+``rst_n``           ``clk``        16 ``clk`` cycles
+``s_axi_aresetn``   ``axi_clk``    8 ``axi_clk`` cycles
+==================  =============  =========================
 
-The lengths are derived in *Brachium-FTU Specification*, section Resets.
+The lengths are derived in *Brachium-FTU Specification*, section Resets. While
+the core is in reset, ``dma_ready``, ``dma_len_ready``, ``lkp_valid`` and
+``lkp_len_valid`` are 0. The first transfer after a core reset can complete two
+``clk`` edges after ``rst_n`` is first sampled high, as given in *Brachium-FTU
+Interface*, section Resets.
 
 The table SRAMs keep their contents through both resets and are unknown after
 power-up. Software must load every table row of the features it uses before
@@ -55,8 +168,144 @@ therefore be applied and every configuration row must be written again. A row
 whose commit met an AXI reset must also be written again.
 
 
-Test Protocol
-=============
+Streams
+=======
+
+The unit buffers up to eight descriptors on ``dma_len_*`` and two beats on
+``dma_*``. The DMA engine may send each descriptor ahead of its list's
+elements or drive the two streams independently, but it must not hold a
+descriptor back until elements of its own list or of later lists have been
+accepted. The latency limit of *Brachium-FTU Specification*, section Latency,
+assumes that a list's descriptor is accepted no later than its first element.
+
+``lkp_ready`` and ``lkp_len_ready`` are independent, and the unit makes each
+list's entry before the first index of that list reaches the output buffer.
+The lookup engine may therefore make one ready wait on the other stream in
+either of two ways:
+
+- feature-first, where ``lkp_ready`` waits until the entry of the list whose
+  indices come next has been taken
+- data-first, where ``lkp_len_ready`` waits until every index of the list whose
+  entry is offered has been taken.
+
+The engine must not make ``lkp_ready`` wait for the entry of any later list.
+A list longer than the output buffer (about 2,048 indices) would then fill it
+before the next list could start, and neither stream would move again.
+
+
+Pass-Through
+============
+
+``pool_out`` repeats ``pool_in`` exactly two ``clk`` cycles later, through two
+flop stages at the west and east ends of the north band. The stages have no
+reset, so the bus keeps moving while the unit is in reset, and ``pool_out`` is
+unknown for the first two cycles after power-up. The stages are part of the
+scan chains, so ``pool_out`` carries scan data while ``test_mode`` is 1, and the
+neighbouring unit must not use it then.
+
+
+Power
+=====
+
+The unit has one supply and one ground, fed from bumps over its whole area
+through straps on M9 and M8. The top's grid continues on M7 and below, and
+each slice takes its supply at its own M5 straps.
+
+Bump Sites
+----------
+
+The sites below are those of the grid in ``flow/ftu_top/pdn.tcl`` as built in
+run W5, and they are the feed points of the project's own IR analysis. The M9
+straps come in VDD and VSS pairs, 1.6 um wide and 1.0 um apart, every 50 um
+across the die. Each rail has a bump every 50 um along each of its straps, and
+the VSS rows are offset by half a pitch from the VDD rows.
+
+======  ======  ===================================  ===============================
+Rail    Bumps   Strap centres, x (um)                Bump rows, y (um)
+======  ======  ===================================  ===============================
+VDD     90      15.1 + 50 k, k = 0 to 9              25 + 50 j, j = 0 to 8
+VSS     80      12.5 + 50 k, k = 0 to 9              50 + 50 j, j = 0 to 7
+======  ======  ===================================  ===============================
+
+The top VDD row (y = 425 um) lies on the north edge of the outline. The list of
+sites is part of the hand-off (``ir/ftu_top_bumps_VDD.csv`` and
+``ir/ftu_top_bumps_VSS.csv``: x, y, strap width and rail voltage).
+
+Current per Rail
+----------------
+
+The currents follow from the unit's power in the project's own IR analysis
+(``make ir``) on the layouts of runs W4 and W5, at the SS corner and its
+0.63 V supply.
+
+=====================================  ========  ================  =================  =================
+Workload                               Power     Current per rail  Mean per VDD bump  Mean per VSS bump
+=====================================  ========  ================  =================  =================
+1.25 times the peak functional power   305.9 mW  485.6 mA          5.40 mA            6.07 mA
+shift, from the scan shift simulation  48.5 mW   76.9 mA           0.85 mA            0.96 mA
+=====================================  ========  ================  =================  =================
+
+The powers include the four slices (59.2 mW each at 1.25 times the peak and
+8.4 mW in shift) and the SRAMs at the powers that *Brachium-FTU
+Specification*, section Power and IR Drop, gives. The solver does not report
+the current of each bump, so the table gives the mean.
+
+Redesigned Grid
+---------------
+
+The top's grid above M6 misses its share of the drop (below) and is being
+redesigned. Its bump sites and currents will replace the two tables above,
+which hold the figures of the present grid. Until then this table stays open.
+
+======  ======================  =================  ==============  ============
+Rail    Bump sites              Current at 1.25    Current in      From run
+                                times the peak     shift
+======  ======================  =================  ==============  ============
+VDD     open                    open               open            open
+VSS     open                    open               open            open
+======  ======================  =================  ==============  ============
+
+IR Drop
+-------
+
+The drops of the two levels add, so the specification's 3% of 0.63 V is shared
+out between them. Sign-off computes the drop at the workload's own power, so
+its limits are 3% / 1.25 = 2.4%, and the project's own analysis holds the grid
+to 3% at 1.25 times the peak and in shift.
+
+==============  ==================  ===========  ==========================
+Level           Share at the        At 0.63 V    Measured from
+                workload (2.4%)
+==============  ==================  ===========  ==========================
+``ftu_slice``   0.6%                3.8 mV       the slice's M5 supply pins
+``ftu_top``     1.8%                11.3 mV      the bumps
+==============  ==================  ===========  ==========================
+
+The project's own analysis on the layouts of runs W4 and W5 reads:
+
+=============  ===================  =======  =======  =====
+Level          Workload             VDD      VSS      Limit
+=============  ===================  =======  =======  =====
+``ftu_slice``  1.25 times the peak  0.744%   0.746%   0.6%
+``ftu_slice``  shift                0.200%   0.177%   0.6%
+``ftu_top``    1.25 times the peak  10.357%  9.510%   1.8%
+``ftu_top``    shift                3.067%   2.333%   1.8%
+both levels    1.25 times the peak  11.101%  10.256%  3%
+both levels    shift                3.267%   2.510%   3%
+=============  ===================  =======  =======  =====
+
+At 1.25 times the peak the top's worst node is at ``u_slice3``, where the
+solver draws each slice's current at the middle of its pin straps, which
+overstates the drop there. The top's own cells read 8.850% on VDD and 7.699%
+on VSS. In shift the worst node lies at the crossing of the channels
+(251.3, 240.6 um), among the clock muxes. Only the slice in shift meets its
+share, and the maps in the hand-off show where the top's grid falls short.
+
+The drop of the chip's package and bumps comes on top of these figures.
+
+
+Test
+====
 
 The unit shifts its scan chains on four staggered 250 MHz phases of
 ``test_clk``, one per slice and top group, and captures on one phase. The
@@ -82,99 +331,132 @@ A pattern is applied as follows.
    the next pattern shifts in.
 
 Because ``test_clk`` always runs in whole frames, every frame starts on phase
-0. The chip's test controller must apply ``scan_in`` and sample ``scan_out``
-around the pulse of each chain's phase, as given in *Brachium-FTU Interface*,
-section Scan Ports. The SRAMs are held idle while ``test_mode`` is 1 and their
+0. Chain i samples ``scan_in[i]`` and changes ``scan_out[i]`` at the rising edge
+of its phase's pulse. The SRAMs are held idle while ``test_mode`` is 1 and their
 outputs keep their last values, so pattern generation must treat the SRAM
 outputs as unknown. To leave test, stop both clocks low, set ``test_mode`` to
 0, and reset the unit as described under Resets.
 
+Chains
+------
 
-Port Budgets
-============
+The unit has 86 chains of 277 to 287 flops, 24,170 flops in all, with no
+lockup latch. Only the two flops of the phase counter are not scanned. Every
+scan flop has only an inverted output, so a chain of odd length inverts from
+``scan_in`` to ``scan_out``.
 
-Each budget is the delay that the chip may spend outside a port, before an
-input or after an output, counted from the mean clock arrival at the unit's
-registers. The minimum external delay is 0 on every port. Every input is driven
-by a ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF.
+============  ================  =====  ======  ====================
+Ports         Chains of         Phase  Chains  Flops a chain
+============  ================  =====  ======  ====================
+0 to 11       ``u_slice0``      0      12      280 (chain 0), 281
+12 to 23      ``u_slice1``      1      12      280 (chain 0), 281
+24 to 35      ``u_slice2``      2      12      280 (chain 0), 281
+36 to 47      ``u_slice3``      3      12      280 (chain 0), 281
+48 to 58      top group 0       0      11      279
+59 to 67      top group 1       1      9       281 or 282
+68 to 75      top group 2       2      8       277 or 278
+76 to 85      top group 3       3      10      286 or 287
+============  ================  =====  ======  ====================
 
-==========================  ======================================  =============  =======================
-Interface                   Ports                                   Clock          Budget each way
-==========================  ======================================  =============  =======================
-DMA streams                 ``dma_*``                               clk            300 ps
-lookup streams              ``lkp_*``                               clk            330 ps
-pass-through                ``pool_in``, ``pool_out``               clk            260 ps
-AXI4-Lite                   ``s_axi_*``, ``s_axi_aresetn``          axi_clk        740 ps
-clock phase, core reset     ``axi_phase``, ``rst_n``                clk            370 ps (half period)
-test                        ``test_mode``, ``scan_en``,             shift and      1 ns (a quarter of
-                            ``scan_in``, ``scan_out``               capture        the 4 ns period)
-==========================  ======================================  =============  =======================
-
-
-Pin Sides
-=========
-
-==========  =====================================================  ======
-Edge        Ports                                                  Pins
-==========  =====================================================  ======
-north       ``dma_*``                                              543
-north       ``s_axi_*``, ``s_axi_aresetn``                         115
-north       ``clk``, ``rst_n``, ``axi_phase``, ``test_clk``,       6
-            ``test_mode``, ``scan_en``
-north       ``scan_in``, ``scan_out``                              172
-south       ``lkp_*``                                              576
-west        ``pool_in``, within the north band on M4 and M6        530
-east        ``pool_out``, within the north band on M4 and M6       530
-==========  =====================================================  ======
-
-Pins on the north and south edges are on M5. ``dma_data`` slots 0, 1, 4 and 5
-feed the west column of slices and lie over the west half of the north edge,
-and slots 2, 3, 6 and 7 lie over the east half. The clock, reset and test
-control pins stand at the middle of the north edge and the scan ports east of
-it. On the south edge the ``lkp_len_*`` pins lie in the west half and the rest
-of ``lkp_*`` in the east half.
-
-
-Pass-Through
-============
-
-``pool_out`` repeats ``pool_in`` exactly two ``clk`` cycles later, through two
-flop stages at the west and east ends of the north band. The stages have no
-reset, so the bus keeps moving while the unit is in reset, and ``pool_out`` is
-unknown for the first two cycles after power-up. The stages are part of the
-scan chains, so ``pool_out`` carries scan data while ``test_mode`` is 1, and the
-neighbouring unit must not use it then.
-
-
-Power Feed
-==========
-
-The unit has one supply and one ground, fed from bumps on a 50 um pitch over
-its whole area through straps on M8 and M9. The top's grid continues on M7 and
-below, and each slice takes its supply at its own M5 straps. The unit's static
-IR drop stays within 3% per rail at 1.25 times its peak functional power, and
-in shift, counted from the bumps. The drop of the chip's package and bumps
-comes on top of that.
+Each slice chain runs from the slice's own ``scan_in`` pin to its ``scan_out``
+pin, which the top connects straight to its ports. At most 26.6% of the unit's
+flops shift on one edge (phase 0, with slice 0 and top group 0). The chain
+definitions of the hand-off give every chain's ports, phase and flop order
+(section Hand-Off Views), and the scan shift simulation has flushed every
+chain on the final netlists.
 
 
 Hand-Off Views
 ==============
 
-The repository's make flow builds every view from its own checkout.
+``make handoff`` builds every view from the final databases into
+``build/handoff``, writes ``manifest.tsv`` there (file, view, level, corner or
+mode, and the make target that made it), and reads every view back with an
+open tool. A view that can't be made fails its target.
 
-==========================  ==============================================================
-View                        Contents
-==========================  ==============================================================
-GDS                         the merged layout of the top with its four slices
-LEF                         the abstract with pins, blockages and supply straps
-Liberty                     timing of the block at the SS, TT and FF corners
-netlist                     the final Verilog netlist, with scan chains
-SPEF                        parasitics at each corner
-SDC                         constraints for the func, shift and capture modes
-scan chain definitions      every chain with its ports, length, phase and flop order
-IR maps                     static drop per rail for the functional workload at 1.25
-                            times peak power and for shift
-==========================  ==============================================================
+==================================  ===================================  =======================
+Files                               View                                 Target
+==================================  ===================================  =======================
+``gds/ftu_top.gds``                 GDS of the top, slices merged        ``handoff-gds``
+``gds/ftu_slice.gds``               GDS of the slice                     ``handoff-gds``
+``netlist/ftu_top.v``               top netlist, slices as cells         ``handoff-netlist``
+``netlist/ftu_slice.v``             slice netlist                        ``handoff-netlist``
+``netlist/ftu_unit.v``              both levels in one file              ``handoff-netlist``
+``spef/LEVEL_CORNER.spef``          parasitics, slow and fast            ``handoff-spef``
+``sdc/LEVEL_MODE_CORNER.sdc``       constraints as sign-off reads them,  ``handoff-sdc``
+                                    each mode at slow and fast
+``lef/LEVEL.lef``                   abstract                             ``handoff-abstract``
+``lib/LEVEL_CORNER.lib``            timing, slow, typical and fast       ``handoff-abstract``
+``scan/LEVEL.scandef``              SCANDEF of each level                ``handoff-scan``
+``scan/ftu_top_scan_chains.txt``    one row a chain                      ``handoff-scan``
+``scan/LEVEL_scan_flops.tsv``       every flop in shift order            ``handoff-scan``
+``reports/LEVEL_chain_report.txt``  chains traced on the layouts,        ``handoff-shift-edges``
+                                    shift-edge share
+``ir/LEVEL_WORKLOAD_RAIL.png``      IR map                               ``handoff-ir``
+``ir/LEVEL_WORKLOAD_RAIL.csv``      voltage table of the map             ``handoff-ir``
+``ir/LEVEL_WORKLOAD.rpt``           IR report, shift mode included       ``handoff-ir``
+``ir/ftu_top_bumps_RAIL.csv``       bump sites of the IR analysis        ``handoff-ir``
+==================================  ===================================  =======================
 
-Every figure that involves an SRAM rests on the kit's typical-only SRAM views
-and is an estimate.
+The views are used as follows.
+
+- The top's SPEF covers the top's own nets. The slice's SPEF is read once for
+  each copy, under its instance name (``u_slice0`` to ``u_slice3``). The kit's
+  extraction rules hold one corner, so the slow and fast files carry the same
+  extraction.
+- The constraints are the committed ones of each mode, read on the final
+  layout with its wires and written out whole. Their port budgets name a
+  reference register, which differs between corners, so each corner has its
+  own file. They state their units (ps and fF).
+- The Liberty views are of functional mode only, each written in a session of
+  its own corner, from constraints without driving cells. The views leave out
+  path exceptions with ``-through`` or ``-to``, so they can be tighter than the
+  layout, and every figure that involves an SRAM rests on the kit's
+  typical-only SRAM views and is an estimate.
+- The top's SCANDEF gives each slice chain as one element, the slice instance
+  with its ``scan_in`` and ``scan_out`` pins and its length. The slice's SCANDEF
+  and the flop table of the whole unit give the flops inside.
+
+The read-back checks are ``make handoff-check``:
+
+==========================  ========  ==================================================
+Check                       Tool      What it reads back
+==========================  ========  ==================================================
+``handoff-check-gds``       KLayout   one top cell, boundary equal to the die, no empty
+                                      cell but the SRAMs, four slice copies that match
+                                      the slice's GDS
+``handoff-check-netlist``   OpenSTA   every netlist links to library cells, SRAM and
+                                      slice counts, every loaded net annotated by the
+                                      SPEF, the slice's on each copy
+``handoff-check-sdc``       OpenSTA   each file reads without a warning, defines the
+                                      committed clocks, delays every port but the clock
+                                      inputs, states its units, names no path
+``handoff-check-abstract``  OpenROAD  outline, pin edges and layers as in section Pins,
+                                      supply pins, the same pins and directions in each
+                                      Liberty view, each view at its corner's supply
+``handoff-check-scan``      OpenROAD  each SCANDEF read into its final layout, its
+                                      chains equal to the chain table and traced through
+                                      the layout, no lockup latch
+``handoff-check-ir``        Python    each report's drop equal to the worst node of its
+                                      voltage table, the maps, the bump list
+==========================  ========  ==================================================
+
+Open Items
+==========
+
+The unit is not signed off. The open items stand in ``signoff/pending`` with
+their figures:
+
+- The top's grid above M6 misses the top's share of the IR drop (section
+  Power). Sign-off reads 8.69% on VDD and 8.76% on VSS in run W5, and the
+  project's own analysis misses at 1.25 times the peak on both levels and in
+  shift on the top.
+- Sign-off's DRC found 40 M4 spacing markers inside the slices in run W5, where
+  one of the slice's M5 supply straps lies over the pin edge of an SRAM.
+- Flat timing across both levels reads -6.7 ps on two ``pool_out`` bits in
+  functional mode at SS, where the top's sign-off reads +28.2 ps.
+- A beat of eight one-element batches takes 38 cycles from ``dma_*`` to
+  ``lkp_*``, against the 28 of *Brachium-FTU Specification*, section Latency.
+
+A change to the grid or to the slice's straps gives new layouts, and every
+view above must then be built again.
