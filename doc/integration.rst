@@ -227,9 +227,10 @@ VDD     90      15.1 + 50 k, k = 0 to 9              25 + 50 j, j = 0 to 8
 VSS     80      12.5 + 50 k, k = 0 to 9              50 + 50 j, j = 0 to 7
 ======  ======  ===================================  ===============================
 
-The top VDD row (y = 425 um) lies on the north edge of the outline. The list of
-sites is part of the hand-off (``ir/ftu_top_bumps_VDD.csv`` and
-``ir/ftu_top_bumps_VSS.csv``: x, y, strap width and rail voltage).
+The top VDD row (y = 425 um) lies on the north edge of the outline. The sites
+are part of the hand-off in ``ir/ftu_top_bumps_VDD.csv`` and
+``ir/ftu_top_bumps_VSS.csv``, one line a bump with its x, y, strap width and
+rail voltage.
 
 Current per Rail
 ----------------
