@@ -76,8 +76,8 @@ foreach entry $::detached_clock_pins {
 detailed_placement
 
 # constraints of every mode, now with the tree's latency at the ports
+set ::mode_wires {estimate_parasitics -placement}
 source $::env(PROJECT_DIR)/flow/modes.tcl
-estimate_parasitics -placement
 report_clock_tree cts_before_repair
 
 # Where LIMIT_SLVT is set, repair runs first without SLVT cells, and a

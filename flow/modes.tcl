@@ -17,6 +17,8 @@ proc read_mode_constraints {file} {
 set modes $::env(TIMING_MODES)
 set parasitics [expr {[info exists ::mode_parasitics] ? [list -spef $::mode_parasitics] : {}}]
 set ::clock_tree_built 1
+
+# scenes
 foreach mode $modes {
   set_mode $mode
   if {$mode ne [lindex $modes 0]} {
@@ -24,6 +26,19 @@ foreach mode $modes {
       define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES) {*}$parasitics
     }
   }
+}
+
+# Port budgets count from the register nearest the mean clock arrival, which
+# is chosen once, when the constraints are read. The caller's wires
+# (::mode_wires) are therefore estimated or extracted before that, and after
+# every scene exists, since a scene made later gets none of them.
+if {[info exists ::mode_wires]} {
+  {*}$::mode_wires
+}
+
+# constraints
+foreach mode $modes {
+  set_mode $mode
   read_mode_constraints $::env(CONSTRAINTS_STEM)_$mode.sdc
 }
 set_mode [lindex $modes 0]
