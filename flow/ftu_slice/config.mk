@@ -53,6 +53,11 @@ export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BU
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
+# Repairs take no clock-class inverters (CKINVDC), which they had put on
+# data and scan paths. The tree builder takes only its own buffer list. The
+# flow gets DONT_USE_CELLS on make's command line, hence the override.
+override DONT_USE_CELLS += CKINVDC*
+
 # global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_report.tcl
