@@ -70,6 +70,11 @@ override DONT_USE_CELLS += CKINVDC*
 # global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_report.tcl
+# Sign-off extracts the routed wires again with another extractor, which
+# read hold at the top's SRAM write data up to 3.2 ps worse than the flow
+# did, so the repair after detailed routing keeps 9 ps of hold in hand.
+export ROUTE_SETUP_SLACK_MARGIN = 5
+export ROUTE_HOLD_SLACK_MARGIN = 9
 export SKIP_REPORT_METRICS = 1
 
 # final timing of every mode on the extracted layout
