@@ -1,5 +1,4 @@
 source $::env(PROJECT_DIR)/flow/clock_report.tcl
-source $::env(PROJECT_DIR)/flow/modes.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Hold at the fast corner and setup at port paths move by up to 20 ps from
@@ -8,32 +7,39 @@ set_dont_use $::env(DONT_USE_CELLS)
 # the extraction in the loop, and the router's checker reports on it again.
 # This runs in the session that places the fillers: in the detailed
 # routing's own session the repair stops with an internal error at the top.
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+# The constraints are read on the extracted wires, so that the port budgets
+# count from the same register as in the final report. Read on the bare
+# routes, they took one 35 ps late at the top and the repair passed two
+# pass-through outputs that the final report failed by 6.5 ps.
+set rules [list -ext_model_file $::env(RCX_RULES)]
+set ::mode_wires [list extract_parasitics {*}$rules -for_timing]
+source $::env(PROJECT_DIR)/flow/modes.tcl
 report_modes route_before_repair
 
-# A scene fails here when it has less than the repair's 5 ps in hand, since
-# setup at the top's port paths moved by 20 ps from the global routes.
-proc any_scene_fails {} {
+# worst slack over every scene, in ps
+proc worst_slack {side} {
+  set worst 1e30
   foreach scene [get_scenes] {
-    if {[sta::worst_slack_scene $scene max] < 5e-12 || [sta::worst_slack_scene $scene min] < 0} {
-      return 1
-    }
+    set worst [expr {min($worst, [sta::worst_slack_scene $scene $side] * 1e12)}]
   }
-  return 0
+  return $worst
 }
 
 # The repair sizes cells all over the design, so where LIMIT_SLVT is set it
-# runs without SLVT cells first and takes them only for what still fails.
-if {[any_scene_fails]} {
-  set rules [list -ext_model_file $::env(RCX_RULES)]
+# runs without SLVT cells first and takes them only for setup that still
+# fails.
+set setup_margin $::env(ROUTE_SETUP_SLACK_MARGIN)
+set hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN)
+if {[worst_slack max] < $setup_margin || [worst_slack min] < $hold_margin} {
+  set margins [list -setup_margin $setup_margin -hold_margin $hold_margin -hold_args -hold_missed_only]
   if {$::env(LIMIT_SLVT)} {
     set_dont_use *_ASAP7_75t_SL
   }
-  repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args $rules
-  if {$::env(LIMIT_SLVT) && [any_scene_fails]} {
+  repair_routed_timing {*}$margins -extract_args $rules
+  if {$::env(LIMIT_SLVT) && [worst_slack max] < $setup_margin} {
     unset_dont_use *_ASAP7_75t_SL
     set_dont_use $::env(DONT_USE_CELLS)
-    repair_routed_timing -setup_margin 5 -hold_margin 5 -extract_args $rules
+    repair_routed_timing {*}$margins -extract_args $rules
   }
   detailed_route -check_only -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
 }
