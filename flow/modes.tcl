@@ -15,7 +15,6 @@ proc read_mode_constraints {file} {
 # takes over the scenes that the flow made for its corners, and stays the mode
 # of commands, so that the flow writes its constraints.
 set modes $::env(TIMING_MODES)
-set parasitics [expr {[info exists ::mode_parasitics] ? [list -spef $::mode_parasitics] : {}}]
 set ::clock_tree_built 1
 
 # scenes
@@ -23,7 +22,7 @@ foreach mode $modes {
   set_mode $mode
   if {$mode ne [lindex $modes 0]} {
     foreach corner $::env(CORNERS) {
-      define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES) {*}$parasitics
+      define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
     }
   }
 }

@@ -61,11 +61,16 @@ override DONT_USE_CELLS += CKINVDC*
 # global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_report.tcl
-# Sign-off extracts the routed wires again with another extractor, which
-# read hold at the top's SRAM write data up to 3.2 ps worse than the flow
-# did, so the repair after detailed routing keeps 9 ps of hold in hand.
+# Sign-off extracts the routed wires again with another extractor and
+# times them with another delay calculator. With the default context the
+# flow's wire capacitance came out 13% above sign-off's at the median, and
+# hold at FF read up to 10.7 ps better. With one layer of context the
+# median is within 6% and the slice's hold agreed within 4 ps. The repair
+# after detailed routing keeps 12 ps of hold in hand, for 5 ps at sign-off
+# with room for the wider gap seen at the top.
+export EXTRACTION_ARGS = -context_depth 1
 export ROUTE_SETUP_SLACK_MARGIN = 5
-export ROUTE_HOLD_SLACK_MARGIN = 9
+export ROUTE_HOLD_SLACK_MARGIN = 12
 export SKIP_REPORT_METRICS = 1
 
 # final timing of every mode on the extracted layout

@@ -70,11 +70,17 @@ override DONT_USE_CELLS += CKINVDC*
 # global and detailed routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_report.tcl
-# Sign-off extracts the routed wires again with another extractor, which
-# read hold at the top's SRAM write data up to 3.2 ps worse than the flow
-# did, so the repair after detailed routing keeps 9 ps of hold in hand.
-export ROUTE_SETUP_SLACK_MARGIN = 5
-export ROUTE_HOLD_SLACK_MARGIN = 9
+# Sign-off extracts the routed wires again with another extractor and
+# times them with another delay calculator. With the default context the
+# flow's wire capacitance came out 13% above sign-off's at the median. With
+# one layer of context it is within 6%, but at the top, where the clock
+# wires are longer, sign-off still read hold up to 8.7 ps and setup at the
+# DMA inputs up to 16 ps worse than the flow. The repair after detailed
+# routing therefore keeps 14 ps of hold and 20 ps of setup in hand, for
+# 5 ps at sign-off.
+export EXTRACTION_ARGS = -context_depth 1
+export ROUTE_SETUP_SLACK_MARGIN = 20
+export ROUTE_HOLD_SLACK_MARGIN = 14
 export SKIP_REPORT_METRICS = 1
 
 # final timing of every mode on the extracted layout
