@@ -11,7 +11,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # count from the same register as in the final report. Read on the bare
 # routes, they took one 35 ps late at the top and the repair passed two
 # pass-through outputs that the final report failed by 6.5 ps.
-set rules [list -ext_model_file $::env(RCX_RULES)]
+set rules [list -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACTION_ARGS)]
 set ::mode_wires [list extract_parasitics {*}$rules -for_timing]
 source $::env(PROJECT_DIR)/flow/modes.tcl
 report_modes route_before_repair
@@ -42,5 +42,8 @@ if {[worst_slack max] < $setup_margin || [worst_slack min] < $hold_margin} {
     repair_routed_timing {*}$margins -extract_args $rules
   }
   detailed_route -check_only -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+
+  # the repair leaves its own working parasitics in the session
+  extract_parasitics {*}$rules -for_timing
 }
 report_modes route
