@@ -36,8 +36,7 @@ Port                     Dir    Width                Clock      Description
 ``dma_len_ready``        out    1                    clk
 ``lkp_data``             out    512                  clk        slot j in bits [64j+63:64j], index in the low
                                                                 32 bits, 0 from slot ``lkp_count`` upward
-``lkp_count``            out    4                    clk        indices in the beat, 0 to 8
-``lkp_last``             out    1                    clk        the beat ends a batch
+``lkp_count``            out    4                    clk        indices in the beat, 1 to 8
 ``lkp_valid``            out    1                    clk
 ``lkp_ready``            in     1                    clk
 ``lkp_len_length``       out    16                   clk        truncated length (kept elements)
@@ -166,42 +165,67 @@ n elements of the data stream, and a list of length 0 owns none. A batch ends
 with the list whose descriptor has ``dma_len_last`` set.
 
 The unit needs a list's descriptor before it can pass on the list's first
-element. It buffers up to eight descriptors and two beats, and takes no further
-beat while one waits for its descriptor. An engine may send each descriptor
-before the elements of its list, or drive the two streams independently. It
-must not hold a descriptor back until elements of its own list or of later
-lists have been accepted.
+element. It holds two beats and up to eight descriptors whose length entries
+have not yet been made, and takes no further beat while one waits for a
+descriptor. An engine may send each descriptor before the elements of its
+list, or drive the two streams independently. It must not hold a descriptor
+back until elements of its own list or of later lists have been accepted. The
+latency limit counts from the later of an element's transfer and its list
+descriptor's transfer (*Brachium-FTU Specification*, section Latency), so a
+descriptor that comes after its elements delays them.
 
 Lookup Streams
 --------------
 
-The data stream carries the kept indices of each batch in input order, packed
-from slot 0, up to eight in a beat. A beat holds indices of one batch only, but
-can hold those of several lists. The last beat of a batch has ``lkp_last`` set.
-If all indices of a batch have already left when the batch ends, its last beat
-has a count of 0. Each index is below its feature's table size for a hashed
-feature, and at most 63 for a bucketized one.
+The data stream carries the kept indices of every list in input order, packed
+from slot 0, up to eight in a beat. Beats are cut only by their count and by
+the age of their oldest index, so a beat can hold the indices of several lists
+and of several batches, and a list or a batch can span beats. ``lkp_count`` is
+1 to 8, and the unit never sends a beat without indices. Each index is below
+its feature's table size for a hashed feature, and at most 63 for a
+bucketized one.
 
 The length stream carries one entry for every input list, in input order, with
 empty lists and lists whose elements were all dropped given length 0. The
 length is ``min(input length, max_length)``, or 0 when the feature's table size
 is 0. The offset is the sum of the lengths of the earlier lists of the same
-batch, and ``lkp_len_last`` marks the list that ends its batch. In each batch
-the lengths therefore add up to the number of indices in its beats.
+batch, and ``lkp_len_last`` marks the list that ends its batch.
 
-``lkp_ready`` and ``lkp_len_ready`` are independent. An entry is made when its
-list starts, so it reaches the length and offset queue before the first index
-of its list reaches the output buffer. The lookup engine may therefore make
-either ready wait on the other stream, in these ways:
+The entries divide the data stream. Taken in order, each entry owns the next
+``lkp_len_length`` indices of the data stream, and an entry of length 0 owns
+none. The index in slot s of a beat is index N + s of the stream, where N is
+the sum of ``lkp_count`` over the earlier beats, and it belongs to the entry
+whose share holds that number. A batch is the run of entries up to and
+including one with ``lkp_len_last`` set, and its indices are those that its
+entries own. A batch whose entries all have length 0 has no index and appears
+only on the length stream. For example, lists A (three kept elements, ending a
+batch), B (empty, ending a batch), C (two, ending a batch) and D (twelve,
+continuing) give these entries when the beats fill:
 
-- feature-first, where ``lkp_ready`` waits until the entry of the list whose
-  indices come next has been taken
-- data-first, where ``lkp_len_ready`` waits until every index of the list whose
-  entry is offered has been taken.
+=====  ======  ======  ====  ========================================================
+Entry  Length  Offset  Last  Indices owned
+=====  ======  ======  ====  ========================================================
+A      3       0       1     beat 0 slots 0 to 2
+B      0       0       1     none
+C      2       0       1     beat 0 slots 3 and 4
+D      12      0       0     beat 0 slots 5 to 7, beat 1 slots 0 to 7, beat 2 slot 0
+=====  ======  ======  ====  ========================================================
 
-The engine must not make ``lkp_ready`` wait for the entry of any later list. A
-list longer than the output buffer (about 2,048 indices) would fill it before the
-next list could start, and neither stream would move again.
+``lkp_ready`` and ``lkp_len_ready`` are independent. An entry is made within
+five cycles of its list's start, so it reaches the length and offset queue
+before the first index of its list reaches the output buffer, unless the
+length and offset queue is full. The lookup engine may therefore make either ready wait on the other
+stream, in these ways:
+
+- feature-first, where ``lkp_ready`` waits until the entries that own the
+  indices of the offered beat have been taken
+- data-first, where ``lkp_len_ready`` waits until every index that the offered
+  entry owns has been taken.
+
+The engine must not make ``lkp_ready`` wait for an entry that owns no index of
+the offered beat, nor do both. A list longer than the output buffer (about
+2,048 indices) would fill it before the next list could start, and neither
+stream would move again.
 
 
 AXI4-Lite
@@ -311,7 +335,10 @@ open and every list in a beat accepted before the request reached the core has
 started. The open list is completed with whatever beats it needs, so a pending
 commit never stops the DMA engine from finishing a list. ``dma_ready`` is then
 low until the row has been written, for about 25 cycles. While the DMA engine
-leaves a list unfinished, the commit and its B response wait for it.
+leaves a list unfinished, the commit and its B response wait for it. The row is
+also written only once every started list has its length entry, so while the
+length and offset queue is full and ``lkp_len_ready`` is low, the commit waits
+for the lookup engine to take entries.
 
 
 Concurrent Requests
@@ -331,6 +358,9 @@ two commits of one row                              The second is accepted only 
                                                     first B transfer and before the second committing write sees
                                                     the first.
 commit against element traffic                      Split at a list boundary, as in Commits above.
+entry of a list and its first index                 The entry is made first, but the two lookup streams are
+                                                    independent, so the order in which they are presented is free
+                                                    unless the engine makes one ready wait on the other.
 read of STATUS during a commit                      Bit 0 is 1 for a read accepted after the committing write and
                                                     before ``s_axi_bvalid`` rises, and 0 for one accepted after
                                                     the B transfer unless another commit is pending. From

@@ -50,9 +50,10 @@ Elements move from north to south. The DMA stream enters at the north edge,
 where element slot i of every beat goes to lane i, that is lane i mod 2 of
 slice i/2 (rounded down). Because a slot always feeds the same lane, the input
 needs no crossbar. List boundaries are carried by tagging every slot with its
-feature, its position in its list and the list events of its cycle. The lanes
-return one result per element to the south band, where the packer compacts
-the kept indices into beats for the lookup engine.
+feature and its position in its list. The lanes return one result per element
+to the south band, where the packer compacts the kept indices into beats for
+the lookup engine, and the length entries of the lists follow on their own
+stream.
 
 Slices 0 and 1 form the top row and slices 2 and 3 the bottom row, with slices
 0 and 2 on the west side. The distributor and the AXI4-Lite loader sit in the
@@ -225,50 +226,81 @@ upward. The length stream carries one descriptor per list in the same order
 the next n element slots of the data stream, and a list of length 0 owns none.
 A beat with a count of 0 is accepted and carries nothing.
 
+Batch ends concern only the length entries. The lanes, the packer and the
+output buffer treat the kept indices as one sequence in input order, and the
+lookup engine divides that sequence into lists and batches by the length
+stream, as *Brachium-FTU Interface*, section Lookup Streams, describes.
+
 Distributor
 -----------
 
-Descriptors wait in an eight-entry flop queue, and accepted beats in a
-two-beat buffer until the list tracker has issued all of their slots. The
-tracker walks the slots in order and gives each one its feature and position.
-Wherever the open list has no elements left it starts the next list from the
-queue. An empty list is started when it is reached, whether a beat is present
-or not, and counts as a list end. A list with elements starts only in a cycle
-that issues at least one of them.
+Accepted descriptors wait in two flop queues of eight entries. The descriptor
+queue holds every descriptor until its length entry has been made. The list
+queue holds the descriptors of lists with elements until the list tracker
+starts them, so that empty lists never stand between the tracker and the next
+list that owns slots. A descriptor enters the descriptor queue, and the list
+queue as well when its length is not 0, in the cycle in which it is accepted.
+Every list in the list queue also waits in the descriptor queue, so the list
+queue cannot fill while the descriptor queue has room, and ``dma_len_ready``
+follows the descriptor queue alone.
 
-In one issued cycle the tracker starts at most two lists and ends at most one
-batch. Slots beyond these limits are issued in the following cycles, and the
-cycle after an issued batch end issues nothing, which gives the packer time for
-a second beat. The tracker's decision is registered, and the issue register of
-each slot sends valid, data, feature and position to its lane one cycle later.
-The decision register also sends a tag to the packer with the batch end, the
-slot after which the batch ends (split, 0 to 8) and the acceptance stamp of
-the beat.
+Accepted beats wait in a two-beat buffer until the list tracker has issued all
+of their slots. The tracker walks the slots in order and gives each one its
+feature and position. Wherever the open list has no elements left, it starts
+the next list from the list queue. A list starts only in a cycle that issues at
+least one of its elements.
+
+In one issued cycle the tracker starts at most two lists. Batch ends place no
+limit on issue, and the cycle after a batch end issues normally. Slots beyond
+the second start are issued in the following cycles. A beat holds at most
+eight list starts, so once their descriptors are in the list queue it is
+issued over at most four cycles. The tracker's
+decision is registered, and the issue register of each slot sends valid, data,
+feature and position to its lane one cycle later. The decision register also
+sends the packer a tag with the acceptance stamp of the beat (section Packer).
+If the beat was accepted more than four cycles before the decision, the tag
+carries instead the stamp of a beat accepted four cycles before the decision.
+This
+happens only when a descriptor comes late or issue is held by a stall, a pause
+or a commit, and it keeps every index within the flush age when it reaches
+the packer.
 
 A beat is accepted only when it can be issued in the cycle after its
-acceptance, because the latency limit leaves an element two cycles of issue
-delay and a beat that is issued over three cycles needs both for itself
+acceptance, because the latency limit leaves an element three cycles of issue
+delay and a beat that is issued over four cycles needs all three for itself
 (section Latency). ``dma_ready`` is registered, so it is set for the next
 cycle only when the buffer will then be empty, or will hold exactly one fresh
-beat that is known to leave in one issued cycle without a batch end. The fresh
-beat is counted as eight elements. It is known to leave in one cycle when the
-current cycle issues no batch end and one of these lists continues past the
-rest of the current head and the eight slots after it:
+beat that is known to leave in one issued cycle. The fresh beat is counted as
+eight elements. It is known to leave in one cycle when one of these lists
+continues past the rest of the current head and the eight slots after it:
 
 - the open list
-- the first list in the queue, when the open list does not end a batch
-- the second list in the queue, when neither the open list nor the first list
-  ends a batch.
+- the first list in the list queue
+- the second list in the list queue.
 
 Otherwise ``dma_ready`` is low in the cycle in which the fresh beat is issued.
-It is also low while issue lacks credits or is paused by the output buffer,
-while a pending commit has reached its list boundary (section Tables and
-Commits), and while the core is in reset. An assertion checks that a beat
+It is also low while issue lacks beat credits or is paused by the output
+buffer, while a pending commit has reached its list boundary (section Tables
+and Commits), and while the core is in reset. An assertion checks that a beat
 accepted while no commit, pause or credit shortage holds issue is the only
 beat in the buffer in the next cycle.
 
-A length entry is made for each list when the list starts, from its
-descriptor, so it does not wait for the list's elements. Its fields are:
+Length Entries
+--------------
+
+The entry sequencer in the north band makes one length entry for every
+descriptor, in descriptor order, and at most two in a cycle. While it holds
+entry credits, it takes the descriptor at the head of the descriptor queue
+
+- at once, for an empty list
+- once the tracker has started the list, for a list with elements.
+
+A counter of the lists that the tracker has started and the sequencer has not
+yet taken decides the second case. The sequencer's register sends the cycle's
+descriptors to the entry builder in the south band. While entry credits last,
+a started list waits behind at most seven descriptors, so its entry is made no
+more than five cycles after its start and reaches the length and offset queue
+before the list's first index reaches the output buffer. An entry holds:
 
 - length, which is 0 when the feature's table size is 0 and
   ``min(input length, max_length)`` otherwise
@@ -281,35 +313,37 @@ every feature (64 x 17 flops), which is written with every configuration row
 commit. The copy has no reset, so it stays equal to the configuration SRAMs
 across resets, but a scan test overwrites it. The entries are built in the
 south band. The lengths of the cycle's two entries are summed one stage ahead,
-so the 32-bit running offset adds a single term per cycle. Because every list
-sees one row for all of its elements, the entry's length always equals the
-number of the list's kept elements.
+together with the restart when the first entry ends a batch, so the 32-bit
+running offset adds a single term per cycle. A cycle whose two entries both end
+batches gives the second entry offset 0 and leaves the running offset at 0.
+Because every list sees one row for all of its elements and its entry (section
+Tables and Commits), the entry's length always equals the number of the list's
+kept elements.
 
 Credits
 -------
 
 Lanes never stall, so everything issued must find room downstream. The
-distributor holds beat credits for the output elastic buffer and entry credits
-for the length and offset queue, and issues a cycle only when it holds the
-credits that the cycle takes.
+tracker issues a cycle only while it holds beat credits for the output elastic
+buffer, and the entry sequencer takes a descriptor only while it holds entry
+credits for the length and offset queue.
 
 ========  =================================  ===============================================
 Credit    Initial count                      Taken
 ========  =================================  ===============================================
-beat      256, the buffer's SRAM capacity    1 per issued cycle, 2 if it holds a batch end
-entry     512, the queue's SRAM capacity     1 per length entry
+beat      256, the buffer's SRAM capacity    1 per issued cycle, by the tracker
+entry     512, the queue's SRAM capacity     1 per length entry, by the entry sequencer
 ========  =================================  ===============================================
 
 The queue's flops add no capacity to the entry count, because an entry cannot
 wait in them. A beat credit comes back when a beat leaves on ``lkp_*``. The
-packer holds one credit for its pending partial beat and returns every other
-credit that an issued cycle turned out not to need, as soon as it has merged
-that cycle. Cycles whose elements merge into one beat, or are all dropped,
-therefore return their spare credits at once. An entry credit comes back when
-an entry leaves on ``lkp_len_*``. Takes reach a counter one cycle after the
-decision register that spends them, so issue needs at least four credits of
-each kind in hand. Assertions check that no credit counter underflows and
-that neither queue overflows.
+packer holds one credit while it keeps a pending partial beat and returns
+every other credit as soon as it has merged the issued cycle that brought it
+(section Packer). An entry credit comes back when an entry leaves on
+``lkp_len_*``. Takes reach a counter one cycle after the register that spends
+them, so the tracker and the sequencer each need at least four credits in
+hand. Assertions check that no credit counter underflows and that neither
+queue overflows.
 
 Transport
 ---------
@@ -325,7 +359,7 @@ The tag of each issued cycle leaves the decision register with it and passes a
 delay line of 17 stages, as many as the issue register, the feed, the lane and
 the return together (1 + 2 + 12 + 2). It therefore meets the cycle's eight
 results at the packer input, 18 cycles after the tracker's decision
-(``ISSUE_TO_PACKER``).
+(``ISSUE_TO_PACKER``). The tag holds a valid bit and the 5-bit stamp.
 
 Packer
 ------
@@ -333,28 +367,42 @@ Packer
 The packer takes the eight lane results of one issued cycle together with its
 tag. Its three register stages hold the counted results, the compacted
 indices and the outgoing beat. In the merge cycle, between the second and the
-third, the compacted indices join the pending ones in slot order, and a beat
-is sent when one of these holds:
+third, the compacted indices join the pending ones in slot order, and the
+packer makes at most one beat:
 
-- the beat is full (eight indices)
-- the batch ends, in which case the beat holding the batch's last kept index
-  has ``lkp_last`` set, and a batch whose indices have all left already ends
-  with a beat of ``lkp_count`` 0 and ``lkp_last`` 1
-- the oldest pending index has reached the flush age.
+- a full beat of the eight oldest indices, when the pending and arriving
+  indices number eight or more, the rest staying pending
+- otherwise a partial beat of all of them, when the oldest has reached the
+  flush age.
 
-The age of the oldest pending index is the cycle count minus the acceptance
-stamp of its beat, both 5 bits wide, modulo 32. The stamp counter in the north
-band and the packer's counter leave reset on the same edge, so they always
-agree. A partial beat is flushed in merge cycle m once the age reaches
-``FLUSH_AGE`` = 24. The beat is presented on ``lkp_*`` in cycle m+3, or m+4
-when it is the second beat of a batch end, so an index waits at most
-24 + 3 + 1 = 28 cycles. This holds while every element reaches the packer
-within 21 cycles of its acceptance, which is 19 cycles of straight passage and
-at most 2 cycles of issue delay.
+A beat holds the indices of consecutive lists in input order, whatever lists
+and batches they belong to. A batch end does not close a beat, and a cycle
+whose elements are all dropped adds nothing. The packer therefore never makes
+a beat without indices, and never more than one beat in a cycle.
 
-Beats never mix batches, but a beat can hold the indices of several lists. The
-packer sends at most one beat per cycle, and a two-beat tail holds the second
-beat of a batch end.
+The age of the oldest pending index is the cycle count minus the stamp that
+its issued cycle carried, both 5 bits wide, modulo 32. The stamp counter in
+the north band and the packer's counter leave reset on the same edge, so they
+always agree. The flush age is ``FLUSH_AGE`` = 24. An index merges 21 cycles
+after its stamp when it is issued in the cycle after its beat's acceptance,
+and never later than 24 cycles after it, because a stamp is never more than
+four cycles older than the decision. The age therefore never wraps. Without
+backpressure, a beat made in merge cycle m is presented on ``lkp_*`` in cycle
+m+3.
+
+The indices that a full beat leaves pending came in the merge cycle's own
+issued cycle, and they leave by fullness or at their own flush age. An index
+that merges at age 24 can meet only indices of its own beat, because every
+index of an earlier beat carries an older stamp and has left at its own flush
+age. A beat holds at most eight elements, so none is left over. Every index is
+therefore presented at most 24 + 3 = 27 cycles after its stamp.
+
+The packer receives one beat credit with every issued cycle and holds one while
+a partial beat stays pending. In each merge cycle it returns the credits that
+came with the merged issued cycle and with the pending beat before the merge,
+less one for a beat that it makes and one for a pending beat that it keeps. It
+makes a beat and keeps one pending only when eight or more indices meet, which
+needs both an issued cycle and a pending beat, so the return is 0 or 1.
 
 Output Elastic Buffer
 ---------------------
@@ -406,11 +454,15 @@ stall the arriving beats keep taking the port from the reads.
 Length and Offset Queue
 -----------------------
 
-Two 256x64 SRAMs form even and odd banks of 512 entries. Entries alternate
-between the banks in order, so the two entries of one cycle always go to
-different banks. Each entry is registered on arrival and written in the next
-cycle, and writes have priority over reads. A bank is read only in a cycle in
-which it is not written, into a three-entry flop head whose first entry drives
+Two 256x64 SRAMs form even and odd banks of 512 entries. Each bank is
+single-port, so it takes one write or one read in a cycle. Entries alternate
+between the banks in order, so the two entries that the entry sequencer makes
+in one cycle always go to different banks. Lists that start or end together
+in one issued cycle need no more writes in that cycle, because their
+descriptors wait in the descriptor queue and the sequencer takes them two a
+cycle. Each entry is registered on arrival and written in the next cycle, and
+writes have priority over reads. A bank is read only in a cycle in which it is
+not written, into a three-entry flop head whose first entry drives
 ``lkp_len_*``. An entry is stored as feature in bits [5:0], length in [21:6],
 offset in [53:22] and last in bit 54.
 
@@ -418,9 +470,13 @@ offset in [53:22] and last in bit 54.
 Latency
 =======
 
-Latency is counted in ``clk`` cycles from the cycle in which an element is
-accepted at ``dma_*`` to the cycle in which it is first presented on
-``lkp_*``, without backpressure.
+Latency is counted in ``clk`` cycles, without backpressure on either lookup
+stream, from the later of two transfers, the element's on ``dma_*`` and its
+list's descriptor's on ``dma_len_*``, to the cycle in which the element's index
+is first presented on ``lkp_*``. An index depends on both transfers. A
+descriptor that comes after its element, behind a run of empty lists for
+example, holds the element until it arrives, and the count then starts at the
+descriptor.
 
 ===============================================================  ===========  ======
 Step                                                             Where        Cycles
@@ -433,30 +489,54 @@ transport to the packer                                          top          2
 packer (gather, compaction, beat assembly)                       south band   3
 output buffer input register and output register                 south band   2
 element that fills a beat                                                     24
-longest wait of a partial beat                                   south band   4
+longest wait of a partial beat                                   south band   3
+longest latency                                                               27
 limit                                                                         28
 ===============================================================  ===========  ======
 
-A partial beat is flushed at the age given under Packer, and the age is
-counted from acceptance, so an element whose issue was delayed still leaves
-within 28 cycles. A beat is accepted only when it can be issued in the next
-cycle (section Distributor), so its issue delay comes from its own lists and
-the empty lists ahead of it, and the limit holds for every beat that these
-take at most three issued cycles. The limit assumes that a list's descriptor
-is accepted no later than its first element.
+An element is decided at most three cycles after the first cycle in which both
+it and its list's descriptor are in the unit. A beat holds at most eight list
+starts and the tracker makes two a cycle, so the eighth start comes three
+cycles after the first. A descriptor that arrives later can find only unstarted
+lists of its own beat ahead of it, and because descriptors arrive one a cycle
+while the tracker starts two, its list still starts within three cycles. The
+stamp of an issued cycle is at most four cycles older than its decision, and it
+is never later than the later of the two transfers, so every index is presented
+at most 27 cycles after that transfer (section Packer). Neither empty lists nor
+batch ends take an issued cycle.
+
+Some cases, each with its beat accepted in cycle a by an idle unit that
+already holds the descriptors that the beat needs, except in the last row:
+
+==================================================  =======  ===========  ===========
+Input                                               Issued   Last merge   Latency
+                                                    cycles   (age)
+==================================================  =======  ===========  ===========
+eight elements of one list, filling a beat          1        a+21 (21)    24
+one element, and nothing after it                   1        a+21 (21)    27
+eight one-element batches in one beat               4        a+24 (24)    27
+three one-element batches, each followed by an      2        a+22 (22)    25
+empty batch, then a list of five elements
+a list that ends in slot 3 and a list that starts   1        a+21 (21)    24
+in slot 4
+one element of a list whose descriptor comes in     1        d+21 (24)    24, counted
+cycle d, three or more cycles after a                                     from d
+==================================================  =======  ===========  ===========
+
+In the beat of eight one-element batches, the decisions in cycles a+1 to a+4
+start two lists each, the eight indices merge two a cycle from a+21 to a+24,
+and at a+24 the oldest reaches the flush age as the eighth arrives. One beat
+with ``lkp_count`` 8 is presented in cycle a+27, and the eight entries, each
+with length 1, offset 0 and last set, leave on ``lkp_len_*`` one a cycle.
 
 Known Limit
 -----------
 
-Beats whose elements need more issue delay than the flush age allows exceed
-the limit. Every pair of list starts beyond the first two in a beat takes one
-more issued cycle, and every batch end takes two, because the cycle after it
-issues nothing. A beat with two batch ends has been measured at 29 cycles, and
-a beat of eight one-element batches, which needs eight output beats and 15
-issued cycles, at 38. A long run of empty lists also delays issue, since every
-two of them take a cycle. These cases are outside the limit and are not fixed.
-They delay only the elements of their own beat, because the next beat is not
-accepted until it can be issued at once.
+The limit does not hold for a list that waits for a table commit. A list that
+would start in a beat accepted while a commit is pending starts only after the
+lanes have drained and the row has been written, about 25 cycles after the
+last issue (section Tables and Commits), so its elements can exceed the limit
+by about that much. The case is open.
 
 
 Throughput
@@ -472,15 +552,19 @@ Event                                      Cost
 =========================================  =============================================
 beat with more than two list starts        1 input cycle for every further two starts
 fresh beat not known to issue at once      1 input cycle
-batch end                                  1 input cycle
 stall of S cycles, up to 64                about S + 23 output cycles
 stall that uses up the beat credits        about S + 1 output cycles
 table row commit                           about 25 input cycles after the open list ends
 =========================================  =============================================
 
-At 20 elements per list most beats hold at most two list starts, so the
-workload loses mainly the beats that end two lists or more, the empty cycle
-after each batch end and its backpressure episodes. The workload run of the
+Only lists with elements count as starts. Batch ends and empty lists cost no
+input cycle, and the length entries are made beside the issue, two a cycle,
+while the workload brings about one list for every two and a half beats. A
+fresh beat costs a cycle only when the open list and the next two lists all
+end within the rest of the head and the fresh beat, at most 16 slots, or are
+not yet in the list queue. A beat needs a second issued cycle only when three
+lists start within its eight slots. At 20 elements per list both are rare, so
+the workload loses mainly its backpressure episode. The workload run of the
 testbench measures the sustained rate as ``sustained_pct`` (input elements per
 lane per cycle, in percent) with one backpressure episode included, and the
 target is 87.5.
@@ -500,7 +584,9 @@ the open list runs to its end, taking further beats from the DMA engine as it
 needs them, so a pending commit does not block the beats that the open list
 needs to finish. Once no list is open and the head beat, if there is one, is
 marked, ``dma_ready`` is held low and the loader waits until every issued
-element has left the lanes, 18 cycles after the last issue. Then one broadcast
+element has left the lanes and every started list has its length entry, 18
+cycles after the last issue or the last entry of a started list, whichever is
+later. Then one broadcast
 on the ``tbl_*`` bus writes the row into every lane of every slice in the same
 cycle. A configuration row also updates the top's copy of max_length and
 ``table_size != 0``. The marks are then cleared, traffic resumes, and the
@@ -577,8 +663,9 @@ to the group of the quadrant that it sits in.
 =====  ==========  ==================================================================
 Group  Quadrant    Contents
 =====  ==========  ==================================================================
-0      north-west  reset pin registers, descriptor queue, distributor, slots 0, 1, 4
-                   and 5, AXI4-Lite slave on ``axi_clk``, first pass-through stage
+0      north-west  reset pin registers, descriptor and list queues, distributor, entry
+                   sequencer, slots 0, 1, 4 and 5, AXI4-Lite slave on ``axi_clk``,
+                   first pass-through stage
 1      north-east  slots 2, 3, 6 and 7, table loader, second pass-through stage
 2      south-west  tag delay line, packer, length and offset queue
 3      south-east  entry builder, output elastic buffer
@@ -883,6 +970,15 @@ again. The last change before the freeze narrowed the slice's ``out_index`` to
 32 bits a lane, because sign-off's structure check found the upper 32 bits of
 each lane's 64-bit field tied low (64 constant outputs). The top zero-extends
 the index into its 64-bit lookup slot as before.
+
+The rules for batch ends and empty lists in sections Distributor, Length
+Entries, Credits, Packer and Latency, and the lookup streams without
+``lkp_last``, were changed after the freeze. The reason is the latency limit,
+which the latency check (``make latency``) found exceeded at 38 cycles by a beat
+of eight one-element batches, because each batch end took an issued cycle, an
+empty cycle after it and a beat of its own. The RTL, the reference model and
+the testbench do not follow the changed rules yet, and the cell, flop and chain
+figures in this document are those of the frozen RTL.
 
 The die and core of each level, from the slice's 62% starting utilization and
 the 12 um channel limit, are given under Floorplan and Clocking.
