@@ -5,11 +5,12 @@ Brachium-FTU Design Review
 The architecture was reviewed against the requirements before design work
 began, by reviewers who had no part in writing it, and its fixes were reviewed
 again. Findings R1 to R13 come from the first review and C1 to C5 from the
-second, and D1 to D4 were found during design. Every fix is part of
-*Brachium-FTU Specification*, which also states the findings that are still
-open. Runs named ``+test=`` are runs of the top-level testbench, ``make``
-targets are the project's own checks, and checks marked as planned do not
-exist yet.
+second, and D1 to D6 were found during design. The fix of D5 was specified
+after the RTL freeze and is to be reviewed before its RTL is written. Every
+fix is part of *Brachium-FTU Specification*, which also states the findings
+that are still open. Runs named ``+test=`` are runs of the top-level
+testbench, ``make`` targets are the project's own checks, and checks marked as
+planned do not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +45,8 @@ exist yet.
        sends two beats against one credit, and batches of 4 to 12 elements
        under backpressure overrun the buffer without a stall.
      - serious
-     - At most one batch end per issued cycle, which takes two credits and is
-       followed by an empty cycle, and a two-beat tail in the packer.
+     - Beats are not cut at batch ends, so the packer makes at most one beat
+       per merge cycle and each issued cycle takes one credit (D5).
      - ``+test=short_batches`` (batches of 4, 9 and 12 elements under long
        backpressure), with the credit and overflow assertions
    * - R4 Partial beats make latency unbounded
@@ -54,8 +55,9 @@ exist yet.
        for over 100 cycles, and a batch whose indices have left sends no
        ``lkp_last``.
      - serious
-     - Partial beats are flushed by age, a cycle of dropped elements counts as
-       empty, and a batch end with nothing pending sends a beat of count 0.
+     - Partial beats are flushed by age and a cycle of dropped elements adds
+       nothing. Batch ends are marked on the length stream alone, so a batch
+       needs no beat of its own (D5).
      - ``latency_cycles`` from ``+test=workload``, ``+test=latency`` (one
        element per cycle, truncated tails, dropped cycles) and ``+test=edges``
        (empty lists)
@@ -84,8 +86,8 @@ exist yet.
        single-port banks take at most two while the port reads, so entries
        are lost.
      - serious
-     - At most two list starts per issued cycle, one entry per bank, and
-       writes before reads.
+     - The entry sequencer makes at most two entries per cycle in descriptor
+       order, one per bank, and writes go before reads.
      - ``+test=short_batches`` (one-element and empty lists under
        ``lkp_len_ready`` backpressure) and ``+test=backpressure``
    * - R8 ``scan_en`` switch makes clock edges on slice 2
@@ -191,10 +193,10 @@ exist yet.
        ends was measured at 29 cycles, and a beat of eight one-element
        batches, which needs eight output beats and 15 issued cycles, at 38.
      - serious
-     - None yet. The case is open and stated as a known limit.
-     - ``+test=latency`` (a beat of eight one-element batches, outside the
-       limit), and ``+test=latency +seed=2``, whose random partial beats
-       include one with two batch ends
+     - Issued cycles and beats carry any number of batch ends (D5).
+     - the planned cases of D5; until then ``+test=latency`` measures the
+       beat of eight one-element batches outside the limit, and
+       ``+test=latency +seed=2`` includes a beat with two batch ends
    * - D2 Commit deadlock on an open list
      - A pending commit that held ``dma_ready`` low at once waited for the open
        list to end, while the rest of that list was in beats that could no
@@ -222,3 +224,36 @@ exist yet.
      - The loader copies the row on the edge at which it takes the commit.
      - ``+test=commit_resets`` (an AXI reset in each cycle of the commit
        hand-off)
+   * - D5 Batch ends and empty lists delay issue (fixes D1 and C5)
+     - A beat of eight one-element batches took 15 issued cycles and eight
+       beats with ``lkp_last``, 38 cycles (``make latency``). Every two empty
+       lists took an issued cycle, elements whose descriptor came after them
+       were left out of the limit, and an element issued 11 or more cycles
+       after its beat's acceptance merged with its 5-bit age wrapped and could
+       wait up to 24 cycles more.
+     - serious
+     - Beats are cut only by count and age and may hold several batches, and
+       the lookup engine divides them by the length stream, which replaces
+       ``lkp_last``. The tracker starts at most two lists with elements per
+       issued cycle, with no limit on batch ends and no empty cycle after
+       them. Empty lists go only to the entry sequencer. An issued cycle's
+       stamp is at most four cycles older than its decision, and latency
+       counts from the later of the element and its descriptor. Worst case
+       27 cycles by count.
+     - planned: ``+test=latency`` extended with the beat of eight one-element
+       batches (one beat of count 8 at 27 cycles), three one-element batches
+       with empty batches between them, and eight one-element lists with
+       empty lists between them; ``+test=late_descriptors``, descriptors
+       0 to 40 cycles after their elements; ``+test=short_batches`` and
+       ``+test=engines`` with the engines dividing beats by the length
+       stream; assertions on one beat per merge cycle, a credit return of 0
+       or 1 and a merge age of at most 24; ``make latency`` with every case
+       inside the limit
+   * - D6 Latency during a table commit
+     - A list that would start in a beat accepted while a commit is pending
+       waits until the lanes have drained and the row is written, about 25
+       cycles, so its elements exceed 28 cycles. The testbench leaves commit
+       windows out of its latency check.
+     - serious
+     - None yet. The case is open and stated as a known limit.
+     - none; a planned case in ``+test=tables`` will measure it
