@@ -6,8 +6,8 @@ The architecture was reviewed against the requirements before design work
 began, by reviewers who had no part in writing it, and its fixes were reviewed
 again. Findings R1 to R13 come from the first review and C1 to C5 from the
 second, and D1 to D6 were found during design. The fix of D5 was specified
-after the RTL freeze and is to be reviewed before its RTL is written. Every
-fix is part of *Brachium-FTU Specification*, which also states the findings
+after the RTL freeze and reviewed in the same way before its RTL was written,
+and E1 to E8 come from that review. Every fix is part of *Brachium-FTU Specification*, which also states the findings
 that are still open. Runs named ``+test=`` are runs of the top-level
 testbench, ``make`` targets are the project's own checks, and checks marked as
 planned do not exist yet.
@@ -238,8 +238,8 @@ planned do not exist yet.
        issued cycle, with no limit on batch ends and no empty cycle after
        them. Empty lists go only to the entry sequencer. An issued cycle's
        stamp is at most four cycles older than its decision, and latency
-       counts from the later of the element and its descriptor. Worst case
-       27 cycles by count.
+       counts from the later of the element's transfer and its descriptor's
+       first offer (E1). Worst case 27 cycles by count.
      - planned: ``+test=latency`` extended with the beat of eight one-element
        batches (one beat of count 8 at 27 cycles), three one-element batches
        with empty batches between them, and eight one-element lists with
@@ -257,3 +257,83 @@ planned do not exist yet.
      - serious
      - None yet. The case is open and stated as a known limit.
      - none; a planned case in ``+test=tables`` will measure it
+   * - E1 Latency counted from a descriptor that the unit refused
+     - The descriptor queue held eight. With the 16 descriptors of a beat of
+       eight one-element lists, each followed by an empty list, sent ahead,
+       the unit refused L5 to L8 until the queue drained. L8 was taken in
+       a+8 and presented in a+32, 32 cycles after its element, but counted
+       from its transfer it read 24. Two back-to-back beats of eight
+       one-element lists gave 28 to 29 cycles after the second beat.
+     - serious
+     - Latency counts from the later of the element's transfer and the first
+       cycle in which its descriptor is offered. The descriptor queue holds 32
+       and the list queue 16, which takes the descriptors of both cases ahead
+       of their beats, and a known limit states what a count from the
+       element's transfer alone needs.
+     - planned: ``+test=latency`` with both cases and descriptors sent ahead,
+       counted from the element's transfer (27 at most), and ``make latency``
+       reporting that count as well
+   * - E2 Stamp clamp decided on wrapped stamps
+     - A descriptor first offered 31 cycles after its element gave a stamp
+       difference of 0 modulo 32, so the stamp was not clamped and the index
+       was presented 28 cycles after the descriptor instead of 24. Waits of
+       32 to 35 cycles gave 28 down to 25.
+     - serious
+     - Each buffered beat keeps a 3-bit count of the cycles since its
+       acceptance that stops at 5, and the clamp is decided on that count.
+     - planned: ``+test=late_descriptors`` with descriptors 31 to 35 cycles
+       after their elements, and the packer's assertion on a merge age of at
+       most 24
+   * - E3 Stamp and packer counters left reset on different edges
+     - Section Minimum Lengths had the pin register clear the packer, counter
+       included, and a group register the stamp counter, so every age read
+       one high, and the beat of eight one-element batches left as beats of
+       6 and 2 indices. With the opposite skew the worst case became 28.
+     - serious
+     - Both counters are cleared by their group's reset register, one
+       register after the pin, and an assertion checks that they agree in
+       every cycle.
+     - the counter assertion in every run, and ``+test=resets``
+   * - E4 Length and offset queue read one entry a cycle
+     - Beats that each hold a one-element and a seven-element list make two
+       entries every second cycle, which write both banks together. With one
+       read a cycle the queue emptied at half the rate at which it filled, so
+       it filled after about 1,000 cycles and then held back the descriptors
+       and the input.
+     - serious
+     - A cycle reads the next entry and the one after it from banks that are
+       not written, into a four-entry head, so a cycle without writes reads
+       two.
+     - planned: a throughput check on beats of one-element and
+       seven-element lists, and the queue overflow assertion
+   * - E5 Beat cuts and entry timing not visible at the ports
+     - One-element lists in beats accepted in a and a+3 left as one beat of
+       2, and in beats accepted in a and a+4 as two beats, which a checker at
+       the ports cannot tell apart. An entry made "within five cycles of its
+       list's start" is not a port event either.
+     - minor
+     - The count of every beat is free, and checkers compare the index
+       sequence and the latency of each index. The order of an entry and the
+       indices that it owns is free.
+     - planned: the scoreboard and latency checks of the updated testbench
+   * - E6 Core reset in the middle of a batch
+     - After the entry of a list of length 4 and a core reset, the engine
+       went on with the next list of the batch. The cleared running offset
+       gave it offset 0, where the interface rule gave 4.
+     - minor
+     - After a core reset both DMA streams begin a new list and batch, and
+       the first entry has offset 0.
+     - ``+test=resets``, planned to check the first entry after each reset
+   * - E7 Deadlock figure misplaced and wrong
+     - The figure of about 2,048 indices followed the rule against doing both
+       kinds of wait, which deadlocks at once. A list fed so slowly that every
+       beat leaves with one index fills the 256 beats of the output buffer
+       with 256 indices.
+     - minor
+     - Each rule states its own reason, with 256 beats as the figure.
+     - none, a wording fix
+   * - E8 Offset wrap not stated
+     - A batch of 65,538 lists of 65,535 elements passes 2^32.
+     - minor
+     - The offset is defined modulo 2^32.
+     - none; the entry builder's 32-bit sum wraps

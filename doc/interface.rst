@@ -165,31 +165,37 @@ n elements of the data stream, and a list of length 0 owns none. A batch ends
 with the list whose descriptor has ``dma_len_last`` set.
 
 The unit needs a list's descriptor before it can pass on the list's first
-element. It holds two beats and up to eight descriptors whose length entries
-have not yet been made, and takes no further beat while one waits for a
-descriptor. An engine may send each descriptor before the elements of its
-list, or drive the two streams independently. It must not hold a descriptor
-back until elements of its own list or of later lists have been accepted. The
-latency limit counts from the later of an element's transfer and its list
-descriptor's transfer (*Brachium-FTU Specification*, section Latency), so a
-descriptor that comes after its elements delays them.
+element. It holds two beats and up to 32 descriptors whose length entries
+have not yet been made, of which up to 16 may be lists with elements that have
+not yet started, and takes no further beat while one waits for a descriptor.
+Outside a core reset, ``dma_len_ready`` is high in every cycle in which the
+unit holds fewer than 32 such descriptors and fewer than 16 such lists. An
+engine may send each descriptor before the elements of its list, or drive the
+two streams independently. It must not hold a descriptor back until elements
+of its own list or of later lists have been accepted. The latency limit counts
+from the later of an element's transfer and the first cycle in which its
+list's descriptor is offered (*Brachium-FTU Specification*, section Latency),
+so a descriptor that the engine offers after its elements delays them.
 
 Lookup Streams
 --------------
 
 The data stream carries the kept indices of every list in input order, packed
-from slot 0, up to eight in a beat. Beats are cut only by their count and by
-the age of their oldest index, so a beat can hold the indices of several lists
-and of several batches, and a list or a batch can span beats. ``lkp_count`` is
-1 to 8, and the unit never sends a beat without indices. Each index is below
-its feature's table size for a hashed feature, and at most 63 for a
-bucketized one.
+from slot 0, up to eight in a beat. A beat can hold the indices of several
+lists and of several batches, and a list or a batch can span beats.
+``lkp_count`` is 1 to 8, and the unit never sends a beat without indices. The
+unit cuts a beat when it is full, or earlier when its oldest index must leave
+to meet the latency limit, which depends on internal stamps. The count of each
+beat is therefore free, and a checker compares the sequence of indices and the
+latency of each index, not where the beats are cut. Each index is below its
+feature's table size for a hashed feature, and at most 63 for a bucketized
+one.
 
 The length stream carries one entry for every input list, in input order, with
 empty lists and lists whose elements were all dropped given length 0. The
 length is ``min(input length, max_length)``, or 0 when the feature's table size
-is 0. The offset is the sum of the lengths of the earlier lists of the same
-batch, and ``lkp_len_last`` marks the list that ends its batch.
+is 0. The offset is the sum, modulo 2^32, of the lengths of the earlier lists
+of the same batch, and ``lkp_len_last`` marks the list that ends its batch.
 
 The entries divide the data stream. Taken in order, each entry owns the next
 ``lkp_len_length`` indices of the data stream, and an entry of length 0 owns
@@ -211,21 +217,22 @@ C      2       0       1     beat 0 slots 3 and 4
 D      12      0       0     beat 0 slots 5 to 7, beat 1 slots 0 to 7, beat 2 slot 0
 =====  ======  ======  ====  ========================================================
 
-``lkp_ready`` and ``lkp_len_ready`` are independent. An entry is made within
-five cycles of its list's start, so it reaches the length and offset queue
-before the first index of its list reaches the output buffer, unless the
-length and offset queue is full. The lookup engine may therefore make either ready wait on the other
-stream, in these ways:
+``lkp_ready`` and ``lkp_len_ready`` are independent, and the order in which an
+entry and the indices that it owns are presented is free. The lookup engine
+may make either ready wait on the other stream, in one of these ways:
 
 - feature-first, where ``lkp_ready`` waits until the entries that own the
   indices of the offered beat have been taken
 - data-first, where ``lkp_len_ready`` waits until every index that the offered
   entry owns has been taken.
 
-The engine must not make ``lkp_ready`` wait for an entry that owns no index of
-the offered beat, nor do both. A list longer than the output buffer (about
-2,048 indices) would fill it before the next list could start, and neither
-stream would move again.
+The engine must not do both, because the first beat of a list would then wait
+for the list's entry and the entry for that beat, and neither stream would move
+again. Nor may it make ``lkp_ready`` wait for an entry that owns no index of
+the offered beat. The entry of a later list is made only after that list has
+started, which can need the output buffer's 256 beats for the lists before
+it. A list fed slowly enough that every beat leaves with one index fills them
+with 256 indices.
 
 
 AXI4-Lite
@@ -358,9 +365,10 @@ two commits of one row                              The second is accepted only 
                                                     first B transfer and before the second committing write sees
                                                     the first.
 commit against element traffic                      Split at a list boundary, as in Commits above.
-entry of a list and its first index                 The entry is made first, but the two lookup streams are
-                                                    independent, so the order in which they are presented is free
-                                                    unless the engine makes one ready wait on the other.
+entry of a list and its first index                 Free. The entry can be made before or after the index, after it
+                                                    for example behind a run of empty lists, and the two lookup
+                                                    streams are independent unless the engine makes one ready wait
+                                                    on the other.
 read of STATUS during a commit                      Bit 0 is 1 for a read accepted after the committing write and
                                                     before ``s_axi_bvalid`` rises, and 0 for one accepted after
                                                     the B transfer unless another commit is pending. From
@@ -395,6 +403,10 @@ Let R be the first edge at which ``rst_n`` is sampled high. The ready outputs
 rise after edge R+1 at the earliest, so the first transfer can complete at R+2.
 A valid offered from the cycle after R waits for ready and is then handled
 normally.
+
+After a core reset the DMA engine must begin both streams afresh. The first
+element accepted after the reset belongs to the list of the first descriptor
+accepted after it, and that list begins a batch, so its entry has offset 0.
 
 AXI4-Lite Reset
 ---------------

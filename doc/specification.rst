@@ -234,15 +234,17 @@ stream, as *Brachium-FTU Interface*, section Lookup Streams, describes.
 Distributor
 -----------
 
-Accepted descriptors wait in two flop queues of eight entries. The descriptor
-queue holds every descriptor until its length entry has been made. The list
-queue holds the descriptors of lists with elements until the list tracker
-starts them, so that empty lists never stand between the tracker and the next
-list that owns slots. A descriptor enters the descriptor queue, and the list
-queue as well when its length is not 0, in the cycle in which it is accepted.
-Every list in the list queue also waits in the descriptor queue, so the list
-queue cannot fill while the descriptor queue has room, and ``dma_len_ready``
-follows the descriptor queue alone.
+Accepted descriptors wait in two flop queues. The descriptor queue holds up to
+32 descriptors until their length entries have been made. The list queue holds
+up to 16 descriptors of lists with elements until the list tracker starts
+them, so that empty lists never stand between the tracker and the next list
+that owns slots. A descriptor enters the descriptor queue, and the list queue
+as well when its length is not 0, in the cycle in which it is accepted.
+``dma_len_ready`` is registered, and it is high in a cycle exactly when the
+descriptor queue then holds fewer than 32 descriptors and the list queue fewer
+than 16 lists. The depths let an engine that sends its descriptors ahead place
+those of two beats of eight one-element lists, each list followed by an empty
+list, before the beats arrive (section Latency).
 
 Accepted beats wait in a two-beat buffer until the list tracker has issued all
 of their slots. The tracker walks the slots in order and gives each one its
@@ -254,16 +256,20 @@ In one issued cycle the tracker starts at most two lists. Batch ends place no
 limit on issue, and the cycle after a batch end issues normally. Slots beyond
 the second start are issued in the following cycles. A beat holds at most
 eight list starts, so once their descriptors are in the list queue it is
-issued over at most four cycles. The tracker's
-decision is registered, and the issue register of each slot sends valid, data,
-feature and position to its lane one cycle later. The decision register also
-sends the packer a tag with the acceptance stamp of the beat (section Packer).
-If the beat was accepted more than four cycles before the decision, the tag
-carries instead the stamp of a beat accepted four cycles before the decision.
-This
-happens only when a descriptor comes late or issue is held by a stall, a pause
-or a commit, and it keeps every index within the flush age when it reaches
-the packer.
+issued over at most four cycles. The tracker's decision is registered, and the
+issue register of each slot sends valid, data, feature and position to its
+lane one cycle later. The decision register also sends the packer a tag with
+the acceptance stamp of the beat (section Packer).
+
+Each beat in the buffer also keeps a 3-bit count of the cycles since its
+acceptance, which stops at 5. When the count is 5 at the decision, the beat was
+accepted more than four cycles earlier, and the tag carries the stamp
+counter's value less 4 instead of the beat's stamp. This happens only when a
+descriptor comes late or issue is held by a stall, a pause or a commit, and it
+keeps every index within the flush age when it reaches the packer. The clamp
+is decided on the count and not on the difference of two stamps, because the
+5-bit stamps wrap every 32 cycles, and a beat that waited 32 cycles would read
+as fresh.
 
 A beat is accepted only when it can be issued in the cycle after its
 acceptance, because the latency limit leaves an element three cycles of issue
@@ -296,16 +302,19 @@ entry credits, it takes the descriptor at the head of the descriptor queue
 - once the tracker has started the list, for a list with elements.
 
 A counter of the lists that the tracker has started and the sequencer has not
-yet taken decides the second case. The sequencer's register sends the cycle's
-descriptors to the entry builder in the south band. While entry credits last,
-a started list waits behind at most seven descriptors, so its entry is made no
-more than five cycles after its start and reaches the length and offset queue
-before the list's first index reaches the output buffer. An entry holds:
+yet taken decides the second case, and it counts a start from the cycle after
+the decision. The sequencer's register sends the cycle's descriptors to the
+entry builder in the south band. A started list waits only for the
+descriptors ahead of it, which the sequencer takes two a cycle while entry
+credits last. Behind a run of empty lists, the entry of a list can therefore
+reach the length and offset queue after the list's first index has reached
+the output buffer. An entry holds:
 
 - length, which is 0 when the feature's table size is 0 and
   ``min(input length, max_length)`` otherwise
 - offset, the sum of the lengths of the earlier lists of the batch, a 32-bit
-  sum that restarts at 0 after every batch end
+  sum modulo 2^32 that restarts at 0 after every batch end and after a core
+  reset
 - feature, and last, which is set for the list that ends the batch.
 
 The length is taken from a copy of max_length and of ``table_size != 0`` for
@@ -382,20 +391,26 @@ a beat without indices, and never more than one beat in a cycle.
 
 The age of the oldest pending index is the cycle count minus the stamp that
 its issued cycle carried, both 5 bits wide, modulo 32. The stamp counter in
-the north band and the packer's counter leave reset on the same edge, so they
-always agree. The flush age is ``FLUSH_AGE`` = 24. An index merges 21 cycles
-after its stamp when it is issued in the cycle after its beat's acceptance,
-and never later than 24 cycles after it, because a stamp is never more than
-four cycles older than the decision. The age therefore never wraps. Without
-backpressure, a beat made in merge cycle m is presented on ``lkp_*`` in cycle
-m+3.
+the north band and the packer's cycle counter must hold the same value in
+every cycle. Both are cleared by their group's reset register, one register
+after the pin register (section Minimum Lengths), so they leave reset on the
+same edge, although the rest of the packer is cleared by the pin register. An
+assertion checks that they agree.
+
+The flush age is ``FLUSH_AGE`` = 24. An index merges 21 cycles after its stamp
+when it is issued in the cycle after its beat's acceptance, and never later
+than 24 cycles after it, because a stamp is never more than four cycles older
+than the decision. The age therefore never wraps. Without backpressure, a beat
+made in merge cycle m is presented on ``lkp_*`` in cycle m+3.
 
 The indices that a full beat leaves pending came in the merge cycle's own
 issued cycle, and they leave by fullness or at their own flush age. An index
 that merges at age 24 can meet only indices of its own beat, because every
 index of an earlier beat carries an older stamp and has left at its own flush
 age. A beat holds at most eight elements, so none is left over. Every index is
-therefore presented at most 24 + 3 = 27 cycles after its stamp.
+therefore presented at most 24 + 3 = 27 cycles after its stamp. Where a partial
+beat is cut depends on these stamps, which the ports do not show, so the
+interface leaves the count of every beat free.
 
 The packer receives one beat credit with every issued cycle and holds one while
 a partial beat stays pending. In each merge cycle it returns the credits that
@@ -403,6 +418,8 @@ came with the merged issued cycle and with the pending beat before the merge,
 less one for a beat that it makes and one for a pending beat that it keeps. It
 makes a beat and keeps one pending only when eight or more indices meet, which
 needs both an issued cycle and a pending beat, so the return is 0 or 1.
+Assertions check that the return is 0 or 1, and that no index merges or stays
+pending at an age over 24.
 
 Output Elastic Buffer
 ---------------------
@@ -462,8 +479,17 @@ in one issued cycle need no more writes in that cycle, because their
 descriptors wait in the descriptor queue and the sequencer takes them two a
 cycle. Each entry is registered on arrival and written in the next cycle, and
 writes have priority over reads. A bank is read only in a cycle in which it is
-not written, into a three-entry flop head whose first entry drives
-``lkp_len_*``. An entry is stored as feature in bits [5:0], length in [21:6],
+not written. In each cycle the queue reads the next entry when its bank is
+free, and the entry after it as well when that bank is free too, into a
+four-entry flop head whose first entry drives ``lkp_len_*``. Reads are issued
+only for places in the head that are free after the entries held and those
+already read, and a transfer on ``lkp_len_*`` in the same cycle is not
+counted. A cycle without writes therefore reads two entries. This keeps the
+queue at one entry a cycle when the sequencer makes its entries in pairs every
+second cycle, as it does for a stream of beats that each hold a one-element
+and a seven-element list. One read a cycle would serve only every second
+cycle there, and the queue would fill and hold back the descriptors. An entry
+is stored as feature in bits [5:0], length in [21:6],
 offset in [53:22] and last in bit 54.
 
 
@@ -471,12 +497,14 @@ Latency
 =======
 
 Latency is counted in ``clk`` cycles, without backpressure on either lookup
-stream, from the later of two transfers, the element's on ``dma_*`` and its
-list's descriptor's on ``dma_len_*``, to the cycle in which the element's index
-is first presented on ``lkp_*``. An index depends on both transfers. A
-descriptor that comes after its element, behind a run of empty lists for
-example, holds the element until it arrives, and the count then starts at the
-descriptor.
+stream, from the later of two cycles to the cycle in which the element's index
+is first presented on ``lkp_*``. The two are the element's transfer on
+``dma_*`` and the first cycle in which its list's descriptor is offered on
+``dma_len_*`` (``dma_len_valid`` high with that descriptor). An index depends
+on both. A descriptor that the engine offers after the element, behind a run
+of empty lists for example, holds the element until it comes, and the count
+then starts at its offer. A descriptor that the unit refuses is counted from
+its offer and not from its transfer, so the wait is counted against the unit.
 
 ===============================================================  ===========  ======
 Step                                                             Where        Cycles
@@ -494,16 +522,28 @@ longest latency                                                               27
 limit                                                                         28
 ===============================================================  ===========  ======
 
-An element is decided at most three cycles after the first cycle in which both
-it and its list's descriptor are in the unit. A beat holds at most eight list
-starts and the tracker makes two a cycle, so the eighth start comes three
-cycles after the first. A descriptor that arrives later can find only unstarted
-lists of its own beat ahead of it, and because descriptors arrive one a cycle
-while the tracker starts two, its list still starts within three cycles. The
-stamp of an issued cycle is at most four cycles older than its decision, and it
-is never later than the later of the two transfers, so every index is presented
-at most 27 cycles after that transfer (section Packer). Neither empty lists nor
-batch ends take an issued cycle.
+An element is decided at most four cycles after the later of the two cycles.
+A beat holds at most eight list starts and the tracker makes two a cycle, so
+the eighth start comes three cycles after the first, in the fourth cycle after
+the beat's acceptance. A descriptor that comes later can find only unstarted
+lists of its own beat ahead of it, and because descriptors come one a cycle
+while the tracker starts two, its list still starts within four cycles of its
+offer.
+
+The unit refuses a descriptor only while one of its queues is full. When the
+element is already in the unit, the unstarted lists ahead of the refused
+descriptor all have elements in the two beats of the buffer, fewer than 16, so
+it is the descriptor queue that is full, and every descriptor ahead is empty
+or belongs to a list of those beats or to one that has started. The first
+unstarted list starts in the cycle after the element's acceptance, the
+sequencer takes two descriptors a cycle from the cycle after that, and the
+refused descriptor is taken in the third cycle after the element's acceptance,
+in time for a decision in the fourth.
+
+The stamp of an issued cycle is at most four cycles older than its decision,
+and it is never later than the later of the two cycles, so every index is
+presented at most 27 cycles after that cycle (section Packer). Neither empty
+lists nor batch ends take an issued cycle.
 
 Some cases, each with its beat accepted in cycle a by an idle unit that
 already holds the descriptors that the beat needs, except in the last row:
@@ -515,12 +555,14 @@ Input                                               Issued   Last merge   Latenc
 eight elements of one list, filling a beat          1        a+21 (21)    24
 one element, and nothing after it                   1        a+21 (21)    27
 eight one-element batches in one beat               4        a+24 (24)    27
+eight one-element lists, each followed by an empty  4        a+24 (24)    27
+list, with all 16 descriptors sent ahead
 three one-element batches, each followed by an      2        a+22 (22)    25
 empty batch, then a list of five elements
 a list that ends in slot 3 and a list that starts   1        a+21 (21)    24
 in slot 4
-one element of a list whose descriptor comes in     1        d+21 (24)    24, counted
-cycle d, three or more cycles after a                                     from d
+one element of a list whose descriptor is first     1        d+21 (24)    24, counted
+offered in cycle d, three or more cycles after a                          from d
 ==================================================  =======  ===========  ===========
 
 In the beat of eight one-element batches, the decisions in cycles a+1 to a+4
@@ -537,6 +579,18 @@ would start in a beat accepted while a commit is pending starts only after the
 lanes have drained and the row has been written, about 25 cycles after the
 last issue (section Tables and Commits), so its elements can exceed the limit
 by about that much. The case is open.
+
+Counted from the element's transfer alone, the limit holds when the element's
+descriptor and every descriptor before it have been taken by the cycle in which
+the element is accepted. An engine that sends its descriptors ahead achieves
+this while the queues have room, that is for the first 32 descriptors whose
+entries have not been made and the first 16 lists that have not started. Two
+beats of eight one-element lists, each list followed by an empty list, need
+exactly that. Further descriptors are offered one a cycle as the queues drain,
+possibly after their elements have been accepted, and each descriptor beyond
+the queues' room adds about one cycle to the latency of the elements behind
+it, counted from their transfer. Counted from the descriptor's first offer,
+these elements stay within the limit.
 
 
 Throughput
@@ -707,7 +761,8 @@ Every stage of the core must be in reset in one common cycle. Otherwise an
 element, a tag or a credit could pass from a stage that has already left reset
 into one that has not yet entered it. The pin register's output clears the
 port handshakes, the packer, the output buffer and the length queue. One
-register later in each top group it clears the rest of the top, and the slices
+register later in each top group it clears the rest of the top, the stamp
+counter and the packer's cycle counter included, and the slices
 register it once more before they clear every valid flop of their lanes at
 once. The reset therefore passes three register levels, and a reset of three
 cycles is the least that holds every stage in reset together. The required 16
