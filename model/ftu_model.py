@@ -62,7 +62,8 @@ Entry = namedtuple("Entry", "feature length offset last")
 Descriptor = namedtuple("Descriptor", "length feature last")
 Beat = namedtuple("Beat", "count slots")
 Commit = namedtuple("Commit", "before_list table feature group row")
-StreamResult = namedtuple("StreamResult", "batches entries open_batch open_list unused_elements")
+StreamResult = namedtuple("StreamResult", "indices entries open_list unused_elements")
+Division = namedtuple("Division", "owned batches open_batch")
 
 
 def float_bits(value):
@@ -274,12 +275,17 @@ def beat_elements(beats):
         yield from beat.slots[:min(beat.count, SLOTS)]
 
 
+def next_offset(offset, length, last):
+    if last:
+        return 0
+    return (offset + length) & MASK32
+
+
 def run_streams(tables, beats, descriptors, commits=()):
     tables = copy_tables(tables)
     elements = list(beat_elements(beats))
     pending_commits = sorted(commits, key=lambda commit: commit.before_list)
-    batches = []
-    batch = []
+    indices = []
     entries = []
     offset = 0
     cursor = 0
@@ -297,14 +303,14 @@ def run_streams(tables, beats, descriptors, commits=()):
 
         length = kept_length(tables.config[descriptor.feature], descriptor.length)
         entries.append(Entry(descriptor.feature, length, offset, descriptor.last))
-        offset = (offset + length) & MASK32
+        offset = next_offset(offset, length, descriptor.last)
 
         available = min(descriptor.length, len(elements) - cursor)
         kept = 0
         for position in range(available):
             keep, index = feature_result(tables, descriptor.feature, elements[cursor + position], position)
             if keep:
-                batch.append(index)
+                indices.append(index)
                 kept += 1
         cursor += available
 
@@ -313,21 +319,37 @@ def run_streams(tables, beats, descriptors, commits=()):
             break
         assert kept == length, f"list {number} keeps {kept} elements against a length entry of {length}"
 
-        if descriptor.last:
+    return StreamResult(indices, entries, open_list, len(elements) - cursor)
+
+
+# The lookup engine's view: each entry owns the next length indices of the
+# sequence, and a batch runs up to an entry with last set.
+def divide(indices, entries):
+    owned = []
+    batches = []
+    batch = []
+    cursor = 0
+    offset = 0
+    for number, entry in enumerate(entries):
+        if entry.offset != offset:
+            raise ValueError(f"entry {number} has offset {entry.offset}, its batch puts it at {offset}")
+        if cursor + entry.length > len(indices):
+            raise ValueError(f"entry {number} owns {entry.length} indices, {len(indices) - cursor} are left")
+        share = indices[cursor:cursor + entry.length]
+        owned.append(share)
+        batch.extend(share)
+        cursor += entry.length
+        offset = next_offset(offset, entry.length, entry.last)
+        if entry.last:
             batches.append(batch)
             batch = []
-            offset = 0
+    if cursor != len(indices):
+        raise ValueError(f"{len(indices) - cursor} indices are owned by no entry")
+    return Division(owned, batches, batch)
 
-    return StreamResult(batches, entries, batch, open_list, len(elements) - cursor)
 
-
-def batch_end_positions(batches):
-    positions = []
-    total = 0
-    for batch in batches:
-        total += len(batch)
-        positions.append(total)
-    return positions
+def beat_slots(first, count):
+    return [(position // SLOTS, position % SLOTS) for position in range(first, first + count)]
 
 
 def pack_entry(entry):
@@ -464,18 +486,48 @@ def self_test():
              Beat(12, [0x41100000, 11, 12, 13, 14, 15, 16, 17]),
              Beat(4, [18, 19, 20, 21] + [junk] * 4)]
     result = run_streams(tables, beats, descriptors)
-    check("stream batches", result.batches, [[0, 2, 0, 0], [], [], [0] * 8])
-    check("stream batch ends", batch_end_positions(result.batches), [4, 4, 4, 12])
+    check("stream indices", result.indices, [0, 2, 0, 0] + [0] * 8)
     check("stream entries", result.entries,
           [Entry(3, 2, 0, 0), Entry(5, 0, 2, 0), Entry(5, 2, 2, 1), Entry(7, 0, 0, 1), Entry(3, 0, 0, 1),
            Entry(5, 8, 0, 1)])
-    check("stream leftovers", (result.open_batch, result.open_list, result.unused_elements), ([], None, 0))
+    check("stream leftovers", (result.open_list, result.unused_elements), (None, 0))
+    division = divide(result.indices, result.entries)
+    check("stream batches", (division.batches, division.open_batch), ([[0, 2, 0, 0], [], [], [0] * 8], []))
 
     commit = Commit(5, TABLE_CONFIG, 5, 0, pack_config(OP_HASH, table_size=0, max_length=100))
     result = run_streams(tables, beats, descriptors, [commit])
-    check("commit between lists", (result.batches[2:], result.entries[5]), ([[], []], Entry(5, 0, 0, 1)))
+    check("commit between lists", (result.indices, result.entries[5]), ([0, 2, 0, 0], Entry(5, 0, 0, 1)))
     result = run_streams(tables, beats[:3], descriptors)
-    check("open list", (len(result.batches), result.open_batch, result.open_list), (3, [0] * 4, 5))
+    check("open list", (result.indices, result.open_list, result.entries[-1]), ([0, 2, 0, 0] + [0] * 4, 5,
+                                                                                Entry(5, 8, 0, 1)))
+
+    # entries divide the index sequence, as in the interface's example
+    entries = [Entry(1, 3, 0, 1), Entry(1, 0, 0, 1), Entry(1, 2, 0, 1), Entry(1, 12, 0, 0)]
+    division = divide(list(range(17)), entries)
+    check("owned indices", [beat_slots(share[0], len(share)) if share else [] for share in division.owned],
+          [beat_slots(0, 3), [], beat_slots(3, 2), beat_slots(5, 12)])
+    check("owned beats of the last entry", (beat_slots(5, 12)[0], beat_slots(5, 12)[-1]), ((0, 5), (2, 0)))
+    check("example batches", (division.batches, division.open_batch), ([[0, 1, 2], [], [3, 4]], list(range(5, 17))))
+    division = divide(list(range(8)), [Entry(2, 1, 0, 1)] * 8)
+    check("eight one-element batches", division.batches, [[k] for k in range(8)])
+
+    # a division that does not fit is refused
+    for name, indices, entries in [("one index short", [1, 2], [Entry(0, 3, 0, 1)]),
+                                   ("an index left over", [1, 2, 3], [Entry(0, 2, 0, 1)]),
+                                   ("wrong offset", [1, 2], [Entry(0, 1, 0, 0), Entry(0, 1, 0, 1)])]:
+        try:
+            divide(indices, entries)
+            refused = False
+        except ValueError:
+            refused = True
+        check(f"division with {name}", refused, True)
+
+    # the offset wraps at 2^32, and restarts after a batch end
+    offset = 0
+    for _ in range(65538):
+        offset = next_offset(offset, 65535, 0)
+    check("offset of list 65,539", offset, 65534)
+    check("offset after a batch end", next_offset(offset, 65535, 1), 0)
 
     # the well-formed search counts boundaries, and the conversion truncates
     generator = random.Random(1)

@@ -236,11 +236,35 @@ def count_element(tally, spec, config, data, position, keep):
 
 # stream
 
+# Batch-end cases of the latency table, each starting in slot 0 of a beat,
+# so that the beats cut them as the table has them.
+def aligned_descriptors(rng, features):
+    kept = FEATURES[14]
+    descriptors = []
+
+    # eight one-element batches in one beat
+    descriptors += [model.Descriptor(1, kept, 1) for _ in range(8)]
+
+    # eight one-element lists, each followed by an empty list
+    for k in range(8):
+        descriptors += [model.Descriptor(1, kept, 0), model.Descriptor(0, rng.choice(features), int(k == 7))]
+
+    # three one-element batches, each followed by an empty batch, then five elements
+    for _ in range(3):
+        descriptors += [model.Descriptor(1, kept, 1), model.Descriptor(0, rng.choice(features), 1)]
+    descriptors.append(model.Descriptor(5, kept, 1))
+
+    # a list that ends in slot 3 of its second beat and one that starts in slot 4
+    descriptors += [model.Descriptor(12, rng.choice(features), 0), model.Descriptor(4, rng.choice(features), 1)]
+    return descriptors
+
+
 def stream_descriptors(rng, specs):
     features = list(specs)
     kept_feature = FEATURES[14]
     short_feature = FEATURES[12]
-    descriptors = []
+    descriptors = aligned_descriptors(rng, features)
+    aligned = sum(descriptor.length for descriptor in descriptors)
 
     # empty batches, short batches and runs of short lists
     descriptors.append(model.Descriptor(0, rng.choice(features), 1))
@@ -265,17 +289,19 @@ def stream_descriptors(rng, specs):
             length = rng.randrange(40, 120)
         descriptors.append(model.Descriptor(length, rng.choice(features), int(rng.randrange(100) < 15)))
     descriptors.append(model.Descriptor(rng.randrange(1, 40), rng.choice(features), 1))
-    return descriptors
+    return descriptors, aligned
 
 
-def stream_beats(rng, specs, descriptors):
+def stream_beats(rng, specs, descriptors, aligned):
     elements = [element_data(rng, specs[descriptor.feature])
                 for descriptor in descriptors for _ in range(descriptor.length)]
     beats = []
     cursor = 0
     while cursor < len(elements):
         roll = rng.randrange(20)
-        if roll < 12:
+        if cursor < aligned:
+            count = 8 if roll < 17 else rng.randrange(9, 16)
+        elif roll < 12:
             count = 8
         elif roll < 18:
             count = rng.randrange(1, 8)
@@ -314,23 +340,27 @@ def generate(directory):
     tally = Counter()
     write_hex(directory, "lane_vectors.hex", lane_vectors(rng, specs, tables, tally), 32)
 
-    descriptors = stream_descriptors(rng, specs)
-    beats = stream_beats(rng, specs, descriptors)
+    descriptors, aligned = stream_descriptors(rng, specs)
+    if aligned % model.SLOTS:
+        raise RuntimeError(f"the aligned cases hold {aligned} elements, not whole beats")
+    beats = stream_beats(rng, specs, descriptors, aligned)
     result = model.run_streams(tables, beats, descriptors)
-    if result.open_list is not None or result.unused_elements or result.open_batch:
+    if result.open_list is not None or result.unused_elements:
+        raise RuntimeError("the stream case does not end on a complete list")
+    division = model.divide(result.indices, result.entries)
+    if division.open_batch:
         raise RuntimeError("the stream case does not end on a complete batch")
-    indices = [index for batch in result.batches for index in batch]
-    write_hex(directory, "stream_counts.hex", [len(beats), len(descriptors), len(indices), len(result.batches)], 8)
+    write_hex(directory, "stream_counts.hex", [len(beats), len(descriptors), len(result.indices),
+                                               len(division.batches)], 8)
     write_hex(directory, "stream_beats.hex", [model.pack_beat(beat) for beat in beats], 129)
     write_hex(directory, "stream_descriptors.hex", [model.pack_descriptor(item) for item in descriptors], 8)
-    write_hex(directory, "stream_indices.hex", indices, 8)
-    write_hex(directory, "stream_batch_ends.hex", model.batch_end_positions(result.batches), 8)
+    write_hex(directory, "stream_indices.hex", result.indices, 8)
     write_hex(directory, "stream_entries.hex", [model.pack_entry(entry) for entry in result.entries], 14)
 
     elements = sum(descriptor.length for descriptor in descriptors)
     summary = [f"lane vectors: {LANE_ELEMENTS} elements, " + ", ".join(f"{name} {tally[name]}" for name in tally),
                f"stream: {len(descriptors)} lists, {elements} elements, {len(beats)} beats, "
-               f"{len(indices)} kept, {len(result.batches)} batches"]
+               f"{len(result.indices)} kept, {len(division.batches)} batches"]
     return summary
 
 
