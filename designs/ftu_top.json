@@ -82,7 +82,7 @@
       "+test=resets",
       "+test=commit_resets",
       "+test=cases",
-      "+test=random"
+      "+test=late_descriptors"
     ]
   },
   "spec": "doc/specification.rst",

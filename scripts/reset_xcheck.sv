@@ -8,7 +8,7 @@ module reset_xcheck;
   localparam realtime TEST_CLK_HALF_PERIOD = 500.0;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
-  localparam int CONTROLS = 14;
+  localparam int CONTROLS = 13;
 
   logic                       clk = 1'b0;
   logic                       test_clk = 1'b0;
@@ -28,7 +28,6 @@ module reset_xcheck;
 
   logic [511:0]               lkp_data;
   logic [3:0]                 lkp_count;
-  logic                       lkp_last;
   logic                       lkp_valid;
   logic                       lkp_ready = 1'b1;
   logic [15:0]                lkp_len_length;
@@ -137,7 +136,7 @@ module reset_xcheck;
   logic [CONTROLS-1:0] control_unknown;
   string               control_name [CONTROLS] = '{
     "dma_ready", "dma_len_ready", "lkp_valid", "lkp_len_valid", "lkp_count",
-    "lkp_last", "lkp_len_last", "s_axi_awready", "s_axi_wready", "s_axi_bvalid",
+    "lkp_len_last", "s_axi_awready", "s_axi_wready", "s_axi_bvalid",
     "s_axi_arready", "s_axi_rvalid", "s_axi_bresp", "s_axi_rresp"
   };
 
@@ -147,15 +146,14 @@ module reset_xcheck;
     control_unknown[2] = $isunknown(lkp_valid);
     control_unknown[3] = $isunknown(lkp_len_valid);
     control_unknown[4] = $isunknown(lkp_count);
-    control_unknown[5] = $isunknown(lkp_last);
-    control_unknown[6] = $isunknown(lkp_len_last);
-    control_unknown[7] = $isunknown(s_axi_awready);
-    control_unknown[8] = $isunknown(s_axi_wready);
-    control_unknown[9] = $isunknown(s_axi_bvalid);
-    control_unknown[10] = $isunknown(s_axi_arready);
-    control_unknown[11] = $isunknown(s_axi_rvalid);
-    control_unknown[12] = $isunknown(s_axi_bresp);
-    control_unknown[13] = $isunknown(s_axi_rresp);
+    control_unknown[5] = $isunknown(lkp_len_last);
+    control_unknown[6] = $isunknown(s_axi_awready);
+    control_unknown[7] = $isunknown(s_axi_wready);
+    control_unknown[8] = $isunknown(s_axi_bvalid);
+    control_unknown[9] = $isunknown(s_axi_arready);
+    control_unknown[10] = $isunknown(s_axi_rvalid);
+    control_unknown[11] = $isunknown(s_axi_bresp);
+    control_unknown[12] = $isunknown(s_axi_rresp);
   end
 
   // Outputs are sampled in the middle of each clk cycle. The window opens

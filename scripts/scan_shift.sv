@@ -25,7 +25,6 @@ module scan_shift;
   logic         dma_len_ready;
   logic [511:0] lkp_data;
   logic [3:0]   lkp_count;
-  logic         lkp_last;
   logic         lkp_valid;
   logic         lkp_ready;
   logic [15:0]  lkp_len_length;

@@ -13,13 +13,13 @@ package ftu_scoreboard_pkg;
     int feature;
     int length;
     bit last;
-    int batch;
     int first;
     int accepted;
     int low;
     int high;
     bit descriptor_accepted;
     longint descriptor_cycle;
+    longint descriptor_offer;
     bit ambiguous;
     bit inconsistent;
   } list_t;
@@ -28,7 +28,6 @@ package ftu_scoreboard_pkg;
     int list;
     int position;
     logic [63:0] data;
-    int beat_cycles;
     int issue_offset;
     int generation;
     bit alternate;
@@ -40,11 +39,9 @@ package ftu_scoreboard_pkg;
   } element_t;
 
   typedef struct {
-    bit beat_end;
     logic [63:0] value;
     int slot;
     int count;
-    bit last;
     longint cycle;
   } token_t;
 
@@ -72,32 +69,28 @@ package ftu_scoreboard_pkg;
     element_t elements[$];
     token_t tokens[$];
     int ambiguous_lists[FEATURES][$];
-    int next_batch;
     int last_beat_start;
     int accept_list;
     int descriptor_list;
     int data_list;
     int data_position;
-    int data_batch;
     int length_list;
     longint length_offset;
     int beats;
     int partial_beats;
-    int empty_last_beats;
-    int issue_cycle;
-    int issue_starts;
-    bit issue_batch_end;
 
-    // latency
+    // latency, and its worst case over a stretch that the bench marks
     longint exclusion_start[$];
     longint exclusion_end[$];
     int latency_limit;
-    int latency_margin;
     int fill_latency;
     longint latency_max;
     longint latency_max_all;
-    longint latency_max_excluded;
     longint latency_checked;
+    longint element_latency_max;
+    longint element_latency_checked;
+    longint probe_max;
+    longint probe_checked;
 
     // errors
     int errors;
@@ -110,21 +103,19 @@ package ftu_scoreboard_pkg;
       now = 0;
       beats = 0;
       partial_beats = 0;
-      empty_last_beats = 0;
-      issue_cycle = 0;
-      issue_starts = 0;
-      issue_batch_end = 0;
       commit_table = 0;
       commit_feature = 0;
       commit_group = 0;
       commit_row = '0;
       latency_limit = 0;
-      latency_margin = 4;
       fill_latency = 0;
       latency_max = 0;
       latency_max_all = 0;
-      latency_max_excluded = 0;
       latency_checked = 0;
+      element_latency_max = 0;
+      element_latency_checked = 0;
+      probe_max = 0;
+      probe_checked = 0;
       commits_applied = 0;
       commit_pending = 0;
       for (int f = 0; f < FEATURES; f++) begin
@@ -283,13 +274,11 @@ package ftu_scoreboard_pkg;
       tokens.delete();
       for (int f = 0; f < FEATURES; f++)
         ambiguous_lists[f].delete();
-      next_batch = 0;
       last_beat_start = 0;
       accept_list = 0;
       descriptor_list = 0;
       data_list = 0;
       data_position = 0;
-      data_batch = 0;
       length_list = 0;
       length_offset = 0;
     endfunction
@@ -299,18 +288,16 @@ package ftu_scoreboard_pkg;
       list.feature = feature;
       list.length = length;
       list.last = last;
-      list.batch = next_batch;
       list.first = -1;
       list.accepted = 0;
       list.low = 0;
       list.high = NO_GENERATION;
       list.descriptor_accepted = 0;
       list.descriptor_cycle = 0;
+      list.descriptor_offer = 0;
       list.ambiguous = 0;
       list.inconsistent = 0;
       lists.push_back(list);
-      if (last)
-        next_batch++;
     endfunction
 
     // generations that a list may be computed with
@@ -352,7 +339,7 @@ package ftu_scoreboard_pkg;
       end
     endfunction
 
-    function void accept_descriptor(longint cycle);
+    function void accept_descriptor(longint cycle, longint offer);
       now = cycle;
       if (descriptor_list >= lists.size()) begin
         error("bench: a descriptor was accepted with no list behind it");
@@ -360,49 +347,27 @@ package ftu_scoreboard_pkg;
       end
       lists[descriptor_list].descriptor_accepted = 1;
       lists[descriptor_list].descriptor_cycle = cycle;
+      lists[descriptor_list].descriptor_offer = offer;
       narrow(descriptor_list, generation[lists[descriptor_list].feature], NO_GENERATION,
              "descriptor acceptance");
       descriptor_list++;
     endfunction
 
-    // issued cycles of a beat under the distributor's rules (two list starts and one batch end per cycle,
-    // and an empty cycle after a batch end), counting the empty lists ahead of a slot against its beat
-    function void issue_list_start();
-      if (issue_batch_end || issue_starts == 2) begin
-        issue_cycle += issue_batch_end ? 2 : 1;
-        issue_starts = 0;
-        issue_batch_end = 0;
-      end
-      issue_starts++;
-    endfunction
-
-    function void issue_slot();
-      if (issue_batch_end) begin
-        issue_cycle += 2;
-        issue_starts = 0;
-        issue_batch_end = 0;
-      end
-    endfunction
-
+    // The tracker starts two lists with elements in an issued cycle, so a slot's issued cycle within its beat
+    // follows from the starts up to it. Empty lists and batch ends take none.
     function void accept_beat(longint cycle, logic [511:0] data, int count);
+      int starts;
       now = cycle;
       if (count > 8)
         count = 8;
       last_beat_start = elements.size();
-      issue_cycle = 0;
-      issue_starts = 0;
-      issue_batch_end = 0;
+      starts = 0;
       for (int slot = 0; slot < count; slot++) begin
         element_t element;
         int feature;
         logic [63:0] value;
-        while (accept_list < lists.size() && lists[accept_list].accepted == lists[accept_list].length) begin
-          if (lists[accept_list].length == 0) begin
-            issue_list_start();
-            issue_batch_end = lists[accept_list].last;
-          end
+        while (accept_list < lists.size() && lists[accept_list].accepted == lists[accept_list].length)
           accept_list++;
-        end
         if (accept_list >= lists.size()) begin
           error("bench: an element was accepted with no list behind it");
           return;
@@ -413,10 +378,9 @@ package ftu_scoreboard_pkg;
         value = data[64*slot +: 64];
         if (lists[accept_list].accepted == 0) begin
           lists[accept_list].first = elements.size();
-          issue_list_start();
+          starts++;
         end
-        issue_slot();
-        element.issue_offset = issue_cycle;
+        element.issue_offset = (starts == 0) ? 0 : (starts - 1) / 2;
         element.list = accept_list;
         element.position = lists[accept_list].accepted;
         element.data = value;
@@ -430,13 +394,9 @@ package ftu_scoreboard_pkg;
           compute(feature, element.position, value, 1, element.alternate_index, element.alternate_keep);
         elements.push_back(element);
         lists[accept_list].accepted++;
-        if (lists[accept_list].accepted == lists[accept_list].length && lists[accept_list].last)
-          issue_batch_end = 1;
         narrow(accept_list, element.generation, element.generation + int'(element.alternate),
                "an element's acceptance time");
       end
-      for (int index = last_beat_start; index < elements.size(); index++)
-        elements[index].beat_cycles = issue_cycle + 1;
     endfunction
 
     // length and offset stream
@@ -488,48 +448,35 @@ package ftu_scoreboard_pkg;
       else if (lists[index].length != 0)
         narrow(index, matching_low, matching_high, "its length entry");
 
-      length_offset = last ? 0 : length_offset + longint'(length);
+      length_offset = last ? 0 : (length_offset + longint'(length)) & 64'hffff_ffff;
       length_list++;
       advance_data();
     endfunction
 
-    // lookup data stream
-
-    function void check_beat(longint cycle, logic [511:0] data, int count, bit last);
+    // lookup data stream, one sequence of indices whatever the beat counts
+    function void check_beat(longint cycle, longint presented, logic [511:0] data, int count);
       token_t token;
       now = cycle;
       beats++;
-      if (count > 8) begin
+      if (count > 8 || count == 0) begin
         error($sformatf("lkp_count %0d", count));
-        count = 8;
+        if (count > 8)
+          count = 8;
       end
       for (int slot = count; slot < 8; slot++)
         if (data[64*slot +: 64] !== 64'd0) begin
           error($sformatf("beat slot %0d at or above lkp_count %0d is %h", slot, count, data[64*slot +: 64]));
           break;
         end
-      if (count == 0 && !last)
-        error("beat with lkp_count 0 and no lkp_last");
-      if (count == 0)
-        empty_last_beats++;
-      else if (count < 8 && !last)
+      if (count < 8)
         partial_beats++;
       for (int slot = 0; slot < count; slot++) begin
-        token.beat_end = 0;
         token.value = data[64*slot +: 64];
         token.slot = slot;
         token.count = count;
-        token.last = last;
-        token.cycle = cycle;
+        token.cycle = presented;
         tokens.push_back(token);
       end
-      token.beat_end = 1;
-      token.value = '0;
-      token.slot = count;
-      token.count = count;
-      token.last = last;
-      token.cycle = cycle;
-      tokens.push_back(token);
       advance_data();
     endfunction
 
@@ -570,151 +517,151 @@ package ftu_scoreboard_pkg;
       index_ambiguous = index != other_index;
     endfunction
 
+    // Moves past dropped elements and finished lists to the next kept element. It stops at an element
+    // that is not yet accepted or whose keep flag waits for a commit to settle, and gives its index or -1.
+    function int next_kept();
+      while (data_list < lists.size()) begin
+        bit keep;
+        bit keep_known;
+        bit index_ambiguous;
+        logic [31:0] index;
+        logic [31:0] other_index;
+        if (data_position >= lists[data_list].length) begin
+          data_list++;
+          data_position = 0;
+          continue;
+        end
+        if (data_position >= lists[data_list].accepted)
+          return -1;
+        element_state(lists[data_list].first + data_position, keep, keep_known, index, other_index,
+                      index_ambiguous);
+        if (!keep_known)
+          return -1;
+        if (keep)
+          return lists[data_list].first + data_position;
+        data_position++;
+      end
+      return -1;
+    endfunction
+
     function void advance_data();
       while (tokens.size() > 0) begin
         token_t token;
+        int element_index;
+        bit keep;
+        bit keep_known;
+        bit index_ambiguous;
+        logic [31:0] index;
+        logic [31:0] other_index;
+        longint start;
+        longint latency;
+        longint element_latency;
+        element_t element;
+        list_t list;
+
         token = tokens[0];
-        if (!token.beat_end) begin
-          int element_index;
-          bit keep;
-          bit keep_known;
-          bit index_ambiguous;
-          logic [31:0] index;
-          logic [31:0] other_index;
-          longint latency;
-
-          // find the next kept element
-          element_index = -1;
-          while (element_index < 0) begin
-            if (data_list >= lists.size()) begin
-              error($sformatf("beat element %h with no element pending", token.value));
-              void'(tokens.pop_front());
-              return;
-            end
-            if (lists[data_list].batch != data_batch) begin
-              error($sformatf("beat element %h belongs to batch %0d, but batch %0d has had no lkp_last",
-                              token.value, lists[data_list].batch, data_batch));
-              data_batch = lists[data_list].batch;
-            end
-            if (data_position >= lists[data_list].length) begin
-              data_list++;
-              data_position = 0;
-              continue;
-            end
-            if (data_position >= lists[data_list].accepted) begin
-              error($sformatf("beat element %h sent before list %0d element %0d was accepted",
-                              token.value, data_list, data_position));
-              void'(tokens.pop_front());
-              return;
-            end
-            element_state(lists[data_list].first + data_position, keep, keep_known, index,
-                                other_index, index_ambiguous);
-            if (!keep_known)
-              return;
-            if (!keep) begin
-              data_position++;
-              continue;
-            end
-            element_index = lists[data_list].first + data_position;
+        element_index = next_kept();
+        if (element_index < 0) begin
+          if (data_list >= lists.size()) begin
+            error($sformatf("beat index %h with no kept element pending", token.value));
+            void'(tokens.pop_front());
+            continue;
           end
-
-          if (token.value[63:32] !== 32'd0 || (token.value[31:0] !== index &&
-                                               token.value[31:0] !== other_index))
-            error($sformatf("list %0d (feature %0d) element %0d: index %h, expected %h%s", data_list,
-                            lists[data_list].feature, data_position, token.value, index,
-                            index_ambiguous ? $sformatf(" or %h", other_index) : ""));
-          else if (index_ambiguous) begin
-            element_t element;
-            element = elements[element_index];
-            if (token.value[31:0] === element.index)
-              narrow(data_list, element.generation, element.generation, "an element's index");
-            else
-              narrow(data_list, element.generation + 1, element.generation + 1, "an element's index");
+          if (data_position >= lists[data_list].accepted) begin
+            error($sformatf("beat index %h sent before list %0d element %0d was accepted", token.value, data_list,
+                            data_position));
+            void'(tokens.pop_front());
+            continue;
           end
-
-          // the limit holds for elements whose descriptor came no later than they did and whose beat
-          // needs no more issued cycles than the margin covers
-          latency = token.cycle - elements[element_index].accept_cycle;
-          if (latency > latency_max_all)
-            latency_max_all = latency;
-          if (excluded(elements[element_index].accept_cycle, token.cycle) ||
-              lists[data_list].descriptor_cycle > elements[element_index].accept_cycle ||
-              elements[element_index].beat_cycles > latency_margin + 1) begin
-            if (latency > latency_max_excluded)
-              latency_max_excluded = latency;
-          end else begin
-            latency_checked++;
-            if (latency > latency_max)
-              latency_max = latency;
-            // a beat that is neither full nor last leaves only when its oldest index is due
-            if (latency_limit > 0 && token.slot == 0 && token.count < 8 && !token.last &&
-                latency < longint'(latency_limit - 1))
-              error($sformatf("beat of %0d indices without lkp_last sent %0d cycles after its oldest was accepted",
-                              token.count, latency));
-            if (latency_limit > 0 && latency > longint'(latency_limit))
-              error($sformatf("list %0d element %0d: latency %0d cycles, accepted at cycle %0d",
-                              data_list, data_position, latency, elements[element_index].accept_cycle));
-
-            // a beat is issued in the cycle after its acceptance, so an index from its first issued cycle
-            // that fills a beat leaves after exactly the fill latency
-            if (fill_latency > 0 && token.slot == 7 && elements[element_index].issue_offset == 0 &&
-                latency != longint'(fill_latency))
-              error($sformatf("list %0d element %0d fills a beat %0d cycles after its acceptance, expected %0d",
-                              data_list, data_position, latency, fill_latency));
-          end
-          data_position++;
-          void'(tokens.pop_front());
-        end else begin
-          if (token.last) begin
-            // every kept element of the batch must have been sent
-            while (data_list < lists.size() && lists[data_list].batch == data_batch) begin
-              if (data_position >= lists[data_list].length) begin
-                data_list++;
-                data_position = 0;
-                continue;
-              end
-              if (data_position >= lists[data_list].accepted) begin
-                error($sformatf("lkp_last before list %0d element %0d of batch %0d was accepted",
-                                data_list, data_position, data_batch));
-                break;
-              end
-              begin
-                bit keep;
-                bit keep_known;
-                bit index_ambiguous;
-                logic [31:0] index;
-                logic [31:0] other_index;
-                element_state(lists[data_list].first + data_position, keep, keep_known, index,
-                                    other_index, index_ambiguous);
-                if (!keep_known)
-                  return;
-                if (keep) begin
-                  error($sformatf("lkp_last while list %0d element %0d of batch %0d is still to be sent",
-                                  data_list, data_position, data_batch));
-                  break;
-                end
-              end
-              data_position++;
-            end
-            if (data_list >= lists.size() && next_batch <= data_batch)
-              error("lkp_last with no batch end pending");
-            while (data_list < lists.size() && lists[data_list].batch == data_batch)
-              data_list++;
-            data_position = 0;
-            data_batch++;
-          end
-          void'(tokens.pop_front());
+          return;
         end
+        element = elements[element_index];
+        list = lists[data_list];
+        element_state(element_index, keep, keep_known, index, other_index, index_ambiguous);
+
+        if (token.value[63:32] !== 32'd0 || (token.value[31:0] !== index && token.value[31:0] !== other_index))
+          error($sformatf("list %0d (feature %0d) element %0d: index %h, expected %h%s", data_list, list.feature,
+                          data_position, token.value, index,
+                          index_ambiguous ? $sformatf(" or %h", other_index) : ""));
+        else if (index_ambiguous) begin
+          if (token.value[31:0] === element.index)
+            narrow(data_list, element.generation, element.generation, "an element's index");
+          else
+            narrow(data_list, element.generation + 1, element.generation + 1, "an element's index");
+        end
+
+        if (!list.descriptor_accepted)
+          error($sformatf("list %0d element %0d: index sent before the list's descriptor was taken", data_list,
+                          data_position));
+
+        // counted from the later of the element's transfer and its descriptor's first offer
+        start = (list.descriptor_offer > element.accept_cycle) ? list.descriptor_offer : element.accept_cycle;
+        latency = token.cycle - start;
+        element_latency = token.cycle - element.accept_cycle;
+        if (latency > latency_max_all)
+          latency_max_all = latency;
+        if (!excluded(element.accept_cycle, token.cycle)) begin
+          latency_checked++;
+          probe_checked++;
+          if (latency > latency_max)
+            latency_max = latency;
+          if (latency > probe_max)
+            probe_max = latency;
+          if (latency_limit > 0 && latency > longint'(latency_limit))
+            error($sformatf("list %0d element %0d: latency %0d cycles, accepted in cycle %0d, descriptor offered in %0d",
+                            data_list, data_position, latency, element.accept_cycle, list.descriptor_offer));
+
+          // The limit also holds from the element's transfer alone when the descriptor was taken by then.
+          if (list.descriptor_cycle <= element.accept_cycle) begin
+            element_latency_checked++;
+            if (element_latency > element_latency_max)
+              element_latency_max = element_latency;
+            if (latency_limit > 0 && element_latency > longint'(latency_limit))
+              error($sformatf("list %0d element %0d: %0d cycles from its transfer in cycle %0d with its descriptor taken ahead",
+                              data_list, data_position, element_latency, element.accept_cycle));
+
+            // issued in the cycle after its beat's acceptance, an index that fills a beat leaves after exactly
+            // the fill latency
+            if (fill_latency > 0 && token.slot == 7 && element.issue_offset == 0 &&
+                element_latency != longint'(fill_latency))
+              error($sformatf("list %0d element %0d fills a beat %0d cycles after its acceptance, expected %0d",
+                              data_list, data_position, element_latency, fill_latency));
+          end
+        end
+        data_position++;
+        void'(tokens.pop_front());
       end
     endfunction
 
     function bit idle();
-      return tokens.size() == 0 && length_list == lists.size() && data_batch == next_batch;
+      if (tokens.size() != 0 || length_list != lists.size())
+        return 0;
+      void'(next_kept());
+      return data_list == lists.size();
+    endfunction
+
+    // lists with elements whose descriptors were taken and whose entries were not, which bounds the
+    // unstarted lists that the unit holds
+    function int lists_without_entry();
+      int count;
+      count = 0;
+      for (int list = length_list; list < descriptor_list; list++)
+        count += int'(lists[list].length > 0);
+      return count;
+    endfunction
+
+    // cycles from the first element of the last list to its descriptor's first offer
+    function longint last_lag();
+      list_t list;
+      if (lists.size() == 0 || lists[$].first < 0)
+        return -1;
+      list = lists[$];
+      return list.descriptor_offer - elements[list.first].accept_cycle;
     endfunction
 
     function string state();
-      return $sformatf("lists %0d, length entries checked %0d, batches ended %0d of %0d, tokens waiting %0d",
-                       lists.size(), length_list, data_batch, next_batch, tokens.size());
+      return $sformatf("lists %0d, length entries checked %0d, indices checked up to list %0d, tokens waiting %0d",
+                       lists.size(), length_list, data_list, tokens.size());
     endfunction
 
   endclass

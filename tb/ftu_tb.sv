@@ -8,6 +8,8 @@ module ftu_tb;
   localparam int SCAN_CHAINS = ftu_pkg::TOP_SCAN_CHAINS;
   localparam int LATENCY_LIMIT = 28;
   localparam int FILL_LATENCY = 24;
+  localparam int DESCRIPTOR_QUEUE = 32;
+  localparam int LIST_QUEUE = 16;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
@@ -44,7 +46,6 @@ module ftu_tb;
   logic dma_len_ready;
   logic [511:0] lkp_data;
   logic [3:0] lkp_count;
-  logic lkp_last;
   logic lkp_valid;
   logic lkp_ready;
   logic [15:0] lkp_len_length;
@@ -239,6 +240,13 @@ module ftu_tb;
   int descriptors_taken = 0;
   bit descriptors_first = 0;
 
+  // descriptors held back behind their lists' first elements, by cycles drawn from a range
+  bit descriptors_late = 0;
+  int descriptor_lag_min = 0;
+  int descriptor_lag_max = 0;
+  longint descriptor_release[int];
+  bit data_hold = 0;
+
   int traffic_features[$];
   bit traffic_on = 0;
   bit traffic_stop = 0;
@@ -409,7 +417,7 @@ module ftu_tb;
     if (dma_busy)
       return;
     dma_valid = 0;
-    if (chance(dma_gap_pct))
+    if (data_hold || chance(dma_gap_pct))
       return;
     if (replay_beats.size() > 0) begin
       beat_t beat;
@@ -436,6 +444,9 @@ module ftu_tb;
     data = random_beat();
     for (int slot = 0; slot < slots; slot++) begin
       data[64*slot +: 64] = element_values.pop_front();
+      if (!descriptor_release.exists(element_lists[0]))
+        descriptor_release[element_lists[0]] = cycle + 1 + longint'(random_range(descriptor_lag_min,
+                                                                                 descriptor_lag_max));
       void'(element_lists.pop_front());
     end
     dma_data = data;
@@ -448,6 +459,7 @@ module ftu_tb;
   // dma length stream
   bit length_busy = 0;
   bit length_transfer = 0;
+  longint length_offer = 0;
 
   function automatic void length_collect();
     if (!length_transfer)
@@ -455,7 +467,7 @@ module ftu_tb;
     length_busy = 0;
     if (core_inputs_dropped())
       return;
-    scoreboard.accept_descriptor(cycle);
+    scoreboard.accept_descriptor(cycle, length_offer);
     descriptors_taken++;
   endfunction
 
@@ -474,7 +486,16 @@ module ftu_tb;
     dma_len_valid = 0;
     if (descriptors.size() == 0 || chance(length_gap_pct))
       return;
+
+    // a late descriptor of a list with elements waits for the beat that offers its first element
+    if (descriptors_late && descriptors[0].length > 0) begin
+      int list;
+      list = lists_added - descriptors.size();
+      if (!descriptor_release.exists(list) || cycle + 1 < descriptor_release[list])
+        return;
+    end
     descriptor = descriptors.pop_front();
+    length_offer = cycle + 1;
     dma_len_length = 16'(descriptor.length);
     dma_len_feature = 6'(descriptor.feature);
     dma_len_last = descriptor.last;
@@ -485,24 +506,26 @@ module ftu_tb;
   // lookup engine: data and entries
   bit lookup_transfer = 0;
   bit lookup_waiting = 0;
+  bit lookup_offered = 0;
+  longint lookup_offer = 0;
+  longint lookup_presented_seen = 0;
   logic [511:0] lookup_data_seen = '0;
   logic [3:0] lookup_count_seen = '0;
-  logic lookup_last_seen = '0;
   bit entry_transfer = 0;
   bit entry_waiting = 0;
   logic [54:0] entry_seen = '0;
   longint beats_received = 0;
   longint entries_received = 0;
+  int first_entries_checked = 0;
 
   // the length queue alternates its two SRAM banks from the core reset on
   logic [54:0] entry_banks[2];
   int entries_since_reset = 0;
 
-  int engine_data_batch = 0;
-  int engine_data_received = 0;
-  int engine_entry_batch = 0;
-  longint engine_cover[int];
-  bit engine_complete[int];
+  // Both engines pair the streams by counts since the core reset. Each entry owns the next
+  // lkp_len_length indices, so the entries taken so far own the first engine_owned indices.
+  longint engine_indices = 0;
+  longint engine_owned = 0;
 
   bit stall_active = 0;
   longint stall_start = 0;
@@ -512,14 +535,12 @@ module ftu_tb;
 
   bit cases_mode = 0;
   logic [31:0] case_indices[$];
-  logic [31:0] case_batch_ends[$];
   logic [54:0] case_entries[$];
   int case_index_next = 0;
-  int case_batch_next = 0;
   int case_entry_next = 0;
 
   function automatic void compare_with_cases();
-    if (lookup_transfer) begin
+    if (lookup_transfer)
       for (int slot = 0; slot < int'(lookup_count_seen) && slot < 8; slot++) begin
         if (case_index_next >= case_indices.size())
           error("more indices than the reference model's stream case");
@@ -528,12 +549,6 @@ module ftu_tb;
                           lookup_data_seen[64*slot +: 32], case_indices[case_index_next]));
         case_index_next++;
       end
-      if (lookup_last_seen) begin
-        if (case_batch_next >= case_batch_ends.size() || case_index_next != int'(case_batch_ends[case_batch_next]))
-          error($sformatf("batch %0d of the stream case ends after index %0d", case_batch_next, case_index_next));
-        case_batch_next++;
-      end
-    end
     if (entry_transfer) begin
       if (case_entry_next >= case_entries.size() || entry_seen !== case_entries[case_entry_next])
         error($sformatf("entry %0d of the stream case is %h, the reference model gives %h", case_entry_next,
@@ -543,44 +558,32 @@ module ftu_tb;
   endfunction
 
   function automatic void engine_clear();
-    engine_data_batch = 0;
-    engine_data_received = 0;
-    engine_entry_batch = 0;
-    engine_cover.delete();
-    engine_complete.delete();
+    engine_indices = 0;
+    engine_owned = 0;
   endfunction
 
   function automatic void lookup_collect();
     if (cases_mode)
       compare_with_cases();
     if (lookup_transfer) begin
-      scoreboard.check_beat(cycle, lookup_data_seen, int'(lookup_count_seen), lookup_last_seen);
+      scoreboard.check_beat(cycle, lookup_presented_seen, lookup_data_seen, int'(lookup_count_seen));
       beats_received++;
-      engine_data_received += int'(lookup_count_seen);
-      if (lookup_last_seen) begin
-        engine_data_batch++;
-        engine_data_received = 0;
-      end
+      engine_indices += longint'(lookup_count_seen);
     end
     if (entry_transfer) begin
+      if (entries_since_reset == 0)
+        first_entries_checked++;
       scoreboard.check_length(cycle, int'(entry_seen[5:0]), int'(entry_seen[21:6]), longint'(entry_seen[53:22]),
                               entry_seen[54]);
       entries_received++;
       entry_banks[entries_since_reset % 2] = entry_seen;
       entries_since_reset++;
-      if (!engine_cover.exists(engine_entry_batch) ||
-          engine_cover[engine_entry_batch] < longint'(entry_seen[53:22]) + longint'(entry_seen[21:6]))
-        engine_cover[engine_entry_batch] = longint'(entry_seen[53:22]) + longint'(entry_seen[21:6]);
-      if (entry_seen[54]) begin
-        engine_complete[engine_entry_batch] = 1;
-        engine_entry_batch++;
-      end
+      engine_owned += longint'(entry_seen[21:6]);
     end
 
     // an offered beat or entry stays until taken, except in a core reset
     if (lookup_waiting && !core_reset_before &&
-        (lkp_valid !== 1'b1 || lkp_data !== lookup_data_seen || lkp_count !== lookup_count_seen ||
-         lkp_last !== lookup_last_seen))
+        (lkp_valid !== 1'b1 || lkp_data !== lookup_data_seen || lkp_count !== lookup_count_seen))
       error("lkp_* changed while a beat was offered and not taken");
     if (entry_waiting && !core_reset_before &&
         (lkp_len_valid !== 1'b1 ||
@@ -588,18 +591,16 @@ module ftu_tb;
       error("lkp_len_* changed while an entry was offered and not taken");
   endfunction
 
+  // feature-first: the offered beat's indices are all owned by entries already taken
   function automatic bit engine_has_entry();
-    return engine_complete.exists(engine_data_batch) ||
-           (engine_cover.exists(engine_data_batch) && engine_cover[engine_data_batch] > longint'(engine_data_received));
+    return engine_owned >= engine_indices + longint'(lkp_count);
   endfunction
 
+  // data-first: every index that the offered entry owns has been taken
   function automatic bit engine_has_data();
     if (!lkp_len_valid)
       return 1;
-    if (engine_entry_batch < engine_data_batch)
-      return 1;
-    return engine_entry_batch == engine_data_batch &&
-           longint'(engine_data_received) >= longint'(lkp_len_offset) + longint'(lkp_len_length);
+    return engine_indices >= engine_owned + longint'(lkp_len_length);
   endfunction
 
   function automatic void lookup_drive(bit in_reset);
@@ -643,14 +644,22 @@ module ftu_tb;
     lookup_waiting = core_judged && lkp_valid && !lkp_ready;
     lookup_data_seen = lkp_data;
     lookup_count_seen = lkp_count;
-    lookup_last_seen = lkp_last;
     entry_transfer = core_judged && lkp_len_valid && lkp_len_ready;
     entry_waiting = core_judged && lkp_len_valid && !lkp_len_ready;
     entry_seen = {lkp_len_last, lkp_len_offset, lkp_len_length, lkp_len_feature};
-    if (lookup_transfer && $isunknown({lkp_data, lkp_count, lkp_last}))
+    if (lookup_transfer && $isunknown({lkp_data, lkp_count}))
       error("unknown value in a lkp_* beat");
     if (entry_transfer && $isunknown(entry_seen))
       error("unknown value in a lkp_len_* entry");
+
+    // latency runs to the first cycle in which a beat is presented
+    if (core_judged && lkp_valid === 1'b1 && !lookup_offered) begin
+      lookup_offered = 1;
+      lookup_offer = cycle + 1;
+    end
+    lookup_presented_seen = lookup_offer;
+    if (lookup_transfer || lkp_valid !== 1'b1)
+      lookup_offered = 0;
 
     // latency is judged only outside backpressure and what follows it
     stalled = lookup_waiting || entry_waiting;
@@ -1022,13 +1031,9 @@ module ftu_tb;
   bit capture_response_transfer = 0;
   bit capture_descriptor_transfer = 0;
   bit capture_entry_transfer = 0;
-  bit capture_beat_transfer = 0;
   logic [1:0] capture_response = '0;
   logic [54:0] capture_entry = '0;
-  logic [4:0] capture_beat = '0;
   int capture_entries = 0;
-  int capture_batches = 0;
-  int capture_batches_expected = 0;
 
   function automatic logic [529:0] random_pool();
     logic [529:0] value;
@@ -1094,13 +1099,9 @@ module ftu_tb;
       capture_entries++;
     end
 
-    // empty lists give only empty last beats
-    if (capture_beat_transfer) begin
-      if (capture_beat !== 5'b1_0000)
-        error($sformatf("capture: beat with lkp_last %b and lkp_count %0d from empty lists", capture_beat[4],
-                        capture_beat[3:0]));
-      capture_batches++;
-    end
+    // empty lists and batch ends give no beat
+    if (lkp_valid !== 1'b0)
+      error($sformatf("capture: lkp_valid %b with lkp_count %0d from empty lists", lkp_valid, lkp_count));
 
     capture_address_transfer = s_axi_awvalid && s_axi_awready && s_axi_wready;
     capture_response_transfer = s_axi_bvalid && s_axi_bready;
@@ -1108,8 +1109,6 @@ module ftu_tb;
     capture_descriptor_transfer = dma_len_valid && dma_len_ready;
     capture_entry_transfer = lkp_len_valid && lkp_len_ready;
     capture_entry = {lkp_len_last, lkp_len_offset, lkp_len_length, lkp_len_feature};
-    capture_beat_transfer = lkp_valid && lkp_ready;
-    capture_beat = {lkp_last, lkp_count};
   endfunction
 
   task automatic capture_frame();
@@ -1189,14 +1188,12 @@ module ftu_tb;
         addresses.push_back(row_address(tables[k], feature, row_groups[k], word));
         data.push_back(rows[k][32*word +: 32]);
       end
-    capture_batches_expected = 0;
     for (int k = 0; k < 6; k++) begin
       descriptor_t descriptor;
       descriptor.feature = random_below(64);
       descriptor.length = 0;
       descriptor.last = k % 3 == 2;
       empty_lists.push_back(descriptor);
-      capture_batches_expected += int'(descriptor.last);
     end
 
     // both halves of each row are told apart in every lane
@@ -1238,17 +1235,15 @@ module ftu_tb;
     capture_response_transfer = 0;
     capture_descriptor_transfer = 0;
     capture_entry_transfer = 0;
-    capture_beat_transfer = 0;
     capture_write_offered = 0;
     capture_write_frames = 0;
     capture_entries = 0;
-    capture_batches = 0;
     #1;
 
     // a few frames of the pass-through alone, then table writes and empty lists
     frames = 0;
     while (frames < 8 || capture_write_address.size() > 0 || capture_descriptors.size() > 0 ||
-           capture_entries < empty_lists.size() || capture_batches < capture_batches_expected) begin
+           capture_entries < empty_lists.size()) begin
       if (frames == 4) begin
         capture_write_address = addresses;
         capture_write_data = data;
@@ -1257,9 +1252,8 @@ module ftu_tb;
       capture_frame();
       frames++;
       if (frames > 2000 || scoreboard.errors >= scoreboard.error_limit) begin
-        error($sformatf("capture: %0d writes and %0d descriptors left, %0d entries and %0d batch ends after %0d frames",
-                        capture_write_address.size(), capture_descriptors.size(), capture_entries, capture_batches,
-                        frames));
+        error($sformatf("capture: %0d writes and %0d descriptors left, %0d entries after %0d frames",
+                        capture_write_address.size(), capture_descriptors.size(), capture_entries, frames));
         end_run();
       end
     end
@@ -1366,11 +1360,13 @@ module ftu_tb;
       element_lists.delete();
       lists_added = 0;
       descriptors_taken = 0;
+      descriptor_release.delete();
       batch_left = 0;
       entries_since_reset = 0;
       engine_clear();
     end
     refill();
+    descriptor_room_check();
 
     if (plan_armed && plan_core && !plan_core_started && cycle + 1 >= plan_edge) begin
       plan_core_started = 1;
@@ -1382,8 +1378,8 @@ module ftu_tb;
     end else
       rst_n = 1;
     core_in_reset = !rst_n;
-    length_drive(core_in_reset);
     dma_drive(core_in_reset);
+    length_drive(core_in_reset);
     lookup_drive(core_in_reset);
     dma_transfer = core_judged && dma_valid && dma_ready;
     length_transfer = core_judged && dma_len_valid && dma_len_ready;
@@ -1419,6 +1415,25 @@ module ftu_tb;
       end_run();
   endfunction
 
+  // The descriptor queue holds at most what was taken less the entries taken since, and the list queue at most
+  // the lists with elements among those, so dma_len_ready must be high while both bounds leave room.
+  longint descriptor_room_checks = 0;
+
+  function automatic void descriptor_room_check();
+    int held;
+    int unstarted;
+    if (core_inputs_dropped() || core_reset_high_since == NEVER || cycle < core_reset_high_since + 6)
+      return;
+    held = scoreboard.descriptor_list - scoreboard.length_list;
+    unstarted = scoreboard.lists_without_entry();
+    if (held >= DESCRIPTOR_QUEUE || unstarted >= LIST_QUEUE)
+      return;
+    descriptor_room_checks++;
+    if (dma_len_ready !== 1'b1)
+      error($sformatf("dma_len_ready is %b with at most %0d descriptors and %0d unstarted lists held", dma_len_ready,
+                      held, unstarted));
+  endfunction
+
   // a simulator that starts the clock from an unknown value sees a falling edge at time 0
   always @(negedge clk)
     if ($realtime > 0)
@@ -1427,13 +1442,18 @@ module ftu_tb;
   // run control
   function automatic void end_run();
     run_over = 1;
-    $display("cycles %0d, elements accepted %0d, beats %0d (%0d partial, %0d empty with lkp_last), entries %0d",
-             cycle, elements_accepted, beats_received, scoreboard.partial_beats, scoreboard.empty_last_beats,
-             entries_received);
+    $display("cycles %0d, elements accepted %0d, beats %0d (%0d partial), entries %0d (%0d first after a core reset)",
+             cycle, elements_accepted, beats_received, scoreboard.partial_beats, entries_received,
+             first_entries_checked);
     $display("table commits %0d, AXI writes %0d, reads %0d (%0d STATUS bits checked), core resets %0d, AXI resets %0d",
              scoreboard.commits_applied, writes_done, reads_done, status_bits_checked, core_resets, axi_resets);
+    $display("dma_len_ready checked high in %0d cycles with room in both descriptor queues", descriptor_room_checks);
     $display("latency outside backpressure %0d cycles over %0d elements, %0d cycles overall",
              scoreboard.latency_max, scoreboard.latency_checked, scoreboard.latency_max_all);
+    $display("latency from the element's transfer %0d cycles over %0d elements with their descriptors taken ahead",
+             scoreboard.element_latency_max, scoreboard.element_latency_checked);
+    if (scoreboard.latency_checked > 0)
+      $display("FIGURE latency_cycles %0d", scoreboard.latency_max);
     if (scoreboard.errors == 0)
       $display("BENCH PASS");
     else begin
@@ -1697,7 +1717,8 @@ module ftu_tb;
 
     $display("measuring window %0d cycles, %0d elements accepted", window_cycles, elements_accepted - accepted_start);
     $display("FIGURE sustained_pct %0.1f", sustained);
-    $display("FIGURE latency_cycles %0d", scoreboard.latency_max);
+    descriptors_first = 0;
+    latency_table(0, 9);
     if (sustained < 87.5)
       error($sformatf("sustained rate %0.1f%% is below the specification's 87.5%%", sustained));
     if (scoreboard.latency_max > longint'(LATENCY_LIMIT))
@@ -1796,15 +1817,50 @@ module ftu_tb;
     wait_cycles(800);
   endtask
 
+  // Beats that each hold a one-element and a seven-element list take two cycles a beat and make two entries
+  // every second cycle, which the length queue must pass on at one a cycle. Measured after the 1,000 cycles
+  // in which a queue read at half that rate would fill.
+  task automatic short_list_rate();
+    longint start;
+    longint window_start;
+    longint accepted_start;
+    real rate;
+    int pairs;
+    full_rate();
+    descriptors_first = 1;
+    overflow_pct = 0;
+    start = cycle;
+    window_start = 0;
+    accepted_start = 0;
+    pairs = 0;
+    while (cycle < start + 3200) begin
+      feed_list(traffic_features[random_below(8)], 1, 0);
+      feed_list(traffic_features[random_below(8)], 7, pairs % 5 == 4);
+      pairs++;
+      if (window_start == 0 && cycle >= start + 1200) begin
+        window_start = cycle;
+        accepted_start = elements_accepted;
+      end
+    end
+    rate = input_rate(elements_accepted - accepted_start, cycle - window_start);
+    quiet();
+    $display("beats of a one-element and a seven-element list: input rate %0.1f%% over %0d cycles", rate,
+             cycle - window_start);
+    if (rate < 45.0)
+      error($sformatf("input rate %0.1f%% on beats of a one-element and a seven-element list, specified 50%%", rate));
+    descriptors_first = 0;
+  endtask
+
   // batches of 4, 9 and 12 elements, and one-element and empty lists
   task automatic test_short_batches();
     int sizes[3] = '{4, 9, 12};
-    cycle_limit = 16000;
+    cycle_limit = 20000;
     axi_delay_max = 0;
     load_standard_features(65535);
+    traffic_features = '{0, 1, 2, 3, 8, 9, 10, 11};
+    short_list_rate();
     full_rate();
     overflow_pct = 5;
-    traffic_features = '{0, 1, 2, 3, 8, 9, 10, 11};
 
     for (int batch = 0; batch < 360; batch++) begin
       int remaining;
@@ -1840,7 +1896,76 @@ module ftu_tb;
     end
   endtask
 
-  // partial beats, truncated tails and the latency cases
+  // One case of the specification's latency table, from an idle unit. The caller adds its lists while the
+  // data stream is held, and its beats go once every descriptor has been taken.
+  task automatic latency_case(string name, int specified, bit exact);
+    longint start;
+    start = cycle;
+    while (descriptors.size() != 0 || length_busy) begin
+      if (cycle - start > 2000) begin
+        error($sformatf("latency case %s: descriptors not taken after 2000 cycles", name));
+        end_run();
+      end
+      @(posedge clk);
+    end
+    scoreboard.probe_max = 0;
+    scoreboard.probe_checked = 0;
+    data_hold = 0;
+    drain(400);
+    $display("latency case %s: %0d cycles over %0d elements (%s %0d)", name, scoreboard.probe_max,
+             scoreboard.probe_checked, exact ? "specified" : "at most", specified);
+    if (scoreboard.probe_checked == 0)
+      error($sformatf("latency case %s: no element was measured", name));
+    else if (exact ? scoreboard.probe_max != longint'(specified) : scoreboard.probe_max > longint'(specified))
+      error($sformatf("latency case %s: %0d cycles, the specification gives %s%0d", name, scoreboard.probe_max,
+                      exact ? "" : "at most ", specified));
+  endtask
+
+  // the latency table's cases with descriptors sent ahead, and the two beats that fill both queues
+  task automatic latency_table(int feature, int empty_feature);
+    quiet(10);
+    data_hold = 1;
+    add_list(feature, 8, 0);
+    latency_case("eight elements of one list", 24, 1);
+
+    data_hold = 1;
+    add_list(feature, 1, 0);
+    latency_case("one element", 27, 1);
+
+    data_hold = 1;
+    for (int k = 0; k < 8; k++)
+      add_list(feature, 1, 1);
+    latency_case("eight one-element batches", 27, 1);
+
+    data_hold = 1;
+    for (int k = 0; k < 8; k++) begin
+      add_list(feature, 1, 0);
+      add_list(empty_feature, 0, k == 7);
+    end
+    latency_case("eight one-element lists with empty lists between them", 27, 1);
+
+    data_hold = 1;
+    for (int k = 0; k < 3; k++) begin
+      add_list(feature, 1, 1);
+      add_list(empty_feature, 0, 1);
+    end
+    add_list(feature, 5, 1);
+    latency_case("three one-element batches with empty batches between them", 25, 1);
+
+    data_hold = 1;
+    add_list(feature, 4, 0);
+    add_list(feature, 4, 1);
+    latency_case("a list ending in slot 3 and one starting in slot 4", 24, 1);
+
+    data_hold = 1;
+    for (int k = 0; k < 16; k++) begin
+      add_list(feature, 1, 0);
+      add_list(empty_feature, 0, k == 15);
+    end
+    latency_case("two beats of eight one-element lists with empty lists between them", 27, 0);
+  endtask
+
+  // partial beats, truncated tails and the latency table
   task automatic test_latency();
     int bucket_feature = 0;
     int truncated_feature = 8;
@@ -1857,6 +1982,7 @@ module ftu_tb;
     full_rate();
     descriptors_first = 1;
     scoreboard.latency_limit = LATENCY_LIMIT;
+    latency_table(bucket_feature, log_feature);
 
     // partial beat after a batch end
     add_list(bucket_feature, 3, 1);
@@ -1873,7 +1999,7 @@ module ftu_tb;
     add_list(log_feature, 0, 1);
     quiet();
 
-    // a beat that needs nine issued cycles, with a full beat of one list right behind it
+    // batch ends and empty batches between short lists, with a full beat of one list right behind them
     add_list(bucket_feature, 1, 1);
     add_list(log_feature, 0, 1);
     add_list(bucket_feature, 2, 1);
@@ -1910,13 +2036,57 @@ module ftu_tb;
     end
     quiet();
     full_rate();
+  endtask
 
-    // a beat of eight one-element batches is outside the limit
-    scoreboard.close_window(scoreboard.open_window(cycle), cycle + 200);
-    for (int k = 0; k < 8; k++)
-      add_list(bucket_feature, 1, 1);
-    quiet(100);
-    $display("beat of eight one-element batches: %0d cycles", scoreboard.latency_max_excluded);
+  // Descriptors first offered 0 to 40 cycles after the beat that holds their list's first element. One
+  // element alone leaves 27 cycles after the later of the two, less the cycles by which the descriptor came
+  // later, and never fewer than 24.
+  task automatic test_late_descriptors();
+    int feature = 0;
+    int lag;
+    int specified;
+
+    cycle_limit = 30000;
+    axi_delay_max = 0;
+    load_standard_features(65535);
+    full_rate();
+    scoreboard.latency_limit = LATENCY_LIMIT;
+    descriptors_late = 1;
+    for (int delay = 0; delay <= 40; delay++) begin
+      descriptor_lag_min = delay;
+      descriptor_lag_max = delay;
+      scoreboard.probe_max = 0;
+      scoreboard.probe_checked = 0;
+      add_list(feature, 1, delay == 40);
+      drain(400);
+      lag = int'(scoreboard.last_lag());
+      specified = (lag < 3) ? 27 - lag : 24;
+      if (scoreboard.probe_checked != 1 || scoreboard.probe_max != longint'(specified))
+        error($sformatf("descriptor %0d cycles after its element: %0d cycles over %0d elements, the specification gives %0d",
+                        lag, scoreboard.probe_max, scoreboard.probe_checked, specified));
+    end
+    $display("late descriptors: one element with its descriptor 0 to 40 cycles later");
+
+    // beats of one-element lists and random lists, their descriptors 0 to 40 cycles late
+    descriptor_lag_min = 0;
+    descriptor_lag_max = 40;
+    for (int k = 0; k < 64; k++)
+      add_list(feature, 1, k % 8 == 7);
+    quiet();
+    length_min = 0;
+    length_max = 30;
+    empty_pct = 20;
+    batch_min = 1;
+    batch_max = 8;
+    start_traffic('{0, 1, 2, 3, 8, 9, 10, 11});
+    wait_cycles(3000);
+    drain();
+    $display("late descriptors: worst latency %0d cycles over %0d elements", scoreboard.latency_max,
+             scoreboard.latency_checked);
+
+    // everything at once, with the descriptors late
+    traffic_defaults();
+    random_mix();
   endtask
 
   // lookup engines that make one stream wait on the other
@@ -2384,9 +2554,29 @@ module ftu_tb;
 
   // each reset alone, both together, at the minimum length and longer
   task automatic test_resets();
+    int first_entries;
     cycle_limit = 16000;
     axi_delay_max = 2;
     load_standard_features(65535);
+
+    // A core reset after the first entries of a batch. Both streams then begin a new batch, whose first entry
+    // has offset 0.
+    lookup_ready_pct = 100;
+    entry_ready_pct = 100;
+    add_list(8, 4, 0);
+    add_list(9, 6, 0);
+    add_list(10, 30, 0);
+    while (entries_received == 0)
+      @(posedge clk);
+    first_entries = first_entries_checked;
+    core_reset();
+    add_list(11, 3, 0);
+    add_list(8, 2, 1);
+    quiet();
+    if (first_entries_checked != first_entries + 1)
+      error("no entry was checked after the core reset in the middle of a batch");
+    traffic_defaults();
+
     start_traffic('{0, 1, 2, 3, 8, 9, 10, 11});
     wait_cycles(300);
 
@@ -2533,7 +2723,6 @@ module ftu_tb;
     logic [515:0] beats[4096];
     logic [31:0] descriptor_words[1024];
     logic [31:0] indices[16384];
-    logic [31:0] batch_ends[1024];
     logic [54:0] entries[1024];
     int mismatches;
 
@@ -2549,10 +2738,8 @@ module ftu_tb;
     $readmemh("tests/cases/stream_beats.hex", beats);
     $readmemh("tests/cases/stream_descriptors.hex", descriptor_words);
     $readmemh("tests/cases/stream_indices.hex", indices);
-    $readmemh("tests/cases/stream_batch_ends.hex", batch_ends);
     $readmemh("tests/cases/stream_entries.hex", entries);
-    if (counts[0] == 0 || counts[1] == 0 || counts[0] > 4096 || counts[1] > 1024 || counts[2] > 16384 ||
-        counts[3] > 1024) begin
+    if (counts[0] == 0 || counts[1] == 0 || counts[0] > 4096 || counts[1] > 1024 || counts[2] > 16384) begin
       error("the reference model's cases in tests/cases are missing or too large");
       return;
     end
@@ -2592,8 +2779,6 @@ module ftu_tb;
 
     for (int k = 0; k < int'(counts[2]); k++)
       case_indices.push_back(indices[k]);
-    for (int k = 0; k < int'(counts[3]); k++)
-      case_batch_ends.push_back(batch_ends[k]);
     for (int k = 0; k < int'(counts[1]); k++) begin
       case_entries.push_back(entries[k]);
       add_list(int'(descriptor_words[k][21:16]), int'(descriptor_words[k][15:0]), descriptor_words[k][24], 0);
@@ -2612,20 +2797,17 @@ module ftu_tb;
     while (replay_beats.size() != 0)
       @(posedge clk);
     drain();
-    if (case_index_next != case_indices.size() || case_entry_next != case_entries.size() ||
-        case_batch_next != case_batch_ends.size())
-      error($sformatf("stream case: %0d of %0d indices, %0d of %0d entries, %0d of %0d batches", case_index_next,
-                      case_indices.size(), case_entry_next, case_entries.size(), case_batch_next,
-                      case_batch_ends.size()));
+    if (case_index_next != case_indices.size() || case_entry_next != case_entries.size())
+      error($sformatf("stream case: %0d of %0d indices, %0d of %0d entries", case_index_next, case_indices.size(),
+                      case_entry_next, case_entries.size()));
+    $display("stream case: %0d indices and %0d entries, %0d batches", case_index_next, case_entry_next, counts[3]);
     cases_mode = 0;
   endtask
 
   // a mix of everything
-  task automatic test_random();
+  task automatic random_mix();
     int features[$] = '{0, 1, 2, 3, 8, 9, 10, 11};
-    cycle_limit = 16000;
     axi_delay_max = 2;
-    load_standard_features(65535);
     start_traffic(features);
     for (int phase = 0; phase < 12; phase++) begin
       dma_gap_pct = random_below(40);
@@ -2667,7 +2849,7 @@ module ftu_tb;
     $assertoff;
     scoreboard = new();
     scoreboard.fill_latency = FILL_LATENCY;
-    test_name = "random";
+    test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -2737,7 +2919,7 @@ module ftu_tb;
       "resets": test_resets();
       "commit_resets": test_commit_resets();
       "cases": test_cases();
-      "random": test_random();
+      "late_descriptors": test_late_descriptors();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     drain();
