@@ -2,15 +2,19 @@ include tools/bench.mk
 
 LATENCY_DIR := $(BUILD)/checks/latency
 LATENCY_LIMIT := 28
+LATENCY_RUNS := latency workload late_descriptors
 LATENCY_SOURCES = $(ftu_top_RTL) $(wildcard macros/*.sv) \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ftu_top.json"))["bench"]["files"]))')
 
 .PHONY: latency
 
 # Latency from the DMA port to the lookup port without backpressure, from
-# the bench's latency and workload runs. The beat of eight one-element
-# batches is measured apart, since the bench leaves it out of its own check.
+# the bench runs that measure it. Every run goes ahead and the report reads
+# what each one printed, so that a failing run still shows its figures.
 latency:
-	@$(call run_bench,$(LATENCY_DIR)/latency.log,$(LATENCY_SOURCES),+test=latency)
-	@$(call run_bench,$(LATENCY_DIR)/workload.log,$(LATENCY_SOURCES),+test=workload)
-	@python3 scripts/latency_report.py $(LATENCY_LIMIT) $(LATENCY_DIR)/latency.log $(LATENCY_DIR)/workload.log
+	@status=0; \
+	for run in $(LATENCY_RUNS); do \
+	  ( $(call run_bench,$(LATENCY_DIR)/$$run.log,$(LATENCY_SOURCES),+test=$$run) ) || status=1; \
+	done; \
+	python3 scripts/latency_report.py $(LATENCY_LIMIT) $(addprefix $(LATENCY_DIR)/,$(addsuffix .log,$(LATENCY_RUNS))) || status=1; \
+	exit $$status
