@@ -8,9 +8,9 @@
     "rtl/ftu_clock_mux.sv",
     "rtl/ftu_credit_counter.sv",
     "rtl/ftu_cycle_counter.sv",
-    "rtl/ftu_descriptor_queue.sv",
     "rtl/ftu_distributor.sv",
     "rtl/ftu_entry_builder.sv",
+    "rtl/ftu_entry_sequencer.sv",
     "rtl/ftu_fp_key.sv",
     "rtl/ftu_fp_le.sv",
     "rtl/ftu_hash.sv",
@@ -28,6 +28,7 @@
     "rtl/ftu_slot.sv",
     "rtl/ftu_sram_256x128.sv",
     "rtl/ftu_sram_256x64.sv",
+    "rtl/ftu_shift_queue.sv",
     "rtl/ftu_sram_64x256.sv",
     "rtl/ftu_table_loader.sv",
     "rtl/ftu_top.sv",

@@ -17,19 +17,18 @@ module ftu_distributor
   input  logic        first_valid,
   input  logic [15:0] first_length,
   input  logic [5:0]  first_feature,
-  input  logic        first_last,
   input  logic        second_valid,
   input  logic [15:0] second_length,
   input  logic [5:0]  second_feature,
-  input  logic        second_last,
-  output logic [1:0]  descriptor_pop,
+  output logic [1:0]  list_pop,
 
   input  logic        issue_pause,
   input  logic        beat_credit_ok,
-  input  logic        entry_credit_ok,
   input  logic        commit_hold,
   output logic        commit_boundary,
-  output logic        lanes_empty,
+  input  logic        list_entered,
+  input  logic        lists_waiting,
+  output logic        drained,
 
   output logic        issue_valid,
   output logic [7:0]  issue_lanes,
@@ -42,20 +41,15 @@ module ftu_distributor
   output logic [5:0]  issue_feature_open,
   output logic [5:0]  issue_feature_first,
   output logic [5:0]  issue_feature_second,
-  output logic        issue_batch_end,
-  output logic [3:0]  issue_split,
   output logic [4:0]  issue_stamp,
   output logic [1:0]  issue_start,
-  output logic [15:0] issue_first_length,
-  output logic        issue_first_last,
-  output logic [15:0] issue_second_length,
-  output logic        issue_second_last,
-  output logic [1:0]  beat_take,
-  output logic [1:0]  entry_take
+  output logic [1:0]  beat_take
 );
 
   // Lanes are empty this many cycles after the last issue: decision and issue
-  // registers, feed stages and the lane itself, plus two spare cycles.
+  // registers, feed stages and the lane itself, plus two spare cycles. The
+  // count also restarts when the entry of a started list is made, which has
+  // passed the limits copy long before it ends.
   localparam int DRAIN_CYCLES = LANE_STAGES + 6;
   localparam int DRAIN_WIDTH = $clog2(DRAIN_CYCLES + 1);
 
@@ -67,6 +61,7 @@ module ftu_distributor
   logic [3:0] head_avail;
   logic [3:0] entry_slots [2];
   logic [4:0] entry_stamp [2];
+  logic [2:0] entry_wait [2];
   logic [1:0] entry_held;
   logic       head_valid;
   logic [3:0] dma_slots;
@@ -83,6 +78,18 @@ module ftu_distributor
     if (buffer_open) begin
       entry_slots[write_pointer] <= dma_slots;
       entry_stamp[write_pointer] <= stamp_now;
+    end
+  end
+
+  // Cycles since acceptance, stopping at 5. The stamp clamp is decided on
+  // this count, because the 5-bit stamps wrap and cannot show a long wait.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (buffer_open && write_pointer == 1'(k)) begin
+        entry_wait[k] <= 3'd1;
+      end else if (entry_wait[k] != 3'd5) begin
+        entry_wait[k] <= entry_wait[k] + 3'd1;
+      end
     end
   end
 
@@ -107,17 +114,15 @@ module ftu_distributor
   logic [15:0] open_remaining;
   logic [15:0] open_position;
   logic [5:0]  open_feature;
-  logic        open_last;
   logic        open_active;
 
   assign open_active = open_remaining != '0;
 
   // issue permission
   logic issue_pause_q;
-  logic idle_after_batch;
   logic enable;
 
-  assign enable = !idle_after_batch && !issue_pause_q && beat_credit_ok && entry_credit_ok;
+  assign enable = !issue_pause_q && beat_credit_ok;
 
   // Lists are fitted into the head beat by 4-bit sums of their lengths,
   // formed side by side, so no test waits for another. The end slot of each
@@ -154,25 +159,14 @@ module ftu_distributor
   assign done_first = !fits_first || sum_first == 5'(head_avail);
   assign done_second = !fits_second || sum_second == 6'(head_avail);
 
-  // list starts, at most two, and at most one batch end
-  logic batch_open;
-  logic first_ends_batch;
-  logic second_ends_batch;
+  // At most two list starts. The list queue holds only lists with elements,
+  // and a list starts only when at least one of them is issued with it.
   logic start_first;
   logic start_second;
 
-  assign batch_open = open_active && open_last && fits_open;
-  assign first_ends_batch = first_last && fits_first;
-  assign second_ends_batch = second_last && fits_second;
-
-  // A list with elements starts only when at least one of them is issued
-  // with it. An empty list starts wherever it is reached.
   assign start_first = enable && (!commit_hold || head_before_commit) && first_valid && fits_open
-                       && (first_length == '0 || !done_open)
-                       && !(batch_open && first_ends_batch);
-  assign start_second = start_first && second_valid && fits_first
-                        && (second_length == '0 || !done_first)
-                        && !((batch_open || first_ends_batch) && second_ends_batch);
+                       && !done_open;
+  assign start_second = start_first && second_valid && fits_first && !done_first;
 
   // slots issued
   logic [3:0] end_last;
@@ -197,24 +191,6 @@ module ftu_distributor
   end
 
   assign issue_cycle = enable && ((open_active && head_avail != 4'd0) || start_first);
-
-  // batch end
-  logic       batch_end;
-  logic [3:0] split;
-
-  assign batch_end = (enable && batch_open)
-                     || (start_first && first_ends_batch)
-                     || (start_second && second_ends_batch);
-
-  always_comb begin
-    if (batch_open) begin
-      split = end_open;
-    end else if (start_first && first_ends_batch) begin
-      split = end_first;
-    end else begin
-      split = end_second;
-    end
-  end
 
   // beat buffer pointers
   logic head_done;
@@ -252,29 +228,24 @@ module ftu_distributor
   end
 
   // A partial beat is flushed in the merge cycle in which its oldest element
-  // is 24 cycles past acceptance, and reaches lkp_* 3 or 4 cycles later. An
-  // element merged with a batch end waits one more cycle for that flush, so
-  // every element must merge within 23 cycles of acceptance. The straight
-  // path to the merge takes 21, which leaves 2 cycles of issue delay, and a
-  // beat issued over three cycles needs both for itself. A beat is therefore
-  // taken only when it can be issued in the cycle after acceptance: into an
-  // empty buffer, or behind a fresh head that the open list and the next two
-  // descriptors show to leave in one issued cycle without a batch end. The
-  // fresh head is counted as eight elements.
+  // is 24 cycles past its stamp, and reaches lkp_* 3 cycles later. The
+  // straight path to the merge takes 21, which leaves 3 cycles of issue
+  // delay, and a beat issued over four cycles needs all of them for itself.
+  // A beat is therefore taken only when it can be issued in the cycle after
+  // acceptance: into an empty buffer, or behind a fresh head that the open
+  // list and the next two lists show to leave in one issued cycle. The fresh
+  // head is counted as eight elements.
   logic [4:0]  covered_reach;
   logic [16:0] reach_first;
   logic [17:0] reach_second;
-  logic        open_batch_pending;
   logic        next_head_single;
 
   assign covered_reach = 5'(head_avail) + 5'd8;
   assign reach_first = 17'(open_remaining) + 17'(first_length);
   assign reach_second = 18'(reach_first) + 18'(second_length);
-  assign open_batch_pending = open_active && open_last;
   assign next_head_single = open_remaining > 16'(covered_reach)
-                            || (!open_batch_pending && first_valid && reach_first > 17'(covered_reach))
-                            || (!open_batch_pending && second_valid && !first_last
-                                && reach_second > 18'(covered_reach));
+                            || (first_valid && reach_first > 17'(covered_reach))
+                            || (second_valid && reach_second > 18'(covered_reach));
 
   // Only the pin's reset register clears dma_ready, because the group reset
   // leaves on the edge at which the first transfer can complete.
@@ -285,9 +256,8 @@ module ftu_distributor
       dma_ready <= !(commit_hold && commit_boundary)
                    && !issue_pause_q
                    && beat_credit_ok
-                   && entry_credit_ok
                    && (beat_count_next == 2'd0
-                       || (beat_count_next == 2'd1 && head_changes && !batch_end && next_head_single));
+                       || (beat_count_next == 2'd1 && head_changes && next_head_single));
     end
   end
 
@@ -333,31 +303,27 @@ module ftu_distributor
     if (start_second) begin
       open_position <= 16'(room_first);
       open_feature <= second_feature;
-      open_last <= second_last;
     end else if (start_first) begin
       open_position <= 16'(room_open);
       open_feature <= first_feature;
-      open_last <= first_last;
     end else if (enable) begin
       open_position <= position_step;
     end
   end
 
-  assign descriptor_pop = {start_second, start_first && !start_second};
+  assign list_pop = {start_second, start_first && !start_second};
   assign commit_boundary = !open_active && !head_before_commit;
 
-  // issue control and lane drain
+  // issue control, and the drain that a commit waits for
   logic [DRAIN_WIDTH-1:0] drain;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_pause_q <= 1'b0;
-      idle_after_batch <= 1'b0;
       drain <= '0;
     end else begin
       issue_pause_q <= issue_pause;
-      idle_after_batch <= batch_end;
-      if (issue_cycle) begin
+      if (issue_cycle || list_entered) begin
         drain <= DRAIN_WIDTH'(DRAIN_CYCLES);
       end else if (drain != '0) begin
         drain <= drain - 1'b1;
@@ -365,7 +331,7 @@ module ftu_distributor
     end
   end
 
-  assign lanes_empty = drain == '0;
+  assign drained = drain == '0 && !lists_waiting;
 
   // decision register
   logic [3:0] end_started;
@@ -377,16 +343,20 @@ module ftu_distributor
       issue_valid <= 1'b0;
       issue_lanes <= '0;
       issue_start <= 2'b00;
-      issue_batch_end <= 1'b0;
     end else begin
       issue_valid <= issue_cycle;
       for (int i = 0; i < 8; i++) begin
         issue_lanes[i] <= issue_cycle && 4'(i) >= head_base && 4'(i) < end_last;
       end
       issue_start <= {start_second, start_first};
-      issue_batch_end <= batch_end;
     end
   end
+
+  // The tag carries the beat's stamp, or the stamp counter less 4 for a beat
+  // that was accepted more than four cycles before this decision.
+  logic [4:0] stamp_clamped;
+
+  assign stamp_clamped = stamp_now - 5'd4;
 
   // Split like the list lengths: the upper bits and their increment come
   // from the register, the low bits give the borrow.
@@ -412,23 +382,21 @@ module ftu_distributor
     issue_feature_open <= open_feature;
     issue_feature_first <= first_feature;
     issue_feature_second <= second_feature;
-    issue_split <= split;
-    issue_stamp <= entry_stamp[read_pointer];
-    issue_first_length <= first_length;
-    issue_first_last <= first_last;
-    issue_second_length <= second_length;
-    issue_second_last <= second_last;
+    if (entry_wait[read_pointer] == 3'd5) begin
+      issue_stamp <= stamp_clamped;
+    end else begin
+      issue_stamp <= entry_stamp[read_pointer];
+    end
   end
 
-  assign beat_take = issue_valid ? (issue_batch_end ? 2'd2 : 2'd1) : 2'd0;
-  assign entry_take = 2'(issue_start[0]) + 2'(issue_start[1]);
+  assign beat_take = 2'(issue_valid);
 
   // no buffer overflow, lists end inside the head beat, an accepted beat is
   // the head one cycle later unless issue was held
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(buffer_write && beat_count == 2'd2));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) head_base + head_avail == head_count);
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                   buffer_write && !commit_hold && !issue_pause_q && beat_credit_ok && entry_credit_ok
+                   buffer_write && !commit_hold && !issue_pause_q && beat_credit_ok
                    |=> beat_count == 2'd1);
 
 endmodule

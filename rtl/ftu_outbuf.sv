@@ -9,12 +9,9 @@ module ftu_outbuf #(
   input  logic         beat_valid,
   input  logic [255:0] beat_data,
   input  logic [3:0]   beat_count,
-  input  logic         beat_last,
-  output logic         beat_ready,
 
   output logic [511:0] lkp_data,
   output logic [3:0]   lkp_count,
-  output logic         lkp_last,
   output logic         lkp_valid,
   input  logic         lkp_ready,
 
@@ -22,14 +19,14 @@ module ftu_outbuf #(
   output logic         issue_pause
 );
 
-  localparam int WORD_BITS = 261;
+  localparam int WORD_BITS = 260;
   localparam int DEPTH = 256;
   localparam int PACKER_STAGES = 3;
 
   // REFILL_CYCLES runs from issue_pause falling to the first new beat in the
   // input register. Beats issued before a pause can arrive for a few cycles
-  // longer than that, because the second beat of a batch end and a partial
-  // beat flushed by age leave the packer after their elements.
+  // longer than that, because a partial beat flushed by age leaves the packer
+  // up to three cycles after its last elements merge.
   localparam int REFILL_CYCLES = PAUSE_DELAY + ISSUE_TO_PACKER + PACKER_STAGES + 1;
   localparam int SETTLE_CYCLES = REFILL_CYCLES + 4;
   localparam int WAIT_BITS = $clog2(SETTLE_CYCLES + 1);
@@ -37,13 +34,11 @@ module ftu_outbuf #(
   // buffer state
   logic [8:0]           sram_count;
   logic                 sram_empty;
-  logic                 sram_full;
   logic [7:0]           write_pointer;
   logic [7:0]           read_pointer;
   logic [7:0]           write_pointer_step;
   logic [7:0]           read_pointer_step;
   logic                 last_held;
-  logic                 last_free;
   logic                 read_pending;
   logic                 head_two;
   logic                 head_full;
@@ -52,41 +47,33 @@ module ftu_outbuf #(
   logic                 read_go;
   logic                 sram_busy_next;
 
-  // input register
+  // Input register. Beat credits keep a place in the SRAMs for every beat
+  // that arrives, so the packer is never held.
   logic                 in_valid;
   logic [255:0]         in_data;
   logic [3:0]           in_count;
-  logic                 in_last;
-  logic                 blocked;
-
-  assign blocked = in_valid && sram_full;
-  assign beat_ready = !blocked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
-    end else if (!blocked) begin
+    end else begin
       in_valid <= beat_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!blocked) begin
-      in_data <= beat_data;
-      in_count <= beat_count;
-      in_last <= beat_last;
-    end
+    in_data <= beat_data;
+    in_count <= beat_count;
   end
 
   assign last_held = sram_count == 9'd1;
-  assign last_free = sram_count == 9'(DEPTH - 1);
   assign write_pointer_step = write_pointer + 8'd1;
   assign read_pointer_step = read_pointer + 8'd1;
 
   // Beats enter the flops only while nothing older is in the SRAM or on its
   // read port, so order is kept. A write always wins the single SRAM port.
   assign bypass = in_valid && sram_empty && !read_pending && !head_full;
-  assign write_go = in_valid && !sram_full && (!sram_empty || read_pending || head_full);
+  assign write_go = in_valid && (!sram_empty || read_pending || head_full);
   assign read_go = !write_go && !sram_empty && !head_full && !(read_pending && head_two);
   assign sram_busy_next = write_go || !(sram_empty || (last_held && read_go));
 
@@ -94,7 +81,6 @@ module ftu_outbuf #(
     if (rst) begin
       sram_count <= '0;
       sram_empty <= 1'b1;
-      sram_full <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
       read_pending <= 1'b0;
@@ -103,13 +89,11 @@ module ftu_outbuf #(
       if (write_go) begin
         sram_count <= sram_count + 9'd1;
         sram_empty <= 1'b0;
-        sram_full <= last_free;
         write_pointer <= write_pointer_step;
       end
       if (read_go) begin
         sram_count <= sram_count - 9'd1;
         sram_empty <= last_held;
-        sram_full <= 1'b0;
         read_pointer <= read_pointer_step;
       end
     end
@@ -122,8 +106,8 @@ module ftu_outbuf #(
 
   assign sram_address = write_go ? write_pointer : read_pointer;
 
-  // count and last ride in the spare upper half of slot 0
-  assign sram_write_data[0] = {32'b0, in_data[63:32], 27'b0, in_last, in_count, in_data[31:0]};
+  // the count rides in the spare upper half of slot 0
+  assign sram_write_data[0] = {32'b0, in_data[63:32], 28'b0, in_count, in_data[31:0]};
   assign sram_write_data[1] = {32'b0, in_data[127:96], 32'b0, in_data[95:64]};
   assign sram_write_data[2] = {32'b0, in_data[191:160], 32'b0, in_data[159:128]};
   assign sram_write_data[3] = {32'b0, in_data[255:224], 32'b0, in_data[223:192]};
@@ -145,8 +129,8 @@ module ftu_outbuf #(
   logic [WORD_BITS-1:0] sram_word;
   logic [WORD_BITS-1:0] head_word;
 
-  assign in_word = {in_last, in_count, in_data};
-  assign sram_word = {sram_read_data[0][36:32],
+  assign in_word = {in_count, in_data};
+  assign sram_word = {sram_read_data[0][35:32],
                       sram_read_data[3][95:64], sram_read_data[3][31:0],
                       sram_read_data[2][95:64], sram_read_data[2][31:0],
                       sram_read_data[1][95:64], sram_read_data[1][31:0],
@@ -171,7 +155,6 @@ module ftu_outbuf #(
     assign lkp_data[64*slot+32 +: 32] = 32'b0;
   end
   assign lkp_count = head_word[259:256];
-  assign lkp_last = head_word[260];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -255,7 +238,7 @@ module ftu_outbuf #(
   end
 
   sram_overflow: assert property (@(posedge clk) disable iff (rst) sram_count <= 9'(DEPTH));
-  beat_lost: assert property (@(posedge clk) disable iff (rst) !in_valid || bypass || write_go || blocked);
+  beat_lost: assert property (@(posedge clk) disable iff (rst) !in_valid || bypass || write_go);
   read_empty: assert property (@(posedge clk) disable iff (rst) !(read_go && sram_empty));
 
 endmodule

@@ -14,7 +14,7 @@ module ftu_table_loader
 
   output logic         commit_hold,
   input  logic         commit_boundary,
-  input  logic         lanes_empty,
+  input  logic         drained,
 
   output logic         tbl_write,
   output logic [1:0]   tbl_table,
@@ -42,7 +42,7 @@ module ftu_table_loader
   logic   settle_count;
   logic   capture;
 
-  assign capture = state == DRAIN && commit_request && commit_boundary && lanes_empty;
+  assign capture = state == DRAIN && commit_request && commit_boundary && drained;
 
   // A request withdrawn by an AXI reset before it is taken is dropped. Once taken
   // the row is held here, so the write completes whatever the AXI side does.

@@ -18,7 +18,6 @@ module ftu_top
 
   output logic [511:0]               lkp_data,
   output logic [3:0]                 lkp_count,
-  output logic                       lkp_last,
   output logic                       lkp_valid,
   input  logic                       lkp_ready,
 
@@ -65,6 +64,8 @@ module ftu_top
   localparam int ISSUE_TO_PACKER = 2 + FEED_STAGES + LANE_STAGES + RETURN_STAGES;
   localparam int BEAT_CREDITS = 256;
   localparam int ENTRY_CREDITS = 512;
+  localparam int DESCRIPTOR_DEPTH = 32;
+  localparam int LIST_DEPTH = 16;
 
   // clocks
   logic [3:0] shift_clk;
@@ -140,7 +141,8 @@ module ftu_top
     .data_out (axi_reset)
   );
 
-  // cycle counts for the acceptance stamp, both leave reset on the same edge
+  // Cycle counts for the acceptance stamp. Both are cleared by a group reset
+  // register, so they leave reset on the same edge and always agree.
   logic [4:0] stamp_now;
   logic [4:0] packer_now;
 
@@ -156,35 +158,99 @@ module ftu_top
     .count (packer_now)
   );
 
-  // descriptor queue
-  logic        first_valid;
-  logic [15:0] first_length;
-  logic [5:0]  first_feature;
-  logic        first_last;
-  logic        second_valid;
-  logic [15:0] second_length;
-  logic [5:0]  second_feature;
-  logic        second_last;
-  logic [1:0]  descriptor_pop;
+  counters_agree: assert property (@(posedge clk) disable iff (reset_core[0] !== 1'b0 || reset_core[2] !== 1'b0
+                                                             || test_mode !== 1'b0)
+                                   stamp_now == packer_now);
 
-  ftu_descriptor_queue u_descriptor_queue (
-    .clk             (group_clk[0]),
-    .rst             (reset_core[0]),
-    .ready_block     (reset_pin),
-    .dma_len_valid   (dma_len_valid),
-    .dma_len_length  (dma_len_length),
-    .dma_len_feature (dma_len_feature),
-    .dma_len_last    (dma_len_last),
-    .dma_len_ready   (dma_len_ready),
-    .pop             (descriptor_pop),
-    .first_valid     (first_valid),
-    .first_length    (first_length),
-    .first_feature   (first_feature),
-    .first_last      (first_last),
-    .second_valid    (second_valid),
-    .second_length   (second_length),
-    .second_feature  (second_feature),
-    .second_last     (second_last)
+  // Descriptor queue, {last, feature, length}, until the entry is made, and
+  // list queue, {feature, length}, until the list starts.
+  localparam int DESCRIPTOR_COUNT_WIDTH = $clog2(DESCRIPTOR_DEPTH + 1);
+  localparam int LIST_COUNT_WIDTH = $clog2(LIST_DEPTH + 1);
+
+  logic                              descriptor_push;
+  logic [1:0]                        descriptor_pop;
+  logic [DESCRIPTOR_COUNT_WIDTH-1:0] descriptor_count_next;
+  logic                              descriptor_first_valid;
+  logic [22:0]                       descriptor_first;
+  logic                              descriptor_second_valid;
+  logic [22:0]                       descriptor_second;
+  logic                              list_push;
+  logic [1:0]                        list_pop;
+  logic [LIST_COUNT_WIDTH-1:0]       list_count_next;
+  logic                              first_valid;
+  logic [21:0]                       first_list;
+  logic                              second_valid;
+  logic [21:0]                       second_list;
+
+  ftu_shift_queue #(
+    .WIDTH (23),
+    .DEPTH (DESCRIPTOR_DEPTH)
+  ) u_descriptor_queue (
+    .clk          (group_clk[0]),
+    .rst          (reset_core[0]),
+    .push         (descriptor_push),
+    .push_data    ({dma_len_last, dma_len_feature, dma_len_length}),
+    .pop          (descriptor_pop),
+    .count_next   (descriptor_count_next),
+    .first_valid  (descriptor_first_valid),
+    .first_data   (descriptor_first),
+    .second_valid (descriptor_second_valid),
+    .second_data  (descriptor_second)
+  );
+
+  ftu_shift_queue #(
+    .WIDTH (22),
+    .DEPTH (LIST_DEPTH)
+  ) u_list_queue (
+    .clk          (group_clk[0]),
+    .rst          (reset_core[0]),
+    .push         (list_push),
+    .push_data    ({dma_len_feature, dma_len_length}),
+    .pop          (list_pop),
+    .count_next   (list_count_next),
+    .first_valid  (first_valid),
+    .first_data   (first_list),
+    .second_valid (second_valid),
+    .second_data  (second_list)
+  );
+
+  // entry sequencer
+  logic [1:0]  issue_start;
+  logic        entry_credit_ok;
+  logic [1:0]  entry_take;
+  logic        list_entered;
+  logic        lists_waiting;
+  logic [1:0]  sequenced_valid;
+  logic [22:0] sequenced_first;
+  logic [22:0] sequenced_second;
+
+  ftu_entry_sequencer #(
+    .DESCRIPTOR_DEPTH (DESCRIPTOR_DEPTH),
+    .LIST_DEPTH       (LIST_DEPTH)
+  ) u_entry_sequencer (
+    .clk                   (group_clk[0]),
+    .rst                   (reset_core[0]),
+    .ready_block           (reset_pin),
+    .dma_len_valid         (dma_len_valid),
+    .dma_len_length        (dma_len_length),
+    .dma_len_ready         (dma_len_ready),
+    .descriptor_push       (descriptor_push),
+    .list_push             (list_push),
+    .descriptor_count_next (descriptor_count_next),
+    .list_count_next       (list_count_next),
+    .first_valid           (descriptor_first_valid),
+    .first_descriptor      (descriptor_first),
+    .second_valid          (descriptor_second_valid),
+    .second_descriptor     (descriptor_second),
+    .descriptor_pop        (descriptor_pop),
+    .list_start            (issue_start),
+    .entry_credit_ok       (entry_credit_ok),
+    .entry_take            (entry_take),
+    .list_entered          (list_entered),
+    .lists_waiting         (lists_waiting),
+    .entry_valid           (sequenced_valid),
+    .entry_first           (sequenced_first),
+    .entry_second          (sequenced_second)
   );
 
   // distributor control
@@ -193,10 +259,9 @@ module ftu_top
   logic        read_pointer;
   logic        issue_pause;
   logic        beat_credit_ok;
-  logic        entry_credit_ok;
   logic        commit_hold;
   logic        commit_boundary;
-  logic        lanes_empty;
+  logic        drained;
   logic        issue_valid;
   logic [7:0]  issue_lanes;
   logic [7:0]  issue_in_open;
@@ -208,16 +273,8 @@ module ftu_top
   logic [5:0]  issue_feature_open;
   logic [5:0]  issue_feature_first;
   logic [5:0]  issue_feature_second;
-  logic        issue_batch_end;
-  logic [3:0]  issue_split;
   logic [4:0]  issue_stamp;
-  logic [1:0]  issue_start;
-  logic [15:0] issue_first_length;
-  logic        issue_first_last;
-  logic [15:0] issue_second_length;
-  logic        issue_second_last;
   logic [1:0]  beat_take;
-  logic [1:0]  entry_take;
 
   // Latency of an element that fills a beat, counted in edges from its dma_*
   // transfer to its lkp_* transfer: input buffer 1, decision register 1,
@@ -235,20 +292,19 @@ module ftu_top
     .write_pointer            (write_pointer),
     .read_pointer             (read_pointer),
     .first_valid              (first_valid),
-    .first_length             (first_length),
-    .first_feature            (first_feature),
-    .first_last               (first_last),
+    .first_length             (first_list[15:0]),
+    .first_feature            (first_list[21:16]),
     .second_valid             (second_valid),
-    .second_length            (second_length),
-    .second_feature           (second_feature),
-    .second_last              (second_last),
-    .descriptor_pop           (descriptor_pop),
+    .second_length            (second_list[15:0]),
+    .second_feature           (second_list[21:16]),
+    .list_pop                 (list_pop),
     .issue_pause              (issue_pause),
     .beat_credit_ok           (beat_credit_ok),
-    .entry_credit_ok          (entry_credit_ok),
     .commit_hold              (commit_hold),
     .commit_boundary          (commit_boundary),
-    .lanes_empty              (lanes_empty),
+    .list_entered             (list_entered),
+    .lists_waiting            (lists_waiting),
+    .drained                  (drained),
     .issue_valid              (issue_valid),
     .issue_lanes              (issue_lanes),
     .issue_in_open            (issue_in_open),
@@ -260,31 +316,24 @@ module ftu_top
     .issue_feature_open       (issue_feature_open),
     .issue_feature_first      (issue_feature_first),
     .issue_feature_second     (issue_feature_second),
-    .issue_batch_end          (issue_batch_end),
-    .issue_split              (issue_split),
     .issue_stamp              (issue_stamp),
     .issue_start              (issue_start),
-    .issue_first_length       (issue_first_length),
-    .issue_first_last         (issue_first_last),
-    .issue_second_length      (issue_second_length),
-    .issue_second_last        (issue_second_last),
-    .beat_take                (beat_take),
-    .entry_take               (entry_take)
+    .beat_take                (beat_take)
   );
 
   // credits
   logic       beat_sent;
-  logic [1:0] spare_credits;
+  logic       spare_credit;
   logic       entry_sent;
 
   ftu_credit_counter #(
     .CREDITS      (BEAT_CREDITS),
-    .RETURN_WIDTH (3)
+    .RETURN_WIDTH (2)
   ) u_beat_credits (
     .clk  (group_clk[0]),
     .rst  (reset_core[0]),
     .take (beat_take),
-    .give (3'(beat_sent) + 3'(spare_credits)),
+    .give (2'(beat_sent) + 2'(spare_credit)),
     .ok   (beat_credit_ok)
   );
 
@@ -636,25 +685,23 @@ module ftu_top
     assign result_index[32*L*k +: 32*L] = return_payload[k][0 +: 32*L];
   end
 
-  // Each issued cycle's tag leaves the decision register with the list
-  // starts and takes as many stages as the issue register, feed, lane and
-  // return together, so it meets that cycle's results at the packer.
+  // Each issued cycle's tag leaves the decision register and takes as many
+  // stages as the issue register, feed, lane and return together, so it
+  // meets that cycle's results at the packer.
   logic       tag_valid;
-  logic       tag_batch_end;
-  logic [3:0] tag_split;
   logic [4:0] tag_stamp;
 
   ftu_transport #(
     .VALID_WIDTH (1),
-    .DATA_WIDTH  (10),
+    .DATA_WIDTH  (5),
     .STAGES      (TAG_STAGES)
   ) u_tag_delay (
     .clk       (group_clk[2]),
     .rst       (reset_core[2]),
     .valid_in  (issue_valid),
-    .data_in   ({issue_batch_end, issue_split, issue_stamp}),
+    .data_in   (issue_stamp),
     .valid_out (tag_valid),
-    .data_out  ({tag_batch_end, tag_split, tag_stamp})
+    .data_out  (tag_stamp)
   );
 
   // South band. It takes the pin's reset register directly, so lkp_valid and
@@ -662,26 +709,20 @@ module ftu_top
   logic         beat_valid;
   logic [255:0] beat_data;
   logic [3:0]   beat_count;
-  logic         beat_last;
-  logic         beat_ready;
 
   ftu_packer u_packer (
-    .clk           (group_clk[2]),
-    .rst           (reset_pin),
-    .now           (packer_now),
-    .res_valid     (result_valid),
-    .res_keep      (result_keep),
-    .res_index     (result_index),
-    .tag_valid     (tag_valid),
-    .tag_batch_end (tag_batch_end),
-    .tag_split     (tag_split),
-    .tag_stamp     (tag_stamp),
-    .beat_valid    (beat_valid),
-    .beat_data     (beat_data),
-    .beat_count    (beat_count),
-    .beat_last     (beat_last),
-    .beat_ready    (beat_ready),
-    .spare_credits (spare_credits)
+    .clk          (group_clk[2]),
+    .rst          (reset_pin),
+    .now          (packer_now),
+    .res_valid    (result_valid),
+    .res_keep     (result_keep),
+    .res_index    (result_index),
+    .tag_valid    (tag_valid),
+    .tag_stamp    (tag_stamp),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .beat_count   (beat_count),
+    .spare_credit (spare_credit)
   );
 
   // A decision in cycle c reaches the packer in cycle c + ISSUE_TO_PACKER.
@@ -696,11 +737,8 @@ module ftu_top
     .beat_valid  (beat_valid),
     .beat_data   (beat_data),
     .beat_count  (beat_count),
-    .beat_last   (beat_last),
-    .beat_ready  (beat_ready),
     .lkp_data    (lkp_data),
     .lkp_count   (lkp_count),
-    .lkp_last    (lkp_last),
     .lkp_valid   (lkp_valid),
     .lkp_ready   (lkp_ready),
     .beat_sent   (beat_sent),
@@ -718,13 +756,13 @@ module ftu_top
   ftu_entry_builder u_entry_builder (
     .clk               (group_clk[3]),
     .rst               (reset_core[3]),
-    .start             (issue_start),
-    .first_feature     (issue_feature_first),
-    .first_length      (issue_first_length),
-    .first_last        (issue_first_last),
-    .second_feature    (issue_feature_second),
-    .second_length     (issue_second_length),
-    .second_last       (issue_second_last),
+    .start             (sequenced_valid),
+    .first_feature     (sequenced_first[21:16]),
+    .first_length      (sequenced_first[15:0]),
+    .first_last        (sequenced_first[22]),
+    .second_feature    (sequenced_second[21:16]),
+    .second_length     (sequenced_second[15:0]),
+    .second_last       (sequenced_second[22]),
     .limits_write      (limits_write),
     .limits_feature    (limits_feature),
     .limits_max_length (limits_max_length),
@@ -799,7 +837,7 @@ module ftu_top
     .commit_busy       (commit_busy),
     .commit_hold       (commit_hold),
     .commit_boundary   (commit_boundary),
-    .lanes_empty       (lanes_empty),
+    .drained           (drained),
     .tbl_write         (tbl_write),
     .tbl_table         (tbl_table),
     .tbl_feature       (tbl_feature),

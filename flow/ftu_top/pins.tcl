@@ -67,7 +67,7 @@ place_row [concat [bus_bits scan_in 0 $chains] [bus_bits scan_out 0 $chains]] $d
 
 # on the south edge, the lookup stream under the output buffer in the
 # south-east and the lengths and offsets under the length queue
-place_row [concat [ports_like lkp_data*] [ports_like lkp_count*] lkp_last lkp_valid lkp_ready] 0 \
+place_row [concat [ports_like lkp_data*] [ports_like lkp_count*] lkp_valid lkp_ready] 0 \
   [expr {0.75 * $die_width}]
 place_row [ports_like lkp_len_*] 0 [expr {0.25 * $die_width}]
 
