@@ -10,6 +10,7 @@
     "rtl/ftu_cycle_counter.sv",
     "rtl/ftu_distributor.sv",
     "rtl/ftu_entry_builder.sv",
+    "rtl/ftu_entry_head.sv",
     "rtl/ftu_entry_sequencer.sv",
     "rtl/ftu_fp_key.sv",
     "rtl/ftu_fp_le.sv",

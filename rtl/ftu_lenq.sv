@@ -41,66 +41,75 @@ module ftu_lenq (
   logic [9:0]            write_sequence;
   logic [9:0]            read_sequence;
   logic [9:0]            stored;
-  logic                  filled;
   logic [7:0]            second_address;
   logic [1:0]            bank_write;
   logic [7:0]            bank_address [2];
   logic [63:0]           bank_write_data [2];
   logic [63:0]           bank_read_data [2];
-  logic                  read_bank;
-  logic                  read_go;
-  logic                  read_pending;
-  logic                  read_pending_bank;
-  logic                  head_two;
-  logic                  head_full;
   logic [1:0]            written;
 
   assign second_address = write_sequence[8:1] + {7'b0, write_sequence[0]};
-  assign read_bank = read_sequence[0];
   assign written = {1'b0, in_valid[0]} + {1'b0, in_valid[1]};
-  assign stored = write_sequence - read_sequence;
-  assign filled = write_sequence != read_sequence;
+
+  // The next entry and the one after it sit in different banks. Each is read
+  // when its bank is not written, in order, and only into free head places.
+  logic                  first_bank;
+  logic [7:0]            second_read_address;
+  logic [2:0]            held;
+  logic [2:0]            head_room;
+  logic                  read_first;
+  logic                  read_second;
+  logic [1:0]            bank_read;
+  logic [1:0]            read_pending;
+  logic                  read_pending_bank;
+
+  assign first_bank = read_sequence[0];
+  assign second_read_address = read_sequence[8:1] + {7'b0, read_sequence[0]};
+  assign head_room = 3'd4 - held - 3'(read_pending[0]) - 3'(read_pending[1]);
+  assign read_first = stored != '0 && !bank_write[first_bank] && head_room != 3'd0;
+  assign read_second = read_first && stored != 10'd1 && !bank_write[!first_bank] && head_room > 3'd1;
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
+      bank_read[bank] = first_bank == 1'(bank) ? read_first : read_second;
       if (write_sequence[0] == 1'(bank)) begin
         bank_write[bank] = in_valid[0];
         bank_write_data[bank] = {9'b0, in_entry[0]};
-        bank_address[bank] = bank_write[bank] ? write_sequence[8:1] : read_sequence[8:1];
       end else begin
         bank_write[bank] = in_valid[1];
         bank_write_data[bank] = {9'b0, in_entry[1]};
-        bank_address[bank] = bank_write[bank] ? second_address : read_sequence[8:1];
+      end
+      if (bank_write[bank]) begin
+        bank_address[bank] = write_sequence[0] == 1'(bank) ? write_sequence[8:1] : second_address;
+      end else begin
+        bank_address[bank] = first_bank == 1'(bank) ? read_sequence[8:1] : second_read_address;
       end
     end
   end
-
-  // writes first, reads from a bank not written this cycle
-  assign read_go = filled && !bank_write[read_bank] && !head_full && !(read_pending && head_two);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_sequence <= '0;
       read_sequence <= '0;
-      read_pending <= 1'b0;
+      stored <= '0;
+      read_pending <= '0;
     end else begin
       write_sequence <= write_sequence + {8'b0, written};
-      read_pending <= read_go;
-      if (read_go) begin
-        read_sequence <= read_sequence + 10'd1;
-      end
+      read_sequence <= read_sequence + 10'(read_first) + 10'(read_second);
+      stored <= stored + 10'(written) - 10'(read_first) - 10'(read_second);
+      read_pending <= {read_second, read_first};
     end
   end
 
   always_ff @(posedge clk) begin
-    read_pending_bank <= read_bank;
+    read_pending_bank <= first_bank;
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     ftu_sram_256x64 u_sram (
       .clk       (clk),
       .test_mode (test_mode),
-      .ce        (bank_write[bank] || (read_go && read_bank == 1'(bank))),
+      .ce        (bank_write[bank] || bank_read[bank]),
       .we        (bank_write[bank]),
       .addr      (bank_address[bank]),
       .wdata     (bank_write_data[bank]),
@@ -110,22 +119,23 @@ module ftu_lenq (
 
   // output entries
   logic [ENTRY_BITS-1:0] head_entry;
-  logic [ENTRY_BITS-1:0] read_entry;
+  logic [ENTRY_BITS-1:0] read_entry [2];
 
-  assign read_entry = read_pending_bank ? bank_read_data[1][ENTRY_BITS-1:0] : bank_read_data[0][ENTRY_BITS-1:0];
+  assign read_entry[0] = bank_read_data[read_pending_bank][ENTRY_BITS-1:0];
+  assign read_entry[1] = bank_read_data[!read_pending_bank][ENTRY_BITS-1:0];
 
-  ftu_head_fifo #(
+  ftu_entry_head #(
     .WIDTH (ENTRY_BITS)
   ) u_head (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (read_pending),
-    .push_data (read_entry),
-    .out_valid (lkp_len_valid),
-    .out_data  (head_entry),
-    .out_ready (lkp_len_ready),
-    .two_held  (head_two),
-    .full      (head_full)
+    .clk         (clk),
+    .rst         (rst),
+    .push        (read_pending),
+    .push_first  (read_entry[0]),
+    .push_second (read_entry[1]),
+    .out_valid   (lkp_len_valid),
+    .out_data    (head_entry),
+    .out_ready   (lkp_len_ready),
+    .held        (held)
   );
 
   assign lkp_len_feature = head_entry[5:0];
