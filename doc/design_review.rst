@@ -239,7 +239,11 @@ planned do not exist yet.
        them. Empty lists go only to the entry sequencer. An issued cycle's
        stamp is at most four cycles older than its decision, and latency
        counts from the later of the element's transfer and its descriptor's
-       first offer (E1). Worst case 27 cycles by count.
+       first offer (E1). Worst case 27 cycles by count. The RTL follows with
+       a 32-entry descriptor queue and a 16-entry list queue, an entry
+       sequencer, a wait count for the stamp clamp in each buffered beat, a
+       packer without the batch split, second beat and two-beat tail, and a
+       length queue that reads two entries a cycle into a four-entry head.
      - planned: ``+test=latency`` extended with the beat of eight one-element
        batches (one beat of count 8 at 27 cycles), three one-element batches
        with empty batches between them, and eight one-element lists with

@@ -1019,21 +1019,33 @@ figure that involves an SRAM is therefore an estimate.
 RTL Freeze
 ==========
 
-The RTL is frozen. A later change needs a reason from a report, a review or a
-failing test, and takes both levels through the flow and the whole sign-off
-again. The last change before the freeze narrowed the slice's ``out_index`` to
-32 bits a lane, because sign-off's structure check found the upper 32 bits of
-each lane's 64-bit field tied low (64 constant outputs). The top zero-extends
-the index into its 64-bit lookup slot as before.
+RTL freeze is declared again with the batch-end change below. A later change
+needs a reason from a report, a review or a failing test, and takes both
+levels through the flow and the whole sign-off again. The last change before
+the first freeze narrowed the slice's ``out_index`` to 32 bits a lane, because
+sign-off's structure check found the upper 32 bits of each lane's 64-bit field
+tied low (64 constant outputs). The top zero-extends the index into its 64-bit
+lookup slot as before.
 
 The rules for batch ends and empty lists in sections Distributor, Length
-Entries, Credits, Packer and Latency, and the lookup streams without
-``lkp_last``, were changed after the freeze. The reason is the latency limit,
-which the latency check (``make latency``) found exceeded at 38 cycles by a beat
-of eight one-element batches, because each batch end took an issued cycle, an
-empty cycle after it and a beat of its own. The RTL, the reference model and
-the testbench do not follow the changed rules yet, and the cell, flop and chain
-figures in this document are those of the frozen RTL.
+Entries, Credits, Packer, Length and Offset Queue and Latency, and the lookup
+streams without ``lkp_last``, were changed after the first freeze. The reason
+is the latency limit, which the latency check (``make latency``) found
+exceeded at 38 cycles by a beat of eight one-element batches, because each
+batch end took an issued cycle, an empty cycle after it and a beat of its own.
+The RTL follows the changed rules. The reference model and the testbench do
+not follow them yet.
+
+The cell, flop and chain figures in this document are those of the first
+freeze, because neither level has been through the flow again. A trial
+synthesis of the top's new RTL at the slow corner gave 37,183 cells, 11,320 of
+them registers, against 35,192 and 10,688 for the first freeze, with the clock
+met by the synthesis estimate of the layout. By those register counts the
+queues add about 930 flops to top group 0. Phase 0 then carries about 29.7% of
+the unit's flops, against the limit of 30%, and no split of 38 top chains
+between the groups keeps every chain within 5% of the mean. Forty chains
+would, so ``TOP_OWN_SCAN_CHAINS`` must be set again from the flop counts of
+the next synthesis.
 
 The die and core of each level, from the slice's 62% starting utilization and
 the 12 um channel limit, are given under Floorplan and Clocking.
