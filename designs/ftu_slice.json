@@ -35,9 +35,10 @@
       "rtl/ftu_clock_mux.sv",
       "rtl/ftu_credit_counter.sv",
       "rtl/ftu_cycle_counter.sv",
-      "rtl/ftu_descriptor_queue.sv",
       "rtl/ftu_distributor.sv",
       "rtl/ftu_entry_builder.sv",
+      "rtl/ftu_entry_head.sv",
+      "rtl/ftu_entry_sequencer.sv",
       "rtl/ftu_head_fifo.sv",
       "rtl/ftu_lenq.sv",
       "rtl/ftu_outbuf.sv",
@@ -45,6 +46,7 @@
       "rtl/ftu_phase_generator.sv",
       "rtl/ftu_pipe.sv",
       "rtl/ftu_slot.sv",
+      "rtl/ftu_shift_queue.sv",
       "rtl/ftu_sram_256x64.sv",
       "rtl/ftu_table_loader.sv",
       "rtl/ftu_top.sv",
@@ -71,7 +73,7 @@
       "+test=resets",
       "+test=commit_resets",
       "+test=cases",
-      "+test=random"
+      "+test=late_descriptors"
     ]
   },
   "spec": "doc/specification.rst",

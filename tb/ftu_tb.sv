@@ -1897,28 +1897,43 @@ module ftu_tb;
   endtask
 
   // One case of the specification's latency table, from an idle unit. The caller adds its lists while the
-  // data stream is held, and its beats go once every descriptor has been taken.
+  // data stream is held, and its beats go once the descriptor of every list with elements has been taken.
+  // An empty list at the end may still wait, because the list queue refuses further descriptors while it
+  // holds 16 lists.
+  function automatic bit lists_described();
+    if (length_busy && dma_len_length != 16'd0)
+      return 0;
+    foreach (descriptors[k])
+      if (descriptors[k].length != 0)
+        return 0;
+    return 1;
+  endfunction
+
   task automatic latency_case(string name, int specified, bit exact);
     longint start;
+    string bound;
     start = cycle;
-    while (descriptors.size() != 0 || length_busy) begin
+    while (!lists_described()) begin
       if (cycle - start > 2000) begin
         error($sformatf("latency case %s: descriptors not taken after 2000 cycles", name));
         end_run();
       end
       @(posedge clk);
     end
+    wait_cycles(2);
     scoreboard.probe_max = 0;
     scoreboard.probe_checked = 0;
     data_hold = 0;
     drain(400);
+    bound = "at most";
+    if (exact)
+      bound = "specified";
     $display("latency case %s: %0d cycles over %0d elements (%s %0d)", name, scoreboard.probe_max,
-             scoreboard.probe_checked, exact ? "specified" : "at most", specified);
+             scoreboard.probe_checked, bound, specified);
     if (scoreboard.probe_checked == 0)
       error($sformatf("latency case %s: no element was measured", name));
     else if (exact ? scoreboard.probe_max != longint'(specified) : scoreboard.probe_max > longint'(specified))
-      error($sformatf("latency case %s: %0d cycles, the specification gives %s%0d", name, scoreboard.probe_max,
-                      exact ? "" : "at most ", specified));
+      error($sformatf("latency case %s: %0d cycles, %s %0d", name, scoreboard.probe_max, bound, specified));
   endtask
 
   // the latency table's cases with descriptors sent ahead, and the two beats that fill both queues
