@@ -528,7 +528,9 @@ module ftu_tb;
   longint engine_owned = 0;
 
   bit stall_active = 0;
+  bit stall_draining = 0;
   longint stall_start = 0;
+  longint stall_end = 0;
   int stall_window = 0;
   longint engine_waits = 0;
   bit release_ready = 0;
@@ -661,15 +663,26 @@ module ftu_tb;
     if (lookup_transfer || lkp_valid !== 1'b1)
       lookup_offered = 0;
 
-    // latency is judged only outside backpressure and what follows it
+    // Latency is judged only outside backpressure and what follows it. Beats held back by a stall stay ahead
+    // of later ones while beats keep coming every cycle, so the window stays open until the output has run
+    // empty once, and at least for the drain and refill of the stall.
     stalled = lookup_waiting || entry_waiting;
-    if (stalled && !stall_active) begin
+    if (stalled) begin
+      if (!stall_active && !stall_draining) begin
+        stall_start = cycle + 1;
+        stall_window = scoreboard.open_window(cycle + 1);
+      end
       stall_active = 1;
-      stall_start = cycle + 1;
-      stall_window = scoreboard.open_window(cycle + 1);
-    end else if (!stalled && stall_active) begin
+      stall_draining = 0;
+    end else if (stall_active) begin
       stall_active = 0;
-      scoreboard.close_window(stall_window, 2 * (cycle + 1) - stall_start + 64);
+      stall_draining = 1;
+      stall_end = cycle + 1;
+    end
+    if (stall_draining && lkp_valid !== 1'b1) begin
+      stall_draining = 0;
+      scoreboard.close_window(stall_window, (2 * stall_end - stall_start + 64 > cycle + 1) ?
+                              2 * stall_end - stall_start + 64 : cycle + 1);
     end
   endfunction
 
@@ -1815,6 +1828,20 @@ module ftu_tb;
     entry_ready_pct = 30;
     dma_gap_pct = 10;
     wait_cycles(800);
+
+    // Short stalls on lists that fill every beat, each with a one-cycle stall while the buffer recovers.
+    // A beat can then arrive in the cycle in which the last SRAM read returns.
+    full_rate();
+    length_min = 48;
+    length_max = 64;
+    wait_cycles(200);
+    for (int stall = 1; stall <= 6; stall++)
+      for (int offset = 12; offset <= 30; offset += 6) begin
+        lookup_stall_left = stall;
+        wait_cycles(stall + offset);
+        lookup_stall_left = 1;
+        wait_cycles(80);
+      end
   endtask
 
   // Beats that each hold a one-element and a seven-element list take two cycles a beat and make two entries
