@@ -244,15 +244,13 @@ planned do not exist yet.
        sequencer, a wait count for the stamp clamp in each buffered beat, a
        packer without the batch split, second beat and two-beat tail, and a
        length queue that reads two entries a cycle into a four-entry head.
-     - planned: ``+test=latency`` extended with the beat of eight one-element
-       batches (one beat of count 8 at 27 cycles), three one-element batches
-       with empty batches between them, and eight one-element lists with
-       empty lists between them; ``+test=late_descriptors``, descriptors
-       0 to 40 cycles after their elements; ``+test=short_batches`` and
-       ``+test=engines`` with the engines dividing beats by the length
-       stream; assertions on one beat per merge cycle, a credit return of 0
-       or 1 and a merge age of at most 24; ``make latency`` with every case
-       inside the limit
+     - ``+test=latency`` and the end of ``+test=workload``, with the cases of
+       the latency table each at its specified figure (the beat of eight
+       one-element batches at 27 cycles); ``+test=late_descriptors``;
+       ``+test=short_batches`` and ``+test=engines``, whose engines divide
+       beats by the length stream; the packer's assertions on a credit
+       return of 0 or 1, merge and pending ages of at most 24 and beats of 1
+       to 8; ``make latency``, 27 cycles at worst
    * - D6 Latency during a table commit
      - A list that would start in a beat accepted while a commit is pending
        waits until the lanes have drained and the row is written, about 25
@@ -274,9 +272,12 @@ planned do not exist yet.
        and the list queue 16, which takes the descriptors of both cases ahead
        of their beats, and a known limit states what a count from the
        element's transfer alone needs.
-     - planned: ``+test=latency`` with both cases and descriptors sent ahead,
-       counted from the element's transfer (27 at most), and ``make latency``
-       reporting that count as well
+     - ``+test=latency`` and ``+test=workload`` with both cases and their
+       descriptors sent ahead, 27 cycles from the element's transfer, and
+       ``make latency``, which reports that count as well. The unit takes 31
+       of the second case's 32 descriptors ahead. The last, an empty list,
+       waits for the first list to start, because the list queue is full
+       with 16 lists.
    * - E2 Stamp clamp decided on wrapped stamps
      - A descriptor first offered 31 cycles after its element gave a stamp
        difference of 0 modulo 32, so the stamp was not clamped and the index
@@ -285,9 +286,10 @@ planned do not exist yet.
      - serious
      - Each buffered beat keeps a 3-bit count of the cycles since its
        acceptance that stops at 5, and the clamp is decided on that count.
-     - planned: ``+test=late_descriptors`` with descriptors 31 to 35 cycles
-       after their elements, and the packer's assertion on a merge age of at
-       most 24
+     - ``+test=late_descriptors``, one element with its descriptor 0 to 40
+       cycles later, each presented 24 cycles after the descriptor or 27
+       after the element, whichever is later, and the packer's assertion on
+       a merge age of at most 24
    * - E3 Stamp and packer counters left reset on different edges
      - Section Minimum Lengths had the pin register clear the packer, counter
        included, and a group register the stamp counter, so every age read
@@ -308,8 +310,9 @@ planned do not exist yet.
      - A cycle reads the next entry and the one after it from banks that are
        not written, into a four-entry head, so a cycle without writes reads
        two.
-     - planned: a throughput check on beats of one-element and
-       seven-element lists, and the queue overflow assertion
+     - ``+test=short_batches``, beats of a one-element and a seven-element
+       list at 50% input over 2,000 cycles that follow the first 1,200, and
+       the queue overflow assertion
    * - E5 Beat cuts and entry timing not visible at the ports
      - One-element lists in beats accepted in a and a+3 left as one beat of
        2, and in beats accepted in a and a+4 as two beats, which a checker at
@@ -319,7 +322,9 @@ planned do not exist yet.
      - The count of every beat is free, and checkers compare the index
        sequence and the latency of each index. The order of an entry and the
        indices that it owns is free.
-     - planned: the scoreboard and latency checks of the updated testbench
+     - the testbench's scoreboard, which takes beats of any count from 1 to
+       8 and compares the index sequence, and its latency check on every
+       index
    * - E6 Core reset in the middle of a batch
      - After the entry of a list of length 4 and a core reset, the engine
        went on with the next list of the batch. The cleared running offset
@@ -327,7 +332,8 @@ planned do not exist yet.
      - minor
      - After a core reset both DMA streams begin a new list and batch, and
        the first entry has offset 0.
-     - ``+test=resets``, planned to check the first entry after each reset
+     - ``+test=resets``, with a core reset after the first entry of a batch,
+       and the first entry after every core reset checked at offset 0
    * - E7 Deadlock figure misplaced and wrong
      - The figure of about 2,048 indices followed the rule against doing both
        kinds of wait, which deadlocks at once. A list fed so slowly that every

@@ -1033,8 +1033,7 @@ streams without ``lkp_last``, were changed after the first freeze. The reason
 is the latency limit, which the latency check (``make latency``) found
 exceeded at 38 cycles by a beat of eight one-element batches, because each
 batch end took an issued cycle, an empty cycle after it and a beat of its own.
-The RTL follows the changed rules. The reference model and the testbench do
-not follow them yet.
+The RTL, the reference model and the testbench follow the changed rules.
 
 The cell, flop and chain figures in this document are those of the first
 freeze, because neither level has been through the flow again. A trial

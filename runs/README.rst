@@ -112,6 +112,17 @@ otherwise. Areas are standard-cell and macro area as the flow reports it.
      - sustained 95.1%, latency 27; mutants caught: top 30 of 30 and 17 of
        20 in control, slice 30 of 30 and 18 of 20
 
+   * - B4
+     - both
+     - bench, coverage and mutants on the RTL of the batch-end change
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - sustained 96.9%, latency 27 at worst in every run; mutants caught:
+       top 30 of 30 and 19 of 20 in control, slice 30 of 30 and 18 of 20
    * - R1
      - slice
      - GDS, sign-off timing, routing, grid, DRC, LVS
@@ -309,6 +320,61 @@ enable only add idle reads (power), the AXI ``write_accept`` inversion is
 equivalent because ``awready`` rises only after both valids are seen, and
 the slice's own reset is redundant while the top's reset lasts its minimum
 of 16 cycles.
+
+B4, bench of the batch-end change
+---------------------------------
+
+The reference model, the cases and the testbench were written again from the
+changed specification, without ``lkp_last``. Against the RTL of the first
+freeze the bench does not build, because ``ftu_top`` still has that port.
+With the port declared in a scratch copy only, the latency, workload, short
+batches, late-descriptor, tables and resets runs failed on the old rules, as
+expected:
+
+.. code-block:: text
+
+   latency case eight one-element batches: 38 cycles over 8 elements (specified 27)
+   dma_len_ready is 0 with at most 8 descriptors and 8 unstarted lists held
+   descriptor 12 cycles after its element: 48 cycles over 1 elements, the specification gives 24
+   list 71 element 5 fills a beat 25 cycles after its acceptance, expected 24
+
+On the new RTL the latency and workload runs failed once, in the case of two
+beats of eight one-element lists, each followed by an empty list. The bench
+waited for all 32 descriptors before sending the beats, and the unit takes
+31, because the list queue is full with 16 lists and ``dma_len_ready`` then
+falls, as the specification's own rule says. The case now waits only for the
+descriptors of lists with elements, and the last empty list is taken once the
+first list starts.
+
+A trial run of short stalls on lists that fill every beat showed full beats
+leaving 25 cycles after acceptance long after a one-cycle stall had ended.
+The beat held back by the stall stays in the output head for as long as
+beats keep coming. The latency window of a stall now stays open until
+``lkp_valid`` has been low once, and the backpressure run ends with such
+stalls.
+
+=====================================  ===========  ===========
+figure                                 B3           B4
+=====================================  ===========  ===========
+``sustained_pct``                      95.1         96.9
+``latency_cycles``, workload run       27           27
+beat of eight one-element batches      38           27
+mutants caught, top                    30 and 17    30 and 19
+mutants caught, slice                  30 and 18    30 and 18
+=====================================  ===========  ===========
+
+Mutants are given as caught of 30 over all modules and of 20 in control
+logic. Top coverage reached 98.9% of lines and 98.6% of branches, and the
+slice's 100% of both. Three survivors are left. The top's is the output
+buffer's ``read_go`` term of B3. In 228 trial runs of a stall of 1 to 4
+cycles, alone or followed by a one-cycle stall 0 to 59 cycles later, it
+changed the input cycles lost in 8, each time to fewer (42 against 58 after
+a two-cycle stall and a second 24 cycles later). The RTL pauses issue again
+for 16 cycles when a beat arrives in the cycle in which the last SRAM read
+returns, and the mutant waits for the refill time instead. The specification
+gives no figure that tells the two apart. The slice's two are those of B3.
+The gate-level runs and the scan shift simulation were not run, because
+this build has no netlists.
 
 R1 and R2, first routed layouts
 -------------------------------

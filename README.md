@@ -26,15 +26,16 @@ GDS at 740.7 ps, and the whole sign-off run has been made on both final
 layouts. The slice gives **SIGNOFF PASS**. The top passes every check but two:
 its IR drop, and its DRC, which found an M4 spacing fault inside the slices
 that the slice's own sampled DRC missed (below). The figures come from the
-runs in [runs/README.rst](runs/README.rst), made at commit f3dd41f, whose RTL,
-flow and constraints this commit carries unchanged.
+runs in [runs/README.rst](runs/README.rst), made at commit f3dd41f. The RTL has
+since changed for batch ends, and neither level has been through the flow with
+it. The two bench figures come from the RTL of that change (run B4).
 
 | target (the specification's) | limit | measured | where |
 |---|---|---|---|
 | setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +19.7 ps, top +28.2 ps (sign-off, extracted); flat across the hierarchy -6.7 ps on two pass-through outputs (open) | runs W4, W5, O1 |
 | hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | slice +8.8 ps, top +2.7 ps (sign-off); flat +3.7 ps | runs W4, W5, O1 |
-| sustained throughput | at least 87.5% | 95.1% (`+test=workload`) | run B3 |
-| latency without backpressure | at most 28 cycles | 27 on the workload and on every directed case but one; a beat of eight one-element batches takes 38 (open) | run O1 |
+| sustained throughput | at least 87.5% | 96.9% (`+test=workload`) | run B4 |
+| latency without backpressure | at most 28 cycles | 27 at worst in every bench run, a beat of eight one-element batches included (`make latency`) | run B4 |
 | SLVT instances | at most 28% | slice 21.5%, top 9.5%, unit 18.4%, routed | run O1 |
 | hold buffers | under 7% of cell area | slice 2.49%, top 4.53%, unit 3.04%, routed | run O1 |
 | slice starting utilization | 62% | 62.3% (63.2% after placement) | run O1 |
@@ -62,8 +63,7 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 - 40 DRC markers (M4 spacing) inside the slices, where one of the slice's M5
   supply straps lies over the pin edge of an SRAM;
 - flat timing across the hierarchy, -6.7 ps on two pass-through outputs in
-  functional mode at SS, where sign-off reads +28.2 ps;
-- the latency of a beat of eight one-element batches, 38 cycles against 28.
+  functional mode at SS, where sign-off reads +28.2 ps.
 
 ## Building and testing
 
