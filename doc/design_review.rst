@@ -5,11 +5,12 @@ Brachium-FTU Design Review
 The architecture was reviewed against the requirements before design work
 began, by reviewers who had no part in writing it, and its fixes were reviewed
 again. Findings R1 to R13 come from the first review and C1 to C5 from the
-second, and D1 to D4 were found during design. Every fix is part of
-*Brachium-FTU Specification*, which also states the findings that are still
-open. Runs named ``+test=`` are runs of the top-level testbench, ``make``
-targets are the project's own checks, and checks marked as planned do not
-exist yet.
+second, and D1 to D6 were found during design. The fix of D5 was specified
+after the RTL freeze and reviewed in the same way before its RTL was written,
+and E1 to E8 come from that review. Every fix is part of *Brachium-FTU Specification*, which also states the findings
+that are still open. Runs named ``+test=`` are runs of the top-level
+testbench, ``make`` targets are the project's own checks, and checks marked as
+planned do not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +45,8 @@ exist yet.
        sends two beats against one credit, and batches of 4 to 12 elements
        under backpressure overrun the buffer without a stall.
      - serious
-     - At most one batch end per issued cycle, which takes two credits and is
-       followed by an empty cycle, and a two-beat tail in the packer.
+     - Beats are not cut at batch ends, so the packer makes at most one beat
+       per merge cycle and each issued cycle takes one credit (D5).
      - ``+test=short_batches`` (batches of 4, 9 and 12 elements under long
        backpressure), with the credit and overflow assertions
    * - R4 Partial beats make latency unbounded
@@ -54,8 +55,9 @@ exist yet.
        for over 100 cycles, and a batch whose indices have left sends no
        ``lkp_last``.
      - serious
-     - Partial beats are flushed by age, a cycle of dropped elements counts as
-       empty, and a batch end with nothing pending sends a beat of count 0.
+     - Partial beats are flushed by age and a cycle of dropped elements adds
+       nothing. Batch ends are marked on the length stream alone, so a batch
+       needs no beat of its own (D5).
      - ``latency_cycles`` from ``+test=workload``, ``+test=latency`` (one
        element per cycle, truncated tails, dropped cycles) and ``+test=edges``
        (empty lists)
@@ -84,8 +86,8 @@ exist yet.
        single-port banks take at most two while the port reads, so entries
        are lost.
      - serious
-     - At most two list starts per issued cycle, one entry per bank, and
-       writes before reads.
+     - The entry sequencer makes at most two entries per cycle in descriptor
+       order, one per bank, and writes go before reads.
      - ``+test=short_batches`` (one-element and empty lists under
        ``lkp_len_ready`` backpressure) and ``+test=backpressure``
    * - R8 ``scan_en`` switch makes clock edges on slice 2
@@ -191,10 +193,10 @@ exist yet.
        ends was measured at 29 cycles, and a beat of eight one-element
        batches, which needs eight output beats and 15 issued cycles, at 38.
      - serious
-     - None yet. The case is open and stated as a known limit.
-     - ``+test=latency`` (a beat of eight one-element batches, outside the
-       limit), and ``+test=latency +seed=2``, whose random partial beats
-       include one with two batch ends
+     - Issued cycles and beats carry any number of batch ends (D5).
+     - the planned cases of D5; until then ``+test=latency`` measures the
+       beat of eight one-element batches outside the limit, and
+       ``+test=latency +seed=2`` includes a beat with two batch ends
    * - D2 Commit deadlock on an open list
      - A pending commit that held ``dma_ready`` low at once waited for the open
        list to end, while the rest of that list was in beats that could no
@@ -222,3 +224,126 @@ exist yet.
      - The loader copies the row on the edge at which it takes the commit.
      - ``+test=commit_resets`` (an AXI reset in each cycle of the commit
        hand-off)
+   * - D5 Batch ends and empty lists delay issue (fixes D1 and C5)
+     - A beat of eight one-element batches took 15 issued cycles and eight
+       beats with ``lkp_last``, 38 cycles (``make latency``). Every two empty
+       lists took an issued cycle, elements whose descriptor came after them
+       were left out of the limit, and an element issued 11 or more cycles
+       after its beat's acceptance merged with its 5-bit age wrapped and could
+       wait up to 24 cycles more.
+     - serious
+     - Beats are cut only by count and age and may hold several batches, and
+       the lookup engine divides them by the length stream, which replaces
+       ``lkp_last``. The tracker starts at most two lists with elements per
+       issued cycle, with no limit on batch ends and no empty cycle after
+       them. Empty lists go only to the entry sequencer. An issued cycle's
+       stamp is at most four cycles older than its decision, and latency
+       counts from the later of the element's transfer and its descriptor's
+       first offer (E1). Worst case 27 cycles by count. The RTL follows with
+       a 32-entry descriptor queue and a 16-entry list queue, an entry
+       sequencer, a wait count for the stamp clamp in each buffered beat, a
+       packer without the batch split, second beat and two-beat tail, and a
+       length queue that reads two entries a cycle into a four-entry head.
+     - ``+test=latency`` and the end of ``+test=workload``, with the cases of
+       the latency table each at its specified figure (the beat of eight
+       one-element batches at 27 cycles); ``+test=late_descriptors``;
+       ``+test=short_batches`` and ``+test=engines``, whose engines divide
+       beats by the length stream; the packer's assertions on a credit
+       return of 0 or 1, merge and pending ages of at most 24 and beats of 1
+       to 8; ``make latency``, 27 cycles at worst
+   * - D6 Latency during a table commit
+     - A list that would start in a beat accepted while a commit is pending
+       waits until the lanes have drained and the row is written, about 25
+       cycles, so its elements exceed 28 cycles. The testbench leaves commit
+       windows out of its latency check.
+     - serious
+     - None yet. The case is open and stated as a known limit.
+     - none; a planned case in ``+test=tables`` will measure it
+   * - E1 Latency counted from a descriptor that the unit refused
+     - The descriptor queue held eight. With the 16 descriptors of a beat of
+       eight one-element lists, each followed by an empty list, sent ahead,
+       the unit refused L5 to L8 until the queue drained. L8 was taken in
+       a+8 and presented in a+32, 32 cycles after its element, but counted
+       from its transfer it read 24. Two back-to-back beats of eight
+       one-element lists gave 28 to 29 cycles after the second beat.
+     - serious
+     - Latency counts from the later of the element's transfer and the first
+       cycle in which its descriptor is offered. The descriptor queue holds 32
+       and the list queue 16, which takes the descriptors of both cases ahead
+       of their beats, and a known limit states what a count from the
+       element's transfer alone needs.
+     - ``+test=latency`` and ``+test=workload`` with both cases and their
+       descriptors sent ahead, 27 cycles from the element's transfer, and
+       ``make latency``, which reports that count as well. The unit takes 31
+       of the second case's 32 descriptors ahead. The last, an empty list,
+       waits for the first list to start, because the list queue is full
+       with 16 lists.
+   * - E2 Stamp clamp decided on wrapped stamps
+     - A descriptor first offered 31 cycles after its element gave a stamp
+       difference of 0 modulo 32, so the stamp was not clamped and the index
+       was presented 28 cycles after the descriptor instead of 24. Waits of
+       32 to 35 cycles gave 28 down to 25.
+     - serious
+     - Each buffered beat keeps a 3-bit count of the cycles since its
+       acceptance that stops at 5, and the clamp is decided on that count.
+     - ``+test=late_descriptors``, one element with its descriptor 0 to 40
+       cycles later, each presented 24 cycles after the descriptor or 27
+       after the element, whichever is later, and the packer's assertion on
+       a merge age of at most 24
+   * - E3 Stamp and packer counters left reset on different edges
+     - Section Minimum Lengths had the pin register clear the packer, counter
+       included, and a group register the stamp counter, so every age read
+       one high, and the beat of eight one-element batches left as beats of
+       6 and 2 indices. With the opposite skew the worst case became 28.
+     - serious
+     - Both counters are cleared by their group's reset register, one
+       register after the pin, and an assertion checks that they agree in
+       every cycle.
+     - the counter assertion in every run, and ``+test=resets``
+   * - E4 Length and offset queue read one entry a cycle
+     - Beats that each hold a one-element and a seven-element list make two
+       entries every second cycle, which write both banks together. With one
+       read a cycle the queue emptied at half the rate at which it filled, so
+       it filled after about 1,000 cycles and then held back the descriptors
+       and the input.
+     - serious
+     - A cycle reads the next entry and the one after it from banks that are
+       not written, into a four-entry head, so a cycle without writes reads
+       two.
+     - ``+test=short_batches``, beats of a one-element and a seven-element
+       list at 50% input over 2,000 cycles that follow the first 1,200, and
+       the queue overflow assertion
+   * - E5 Beat cuts and entry timing not visible at the ports
+     - One-element lists in beats accepted in a and a+3 left as one beat of
+       2, and in beats accepted in a and a+4 as two beats, which a checker at
+       the ports cannot tell apart. An entry made "within five cycles of its
+       list's start" is not a port event either.
+     - minor
+     - The count of every beat is free, and checkers compare the index
+       sequence and the latency of each index. The order of an entry and the
+       indices that it owns is free.
+     - the testbench's scoreboard, which takes beats of any count from 1 to
+       8 and compares the index sequence, and its latency check on every
+       index
+   * - E6 Core reset in the middle of a batch
+     - After the entry of a list of length 4 and a core reset, the engine
+       went on with the next list of the batch. The cleared running offset
+       gave it offset 0, where the interface rule gave 4.
+     - minor
+     - After a core reset both DMA streams begin a new list and batch, and
+       the first entry has offset 0.
+     - ``+test=resets``, with a core reset after the first entry of a batch,
+       and the first entry after every core reset checked at offset 0
+   * - E7 Deadlock figure misplaced and wrong
+     - The figure of about 2,048 indices followed the rule against doing both
+       kinds of wait, which deadlocks at once. A list fed so slowly that every
+       beat leaves with one index fills the 256 beats of the output buffer
+       with 256 indices.
+     - minor
+     - Each rule states its own reason, with 256 beats as the figure.
+     - none, a wording fix
+   * - E8 Offset wrap not stated
+     - A batch of 65,538 lists of 65,535 elements passes 2^32.
+     - minor
+     - The offset is defined modulo 2^32.
+     - none; the entry builder's 32-bit sum wraps
