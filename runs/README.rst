@@ -213,6 +213,47 @@ otherwise. Areas are standard-cell and macro area as the flow reports it.
      - n/a
      - n/a
      - scan shift, chains, floorplan, Vt, hold cells, reset and latency
+   * - T1
+     - both
+     - GDS, sign-off slack, flat timing
+     - +18.3 / +17.0
+     - 0
+     - +2.3 / +6.8
+     - 0 after detailed routing
+     - 0
+     - 5,247 / 7,818 cells
+     - budgets taken on each stage's wires, no CKINVDC in repairs, last
+       repair to 9 ps of hold; flat timing passes
+   * - T2
+     - both
+     - GDS, sign-off slack, flat timing
+     - +18.3 / +24.6
+     - 0
+     - +7.6 / +3.9
+     - 0 after detailed routing
+     - 0
+     - n/a
+     - flow extraction with one layer of context
+   * - T3
+     - both
+     - GDS, sign-off slack, flat timing
+     - +18.3 / +2.7
+     - 0
+     - +10.6 / +4.0
+     - 0 after detailed routing
+     - 0
+     - 5,261 cells (slice)
+     - last repair to 12 ps of hold
+   * - T4
+     - top
+     - GDS, sign-off slack, flat timing, equivalence
+     - +6.5
+     - 0
+     - +6.9
+     - 0 after detailed routing
+     - 0
+     - 7,964 cells
+     - the top's last repair to 20 ps of setup and 14 ps of hold
 
 The records below give cause and fix for the runs that changed something.
 
@@ -567,3 +608,97 @@ and needs a redesign. The slice's figure is from its old 5.4 um straps; I1
 read 0.38 to 0.46% at the workload with the new ones. The workload run uses
 Verilator directly for the gate-level simulation, where the project's
 simulator was not tried.
+
+T1 to T4, the flow's timing against sign-off
+--------------------------------------------
+
+The port budgets count from the register nearest the mean clock arrival, and
+each mode's constraints pick that register when they are read. Every repair
+from the clock tree on read them before its wires were estimated or
+extracted, and the scenes of the shift and capture modes got no wires at all.
+After detailed routing the repair therefore took its budgets from a register
+35 ps later than the final report did, and passed the two pass-through outputs
+that flat timing failed:
+
+.. code-block:: text
+
+   route_before_repair slow           setup     28.4 tns        0.0
+   final slow           setup     -6.5 tns      -10.8
+   pool_out[50] (output)                 849.97  856.51   -6.55 (VIOLATED)
+
+Each repair now makes every scene first, estimates or extracts its wires, and
+reads the constraints after that (``flow/modes.tcl``). With the budgets right
+from the clock tree on, the pass-through outputs met by 62 ps in the flow's
+final report of T1, and flat timing passed in every mode.
+
+The second pass-through stage was not clocked late. Its registers' latency,
+midway between early and late arrival, was 405.6 ps at SS against a mean of
+408.4 ps over the top's registers, so its branch of the tree was left as it
+was. The 58 ps of O1 is the launch at its late arrival (436 ps) against the
+reference register's early arrival (377 ps), that is the 5% derates on two
+branches that share only 99 ps of tree. The path itself is long because
+placement put the stage at x = 306 um of 512, about 206 um from its pins on
+the east edge, behind four buffers (330 ps of the 420 ps from clock to pin).
+Sign-off read +64 ps on the same path, because it takes the reference
+register's late arrival for an output's capture where the flow's timer takes
+the early one.
+
+Sign-off extracts the wires again and times them with its own delay
+calculator. On the slice of T1 its wire capacitance was 13% below the flow's
+at the median, and its hold at FF up to 10.7 ps worse, at the delay cell
+behind ``in_position[13]`` (load 6.65 fF against 8.65 fF):
+
+.. code-block:: text
+
+   flow:     13.0   slack (MET)   g_lane[0].u_lane.position[0][13]$_DFF_P_/D
+   sign-off:  2.3   slack (MET)
+
+Extracting with one layer of context (``-context_depth 1``) brought the median
+to 6% and the slice's hold within 4 ps. The repair after detailed routing and
+the final report now extract so, and the final report replaces the SPEF that
+flat timing reads. The final report had also timed its functional scenes on
+the stock extraction, because a SPEF read under a name reaches only scenes
+made after it. Clock branches still time up to 17 ps slower in sign-off at
+the top, which T2 and T3 showed at the transport registers beside the slices
+(hold at FF +3.9 and +4.0 ps in capture mode), and a DMA input path read 15 ps
+less setup there. The last repair therefore keeps 12 ps of hold in the slice,
+and 14 ps of hold and 20 ps of setup at the top (T4). The other causes looked
+for moved nothing: a one-corner session read the same fast-corner hold as the
+flow's two-corner report to 0.01 ps, ASAP7 has one set of extraction rules
+for both corners, the constraints propagate every clock, and the slice's
+views were already written one corner a session.
+
+Repairs had put clock-class inverters on data and scan paths (three
+``CKINVDC`` cells in the slice, two in the top). They are barred from every
+repair now, and the routed layouts hold none. The flow repeated every stage
+bit for bit from the same inputs in these runs, so each experiment was judged
+on the stage that it changed, and a rebuild of both levels from the final
+settings gave the layouts of T3 (slice) and T4 (top) again.
+
+=============================================  ==============  ======  ======
+figure                                         W4, W5, O1      T1      T4
+=============================================  ==============  ======  ======
+slice sign-off setup, SS, every mode (ps)      +19.7           +18.3   +18.3
+slice sign-off hold, FF, every mode (ps)       +8.8            +2.3    +10.6
+top sign-off setup, SS, every mode (ps)        +28.2           +17.0   +6.5
+top sign-off hold, FF, every mode (ps)         +2.7            +6.8    +6.9
+flat setup, worst mode and corner (ps)         -6.7            +8.7    +14.1
+flat hold, worst mode and corner (ps)          +3.7            +9.1    +12.1
+SLVT, slice / top / unit                       21.5 / 9.5 /    9.7 /   9.6 /
+                                               18.4%           8.8 /   8.3 /
+                                                               9.5%    9.3%
+hold cells, slice / top / unit                 2.49 / 4.53 /   1.85 /  2.10 /
+                                               3.04%           3.50 /  5.03 /
+                                                               2.29%   2.90%
+CKINVDC cells, slice / top                     3 / 2           0 / 0   0 / 0
+router violations, slice / top                0 / 0           0 / 0   0 / 0
+=============================================  ==============  ======  ======
+
+The slice's figures under T4 are from its layout of T3, which T4 did not
+change. Sign-off was run with ``--only slack`` on both levels, and the
+equivalence check passed on both final netlists; the whole sign-off run, its
+DRC, LVS and IR checks, the record of ``runs/signoff.csv`` and the top's
+``levels`` check, which needs a whole run of the slice on its new GDS, were
+not repeated. The top's sign-off setup fell from +28.2 to +6.5 ps, at
+``dma_valid`` into the distributor's head count, which the flow reads 15 ps
+better than sign-off does.

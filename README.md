@@ -22,21 +22,23 @@ The picture is drawn by `make picture` from the placed top level.
 
 The design is **not signed off**. The RTL is frozen. Both levels are
 synthesized at full size, placed, given clock trees, routed and streamed to
-GDS at 740.7 ps, and the whole sign-off run has been made on both final
-layouts. The slice gives **SIGNOFF PASS**. The top passes every check but two:
-its IR drop, and its DRC, which found an M4 spacing fault inside the slices
-that the slice's own sampled DRC missed (below). The figures come from the
-runs in [runs/README.rst](runs/README.rst), made at commit f3dd41f, whose RTL,
-flow and constraints this commit carries unchanged.
+GDS at 740.7 ps. The whole sign-off run was made on the layouts of commit
+f3dd41f, where the slice gave **SIGNOFF PASS** and the top passed every check
+but two: its IR drop, and its DRC, which found an M4 spacing fault inside the
+slices that the slice's own sampled DRC missed (below). Later repair and
+extraction settings rebuilt both layouts (runs T3 and T4), and on these only
+the command's timing checks and the equivalence proofs were run. The figures
+come from the runs in [runs/README.rst](runs/README.rst): those of timing,
+SLVT and hold cells from T3 and T4, the others from the runs at f3dd41f.
 
 | target (the specification's) | limit | measured | where |
 |---|---|---|---|
-| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +19.7 ps, top +28.2 ps (sign-off, extracted); flat across the hierarchy -6.7 ps on two pass-through outputs (open) | runs W4, W5, O1 |
-| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | slice +8.8 ps, top +2.7 ps (sign-off); flat +3.7 ps | runs W4, W5, O1 |
+| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +18.3 ps, top +6.5 ps (sign-off, extracted); flat across the hierarchy +14.1 ps | runs T3, T4 |
+| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | slice +10.6 ps, top +6.9 ps (sign-off); flat +12.1 ps | runs T3, T4 |
 | sustained throughput | at least 87.5% | 95.1% (`+test=workload`) | run B3 |
 | latency without backpressure | at most 28 cycles | 27 on the workload and on every directed case but one; a beat of eight one-element batches takes 38 (open) | run O1 |
-| SLVT instances | at most 28% | slice 21.5%, top 9.5%, unit 18.4%, routed | run O1 |
-| hold buffers | under 7% of cell area | slice 2.49%, top 4.53%, unit 3.04%, routed | run O1 |
+| SLVT instances | at most 28% | slice 9.6%, top 8.3%, unit 9.3%, routed | runs T3, T4 |
+| hold buffers | under 7% of cell area | slice 2.10%, top 5.03%, unit 2.90%, routed | runs T3, T4 |
 | slice starting utilization | 62% | 62.3% (63.2% after placement) | run O1 |
 | plain top channels | at most 12 um | 11.88 um | run O1 |
 | scan chains | at most 400 flops, within 5% | 86 chains of 277 to 287 flops, 2.1% from the mean, all flushed on the final netlists | run O1 |
@@ -61,8 +63,6 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   own cells at 1.25 times the peak and 2.49% in shift;
 - 40 DRC markers (M4 spacing) inside the slices, where one of the slice's M5
   supply straps lies over the pin edge of an SRAM;
-- flat timing across the hierarchy, -6.7 ps on two pass-through outputs in
-  functional mode at SS, where sign-off reads +28.2 ps;
 - the latency of a beat of eight one-element batches, 38 cycles against 28.
 
 ## Building and testing
