@@ -36,3 +36,21 @@ set plan_sram_channel 16.2
 proc plan_die_width {slice_width channel grid} {
   expr {floor((2 * $slice_width + $channel - 0.216) / $grid) * $grid + 0.216}
 }
+
+# The top's M5 straps in the bands and channels stand in pairs 75 M5 tracks
+# apart, a third of the 10.8 um at which the pin placement keeps clear of
+# them, so that the pin-side pairs are part of the same pattern.
+set plan_band_strap_pitch 3.6
+
+# Bumps stand 50 um apart on each rail, with the ground bumps half a pitch
+# off the supply bumps in both directions, in an array centred on the die.
+# Each pad is 16 um square and feeds the M9 straps of its rail under it.
+set plan_bump_pitch 50.0
+set plan_bump_pad 16.0
+
+# first bump site along a die edge of the given length, the array holding
+# two sites (one of each rail) for every whole pitch
+proc plan_bump_first {length pitch} {
+  set sites [expr {2 * int(floor($length / $pitch))}]
+  expr {($length - ($sites - 1) * $pitch / 2.0) / 2.0}
+}

@@ -36,6 +36,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_TAPCELL_TCL = $(PROJECT_DIR)/flow/ftu_top/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/ftu_top/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/ftu_top/pdn_keepouts.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
