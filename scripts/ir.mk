@@ -181,7 +181,23 @@ ir_drop = IR_LEVEL=$(1) IR_WORKLOAD=$(2) IR_OUT=$(IR_OUT) IR_DEF=$(3) IR_LEFS="$
   [ $$status -eq 0 ] || grep -h "^ERROR\|^Error\|\[ERROR" $(IR_OUT)/$(1)_$(2)_drop.log; exit $$status
 
 IR_SLICE_POINTS := IR_POINTS=$(IR_DIR)/ftu_slice_NET.points
-IR_TOP_BUMPS := IR_BUMP_LAYER=M9 IR_BUMP_PITCH=50
+# The top is fed at its bumps' points on M9, the sign-off configuration's
+# power sources. The list is written from the grid of a top layout and
+# committed, and each top case first checks it against this layout.
+IR_BUMPS := signoff/ftu_top.bumps.toml
+IR_TOP_BUMPS := IR_BUMPS=$(IR_BUMPS) IR_BUMP_SIZE=0.5
+ir_bumps_current = mkdir -p $(IR_OUT) && \
+  { python3 scripts/ir_sources.py bumps --def $(IR_TOP_DEF) --plan flow/plan.tcl --out $(IR_OUT)/ftu_top.bumps.toml \
+    > $(IR_OUT)/ftu_top.bumps.log || { cat $(IR_OUT)/ftu_top.bumps.log; exit 1; }; } && \
+  { cmp -s $(IR_OUT)/ftu_top.bumps.toml $(IR_BUMPS) || \
+    { echo "ERROR $(IR_BUMPS) is not the bump list of $(IR_TOP_DEF): run make bumps"; exit 1; }; }
+
+# the bump list from the placed top's grid
+.PHONY: bumps
+bumps:
+	@test -r $(BUILD)/ftu_top/place.def || { echo "ERROR no placed top in $(BUILD)/ftu_top/place.def"; exit 1; }
+	python3 scripts/ir_sources.py bumps --def $(BUILD)/ftu_top/place.def --plan flow/plan.tcl --out $(IR_BUMPS)
+
 # The testbench holds the pass-through at zero. At peak the neighbouring
 # unit's bus carries new data every cycle, through both flop stages.
 IR_TOP_RANDOM := IR_RANDOM_PORTS="pool_in*" IR_RANDOM_CELLS="u_pool_*"
@@ -206,11 +222,11 @@ ir_slice_case = $(call ir_power,ftu_slice,$(1),$(IR_SLICE_DEF),$(IR_SLICE_SPEF),
 # The top reads the slice's power from the slice's report of the same
 # workload, so that report must be from this layout.
 ir_top_case = test $(IR_OUT)/ftu_slice_$(1).rpt -nt $(IR_SLICE_DEF) || { echo "ERROR no slice report of $(1) for this layout"; exit 1; }; \
-  $(call ir_power,ftu_top,$(1),$(IR_TOP_DEF),$(IR_TOP_SPEF),$(IR_SLICE_LEF),$(IR_SLICE_VIEW_LIB),$(if $(filter func,$(1)),$(IR_TOP_RANDOM),$(IR_NO_RANDOM))) && \
+  $(ir_bumps_current) && $(call ir_power,ftu_top,$(1),$(IR_TOP_DEF),$(IR_TOP_SPEF),$(IR_SLICE_LEF),$(IR_SLICE_VIEW_LIB),$(if $(filter func,$(1)),$(IR_TOP_RANDOM),$(IR_NO_RANDOM))) && \
   $(call ir_drop,ftu_top,$(1),$(IR_TOP_DEF),$(IR_SLICE_LEF),$(IR_TOP_BUMPS),ftu_slice $(IR_OUT)/ftu_slice_$(1).rpt)
 
 IR_SLICE_INPUTS := $(IR_DIR)/ftu_slice_VDD.points $(IR_SLICE_DEF) $(IR_SLICE_SPEF)
-IR_TOP_INPUTS := $(IR_TOP_DEF) $(IR_TOP_SPEF) $(IR_SLICE_LEF)
+IR_TOP_INPUTS := $(IR_TOP_DEF) $(IR_TOP_SPEF) $(IR_SLICE_LEF) $(IR_BUMPS)
 
 ir-slice-func: $(IR_DIR)/ftu_slice_func.nets $(IR_SLICE_INPUTS)
 	@$(call ir_slice_case,func)

@@ -143,27 +143,40 @@ proc feed_points {net} {
     close $points
     set words "$count vias that land the top's grid on the pins"
   } else {
-    # Bumps sit on each of the net's straps on the bump layer, one every
-    # pitch along it. The ground rows are offset by half a pitch from the
-    # supply rows, so the two rails form a staggered array.
-    set pitch $::env(IR_BUMP_PITCH)
-    set die [$block getDieArea]
-    set first [expr {[$die yMin] / double($dbu) + ($net eq "VSS" ? $pitch : $pitch / 2.0)}]
-    set height [expr {[$die yMax] / double($dbu)}]
-    foreach wire [[$block findNet $net] getSWires] {
-      foreach box [$wire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne $::env(IR_BUMP_LAYER)} {
-          continue
-        }
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set size [expr {[$box getDX] / double($dbu)}]
-        for {set y $first} {$y < $height} {set y [expr {$y + $pitch}]} {
-          puts $stream "$x, $y, $size, $net_volts"
-          incr count
-        }
-      }
+    # The bumps' feed points are the power sources of the top's sign-off
+    # configuration, read from the same file. Each feeds the top layer's
+    # nodes within a small square around it.
+    set file_name $::env(IR_BUMPS)
+    if {[catch {open $file_name} points]} {
+      puts "ERROR cannot read the bump sites: $points"
+      exit 2
     }
-    set words "$count bumps on $::env(IR_BUMP_LAYER), $pitch um apart on each strap"
+    set inside 0
+    while {[gets $points line] >= 0} {
+      if {[regexp "^sources\\.$net = \\\[\\s*\$" $line]} {
+        set inside 1
+        continue
+      }
+      if {!$inside} {
+        continue
+      }
+      if {[regexp {^\]\s*$} $line]} {
+        set inside 0
+        continue
+      }
+      if {![regexp {^\s*\["(\w+)", (-?[0-9.]+), (-?[0-9.]+)\],\s*$} $line -> layer x y]} {
+        puts "ERROR unread line in $file_name: $line"
+        exit 2
+      }
+      if {$layer ne "M9"} {
+        puts "ERROR a feed point of $net in $file_name is on $layer, not on the grid's top layer M9"
+        exit 2
+      }
+      puts $stream "$x, $y, $::env(IR_BUMP_SIZE), $net_volts"
+      incr count
+    }
+    close $points
+    set words "$count points on M9 under the bumps' pads ($file_name)"
   }
   close $stream
   if {$count == 0} {

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Feed points of a hardened block: the vias by which the top's grid lands on its supply pins."""
+"""Feed points of the supply grids.
+
+Without a subcommand: the vias by which the top's grid lands on a hardened
+block's supply pins. With 'bumps': the points at which the top's bumps feed
+its M9 straps, written as the sign-off configuration's power sources.
+"""
 
 import argparse
 import re
@@ -39,7 +44,115 @@ def via_sizes(text, lower, upper):
     return sizes
 
 
+def plan_values(path, names):
+    with open(path) as stream:
+        text = stream.read()
+    values = {}
+    for name in names:
+        found = re.search(rf"^set {name} ([-\d.]+)\s*$", text, re.M)
+        if not found:
+            raise SystemExit(f"error: {path} sets no {name}")
+        values[name] = float(found[1])
+    return values
+
+
+def first_site(length, pitch):
+    """First bump site along an edge, as plan_bump_first in flow/plan.tcl."""
+    sites = 2 * int(length // pitch)
+    return (length - (sites - 1) * pitch / 2.0) / 2.0
+
+
+def straps(text, units, layer):
+    """Straight stripes of each supply net on one layer: (centre, width, low, high), with the
+    centre across the stripe and low and high along it, in microns."""
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if not special:
+        raise SystemExit("error: the DEF has no special nets")
+    found = {}
+    net = None
+    for line in special[1].splitlines():
+        start = re.match(r"^\s*-\s+(\S+)", line)
+        if start:
+            net = start[1]
+        wire = re.search(rf"(?:ROUTED|NEW) {layer} (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", line)
+        if not wire or net is None:
+            continue
+        width = int(wire[1]) / units
+        x0, y0 = int(wire[2]), int(wire[3])
+        x1 = x0 if wire[4] == "*" else int(wire[4])
+        y1 = y0 if wire[5] == "*" else int(wire[5])
+        if x0 == x1:
+            shape = (x0 / units, width, min(y0, y1) / units, max(y0, y1) / units, "vertical")
+        elif y0 == y1:
+            shape = (y0 / units, width, min(x0, x1) / units, max(x0, x1) / units, "horizontal")
+        else:
+            continue
+        found.setdefault(net, []).append(shape)
+    return found
+
+
+def bumps(argv):
+    parser = argparse.ArgumentParser(prog="ir_sources.py bumps", description="bump feed points of the top")
+    parser.add_argument("--def", dest="def_file", required=True, help="a DEF of the top with its grid")
+    parser.add_argument("--plan", required=True, help="flow/plan.tcl")
+    parser.add_argument("--out", required=True, help="TOML file of the power sources")
+    args = parser.parse_args(argv)
+
+    plan = plan_values(args.plan, ["plan_bump_pitch", "plan_bump_pad"])
+    pitch, pad = plan["plan_bump_pitch"], plan["plan_bump_pad"]
+    with open(args.def_file) as stream:
+        text = stream.read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)[1])
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    width, height = int(die[3]) / units, int(die[4]) / units
+    top = straps(text, units, "M9")
+    below = straps(text, units, "M8")
+
+    # Each pad feeds the M9 straps of its rail that lie wholly under it, at
+    # every crossing with an M8 strap of the rail that also lies under it.
+    sites = {"VDD": [], "VSS": []}
+    for net, shift in (("VDD", 0.0), ("VSS", pitch / 2.0)):
+        for column in range(int(width // pitch)):
+            for row in range(int(height // pitch)):
+                sites[net].append((first_site(width, pitch) + shift + column * pitch,
+                                   first_site(height, pitch) + shift + row * pitch))
+    points = {}
+    status = 0
+    slack = 1e-6
+    for net, centres in sites.items():
+        points[net] = []
+        columns = [s for s in top.get(net, []) if s[4] == "vertical"]
+        rows = [s for s in below.get(net, []) if s[4] == "horizontal"]
+        for x, y in centres:
+            low_x, high_x, low_y, high_y = x - pad / 2, x + pad / 2, y - pad / 2, y + pad / 2
+            under = [c for c in columns if c[0] - c[1] / 2 >= low_x - slack and c[0] + c[1] / 2 <= high_x + slack
+                     and c[2] <= low_y and c[3] >= high_y]
+            across = [r for r in rows if r[0] - r[1] / 2 >= low_y - slack and r[0] + r[1] / 2 <= high_y + slack
+                      and r[2] <= low_x and r[3] >= high_x]
+            if len(under) < 2 or not across:
+                print(f"error: the {net} bump at ({x:.3f}, {y:.3f}) has {len(under)} M9 and {len(across)} M8 "
+                      f"straps of its rail under its pad")
+                status = 1
+                continue
+            points[net].extend((c[0], r[0]) for c in under for r in across)
+
+    with open(args.out, "w") as stream:
+        stream.write(f"# bump feed points of ftu_top, written by scripts/ir_sources.py bumps: {pad:g} um pads "
+                     f"{pitch:g} um apart on each rail\n")
+        stream.write("[power]\n")
+        for net in ("VDD", "VSS"):
+            stream.write(f"sources.{net} = [\n")
+            for x, y in sorted(set(points[net])):
+                stream.write(f'  ["M9", {x:.3f}, {y:.3f}],\n')
+            stream.write("]\n")
+    for net in ("VDD", "VSS"):
+        print(f"{net}: {len(sites[net])} bumps, {len(set(points[net]))} feed points")
+    return status
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "bumps":
+        return bumps(sys.argv[2:])
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="the top's final DEF")
     parser.add_argument("--lef", required=True, help="the block's LEF view")

@@ -1,4 +1,4 @@
-include = "signoff/ftu_top.limits.toml"
+include = ["signoff/ftu_top.limits.toml", "signoff/ftu_top.bumps.toml"]
 design = "designs/ftu_top.json"
 
 [files]
