@@ -44,65 +44,14 @@ IR_ASSUMED_DENSITY := 0.25
 
 # workload simulation
 # The testbench's workload run drives the design under a wrapper that dumps
-# it. The RTL run chooses the busiest window by register toggles. The run on
-# the final netlists dumps only that window, and only the top and the busiest
-# slice, since the file would otherwise take gigabytes.
+# it. The RTL run chooses the busiest window by register toggles, and the
+# busiest slice in it. The run on the final netlists dumps only that window,
+# and only the nets of the top and of that slice.
+include tools/ir_sim.mk
 IR_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("designs/ftu_top.json"))["clocks"][0]["period_ns"])')
 IR_WINDOW_CYCLES ?= 1000
-IR_SLICE_COPY ?= u_slice0
 IR_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ftu_top.json"))["bench"]["files"]))')
-IR_SIM_FLAGS := --cc --exe --main --timing --trace -Wno-fatal -Wno-lint -Wno-style --top-module ir_trace
-
-# The C++ of the netlist run is compiled file by file and without
-# optimization, which keeps the compiler under 4 GB and the build short.
-IR_SIM_JOBS ?= 2
-ir_compile = $(MAKE) --no-print-directory -C $(1) -f Vir_trace.mk -j $(IR_SIM_JOBS) VM_PARALLEL_BUILDS=1 \
-  OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 \
-  > $(1).cc.log 2>&1 || { tail $(1).cc.log; exit 1; }
-
-define IR_WRAPPER
-`timescale 1ns/1ps
-module ir_trace;
-  ftu_tb bench();
-  string file = "trace.vcd";
-  longint from_ps = 0;
-  longint to_ps = 0;
-  initial begin
-    void'($$value$$plusargs("ir_vcd=%s", file));
-    void'($$value$$plusargs("ir_from_ps=%d", from_ps));
-    void'($$value$$plusargs("ir_to_ps=%d", to_ps));
-    #(from_ps / 1000.0);
-    $$dumpfile(file);
-    $$dumpvars(0, bench.dut);
-    if (to_ps > from_ps) begin
-      #((to_ps - from_ps) / 1000.0);
-      $$dumpoff;
-    end
-  end
-endmodule
-endef
-
-IR_OTHER_COPIES := $(filter-out $(IR_SLICE_COPY),u_slice0 u_slice1 u_slice2 u_slice3)
-define IR_TRACE_CONFIG
-`verilator_config
-tracing_off -file "*/models/*"
-tracing_off -file "*macros/*"
-tracing_off -scope "ir_trace.bench.dut.$(word 1,$(IR_OTHER_COPIES))"
-tracing_off -scope "ir_trace.bench.dut.$(word 2,$(IR_OTHER_COPIES))"
-tracing_off -scope "ir_trace.bench.dut.$(word 3,$(IR_OTHER_COPIES))"
-endef
-
-# The wrapper and the trace configuration are rewritten only when their text
-# changes, since each rebuild of the netlist run takes half an hour.
-.PHONY: ir-text
-ir_update = $(if $(findstring x$(2)x,x$(file < $(1))x),,$(file > $(1),$(2)))
-$(IR_SIM)/ir_trace.sv: ir-text
-	@mkdir -p $(dir $@)
-	$(call ir_update,$@,$(IR_WRAPPER))
-
-$(IR_SIM)/trace.vlt: ir-text
-	@mkdir -p $(dir $@)
-	$(call ir_update,$@,$(IR_TRACE_CONFIG))
+IR_WORKLOAD := +test=workload +period_ns=$(IR_PERIOD_NS)
 
 # The kit ships cell models for RVT only. The other thresholds behave the
 # same, so their models are RVT copies under the other names.
@@ -114,42 +63,36 @@ $(IR_SIM)/models/asap7sc7p5t_%.v:
 	sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$suffix/g" \
 	  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(subst $(word 2,$(subst _, ,$*)),RVT,$*).v > $@
 
-IR_RTL := $(call design_files,ftu_top)
-$(IR_SIM)/rtl/Vir_trace: $(IR_RTL) $(IR_BENCH) $(wildcard macros/*.sv) $(IR_MODELS) $(IR_SIM)/ir_trace.sv
-	rm -rf $(IR_SIM)/rtl
-	verilator $(IR_SIM_FLAGS) --trace-max-array 128 -Mdir $(IR_SIM)/rtl $(IR_RTL) $(IR_BENCH) macros/*.sv \
-	  $(addprefix -v ,$(IR_MODELS)) $(IR_SIM)/ir_trace.sv > $(IR_SIM)/rtl.log 2>&1 || { tail $(IR_SIM)/rtl.log; exit 1; }
-	$(call ir_compile,$(IR_SIM)/rtl)
-
-$(IR_SIM)/gates/Vir_trace: $(IR_TOP_NETLIST) $(IR_SLICE_NETLIST) $(IR_BENCH) $(wildcard macros/*.sv) $(IR_MODELS) \
-  $(IR_SIM)/ir_trace.sv $(IR_SIM)/trace.vlt
-	rm -rf $(IR_SIM)/gates
-	verilator $(IR_SIM_FLAGS) --trace-underscore -Mdir $(IR_SIM)/gates rtl/ftu_pkg.sv $(IR_BENCH) $(IR_TOP_NETLIST) $(IR_SLICE_NETLIST) \
-	  macros/*.sv $(addprefix -v ,$(IR_MODELS)) $(IR_SIM)/trace.vlt $(IR_SIM)/ir_trace.sv > $(IR_SIM)/gates.log 2>&1 || \
-	  { tail $(IR_SIM)/gates.log; exit 1; }
-	$(call ir_compile,$(IR_SIM)/gates)
-
 # Each run must pass the testbench, so that the netlist run repeats the RTL
 # run cycle for cycle.
-$(IR_SIM)/rtl.vcd: $(IR_SIM)/rtl/Vir_trace
-	$< +test=workload +period_ns=$(IR_PERIOD_NS) +ir_vcd=$@ > $(IR_SIM)/rtl_run.log 2>&1 && \
-	  grep -q '^BENCH PASS' $(IR_SIM)/rtl_run.log || { rm -f $@; exit 1; }
+IR_RTL := $(call design_files,ftu_top)
+$(IR_SIM)/rtl.vcd: $(IR_RTL) $(IR_BENCH) $(wildcard macros/*.sv) $(IR_MODELS) scripts/ir_trace.sv
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	$(call run_ir_sim,$(IR_SIM)/rtl_run.log,$(IR_RTL) $(IR_BENCH) macros/*.sv scripts/ir_trace.sv,$(IR_MODELS),\
+	  $(IR_SIM_RTL_OPTIONS) $(IR_WORKLOAD) +ir_vcd=$@) || { rm -f $@; exit 1; }
 
 $(IR_SIM)/window.txt: $(IR_SIM)/rtl.vcd scripts/ir_activity.py
 	python3 scripts/ir_activity.py window --vcd $< --scope ir_trace.bench.dut --top-netlist $(IR_TOP_NETLIST) \
-	  --slice-netlist $(IR_SLICE_NETLIST) --period-ns $(IR_PERIOD_NS) --window-cycles $(IR_WINDOW_CYCLES) --out $@
+	  --slice-netlist $(IR_SLICE_NETLIST) --period-ns $(IR_PERIOD_NS) --window-cycles $(IR_WINDOW_CYCLES) --out $@ || \
+	  { rm -f $@; exit 1; }
 
-$(IR_SIM)/gates.vcd: $(IR_SIM)/gates/Vir_trace $(IR_SIM)/window.txt
-	$< +test=workload +period_ns=$(IR_PERIOD_NS) +ir_vcd=$@ \
-	  +ir_from_ps=$$(sed -n 's/^from_ps //p' $(IR_SIM)/window.txt) \
-	  +ir_to_ps=$$(sed -n 's/^to_ps //p' $(IR_SIM)/window.txt) > $(IR_SIM)/gates_run.log 2>&1 && \
-	  grep -q '^BENCH PASS' $(IR_SIM)/gates_run.log || { rm -f $@; exit 1; }
+ir_window = $$(sed -n 's/^$(1) //p' $(IR_SIM)/window.txt)
+$(IR_SIM)/gates.vcd: $(IR_TOP_NETLIST) $(IR_SLICE_NETLIST) $(IR_BENCH) $(wildcard macros/*.sv) $(IR_MODELS) \
+  scripts/ir_trace.sv $(IR_SIM)/window.txt
+	@rm -f $@
+	$(call run_ir_sim,$(IR_SIM)/gates_run.log,rtl/ftu_pkg.sv $(IR_BENCH) $(IR_TOP_NETLIST) $(IR_SLICE_NETLIST) \
+	  macros/*.sv scripts/ir_trace.sv,$(IR_MODELS),$(IR_SIM_GATE_OPTIONS) $(IR_WORKLOAD) +ir_vcd=$@ \
+	  +ir_from_ps=$(call ir_window,from_ps) +ir_to_ps=$(call ir_window,to_ps) +ir_slice=$(call ir_window,slice)) || \
+	  { rm -f $@; exit 1; }
 
 $(IR_DIR)/ftu_top_func.nets $(IR_DIR)/ftu_slice_func.nets &: $(IR_SIM)/gates.vcd scripts/ir_activity.py
 	python3 scripts/ir_activity.py nets --vcd $< --window $(IR_SIM)/window.txt --scope ir_trace.bench.dut \
-	  --instance $(IR_SLICE_COPY) --out-top $(IR_DIR)/ftu_top_func.nets --out-slice $(IR_DIR)/ftu_slice_func.nets
+	  --instance u_slice$(call ir_window,slice) --out-top $(IR_DIR)/ftu_top_func.nets --out-slice $(IR_DIR)/ftu_slice_func.nets || \
+	  { rm -f $(IR_DIR)/ftu_top_func.nets $(IR_DIR)/ftu_slice_func.nets; exit 1; }
 
 # the slice's feed points, where the top's M6 straps land on its M5 pins
+IR_SLICE_COPY ?= u_slice0
 $(IR_DIR)/ftu_slice_VDD.points $(IR_DIR)/ftu_slice_VSS.points &: $(IR_TOP_DEF) $(IR_SLICE_LEF) scripts/ir_sources.py
 	python3 scripts/ir_sources.py --def $(IR_TOP_DEF) --lef $(IR_SLICE_LEF) --block ftu_slice \
 	  --instance $(IR_SLICE_COPY) --layers M5 M6 --out $(IR_DIR)/ftu_slice_

@@ -205,6 +205,10 @@ def window(args):
         # a one-bit vector keeps no index in the netlist
         if len(bits) == 1 and bits[0] not in known and bits[0].endswith("[0]"):
             bits = [bits[0][:-3]]
+        # the simulator dumps an array of one word as that word alone
+        if bits[0] not in known:
+            element = f"{path}{reference}[0]"
+            bits = [element + name[len(reference):] for name in names]
         if not all(bit in known for bit in bits):
             return None
         return owner, bits
@@ -219,6 +223,9 @@ def window(args):
         per_bucket = toggles if per_bucket is None else per_bucket + toggles
     if per_bucket is None:
         raise SystemExit("error: no register of the netlists is in the VCD")
+    # The run's last bucket is cut short, and a window that took it in would
+    # reach past the end of the run.
+    per_bucket = per_bucket[: int((end_ps - start_ps) // bucket_ps)]
     span = max(1, args.window_cycles // args.bucket_cycles)
     if len(per_bucket) < span:
         raise SystemExit(f"error: the run is shorter than the window of {args.window_cycles} cycles")
@@ -251,7 +258,7 @@ def window(args):
     from_ps = int(start_ps + first * bucket_ps)
     to_ps = int(from_ps + span * bucket_ps)
     with open(args.out, "w") as stream:
-        stream.write(f"from_ps {from_ps}\nto_ps {to_ps}\ncycles {cycles}\n")
+        stream.write(f"from_ps {from_ps}\nto_ps {to_ps}\ncycles {cycles}\nslice {busiest[len('slice'):]}\n")
         for line in lines:
             stream.write(f"# {line}\n")
     print(f"busiest window: {from_ps / 1000:.1f} ns to {to_ps / 1000:.1f} ns, {cycles} cycles")
@@ -260,10 +267,10 @@ def window(args):
 
 
 def nets(args):
-    levels = {args.scope: args.out_top, f"{args.scope}.{args.instance}": args.out_slice}
+    copies = [f"{args.scope}.{name}" for name in args.instance]
 
     def keep(scope, reference, names):
-        if scope in levels:
+        if scope == args.scope or scope in copies:
             return scope, names
         return None
 
@@ -280,22 +287,29 @@ def nets(args):
         raise SystemExit(f"error: {args.vcd} spans no time")
     window_ns = (to_ps - from_ps) / 1000.0
 
-    rows = {scope: {} for scope in levels}
+    rows = {scope: {} for scope in [args.scope] + copies}
     for code, (_, entries) in named.items():
         toggles = signals[code].toggles.sum(axis=0)
         high = signals[code].high.sum(axis=0) / (to_ps - from_ps)
         for scope, names in entries:
             for bit, name in enumerate(names):
                 rows[scope][name.lstrip("\\")] = (toggles[bit] / window_ns, float(high[bit]))
-    for scope, path in levels.items():
-        if not rows[scope]:
+    for scope, found in rows.items():
+        if not found:
             print(f"error: no net of {scope} is in {args.vcd}")
             return 1
+
+    # the slice copy whose nets change most often stands for all four
+    totals = {scope: sum(density for density, _ in rows[scope].values()) for scope in copies}
+    busiest = max(copies, key=totals.get)
+    for scope in copies:
+        print(f"{scope}: {len(rows[scope])} nets, {totals[scope]:.1f} transitions a ns")
+    for scope, path in [(args.scope, args.out_top), (busiest, args.out_slice)]:
         with open(path, "w") as stream:
-            stream.write(f"# {window_ns:.1f} ns from {from_ps / 1000:.1f} ns\n")
+            stream.write(f"# {window_ns:.1f} ns from {from_ps / 1000:.1f} ns of {scope} in {args.vcd}\n")
             for name, (density, duty) in sorted(rows[scope].items()):
                 stream.write(f"net {name} {density:.6g} {duty:.4f}\n")
-        print(f"{scope}: {len(rows[scope])} nets over {window_ns:.1f} ns")
+        print(f"{path}: {len(rows[scope])} nets of {scope} over {window_ns:.1f} ns")
     return 0
 
 
@@ -318,7 +332,7 @@ def main():
     take.add_argument("--vcd", required=True)
     take.add_argument("--window", help="the file that the window command wrote; default: the whole run")
     take.add_argument("--scope", required=True, help="the top's netlist, dotted")
-    take.add_argument("--instance", required=True, help="the slice whose nets are taken")
+    take.add_argument("--instance", required=True, nargs="+", help="slice copies, of which the busiest is taken")
     take.add_argument("--out-top", required=True)
     take.add_argument("--out-slice", required=True)
 
