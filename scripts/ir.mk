@@ -36,11 +36,6 @@ IR_SLICE_LEF := $(BUILD)/ftu_slice/ftu_slice.lef
 # top instance is given as a dotted scope
 IR_SHIFT_VCD ?= $(BUILD)/scan/ftu_top_shift.vcd
 IR_SHIFT_SCOPE ?= scan_shift.dut
-IR_SHIFT_ACTIVITY ?= vcd
-# With IR_SHIFT_ACTIVITY=assumed every flop toggles once in every shift cycle
-# of 4 ns, and every other net in half of them. The reports say so, and this
-# is meant only until the shift simulation exists.
-IR_ASSUMED_DENSITY := 0.25
 
 # workload simulation
 # The testbench's workload run drives the design under a wrapper that dumps
@@ -98,16 +93,14 @@ $(IR_DIR)/ftu_slice_VDD.points $(IR_DIR)/ftu_slice_VSS.points &: $(IR_TOP_DEF) $
 	  --instance $(IR_SLICE_COPY) --layers M5 M6 --out $(IR_DIR)/ftu_slice_
 
 # activity of each level and workload, for the power step
-ir_activity = $(if $(and $(filter shift,$(2)),$(filter assumed,$(IR_SHIFT_ACTIVITY))),\
-  IR_ACTIVITY_KIND=assumed IR_ASSUMED_DENSITY=$(IR_ASSUMED_DENSITY),IR_ACTIVITY_KIND=nets IR_ACTIVITY=$(IR_DIR)/$(1)_$(2).nets)
+IR_MIN_ANNOTATED_PCT := 95
 ir_activity_text = $(if $(filter func,$(1)),1.25 times the peak: the busiest $(IR_WINDOW_CYCLES) cycles of the workload on the final netlists,\
-  $(if $(filter assumed,$(IR_SHIFT_ACTIVITY)),shift with ASSUMED activity: every flop toggling in every 4 ns shift cycle and every other net in half of them,\
-  shift: the scan shift simulation of the final netlists))
+  shift: the scan shift simulation of the final netlists)
 
-# $(1) level, $(2) workload, $(3) DEF, $(4) SPEF, $(5) extra LEFs, $(6) extra Liberty, $(7) random-data ports and cells
-ir_power = mkdir -p $(IR_OUT) && $(call ir_activity,$(1),$(2)) \
+# $(1) level, $(2) workload, $(3) DEF, $(4) SPEF, $(5) extra LEFs, $(6) extra Liberty
+ir_power = mkdir -p $(IR_OUT) && IR_ACTIVITY=$(IR_DIR)/$(1)_$(2).nets IR_MIN_ANNOTATED_PCT=$(IR_MIN_ANNOTATED_PCT) \
   IR_LEFS="$(LAYOUT_LEFS) $(5)" IR_LIBS="$(IR_LIBS) $(6)" IR_DEF=$(3) IR_SPEF=$(4) \
-  IR_SDC=constraints/$(1)_$(2).sdc IR_POWER=$(IR_OUT)/$(1)_$(2).power $(7) \
+  IR_SDC=constraints/$(1)_$(2).sdc IR_POWER=$(IR_OUT)/$(1)_$(2).power \
   openroad -no_splash -threads $(IR_THREADS) -exit scripts/ir_power.tcl > $(IR_OUT)/$(1)_$(2)_power.log 2>&1 || \
   { grep -h "ERROR\|Error" $(IR_OUT)/$(1)_$(2)_power.log; exit 1; }
 
@@ -125,31 +118,30 @@ ir_drop = IR_LEVEL=$(1) IR_WORKLOAD=$(2) IR_OUT=$(IR_OUT) IR_DEF=$(3) IR_LEFS="$
 
 IR_SLICE_POINTS := IR_POINTS=$(IR_DIR)/ftu_slice_NET.points
 IR_TOP_BUMPS := IR_BUMP_LAYER=M9 IR_BUMP_PITCH=50
-# The testbench holds the pass-through at zero. At peak the neighbouring
-# unit's bus carries new data every cycle, through both flop stages.
-IR_TOP_RANDOM := IR_RANDOM_PORTS="pool_in*" IR_RANDOM_CELLS="u_pool_*"
-IR_NO_RANDOM := IR_RANDOM_PORTS= IR_RANDOM_CELLS=
 
 .PHONY: ir ir-slice ir-top ir-slice-func ir-slice-shift ir-top-func ir-top-shift
 
-# The shift simulation's nets, over its whole run. A missing simulation fails
-# the shift cases, unless the assumed activity is asked for by name.
+# The shift simulation's nets, over its whole run, from the slice copy that
+# changes most. A simulation older than the final netlists fails the shift
+# cases, as does a missing one.
 IR_SHIFT_NETS := $(IR_DIR)/ftu_top_shift.nets $(IR_DIR)/ftu_slice_shift.nets
-ir_shift_nets = test -r $(IR_SHIFT_VCD) || { echo "ERROR the shift simulation's VCD $(IR_SHIFT_VCD) is missing"; exit 1; }; \
-  test -n "$(IR_SHIFT_SCOPE)" || { echo "ERROR IR_SHIFT_SCOPE must name the top's instance in $(IR_SHIFT_VCD)"; exit 1; }; \
+ir_shift_ready = test -r $(IR_SHIFT_VCD) || { echo "ERROR the shift simulation's VCD $(IR_SHIFT_VCD) is missing"; exit 1; }; \
+  test $(IR_SHIFT_VCD) -nt $(IR_TOP_NETLIST) -a $(IR_SHIFT_VCD) -nt $(IR_SLICE_NETLIST) || \
+    { echo "ERROR $(IR_SHIFT_VCD) is older than the final netlists: run make scan-shift"; exit 1; }; \
+  mkdir -p $(IR_DIR); \
   test $(word 1,$(IR_SHIFT_NETS)) -nt $(IR_SHIFT_VCD) -a $(word 2,$(IR_SHIFT_NETS)) -nt $(IR_SHIFT_VCD) || \
-  python3 scripts/ir_activity.py nets --vcd $(IR_SHIFT_VCD) --scope $(IR_SHIFT_SCOPE) --instance $(IR_SLICE_COPY) \
-    --out-top $(word 1,$(IR_SHIFT_NETS)) --out-slice $(word 2,$(IR_SHIFT_NETS))
-ir_shift_ready = $(if $(filter assumed,$(IR_SHIFT_ACTIVITY)),echo "WARNING shift activity is assumed",$(ir_shift_nets))
+  python3 scripts/ir_activity.py nets --vcd $(IR_SHIFT_VCD) --scope $(IR_SHIFT_SCOPE) \
+    --instance u_slice0 u_slice1 u_slice2 u_slice3 --out-top $(word 1,$(IR_SHIFT_NETS)) --out-slice $(word 2,$(IR_SHIFT_NETS)) || \
+    { rm -f $(IR_SHIFT_NETS); exit 1; }
 
 # each case, power then drop
 IR_SLICE_VIEW_LIB = $(BUILD)/ftu_slice/ftu_slice_$(IR_SLICE_VIEW).lib
-ir_slice_case = $(call ir_power,ftu_slice,$(1),$(IR_SLICE_DEF),$(IR_SLICE_SPEF),,,$(IR_NO_RANDOM)) && \
+ir_slice_case = $(call ir_power,ftu_slice,$(1),$(IR_SLICE_DEF),$(IR_SLICE_SPEF),,) && \
   $(call ir_drop,ftu_slice,$(1),$(IR_SLICE_DEF),,$(IR_SLICE_POINTS),)
 # The top reads the slice's power from the slice's report of the same
 # workload, so that report must be from this layout.
 ir_top_case = test $(IR_OUT)/ftu_slice_$(1).rpt -nt $(IR_SLICE_DEF) || { echo "ERROR no slice report of $(1) for this layout"; exit 1; }; \
-  $(call ir_power,ftu_top,$(1),$(IR_TOP_DEF),$(IR_TOP_SPEF),$(IR_SLICE_LEF),$(IR_SLICE_VIEW_LIB),$(if $(filter func,$(1)),$(IR_TOP_RANDOM),$(IR_NO_RANDOM))) && \
+  $(call ir_power,ftu_top,$(1),$(IR_TOP_DEF),$(IR_TOP_SPEF),$(IR_SLICE_LEF),$(IR_SLICE_VIEW_LIB)) && \
   $(call ir_drop,ftu_top,$(1),$(IR_TOP_DEF),$(IR_SLICE_LEF),$(IR_TOP_BUMPS),ftu_slice $(IR_OUT)/ftu_slice_$(1).rpt)
 
 IR_SLICE_INPUTS := $(IR_DIR)/ftu_slice_VDD.points $(IR_SLICE_DEF) $(IR_SLICE_SPEF)

@@ -50,6 +50,8 @@ while {[gets $stream line] >= 0} {
   set fields [split $line]
   if {[lindex $fields 0] eq "volts"} {
     set volts [lindex $fields 1]
+  } elseif {[lindex $fields 0] eq "activity"} {
+    set activity_source [join [lrange $fields 1 end]]
   } elseif {[lindex $fields 0] eq "instance"} {
     dict set cell_watts [lindex $fields 1] [lindex $fields 3]
   }
@@ -57,6 +59,10 @@ while {[gets $stream line] >= 0} {
 close $stream
 if {$volts <= 0.0} {
   puts "ERROR no supply voltage in $::env(IR_POWER)"
+  exit 2
+}
+if {![info exists activity_source] || $activity_source eq ""} {
+  puts "ERROR $::env(IR_POWER) does not say where its activity came from"
   exit 2
 }
 
@@ -268,6 +274,7 @@ if {[info exists block_reports]} {
 set stream [open $out/${level}_${workload}.rpt w]
 puts $stream "level            $level"
 puts $stream "workload         $workload ($::env(IR_WORKLOAD_TEXT))"
+puts $stream "activity         $activity_source"
 puts $stream [format "supply           %.3f V (%s)" $volts $::env(IR_CORNER_TEXT)]
 puts $stream ""
 puts $stream [format "cells            %9.3f mW  %6d instances, %s" [expr {[dict get $parts cells] * 1e3}] [dict get $counts cells] "scaled by $scale"]

@@ -26,94 +26,65 @@ if {![regexp {nom_voltage\s*:\s*"?([0-9.]+)} $text -> volts]} {
 set per_ns [expr {1e9 * [sta::time_ui_sta 1.0]}]
 
 # activity
-# A net's activity goes on its driver, an input port or a cell's output. Clock
-# nets are skipped, since the constraints' clocks give their activity.
+# Every net takes the activity that the simulation gave it, clock nets too,
+# so that gated and stopped clocks count. It goes on the net's driver, a
+# cell's output or an input port. The command refuses activity on a clock's
+# source port, which keeps its constraint's clock.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
   }
 }
-set kind $::env(IR_ACTIVITY_KIND)
-if {$kind eq "nets"} {
-  set annotated 0
-  set clock_nets 0
-  set missing {}
-  set stream [open $::env(IR_ACTIVITY)]
-  while {[gets $stream line] >= 0} {
-    lassign [split $line] row name density duty
-    if {$row ne "net"} {
-      continue
-    }
-    set net [get_nets -quiet $name]
-    if {$net eq ""} {
-      lappend missing $name
-      continue
-    }
-    set density [expr {$density * $per_ns}]
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {$driver ne ""} {
-      if {[llength [get_property [lindex $driver 0] clocks]] > 0} {
-        incr clock_nets
-        continue
-      }
-      set_power_activity -pins $driver -density $density -duty $duty
-      incr annotated
-      continue
-    }
-    set port [get_ports -quiet -of_objects $net -filter "direction == input"]
-    if {$port ne ""} {
-      if {[get_full_name $port] in $clock_ports} {
-        incr clock_nets
-        continue
-      }
-      set_power_activity -input_ports $port -density $density -duty $duty
-      incr annotated
-    }
+set annotated 0
+set clock_nets 0
+set missing {}
+set activity_source ""
+set stream [open $::env(IR_ACTIVITY)]
+while {[gets $stream line] >= 0} {
+  if {$activity_source eq "" && [string match "# *" $line]} {
+    set activity_source [string range $line 2 end]
   }
-  close $stream
-  puts "annotated $annotated nets from $::env(IR_ACTIVITY), $clock_nets clock nets left to the clocks"
-  if {[llength $missing] > 0} {
-    puts "ERROR [llength $missing] nets of the simulation are not in the layout, such as [lindex $missing 0]"
-    exit 2
+  lassign [split $line] row name density duty
+  if {$row ne "net"} {
+    continue
   }
-} elseif {$kind eq "assumed"} {
-  # Every flop changes in every shift cycle. Random shift data then makes
-  # every other net change in half of them, which is set directly, since
-  # propagating it through the arithmetic gives several changes a cycle.
-  set density [expr {$::env(IR_ASSUMED_DENSITY) * $per_ns}]
-  set_power_activity -global -density [expr {$density / 2.0}] -duty 0.5
-  set_power_activity -input_ports [all_inputs -no_clocks] -density 0 -duty 0
-  set flops [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == output"]
-  set_power_activity -pins $flops -density $density -duty 0.5
-  set_power_activity -input_ports [get_ports scan_in*] -density $density -duty 0.5
-  puts "assumed activity: [llength $flops] flop outputs and the scan inputs at $::env(IR_ASSUMED_DENSITY) transitions a ns"
-} else {
-  puts "ERROR unknown activity kind $kind"
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    lappend missing $name
+    continue
+  }
+  set density [expr {$density * $per_ns}]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver ne ""} {
+    if {[llength [get_property [lindex $driver 0] clocks]] > 0} {
+      incr clock_nets
+    }
+    set_power_activity -pins $driver -density $density -duty $duty
+    incr annotated
+    continue
+  }
+  set port [get_ports -quiet -of_objects $net -filter "direction == input"]
+  if {$port ne "" && [get_full_name $port] ni $clock_ports} {
+    set_power_activity -input_ports $port -density $density -duty $duty
+    incr annotated
+  }
+}
+close $stream
+puts "annotated $annotated nets from $::env(IR_ACTIVITY), $clock_nets of them clock nets"
+if {[llength $missing] > 0} {
+  puts "ERROR [llength $missing] nets of the simulation are not in the layout, such as [lindex $missing 0]"
   exit 2
 }
 
-# The ports and registers named here, and the buffers between them, carry new
-# random data every cycle at peak, although the testbench leaves them idle.
-set ports {}
-foreach pattern $::env(IR_RANDOM_PORTS) {
-  lappend ports {*}[get_ports $pattern]
-}
-set pins {}
-foreach pattern $::env(IR_RANDOM_CELLS) {
-  lappend pins {*}[get_pins -of_objects [get_cells $pattern] -filter "direction == output"]
-}
-if {[llength $ports] + [llength $pins] > 0} {
-  foreach object [get_fanout -from [concat $ports $pins] -flat] {
-    if {[get_property $object direction] eq "output"} {
-      lappend pins $object
-    }
-  }
-  if {[llength $ports] > 0} {
-    set_power_activity -input_ports $ports -activity 0.5 -duty 0.5
-  }
-  set_power_activity -pins $pins -activity 0.5 -duty 0.5
-  puts "random data on [llength $ports] ports and [llength $pins] cell outputs"
+# A simulation of another netlist, or of only part of this one, leaves
+# many nets to the command's default activity.
+set nets [llength [get_nets *]]
+set share [expr {100.0 * $annotated / max(1, $nets)}]
+puts [format "activity of %d of %d nets (%.1f%%) from the simulation" $annotated $nets $share]
+if {$share < $::env(IR_MIN_ANNOTATED_PCT)} {
+  puts "ERROR only [format %.1f $share]% of the nets have simulated activity, under $::env(IR_MIN_ANNOTATED_PCT)%"
+  exit 2
 }
 
 report_power
@@ -122,6 +93,7 @@ report_power
 set scene [sta::cmd_scene]
 set stream [open $::env(IR_POWER) w]
 puts $stream "volts $volts"
+puts $stream "activity $activity_source"
 set total 0.0
 set described {}
 foreach inst [get_cells *] {
