@@ -16,5 +16,7 @@ handoff: top-final slice-abstract ir
 	  mv $(HANDOFF_DIR)/$$level/6_final.spef $(HANDOFF_DIR)/$$level/$$level.spef || exit 2; \
 	done
 	@cp $(BUILD)/ftu_slice/ftu_slice.lef $(BUILD)/ftu_slice/ftu_slice_*.lib $(HANDOFF_DIR)/ftu_slice/
-	@mkdir -p $(HANDOFF_DIR)/ir && cp $(IR_DIR)/*.png $(IR_DIR)/*.rpt $(HANDOFF_DIR)/ir/
+	@for corner in $(IR_CORNERS); do \
+	  mkdir -p $(HANDOFF_DIR)/ir/$$corner && cp $(IR_DIR)/$$corner/*.png $(IR_DIR)/$$corner/*.rpt $(HANDOFF_DIR)/ir/$$corner/ || exit 2; \
+	done
 	@ls -R $(HANDOFF_DIR)

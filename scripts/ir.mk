@@ -1,10 +1,15 @@
 IR_DIR := $(BUILD)/ir
-IR_OUT ?= $(IR_DIR)
 IR_SIM := $(IR_DIR)/sim
 IR_THREADS ?= 2
 
-# corner of the analysis: cell power at its Liberty, drop against its supply
+# corners of the analysis: cell power at each one's Liberty, drop against its supply
+# The analysis runs at both ends of the kit's range, because the worst end
+# differs by case. The cells' current is highest at FF, which binds in the
+# slice and in shift, and the SRAMs' fixed power draws the most current at
+# SS, which binds in the top's functional case. TT lies below SS in both.
+IR_CORNERS ?= SS FF
 IR_CORNER ?= SS
+IR_OUT ?= $(IR_DIR)/$(IR_CORNER)
 IR_SLICE_VIEW = $(if $(filter SS,$(IR_CORNER)),slow,$(if $(filter FF,$(IR_CORNER)),fast,typical))
 IR_LIBS = $(call cell_libs,$(IR_CORNER)) $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x128.lib \
   $(LIB_DIR)/fakeram_256x64.lib
@@ -176,4 +181,10 @@ ir-top: $(IR_DIR)/ftu_slice_func.nets $(IR_DIR)/ftu_top_func.nets $(IR_SLICE_INP
 	( $(ir_shift_ready) && $(call ir_top_case,shift) ) || status=1; \
 	exit $$status
 
-ir: ir-top
+# each corner in turn, every one of them run
+ir: $(IR_DIR)/ftu_slice_func.nets $(IR_DIR)/ftu_top_func.nets $(IR_SLICE_INPUTS) $(IR_TOP_INPUTS)
+	@status=0; \
+	for corner in $(IR_CORNERS); do \
+	  $(MAKE) --no-print-directory ir-top IR_CORNER=$$corner IR_OUT=$(IR_DIR)/$$corner || status=1; \
+	done; \
+	exit $$status
