@@ -852,6 +852,50 @@ four slices, and in shift a slice draws 8.0 mW and the top 46.8 mW. These are
 the figures of the layouts before the slice's straps were set 3.888 um apart.
 The top's grid above M6 does not yet hold the top's share of the drop.
 
+Own Analysis and Sign-Off Power
+-------------------------------
+
+The project's own IR analysis and the sign-off command's power check count
+the slice's power differently. On the layouts of runs W4 and W5 (see
+*Runs*, record I2) they compare as follows.
+
+=====================  ===============================  ===============================
+Item                   Own analysis                     Sign-off power check
+=====================  ===============================  ===============================
+Corner                 SS (0.63 V, 100 C) and FF        TT (0.7 V, 25 C)
+                       (0.77 V, 0 C)
+Activity window        busiest 1,000 cycles of the      whole workload run (4,785.7 ns)
+                       workload (740.7 ns)
+Slice copy             the busiest (``u_slice0``)       all four
+Clock nets             simulated                        simulated
+Cells                  25.0 mW at SS, 38.4 mW at FF     18.8 mW
+SRAMs                  22.4 mW                          67.6 mW
+Scale                  1.25                             1
+Total                  59.2 mW at SS, 76.0 mW at FF     86.4 mW
+=====================  ===============================  ===============================
+
+The SRAM figures differ most. The kit's SRAM views put 3.77 mW on each SRAM,
+mostly as internal power of the clock pin, which counts in every cycle
+whether the SRAM is enabled or not. Sign-off adds the specified 2.0 or
+1.6 mW to that, so its slice carries 45.2 mW from the views and 22.4 mW as
+specified. The own analysis takes the specified figures alone, at one
+access per cycle, which bounds every SRAM's rate. Both totals are estimates,
+since their SRAM power is specified or taken from typical-only views.
+
+The cells differ by window and corner. The workload loads its tables over
+AXI for its first 3,200 cycles while the lanes are idle, so at TT the whole
+run averages 18.6 mW of cells and the busiest 1,000 cycles 29.3 mW. The
+whole-run figure agrees with sign-off's 18.8 mW, which checks the own
+scripts' count of the logic. The top's own cells come to 46.9 mW at TT over
+the whole run, against about 46 mW in sign-off once its four slices
+(86.4 mW each) and six SRAMs (32.6 mW) are taken off its 424.3 mW.
+
+The own analysis runs at both SS and FF, because the worst corner differs
+by case. The cells draw the most current at FF, which binds in the slice and
+in shift, while the specified SRAM power draws the most current at the
+lowest supply, which binds in the top's functional case. TT lies below SS
+in both parts.
+
 
 SRAM Models
 ===========

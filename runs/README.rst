@@ -213,6 +213,17 @@ otherwise. Areas are standard-cell and macro area as the flow reports it.
      - n/a
      - n/a
      - scan shift, chains, floorplan, Vt, hold cells, reset and latency
+   * - I2
+     - both
+     - own IR analysis on the layouts of W4 and W5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - workload on the simulator, clock nets simulated, SS and FF: slice
+       0.794%, top 10.35%, top in shift 3.096%
 
 The records below give cause and fix for the runs that changed something.
 
@@ -567,3 +578,82 @@ and needs a redesign. The slice's figure is from its old 5.4 um straps; I1
 read 0.38 to 0.46% at the workload with the new ones. The workload run uses
 Verilator directly for the gate-level simulation, where the project's
 simulator was not tried.
+
+I2, power of the IR analysis
+----------------------------
+
+Run O1 gave the slice 58.1 mW at 1.25 times the peak, while the sign-off
+run W4 read 86.4 mW at the workload, so one of the two counts was suspect.
+The sign-off's power check was run again on the slice of W4
+(``signoff run signoff/ftu_slice.toml --only power``):
+
+.. code-block:: text
+
+   pass total: 86.4 mW on the run test=workload, mode func, corner TT
+   figures: power_mw=86.399 clock_power_mw=3.2521 sequential_power_mw=6.8936
+            combinational_power_mw=8.6465 macro_power_mw=67.606 workload_ns=4785.7
+
+Its cells draw 18.8 mW and its SRAMs 67.6 mW. Each of the twelve SRAMs
+carries 3.77 mW from the kit's view, whose internal power sits on the clock
+pin and so counts in every cycle, and sign-off adds the specified 2.0 or
+1.6 mW to that. The own scripts, at TT over 6,400 of the workload's 6,458
+cycles, give 18.6 mW of cells and the same 45.2 mW from the views, so the two
+counts of the logic agree. The rest of the difference is the window and the
+corner. The first 3,200 cycles load tables with the lanes idle, and the
+busiest 1,000 cycles draw 29.3 mW of cells at TT. The comparison is tabled in
+*Brachium-FTU Specification*, section Power and IR Drop.
+
+Four faults of the own analysis were found and fixed on the way:
+
+- Clock nets took their activity from the constraints. In shift these carry
+  the 1 GHz test clock on nets that the phase gates pulse at 250 MHz, and
+  the top's cells drew 14.5 mW where the scan shift simulation gives
+  12.5 mW. On the same layout at SS the top's shift drop fell from 3.068% to
+  2.964% on VDD. Every net now takes its simulated activity, clock nets
+  included.
+- The slice's activity came from ``u_slice0`` whatever the window found.
+  It now comes from the busiest copy, in the workload and in shift.
+- A window could take in the run's last, partial bucket and reach past the
+  end of the run. It no longer can.
+- The analysis ran at SS alone, but the worst corner differs by case, as the
+  table shows. It now runs at SS and at FF.
+
+The workload now runs on the project's simulator, whose netlist run takes
+four minutes. On four threads ``make ir`` took 29 minutes for one corner
+with both simulations and their activity files, and 33 minutes for both
+corners with those at hand. Each report names the window, scope and VCD of
+its activity:
+
+.. code-block:: text
+
+   workload         shift (shift: the scan shift simulation of the final netlists)
+   activity         1200.0 ns from 6186.0 ns of scan_shift.dut.u_slice1 in .../scan/ftu_top_shift.vcd
+
+==================  ================  ================  ================
+case                O1 (layouts W2)   I2, SS            I2, FF
+==================  ================  ================  ================
+slice, power        58.1 mW           59.2 mW           76.0 mW
+slice, drop         1.197% VDD        0.744% VDD        0.781% VDD
+                    1.195% VSS        0.746% VSS        0.794% VSS
+top, power          302.2 mW          305.4 mW          404.3 mW
+top, drop           11.50% VDD        10.35% VDD        8.94% VDD
+                    10.71% VSS        9.51% VSS         8.20% VSS
+slice shift, drop   0.231% VDD        0.200% VDD        0.203% VDD
+top shift, power    46.8 mW           46.6 mW           66.7 mW
+top shift, drop     2.494% VDD        2.964% VDD        3.096% VDD
+                    1.806% VSS        2.177% VSS        2.275% VSS
+==================  ================  ================  ================
+
+On TT the slice read 0.735% VDD and 0.746% VSS, below the worse of SS and
+FF. The slice still misses its 0.6% share at 1.25 times the peak in both
+corners, and the top misses its 1.8% in every case, so ``ir_drop`` stays
+in ``signoff/pending``. Each new check was seen to fail on a bad input: a
+nets file of 20,000 of the slice's 46,982 nets (42.6% annotated, under 95%),
+a power file without its activity line, a shift VCD older than the
+netlists, a slice copy missing from the VCD, a bench run of an unknown test
+and a simulator time limit of 1 s. For the top, W5's 424.3 mW less four
+slices of 86.4 mW and six SRAMs of 32.6 mW leaves 46.1 mW of cells, against
+46.9 mW from the own scripts at TT over the whole run. That split of W5
+assumes the SRAM views' power of the own run, since the top's power check
+was not run again.
+
