@@ -25,11 +25,11 @@
     "rtl/ftu_packer.sv",
     "rtl/ftu_phase_generator.sv",
     "rtl/ftu_pipe.sv",
+    "rtl/ftu_prefetch_queue.sv",
     "rtl/ftu_slice.sv",
     "rtl/ftu_slot.sv",
     "rtl/ftu_sram_256x128.sv",
     "rtl/ftu_sram_256x64.sv",
-    "rtl/ftu_shift_queue.sv",
     "rtl/ftu_sram_64x256.sv",
     "rtl/ftu_table_loader.sv",
     "rtl/ftu_top.sv",

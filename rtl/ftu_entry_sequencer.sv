@@ -1,36 +1,33 @@
 module ftu_entry_sequencer #(
-  parameter int DESCRIPTOR_DEPTH = 32,
-  parameter int LIST_DEPTH = 16,
-  parameter int DESCRIPTOR_COUNT_WIDTH = $clog2(DESCRIPTOR_DEPTH + 1),
-  parameter int LIST_COUNT_WIDTH = $clog2(LIST_DEPTH + 1)
+  parameter int DESCRIPTOR_DEPTH = 32
 ) (
-  input  logic                              clk,
-  input  logic                              rst,
-  input  logic                              ready_block,
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        ready_block,
 
-  input  logic                              dma_len_valid,
-  input  logic [15:0]                       dma_len_length,
-  output logic                              dma_len_ready,
-  output logic                              descriptor_push,
-  output logic                              list_push,
-  input  logic [DESCRIPTOR_COUNT_WIDTH-1:0] descriptor_count_next,
-  input  logic [LIST_COUNT_WIDTH-1:0]       list_count_next,
+  input  logic        dma_len_valid,
+  input  logic [15:0] dma_len_length,
+  output logic        dma_len_ready,
+  output logic        descriptor_push,
+  output logic        list_push,
+  input  logic        descriptor_room,
+  input  logic        list_room,
 
-  input  logic                              first_valid,
-  input  logic [22:0]                       first_descriptor,
-  input  logic                              second_valid,
-  input  logic [22:0]                       second_descriptor,
-  output logic [1:0]                        descriptor_pop,
+  input  logic        first_valid,
+  input  logic [22:0] first_descriptor,
+  input  logic        second_valid,
+  input  logic [22:0] second_descriptor,
+  output logic [1:0]  descriptor_pop,
 
-  input  logic [1:0]                        list_start,
-  input  logic                              entry_credit_ok,
-  output logic [1:0]                        entry_take,
-  output logic                              list_entered,
-  output logic                              lists_waiting,
+  input  logic [1:0]  list_start,
+  input  logic        entry_credit_ok,
+  output logic [1:0]  entry_take,
+  output logic        list_entered,
+  output logic        lists_waiting,
 
-  output logic [1:0]                        entry_valid,
-  output logic [22:0]                       entry_first,
-  output logic [22:0]                       entry_second
+  output logic [1:0]  entry_valid,
+  output logic [22:0] entry_first,
+  output logic [22:0] entry_second
 );
 
   // descriptors in, {last, feature, length}
@@ -38,12 +35,12 @@ module ftu_entry_sequencer #(
   assign list_push = descriptor_push && dma_len_length != '0;
 
   // Only the pin's reset register clears dma_len_ready, as for dma_ready.
+  // Each queue tells whether it holds fewer than its depth after this cycle.
   always_ff @(posedge clk) begin
     if (ready_block) begin
       dma_len_ready <= 1'b0;
     end else begin
-      dma_len_ready <= descriptor_count_next < DESCRIPTOR_COUNT_WIDTH'(DESCRIPTOR_DEPTH)
-                       && list_count_next < LIST_COUNT_WIDTH'(LIST_DEPTH);
+      dma_len_ready <= descriptor_room && list_room;
     end
   end
 

@@ -164,25 +164,22 @@ module ftu_top
 
   // Descriptor queue, {last, feature, length}, until the entry is made, and
   // list queue, {feature, length}, until the list starts.
-  localparam int DESCRIPTOR_COUNT_WIDTH = $clog2(DESCRIPTOR_DEPTH + 1);
-  localparam int LIST_COUNT_WIDTH = $clog2(LIST_DEPTH + 1);
+  logic        descriptor_push;
+  logic [1:0]  descriptor_pop;
+  logic        descriptor_room;
+  logic        descriptor_first_valid;
+  logic [22:0] descriptor_first;
+  logic        descriptor_second_valid;
+  logic [22:0] descriptor_second;
+  logic        list_push;
+  logic [1:0]  list_pop;
+  logic        list_room;
+  logic        first_valid;
+  logic [21:0] first_list;
+  logic        second_valid;
+  logic [21:0] second_list;
 
-  logic                              descriptor_push;
-  logic [1:0]                        descriptor_pop;
-  logic [DESCRIPTOR_COUNT_WIDTH-1:0] descriptor_count_next;
-  logic                              descriptor_first_valid;
-  logic [22:0]                       descriptor_first;
-  logic                              descriptor_second_valid;
-  logic [22:0]                       descriptor_second;
-  logic                              list_push;
-  logic [1:0]                        list_pop;
-  logic [LIST_COUNT_WIDTH-1:0]       list_count_next;
-  logic                              first_valid;
-  logic [21:0]                       first_list;
-  logic                              second_valid;
-  logic [21:0]                       second_list;
-
-  ftu_shift_queue #(
+  ftu_prefetch_queue #(
     .WIDTH (23),
     .DEPTH (DESCRIPTOR_DEPTH)
   ) u_descriptor_queue (
@@ -191,14 +188,14 @@ module ftu_top
     .push         (descriptor_push),
     .push_data    ({dma_len_last, dma_len_feature, dma_len_length}),
     .pop          (descriptor_pop),
-    .count_next   (descriptor_count_next),
+    .room_next    (descriptor_room),
     .first_valid  (descriptor_first_valid),
     .first_data   (descriptor_first),
     .second_valid (descriptor_second_valid),
     .second_data  (descriptor_second)
   );
 
-  ftu_shift_queue #(
+  ftu_prefetch_queue #(
     .WIDTH (22),
     .DEPTH (LIST_DEPTH)
   ) u_list_queue (
@@ -207,7 +204,7 @@ module ftu_top
     .push         (list_push),
     .push_data    ({dma_len_feature, dma_len_length}),
     .pop          (list_pop),
-    .count_next   (list_count_next),
+    .room_next    (list_room),
     .first_valid  (first_valid),
     .first_data   (first_list),
     .second_valid (second_valid),
@@ -225,32 +222,31 @@ module ftu_top
   logic [22:0] sequenced_second;
 
   ftu_entry_sequencer #(
-    .DESCRIPTOR_DEPTH (DESCRIPTOR_DEPTH),
-    .LIST_DEPTH       (LIST_DEPTH)
+    .DESCRIPTOR_DEPTH (DESCRIPTOR_DEPTH)
   ) u_entry_sequencer (
-    .clk                   (group_clk[0]),
-    .rst                   (reset_core[0]),
-    .ready_block           (reset_pin),
-    .dma_len_valid         (dma_len_valid),
-    .dma_len_length        (dma_len_length),
-    .dma_len_ready         (dma_len_ready),
-    .descriptor_push       (descriptor_push),
-    .list_push             (list_push),
-    .descriptor_count_next (descriptor_count_next),
-    .list_count_next       (list_count_next),
-    .first_valid           (descriptor_first_valid),
-    .first_descriptor      (descriptor_first),
-    .second_valid          (descriptor_second_valid),
-    .second_descriptor     (descriptor_second),
-    .descriptor_pop        (descriptor_pop),
-    .list_start            (issue_start),
-    .entry_credit_ok       (entry_credit_ok),
-    .entry_take            (entry_take),
-    .list_entered          (list_entered),
-    .lists_waiting         (lists_waiting),
-    .entry_valid           (sequenced_valid),
-    .entry_first           (sequenced_first),
-    .entry_second          (sequenced_second)
+    .clk               (group_clk[0]),
+    .rst               (reset_core[0]),
+    .ready_block       (reset_pin),
+    .dma_len_valid     (dma_len_valid),
+    .dma_len_length    (dma_len_length),
+    .dma_len_ready     (dma_len_ready),
+    .descriptor_push   (descriptor_push),
+    .list_push         (list_push),
+    .descriptor_room   (descriptor_room),
+    .list_room         (list_room),
+    .first_valid       (descriptor_first_valid),
+    .first_descriptor  (descriptor_first),
+    .second_valid      (descriptor_second_valid),
+    .second_descriptor (descriptor_second),
+    .descriptor_pop    (descriptor_pop),
+    .list_start        (issue_start),
+    .entry_credit_ok   (entry_credit_ok),
+    .entry_take        (entry_take),
+    .list_entered      (list_entered),
+    .lists_waiting     (lists_waiting),
+    .entry_valid       (sequenced_valid),
+    .entry_first       (sequenced_first),
+    .entry_second      (sequenced_second)
   );
 
   // distributor control
