@@ -69,6 +69,16 @@ module ftu_lenq (
   assign read_first = stored != '0 && !bank_write[first_bank] && head_room != 3'd0;
   assign read_second = read_first && stored != 10'd1 && !bank_write[!first_bank] && head_room > 3'd1;
 
+  // The counts after zero, one and two reads are formed from the registers,
+  // and the reads, which are decided late, only choose among them.
+  logic [9:0] stored_after [3];
+  logic [9:0] read_sequence_after [3];
+
+  for (genvar reads = 0; reads < 3; reads++) begin : g_after
+    assign stored_after[reads] = stored + 10'(written) - 10'(reads);
+    assign read_sequence_after[reads] = read_sequence + 10'(reads);
+  end
+
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       bank_read[bank] = first_bank == 1'(bank) ? read_first : read_second;
@@ -95,8 +105,16 @@ module ftu_lenq (
       read_pending <= '0;
     end else begin
       write_sequence <= write_sequence + {8'b0, written};
-      read_sequence <= read_sequence + 10'(read_first) + 10'(read_second);
-      stored <= stored + 10'(written) - 10'(read_first) - 10'(read_second);
+      if (read_second) begin
+        read_sequence <= read_sequence_after[2];
+        stored <= stored_after[2];
+      end else if (read_first) begin
+        read_sequence <= read_sequence_after[1];
+        stored <= stored_after[1];
+      end else begin
+        read_sequence <= read_sequence_after[0];
+        stored <= stored_after[0];
+      end
       read_pending <= {read_second, read_first};
     end
   end
