@@ -17,13 +17,35 @@ module ftu_credit_counter #(
   logic [RETURN_WIDTH-1:0] give_q;
   logic [WIDTH-1:0] credits;
 
+  // Every count that one cycle can reach is formed from the register by a
+  // constant step, and the net change only picks one, so no carry runs from
+  // the take and the return through the whole count.
+  localparam int MOST_GIVEN = 2 ** RETURN_WIDTH - 1;
+  localparam int STEPS = MOST_GIVEN + 3;
+
+  logic [WIDTH-1:0] credits_after [STEPS];
+  logic [WIDTH-1:0] credits_next;
+
+  for (genvar step = 0; step < STEPS; step++) begin : g_step
+    assign credits_after[step] = credits + WIDTH'(step) - WIDTH'(2);
+  end
+
+  always_comb begin
+    credits_next = credits;
+    for (int step = 0; step < STEPS; step++) begin
+      if (int'(give_q) - int'(take) == step - 2) begin
+        credits_next = credits_after[step];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       give_q <= '0;
       credits <= WIDTH'(CREDITS);
     end else begin
       give_q <= give;
-      credits <= credits - WIDTH'(take) + WIDTH'(give_q);
+      credits <= credits_next;
     end
   end
 
