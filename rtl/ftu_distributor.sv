@@ -234,18 +234,25 @@ module ftu_distributor
   // A beat is therefore taken only when it can be issued in the cycle after
   // acceptance: into an empty buffer, or behind a fresh head that the open
   // list and the next two lists show to leave in one issued cycle. The fresh
-  // head is counted as eight elements.
-  logic [4:0]  covered_reach;
-  logic [16:0] reach_first;
-  logic [17:0] reach_second;
-  logic        next_head_single;
+  // head is counted as eight elements. The covered reach is below 32, so any
+  // length of 32 or more passes it, and only the low five bits are summed.
+  logic [4:0] covered_reach;
+  logic       open_long;
+  logic       first_long;
+  logic       second_long;
+  logic [5:0] reach_first;
+  logic [6:0] reach_second;
+  logic       next_head_single;
 
   assign covered_reach = 5'(head_avail) + 5'd8;
-  assign reach_first = 17'(open_remaining) + 17'(first_length);
-  assign reach_second = 18'(reach_first) + 18'(second_length);
-  assign next_head_single = open_remaining > 16'(covered_reach)
-                            || (first_valid && reach_first > 17'(covered_reach))
-                            || (second_valid && reach_second > 18'(covered_reach));
+  assign open_long = open_remaining[15:5] != '0;
+  assign first_long = first_length[15:5] != '0;
+  assign second_long = second_length[15:5] != '0;
+  assign reach_first = 6'(open_remaining[4:0]) + 6'(first_length[4:0]);
+  assign reach_second = 7'(reach_first) + 7'(second_length[4:0]);
+  assign next_head_single = open_long || open_remaining[4:0] > covered_reach
+                            || (first_valid && (first_long || reach_first > 6'(covered_reach)))
+                            || (second_valid && (first_long || second_long || reach_second > 7'(covered_reach)));
 
   // Only the pin's reset register clears dma_ready, because the group reset
   // leaves on the edge at which the first transfer can complete.
