@@ -54,6 +54,33 @@ module ftu_entry_builder (
     received_last[1] <= second_last;
   end
 
+  // The limits are read in a stage of their own, since the 64-way read and
+  // the length compare do not fit in one cycle together.
+  logic [1:0]  fetched_start;
+  logic [5:0]  fetched_feature [2];
+  logic [15:0] fetched_length [2];
+  logic        fetched_last [2];
+  logic [15:0] fetched_limit [2];
+  logic        fetched_kept [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetched_start <= 2'b00;
+    end else begin
+      fetched_start <= received_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      fetched_feature[e] <= received_feature[e];
+      fetched_length[e] <= received_length[e];
+      fetched_last[e] <= received_last[e];
+      fetched_limit[e] <= max_length[received_feature[e]];
+      fetched_kept[e] <= enabled[received_feature[e]];
+    end
+  end
+
   // truncated length
   logic [1:0]  truncated_start;
   logic [5:0]  truncated_feature [2];
@@ -64,26 +91,20 @@ module ftu_entry_builder (
     if (rst) begin
       truncated_start <= 2'b00;
     end else begin
-      truncated_start <= received_start;
+      truncated_start <= fetched_start;
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_truncate
-    logic [15:0] limit;
-    logic        kept;
-
-    assign limit = max_length[received_feature[e]];
-    assign kept = enabled[received_feature[e]];
-
-    always_ff @(posedge clk) begin
-      truncated_feature[e] <= received_feature[e];
-      truncated_last[e] <= received_last[e];
-      if (!kept) begin
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      truncated_feature[e] <= fetched_feature[e];
+      truncated_last[e] <= fetched_last[e];
+      if (!fetched_kept[e]) begin
         truncated_length[e] <= '0;
-      end else if (received_length[e] > limit) begin
-        truncated_length[e] <= limit;
+      end else if (fetched_length[e] > fetched_limit[e]) begin
+        truncated_length[e] <= fetched_limit[e];
       end else begin
-        truncated_length[e] <= received_length[e];
+        truncated_length[e] <= fetched_length[e];
       end
     end
   end
