@@ -246,6 +246,16 @@ than 16 lists. The depths let an engine that sends its descriptors ahead place
 those of two beats of eight one-element lists, each list followed by an empty
 list, before the beats arrive (section Latency).
 
+Each queue keeps its two oldest entries in head registers, which the tracker
+and the sequencer read, and the others in a body of registers that is read at
+a pointer and written at the first free entry. A pushed descriptor therefore
+reaches the two heads and one body entry, and a pop reaches only the heads,
+the pointer and the count. The count register leaves out a descriptor
+accepted in the cycle before, whose transfer is held in a flop of its own, so
+the ``dma_len_*`` ports reach no adder. For ``dma_len_ready``, a queue has
+room after a cycle in which it pops an entry, in which it holds fewer than 31
+entries (15 for the list queue), or in which it holds 31 (15) and takes none.
+
 Accepted beats wait in a two-beat buffer until the list tracker has issued all
 of their slots. The tracker walks the slots in order and gives each one its
 feature and position. Wherever the open list has no elements left, it starts
@@ -321,13 +331,14 @@ The length is taken from a copy of max_length and of ``table_size != 0`` for
 every feature (64 x 17 flops), which is written with every configuration row
 commit. The copy has no reset, so it stays equal to the configuration SRAMs
 across resets, but a scan test overwrites it. The entries are built in the
-south band. The lengths of the cycle's two entries are summed one stage ahead,
-together with the restart when the first entry ends a batch, so the 32-bit
-running offset adds a single term per cycle. A cycle whose two entries both end
-batches gives the second entry offset 0 and leaves the running offset at 0.
-Because every list sees one row for all of its elements and its entry (section
-Tables and Commits), the entry's length always equals the number of the list's
-kept elements.
+south band. The copy is read in a stage of its own, and the input length is
+compared with the limit in the next. The lengths of the cycle's two entries are
+summed one stage ahead, together with the restart when the first entry ends a
+batch, so the 32-bit running offset adds a single term per cycle. A cycle whose
+two entries both end batches gives the second entry offset 0 and leaves the
+running offset at 0. Because every list sees one row for all of its elements
+and its entry (section Tables and Commits), the entry's length always equals
+the number of the list's kept elements.
 
 Credits
 -------
@@ -1079,16 +1090,29 @@ exceeded at 38 cycles by a beat of eight one-element batches, because each
 batch end took an issued cycle, an empty cycle after it and a beat of its own.
 The RTL, the reference model and the testbench follow the changed rules.
 
-The cell, flop and chain figures in this document are those of the first
-freeze, because neither level has been through the flow again. A trial
-synthesis of the top's new RTL at the slow corner gave 37,183 cells, 11,320 of
-them registers, against 35,192 and 10,688 for the first freeze, with the clock
-met by the synthesis estimate of the layout. By those register counts the
-queues add about 930 flops to top group 0. Phase 0 then carries about 29.7% of
-the unit's flops, against the limit of 30%, and no split of 38 top chains
-between the groups keeps every chain within 5% of the mean. Forty chains
-would, so ``TOP_OWN_SCAN_CHAINS`` must be set again from the flop counts of
-the next synthesis.
+The first layout of the changed top missed setup at the slow corner by
+85.6 ps, with 633 failing endpoints, on paths from ``dma_len_*`` through the
+shifting descriptor and list queues to their entries, counts and
+``dma_len_ready``, and on the length queue's stored count, the entry credit
+counter, the check behind ``dma_ready`` and the entry builder's truncation.
+The queues (section Distributor), the length queue's counts, the credit
+counters, that check and the entry builder's read of its limits (section
+Length Entries) were then rebuilt. No change moves a cycle at the ports, except
+that length entries reach the length and offset queue one cycle later, which
+no rule of the ports fixes. The layout of the rebuilt top meets setup in every
+mode, by 20.5 ps at the slow corner in functional mode, and hold by 14.0 ps at
+the fast corner.
+
+The cell, flop and chain tables in this document are those of the first
+freeze. In the layout of the rebuilt top, groups 0 to 3 hold 4,010, 2,533,
+1,930 and 2,938 scanned flops, 11,411 in all. The 38 top chains are split 13,
+8, 7 and 10 between the groups and hold 275 to 317 flops, so the top's chains
+differ from their mean by 8.4% and the unit's by 9.5%, over the limit of 5%.
+Phase 0 carries 7,381 of the unit's 24,895 flops, or 29.6%, within 30%. By the
+stitching's rule, forty chains would be split 14, 9, 7 and 10 and hold 275 to
+294 flops, within 3.9% of the unit's mean. ``TOP_OWN_SCAN_CHAINS`` is still 38.
+Setting it to 40 widens ``scan_in`` and ``scan_out`` from 86 to 88 bits
+(*Brachium-FTU Interface*, section Scan Ports).
 
 The die and core of each level, from the slice's 62% starting utilization and
 the 12 um channel limit, are given under Floorplan and Clocking.
