@@ -109,8 +109,21 @@ module ftu_prefetch_queue #(
 
   assign read_pointer_one = read_pointer == POINTER_WIDTH'(BODY - 1) ? '0 : read_pointer + 1'b1;
   assign read_pointer_two = read_pointer_one == POINTER_WIDTH'(BODY - 1) ? '0 : read_pointer_one + 1'b1;
-  assign body_first = body[read_pointer];
-  assign body_second = body[read_pointer_one];
+  // The pointers never pass the body, but a read by index would leave those
+  // codes unknown, and the equivalence check of the netlist then fails. Every
+  // code reads a defined entry here.
+  always_comb begin
+    body_first = body[0];
+    body_second = body[0];
+    for (int i = 1; i < BODY; i++) begin
+      if (read_pointer == POINTER_WIDTH'(i)) begin
+        body_first = body[i];
+      end
+      if (read_pointer_one == POINTER_WIDTH'(i)) begin
+        body_second = body[i];
+      end
+    end
+  end
   assign body_taken = pop_two ? 2'(held_three) + 2'(held_four) : 2'(pop_one && held_three);
 
   always_ff @(posedge clk) begin
