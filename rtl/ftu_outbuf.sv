@@ -195,35 +195,41 @@ module ftu_outbuf #(
     end
   end
 
+  // A low lkp_ready always returns to PASS, which lets the stall go on while
+  // credits last. The step for a high lkp_ready is formed without it, so the
+  // port only makes the last choice.
+  pause_state_t         ready_state;
+  logic [WAIT_BITS-1:0] ready_wait;
+
   always_comb begin
-    pause_state_next = pause_state;
-    wait_count_next = wait_count_down;
+    ready_state = pause_state;
+    ready_wait = wait_count_down;
     case (pause_state)
       PASS: begin
-        if (lkp_ready && sram_busy_next) begin
-          pause_state_next = DRAIN;
-          wait_count_next = WAIT_BITS'(SETTLE_CYCLES);
+        if (sram_busy_next) begin
+          ready_state = DRAIN;
+          ready_wait = WAIT_BITS'(SETTLE_CYCLES);
         end
       end
       DRAIN: begin
-        // a stall lets issue go on while credits last
-        if (!lkp_ready) begin
-          pause_state_next = PASS;
-        end else if (drain_ready) begin
-          pause_state_next = RESTART;
-          wait_count_next = WAIT_BITS'(REFILL_CYCLES);
+        if (drain_ready) begin
+          ready_state = RESTART;
+          ready_wait = WAIT_BITS'(REFILL_CYCLES);
         end
       end
       default: begin
-        if (!sram_busy_next || !lkp_ready) begin
-          pause_state_next = PASS;
+        if (!sram_busy_next) begin
+          ready_state = PASS;
         end else if (wait_count == '0) begin
-          pause_state_next = DRAIN;
-          wait_count_next = WAIT_BITS'(SETTLE_CYCLES);
+          ready_state = DRAIN;
+          ready_wait = WAIT_BITS'(SETTLE_CYCLES);
         end
       end
     endcase
   end
+
+  assign pause_state_next = lkp_ready ? ready_state : PASS;
+  assign wait_count_next = lkp_ready ? ready_wait : wait_count_down;
 
   always_ff @(posedge clk) begin
     if (rst) begin
