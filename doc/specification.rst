@@ -1090,18 +1090,21 @@ exceeded at 38 cycles by a beat of eight one-element batches, because each
 batch end took an issued cycle, an empty cycle after it and a beat of its own.
 The RTL, the reference model and the testbench follow the changed rules.
 
-The first layout of the changed top missed setup at the slow corner by
-85.6 ps, with 633 failing endpoints, on paths from ``dma_len_*`` through the
-shifting descriptor and list queues to their entries, counts and
-``dma_len_ready``, and on the length queue's stored count, the entry credit
-counter, the check behind ``dma_ready`` and the entry builder's truncation.
-The queues (section Distributor), the length queue's counts, the credit
-counters, that check and the entry builder's read of its limits (section
-Length Entries) were then rebuilt. No change moves a cycle at the ports, except
-that length entries reach the length and offset queue one cycle later, which
-no rule of the ports fixes. The layout of the rebuilt top meets setup in every
-mode, by 20.5 ps at the slow corner in functional mode, and hold by 14.0 ps at
-the fast corner.
+The first layout of the changed top missed setup at the slow corner by 85.6 ps,
+with 633 failing endpoints, on paths from ``dma_len_*`` through the shifting
+descriptor and list queues to their entries, counts and ``dma_len_ready``, and
+on the length queue's stored count, the entry credit counter, the check behind
+``dma_ready`` and the entry builder's truncation. The queues (section
+Distributor), the length queue's counts, the credit counters, that check and
+the entry builder's read of its limits (section Length Entries) were then
+rebuilt, and so was the output buffer's pause, in which ``lkp_ready`` now makes
+only the last choice. No change moves a cycle at the ports, except that length
+entries reach the length and offset queue one cycle later, which no rule of the
+ports fixes. In the flow's final timing the rebuilt top meets setup in every
+mode, by 20.9 ps at the slow corner in functional mode, and hold by 3.9 ps at
+the fast corner in capture mode, on ``lkp_ready`` into the output buffer's
+pause state. Sign-off's own timing of the same layout reads 19.8 ps of setup
+and 9.8 ps of hold.
 
 The cell, flop and chain tables in this document are those of the first
 freeze. In the layout of the rebuilt top, groups 0 to 3 hold 4,010, 2,533,
