@@ -161,25 +161,34 @@ handoff-ir: top-final $(SCAN_DIR)/scan_shift.rpt
 	@mkdir -p $(HANDOFF_DIR)/ir $(HANDOFF_WORK)
 	@$(MAKE) --no-print-directory ir > $(HANDOFF_WORK)/ir.log 2>&1; \
 	echo "make ir exited $$?"; grep -h "^level\|^drop\|^own\|^unit\|^result\|^ERROR" $(HANDOFF_WORK)/ir.log
-	@for case in $(HANDOFF_IR_CASES); do \
-	  report=$(IR_DIR)/$$case.rpt; \
-	  test $$report -nt $(IR_TOP_DEF) -a $$report -nt $(IR_SLICE_DEF) || { echo "ERROR $@: no report of $$case for these layouts"; exit 1; }; \
-	  grep -q "^result *\(PASS\|FAIL\)$$" $$report || { echo "ERROR $@: $$report has no verdict"; exit 1; }; \
-	  cp $$report $(HANDOFF_DIR)/ir/ || exit 1; \
-	  for net in VDD VSS; do \
-	    for kind in png csv; do \
-	      test $(IR_DIR)/$${case}_$$net.$$kind -nt $(IR_TOP_DEF) || { echo "ERROR $@: no $$kind of $$case $$net"; exit 1; }; \
-	      cp $(IR_DIR)/$${case}_$$net.$$kind $(HANDOFF_DIR)/ir/ || exit 1; \
+	@for corner in $(IR_CORNERS); do \
+	  mkdir -p $(HANDOFF_DIR)/ir/$$corner; \
+	  for case in $(HANDOFF_IR_CASES); do \
+	    report=$(IR_DIR)/$$corner/$$case.rpt; \
+	    test $$report -nt $(IR_TOP_DEF) -a $$report -nt $(IR_SLICE_DEF) || { echo "ERROR $@: no report of $$case at $$corner for these layouts"; exit 1; }; \
+	    grep -q "^result *\(PASS\|FAIL\)$$" $$report || { echo "ERROR $@: $$report has no verdict"; exit 1; }; \
+	    cp $$report $(HANDOFF_DIR)/ir/$$corner/ || exit 1; \
+	    for net in VDD VSS; do \
+	      for kind in png csv; do \
+	        test $(IR_DIR)/$$corner/$${case}_$$net.$$kind -nt $(IR_TOP_DEF) || { echo "ERROR $@: no $$kind of $$case $$net at $$corner"; exit 1; }; \
+	        cp $(IR_DIR)/$$corner/$${case}_$$net.$$kind $(HANDOFF_DIR)/ir/$$corner/ || exit 1; \
+	      done; \
 	    done; \
 	  done; \
 	done
-	@for net in VDD VSS; do cp $(IR_DIR)/ftu_top_func_$$net.vsrc $(HANDOFF_DIR)/ir/ftu_top_bumps_$$net.csv || exit 1; done
-	@$(foreach level,$(HANDOFF_LEVELS),$(foreach workload,func shift,\
-	  $(call manifest_row,ir/$(level)_$(workload).rpt,IR report$(if $(filter shift,$(workload)), (shift mode)),$(level),$(workload)) && \
+	@for corner in $(IR_CORNERS); do \
+	  for net in VDD VSS; do \
+	    cp $(IR_DIR)/$$corner/ftu_top_func_$$net.vsrc $(HANDOFF_DIR)/ir/$$corner/ftu_top_bumps_$$net.csv || exit 1; \
+	  done; \
+	done
+	@cp $(IR_BUMPS) $(HANDOFF_DIR)/ir/ftu_top.bumps.toml
+	@$(foreach corner,$(IR_CORNERS),$(foreach level,$(HANDOFF_LEVELS),$(foreach workload,func shift,\
+	  $(call manifest_row,ir/$(corner)/$(level)_$(workload).rpt,IR report$(if $(filter shift,$(workload)), (shift mode)),$(level),$(workload) $(corner)) && \
 	  $(foreach net,VDD VSS,\
-	    $(call manifest_row,ir/$(level)_$(workload)_$(net).png,IR map $(net),$(level),$(workload)) && \
-	    $(call manifest_row,ir/$(level)_$(workload)_$(net).csv,IR voltage table $(net),$(level),$(workload)) && ))) true
-	@$(foreach net,VDD VSS,$(call manifest_row,ir/ftu_top_bumps_$(net).csv,bump sites $(net) of the IR analysis,ftu_top,-) && ) true
+	    $(call manifest_row,ir/$(corner)/$(level)_$(workload)_$(net).png,IR map $(net),$(level),$(workload) $(corner)) && \
+	    $(call manifest_row,ir/$(corner)/$(level)_$(workload)_$(net).csv,IR voltage table $(net),$(level),$(workload) $(corner)) && )))) true
+	@$(foreach corner,$(IR_CORNERS),$(foreach net,VDD VSS,$(call manifest_row,ir/$(corner)/ftu_top_bumps_$(net).csv,bump feed points $(net) of the IR analysis,ftu_top,$(corner)) && )) true
+	@$(call manifest_row,ir/ftu_top.bumps.toml,bump sites of both rails,ftu_top,-)
 
 # The manifest lists every view in the order of the targets, and must list
 # exactly the files of the hand-off folder.
@@ -315,4 +324,6 @@ handoff-check-scan:
 	exit $$status
 
 handoff-check-ir:
-	python3 scripts/handoff_check_ir.py --dir $(HANDOFF_DIR)/ir --cases $(HANDOFF_IR_CASES) --bumps ftu_top_func
+	for corner in $(IR_CORNERS); do \
+	  python3 scripts/handoff_check_ir.py --dir $(HANDOFF_DIR)/ir/$$corner --cases $(HANDOFF_IR_CASES) --bumps ftu_top_func || exit 1; \
+	done
