@@ -1,4 +1,7 @@
 SIGNOFF_CORES ?= 8
+
+# --record writes the runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 OWN_DIR := $(BUILD)/checks/own
 
 # the project's own checks after sign-off, each a make target, with the key
@@ -13,10 +16,10 @@ OWN_CHECKS := floorplan:slice-check floorplan:top-check \
 # A level that fails still lets the rest run, so that every miss is known.
 # The top's levels check reads the slice's run from its default folder.
 slice-signoff: slice-final slice-abstract
-	-signoff run signoff/ftu_slice.toml -j $(SIGNOFF_CORES)
+	-signoff run signoff/ftu_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 top-signoff: top-final
-	-signoff run signoff/ftu_top.toml -j $(SIGNOFF_CORES)
+	-signoff run signoff/ftu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Each own check runs on the final layouts. A check that fails is open
 # where signoff/pending lists one of its keys, and fails the run if not.
