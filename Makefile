@@ -201,12 +201,22 @@ ci:
 	  wait; \
 	  $(call ci_report,function layout)
 
-# the README's picture, drawn from the placed top at 0.7 um a pixel
+# The README's pictures, drawn from the routed layouts without signal wires:
+# the top at 0.7 um a pixel with its M7 supply straps, the slice at 0.3 um
+# with its M5 straps.
 .PHONY: picture
-picture: top-place
+picture: top-final
 	mkdir -p doc/images
-	IMAGE_RESOLUTION=0.7 $(call draw_image,$(ftu_top_DIR)/place.def,$(ftu_top_DIR)/readme.png,$(ftu_slice_DIR)/ftu_slice.lef)
-	cp $(ftu_top_DIR)/readme.png doc/images/ftu_top_place.png
+	IMAGE_DEF=$(ftu_top_DIR)/final/ftu_top.def IMAGE_FILE=$(ftu_top_DIR)/picture.png IMAGE_RESOLUTION=0.7 \
+	  IMAGE_HIDDEN_LAYERS="M2 M3 M4 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
+	  IMAGE_LEFS="$(LAYOUT_LEFS) $(SLICE_LEF)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/picture.tcl > $(ftu_top_DIR)/picture.log 2>&1
+	IMAGE_DEF=$(ftu_slice_DIR)/final/ftu_slice.def IMAGE_FILE=$(ftu_slice_DIR)/picture.png IMAGE_RESOLUTION=0.3 \
+	  IMAGE_HIDDEN_LAYERS="M1 M2 M3 M4 V1 V2 V3 V4" \
+	  IMAGE_LEFS="$(LAYOUT_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/picture.tcl > $(ftu_slice_DIR)/picture.log 2>&1
+	cp $(ftu_top_DIR)/picture.png doc/images/ftu_top_route.png
+	cp $(ftu_slice_DIR)/picture.png doc/images/ftu_slice_route.png
 
 # slack in every mode and corner and the router's checks on the final layout
 .PHONY: slice-layout-check top-layout-check
