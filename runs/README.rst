@@ -267,6 +267,27 @@ otherwise. Areas are standard-cell and macro area as the flow reports it.
      - workload on the simulator, clock nets simulated, SS and FF: slice
        0.794%, top 10.35%, top in shift 3.096%
 
+   * - C1
+     - slice
+     - GDS, DRC on three draws of windows
+     - +5.3
+     - 0
+     - +10.8
+     - 0 after detailed routing
+     - 0
+     - 36,199 die
+     - M5 pairs placed clear of SRAM edges and pins; 4 of 65 moved
+   * - W6
+     - slice
+     - whole sign-off run
+     - +16.5
+     - 0
+     - +9.8
+     - 0 after detailed routing
+     - 0
+     - 5,178 cells, 36,199 die
+     - SIGNOFF PASS, commit c627d24, recorded
+
 The records below give cause and fix for the runs that changed something.
 
 S1 and S2, first synthesis
@@ -793,3 +814,53 @@ slices of 86.4 mW and six SRAMs of 32.6 mW leaves 46.1 mW of cells, against
 assumes the SRAM views' power of the own run, since the top's power check
 was not run again.
 
+C1, slice straps off the SRAM edges
+-----------------------------------
+
+Run W5 found 40 M4 spacing markers inside the slices, where the slice's M5
+strap at 66.396 um crossed the right edge of an SRAM whose M4 supply bars
+end 48 nm inside it. The via on the last 10 nm of each bar left a 36 nm M4
+notch. The slice's power-grid script now finds the placed SRAMs' side edges
+and the M5 pins by query and places each strap pair as a stripe of its own,
+0.2 um clear of every edge and 0.15 um clear of every pin, moved by whole
+tracks to the nearer clear side (``plan_slice_straps`` in ``flow/plan.tcl``).
+Four of the 65 pairs moved: 66.396 to 66.684 um, 101.388 to 102.924 um
+(clear of the lane-0 input pins as well), 167.484 to 167.676 um and 233.580
+to 233.628 um.
+
+The slice's DRC draws 78 of its 390 windows. It was run on the new layout
+with the default draw and with ``--seed 1`` and ``--seed 2``. The three draws
+covered about 117 distinct windows, and none had a marker outside the rules
+that stock blocks break too. The top's DRC in W7 checks the slices inside the
+top as well.
+
+=================================  ==============  ==============
+figure                             W4, W5          C1, W6
+=================================  ==============  ==============
+pair at the lane-0 SRAM edge (um)  66.396          66.684
+M4.S.2 markers in the top's DRC    40              see W7
+slice DRC, judged markers          0 (78 windows)  0 (3 draws)
+slice IR drop, VDD / VSS           0.379 / 0.456%  0.427 / 0.424%
+=================================  ==============  ==============
+
+W6, the slice's whole sign-off run
+----------------------------------
+
+The slice was rebuilt at commit c627d24 with 8 threads, with the strap rule
+of C1 and the repair and extraction settings of T1 to T4, and run whole with
+``make slice-signoff SIGNOFF_FLAGS=--record``:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  ir           2 of 2 items passed
+         drop/VDD 0.42657 % (at most 0.6), 2.99 mV at rebuffer2597 (67.743, 83.97)
+         drop/VSS 0.42386 % (at most 0.6), 2.97 mV at clkbuf_leaf_58_clk (68.472, 82.62)
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 78 of the die's 390 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS ftu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +16.5 ps at SS and hold +9.8 ps at FF, power 86.0 mW at the
+workload, utilization 62.9% after routing. The worst drop sits beside the
+moved pair at 66.684 um, whose gap to the next pair grew to 4.2 um.

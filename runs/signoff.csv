@@ -1,19 +1,19 @@
 name,figure,value
 ftu_slice,bench_latency_cycles,27
 ftu_slice,bench_sustained_pct,95.1
-ftu_slice,cell_area_um2,5541.54
+ftu_slice,cell_area_um2,5177.66
 ftu_slice,core_area_um2,36198.5
 ftu_slice,die_area_um2,36198.5
 ftu_slice,excepted_endpoints,4120
 ftu_slice,exceptions,10
-ftu_slice,hold_slack_ns,0.008792
+ftu_slice,hold_slack_ns,0.00975
 ftu_slice,multicycles,3
 ftu_slice,period_ns,0.7407
-ftu_slice,power_mw,86.3985
-ftu_slice,setup_slack_ns,0.019701
+ftu_slice,power_mw,86.0374
+ftu_slice,setup_slack_ns,0.016523
 ftu_slice,synth_cells,34282
 ftu_slice,timed_endpoints,26898
-ftu_slice,wire_length_um,351610
+ftu_slice,wire_length_um,346263
 ftu_top,bench_latency_cycles,27
 ftu_top,bench_sustained_pct,95.1
 ftu_top,cell_area_um2,8131.83
