@@ -807,8 +807,8 @@ Level          Die                             Core
 Slices route on M1 to M5 and bring their supply out as M5 straps. The
 straps stand in VDD and VSS pairs 3.888 um apart, so that the drop along the
 M1 and M2 rails between them stays within the slice's share below, and the
-slice's pins keep clear of them. The top lands its M6 straps, 10.8 um apart,
-on every slice strap that they cross.
+slice's pins keep clear of them. The top lands its M6 straps on every slice
+strap that they cross (see Current Budget below).
 
 
 Power and IR Drop
@@ -846,11 +846,162 @@ whole unit          99.6 mW                     2.70 mW
 ==================  ==========================  ==================
 
 The logic power is taken from the busiest 1,000 cycles of the workload,
-simulated on the final netlists. At 1.25 times that peak a slice draws
-58.1 mW (30.1 mW of cells and 28.0 mW of SRAMs) and the top 302.2 mW with its
-four slices, and in shift a slice draws 8.0 mW and the top 46.8 mW. These are
-the figures of the layouts before the slice's straps were set 3.888 um apart.
-The top's grid above M6 does not yet hold the top's share of the drop.
+simulated on the final netlists.
+
+Current Budget
+--------------
+
+The top's grid is sized from the current that each region draws at 1.25
+times the peak, at the slow corner's 0.63 V. Each slice's figure is its own
+analysis. The top's regions sum the power of its own cells by position, with
+the SRAMs at their specified power. The figures are those of the layouts of
+runs W4 and W5.
+
+====================  =========  =========  ===========  ==================
+Region                Power      Current    Area         Current per
+                                                         1,000 um2
+====================  =========  =========  ===========  ==================
+each slice            59.2 mW    94.0 mA    36,199 um2   2.60 mA
+north band            28.4 mW    45.1 mA    15,349 um2   2.94 mA
+channels              14.8 mW    23.4 mA    8,970 um2    2.61 mA
+south band, cells     13.4 mW    21.2 mA    48,673 um2   0.84 mA with SRAMs
+south band, SRAMs     12.5 mW    19.8 mA
+whole top             305.9 mW   485.6 mA   217,786 um2
+====================  =========  =========  ===========  ==================
+
+The north band's densest 20 x 10 um spots draw 9.5 mA per 1,000 um2, 3.2
+times its mean, under the input registers of the lanes.
+
+Each rail has 10 x 8 bumps, 50 um apart, in an array centred on the die.
+The first supply bump stands at (18.568, 25.125) um and the ground array is
+offset by 25 um in both directions. Each pad is 16 um square and feeds the
+three M9 straps of its rail that lie under it, at their crossings with the
+rail's M8 straps under the pad, 459 points a rail in all. The points are the
+power sources of both the sign-off configuration and the project's own
+analysis (``signoff/ftu_top.bumps.toml``, written by ``make bumps``).
+
+====================================  ==========
+Bump current                          1.25 x peak
+====================================  ==========
+mean over the die                     6.1 mA
+over a slice                          6.5 mA
+over the north band                   7.4 mA
+====================================  ==========
+
+Sign-off takes the workload's power at the typical corner (0.7 V) with its
+own power figures, and read 424.3 mW for the unit in run W5 (123.4 mA a
+slice, 606 mA in all, 7.6 mA a bump). That is more current than the 1.25
+times case, against a limit of 12.6 mV, so the grid is checked against both.
+
+Drop Allowances
+~~~~~~~~~~~~~~~
+
+The top's share of 1.8% is 11.3 mV. The solver of both analyses draws each
+slice's current at the middle of each of its 65 pin straps, so the largest
+current crosses the top's grid from a line across the middle of every slice
+to the bumps. The allowances along that path and along the path to the north
+band's cells are:
+
+=============================  =======  =======  ==============================
+Level                          Slice    North    Sized by
+                               path     band
+=============================  =======  =======  ==============================
+bump pads, M9 and M8           4.5 mV   1.5 mV   current per bump, line current
+V8 and V7                      0.3 mV   0.2 mV   cuts per crossing
+M7                             1.5 mV   0.3 mV   current per M7 crossing
+V6                             0.5 mV   0.2 mV   cuts per crossing
+M6                             1.0 mV   0.5 mV   M7 pitch
+V5 and the slice's pin strap   3.0 mV            distance from the pin middle
+M5                                      2.0 mV   M5 and M6 pitch
+M1 and M2 rails, M2 to M5               2.5 mV   M5 pitch, strongest cell
+total                          10.8 mV  7.2 mV   of 11.3 mV
+=============================  =======  =======  ==============================
+
+The drops are estimated from the kit's sheet resistances (M1 1.27, M2 0.83,
+M5 0.46, M6 0.38, M7 to M9 0.40 ohm a square) and cut resistances (V2 and V3
+17.2, V4 and V5 11.8, V6 and V7 8.2, V8 6.3 ohm). A strap of r ohm a um with
+a load of q a um, fed at points L apart, drops q r L^2 / 8 between them.
+
+- Slice pins. A slice's 94.0 mA comes to 1.45 mA at the middle of each pin
+  strap (0.12 um of M5, 3.86 ohm a um). A pair of 0.544 um M6 straps
+  straddles the middle, so each rail's strap lies 0.308 um from it (1.19 ohm)
+  and lands on the pin through 16 cuts (0.74 ohm): 2.8 mV. A pair of 0.288
+  um straps would stand closer, but carries the current along the middle at
+  twice the resistance.
+- M6. The middle strap collects 0.376 mA a um (94.0 mA over 250 um). At
+  0.70 ohm a um, 1.0 mV allows M7 crossings 5.5 um apart. M7 pairs stand
+  every 5.0 um (0.82 mV). The 0.288 um pairs every 5.184 um on either side
+  give the slice's own grid its feed points.
+- V6. Each M7 crossing of the middle strap takes 1.88 mA through 49 cuts at
+  a pitch of 0.078 um (0.17 ohm): 0.31 mV.
+- M7. The crossing's current rises to the M8 pair that straddles the middle,
+  whose edges lie 0.62 um from it, over about 0.9 um of M7. At 0.544 um (0.74
+  ohm a um) that is 1.25 mV, and at 0.288 um it would be 2.4 mV.
+- M8, M9 and bumps. The slice's line current spreads to the rail's bump
+  rows, at worst 22.8 and 27.2 um away (ground, under the upper slices).
+  M9 of 2.0 um every 6.0 um a rail (1.2 ohm a square along it) and M7 (3.7
+  ohm a square) carry it in parallel, 0.9 ohm a square, and a line current q
+  between rows d1 and d2 away drops about q r d1 d2 / (d1 + d2), 4.2 mV. M8 of
+  2.0 um every 6.48 um a rail carries it across to the M9 straps, 3 um away
+  at most (0.34 mV).
+- North band. Its densest spots (9.5 mA per 1,000 um2) load each 0.12 um M5
+  strap with 34 uA a um over 3.6 um of width. Between the pin-side M6 pairs,
+  10.8 um apart, that drops 1.9 mV. The M2 to M5 via stack at each rail
+  crossing has 3, 2 and 2 cuts (20 ohm), and the rails 28 ohm a um. The
+  strongest clock buffer (56 uA) midway between two straps drops 2.0 mV.
+  With M5 every 10.8 um, as before, the band read 13.2 mV in a trial. Under
+  the pin rows the top 2 um of rows reach only the pin-side pairs, 10.8 um
+  apart, and hold the band's worst drop.
+
+Grid
+~~~~
+
+=====  =========  ===============  =============================================
+Layer  Width      Pitch, one rail  Where
+=====  =========  ===============  =============================================
+M1     0.018 um   0.54 um          rails of every row
+M2     0.018 um   0.54 um          rails of every row
+M5     0.12 um    3.6 um           bands and channels; clear of the slices, of
+                                   the SRAMs' pin edges, and 2 um short of the
+                                   edge under the north and south pin rows
+M6     0.288 um   5.4 um           channels and south band; the north band has
+                                   the pin-side pairs only, every 10.8 um
+M6     0.544 um   one pair         over each slice, straddling its middle
+M6     0.288 um   5.184 um         over each slice, on either side of the middle
+M7     0.544 um   5.0 um           everywhere
+M8     2.0 um     6.48 um          everywhere; a pair straddles the middle of
+                                   each slice row, 1.62 um either side
+M9     2.0 um     6.0 um           everywhere; a supply strap 1 um west of each
+                                   supply bump's centre
+=====  =========  ===============  =============================================
+
+The pin placement keeps the north edge's M5 pins and the pass-through's M6
+pins clear of one M5 pair (0.24 to 0.552 um past each multiple of 10.8 um)
+and one M6 pair (0.369 to 1.041 um past each multiple). Those pairs are part
+of the pattern above, and the grid leaves the north band's other M6 tracks to
+the pass-through. M6 connects to M7 with cuts at a pitch of 0.078 um and M8
+to M9 at 0.114 um, since the generator's default pitches break the kit's
+spacing of V6 and V8. M7 and M8 are joined at every crossing.
+
+Measured Drop
+~~~~~~~~~~~~~
+
+On the layout of run G2 the drops are:
+
+=========================  =========  =========  =========  =========
+Analysis                   Top VDD    Top VSS    Unit VDD   Unit VSS
+=========================  =========  =========  =========  =========
+own, 1.25 x peak           1.30%      0.97%      1.91%      1.65%
+own, shift                 0.39%      0.36%      0.52%      0.49%
+sign-off, workload         0.92%      1.13%
+=========================  =========  =========  =========  =========
+
+The own analysis finds its worst supply drop in the top row under a north pin
+row (8.2 mV) and its worst ground drop at the middle of the upper slices
+(6.1 mV). Sign-off's worst points are the slices' middles (6.45 mV and 7.9 mV
+at 0.7 V), and the worst of the top's own cells read 0.75% and 0.62%. The slice's
+own part, 0.61% and 0.68% at 1.25 times the peak, is over its 0.6% share at a
+point inside the slice.
 
 
 SRAM Models
