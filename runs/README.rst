@@ -213,6 +213,37 @@ otherwise. Areas are standard-cell and macro area as the flow reports it.
      - n/a
      - n/a
      - scan shift, chains, floorplan, Vt, hold cells, reset and latency
+   * - T1
+     - top
+     - grid and IR trials on the layout of W5
+     - n/a
+     - n/a
+     - n/a
+     - see record
+     - n/a
+     - n/a
+     - own analysis at 1.25 times peak, 1.4% to 0.96% worst over the trials
+   * - G1
+     - top
+     - GDS
+     - +15.1 (flow)
+     - 0
+     - +1.3 (flow)
+     - 0 short of tracks
+     - 0
+     - 160,231 design
+     - new grid, M7 0.288 um over the slices
+   * - G2
+     - top
+     - GDS, sign-off ir, own IR analysis
+     - -6.3 (flow)
+     - -6.3
+     - +8.9 (flow)
+     - 0 short of tracks
+     - 0
+     - 160,420 design
+     - M7 0.544 um everywhere; sign-off 0.92% VDD, 1.13% VSS; own 1.30%
+       and 0.97%, unit 1.91% and 1.65%
 
 The records below give cause and fix for the runs that changed something.
 
@@ -567,3 +598,119 @@ and needs a redesign. The slice's figure is from its old 5.4 um straps; I1
 read 0.38 to 0.46% at the workload with the new ones. The workload run uses
 Verilator directly for the gate-level simulation, where the project's
 simulator was not tried.
+
+T1, G1 and G2, the top's power grid
+-----------------------------------
+
+The grid of W5 fed the slices through M7 straps of 0.544 um every 25 um and
+single M8 and M9 straps of 1.6 um every 25 and 50 um a rail, so the top's
+drop was 8.7% at sign-off and 8.9% at the top's own cells in O1. The solver
+of both analyses draws a slice's current at the middle of each of its 65 pin
+straps, joined to one node, so every slice feeds the grid along a line across
+its middle. With M6 every 10.8 um that line lay up to 4.9 um of thin M5 from
+the nearest M6 strap. Two faults of the old grid came out on the way. The
+north band held only 27 of its 47 M5 straps a rail, because straps that
+reached into the slices' open top rows were dropped whole, and the own
+analysis took each bump as a single point on an M9 strap while sign-off held
+every M9 strap ideal.
+
+The grid was redesigned from the current budget in *Brachium-FTU
+Specification*, section Current Budget, and sized in trials (T1) that rebuilt
+it on the routed database of W5, its signal wires removed, with W5's own
+activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - top VDD
+     - top VSS
+     - route excess
+   * - M8 and M9 of 2.0 um every 6 um, M7 every 5 um, M5 every 3.888 um,
+       M6 pairs at the slices' middles
+     - 1.38%
+     - 1.05%
+     - 324
+   * - north band back to M5 and M6 every 10.8 um
+     - 2.10%
+     - 1.72%
+     - 98
+   * - north band M5 every 3.6 um
+     - 1.15%
+     - 1.45%
+     - 199
+   * - 0.544 um middle pair, M7 of 0.288 um over the slices
+     - 0.90%
+     - 1.21%
+     - 182
+   * - M8 every 6.48 um, a pair at each middle
+     - 1.00%
+     - 1.11%
+     - n/a
+   * - an M9 strap 1 um beside each bump centre
+     - 0.97%
+     - 1.10%
+     - 245
+   * - M7 of 0.544 um over the slices
+     - 0.91%
+     - 0.96%
+     - n/a
+
+The route excess is the global router's count of tracks over its adjusted
+capacity on the placement of W5 (97 with the old grid); no edge was short of
+tracks. In the north band the 530 pass-through wires fill M4 and M6, and the
+denser M5's via stacks raise the excess there, so M6 keeps only the pin-side
+pairs in that band. M7 of 0.544 um over the slices raised the vertical excess
+over them from 4 to 11 on G1's placement and saved 0.9 mV, so G2 uses it
+everywhere. G2 is the layout of commit 193aab1, and G1 differed from it only
+in the M7 over the slices.
+
+.. code-block:: text
+
+   G2, sign-off ir with the slices at 86.4 mW each
+   pass drop/VDD: 0.921 % (at most 1.8), 6.45 mV at u_slice3 (387.141, 177.529)
+   pass drop/VSS: 1.1286 % (at most 1.8), 7.9 mV at u_slice0 (124.912, 333.272)
+   G2, make ir, 1.25 times the peak
+   drop VDD     8.218 mV   1.304 %  limit 1.80 %  at hold20289 (147.1, 424.7)
+   drop VSS     6.093 mV   0.967 %  limit 1.80 %  at u_slice0 (124.9, 333.3)
+   unit VDD     1.911 %  (this level 1.304 %, level below 0.607 %)  limit 3.0 %
+   unit VSS     1.645 %  (this level 0.967 %, level below 0.678 %)  limit 3.0 %
+   G2, global route
+   [INFO GRT-9038] Overflow: 267 tracks on 259 gcell edges, 0 edges short of tracks.
+
+=========================================  =====================  ===================
+figure                                     before                 G2
+=========================================  =====================  ===================
+sign-off drop at the workload, VDD / VSS   8.69% / 8.76% (W5)     0.92% / 1.13%
+own, top at 1.25 x peak, VDD / VSS         11.50% / 10.71% (O1)   1.30% / 0.97%
+own, top's own cells at 1.25 x peak, VDD   8.9% (O1)              1.30%
+own, top in shift, VDD / VSS               2.494% / 1.806% (O1)   0.392% / 0.359%
+own, slice at 1.25 x peak, VDD / VSS       0.744% / 0.746%        0.607% / 0.678%
+global route, tracks over capacity         134 (W5)               267
+router violations                          0 (W5)                 0
+flow's final setup slack, slow             -6.5 ps (W5)           -6.3 ps
+flow's final hold slack                    +3.7 ps (W5)           +8.9 ps
+=========================================  =====================  ===================
+
+The slice's figure before is W4's slice fed at the M6 crossings of W5. The
+flow's final setup miss is on ``pool_out[414]`` (``pool_out[50]`` in W5),
+the pass-through case of O1. G1 read +15.1 ps there, so the miss follows the
+placement, not the grid. On G2 the sign-off's grid, routing, slack and
+electrical checks pass, with setup +11.1 ps and hold +7.9 ps (W5: +28.2 and
++2.7 ps), no router violation and every supply pin and shape connected.
+
+Left open or unchecked. The top's ``--only ir`` run found no sign-off run of
+the slice in the build folder and loaded the slices with no power, which read
+0.74% and 0.62%. The figures above come from a run whose configuration, kept
+outside the project, adds the slice's 86.4 mW from the slice's own power
+check on this build, as W5's whole run did. The pending rows of the top's IR
+drop now have nothing failing under them and can go. The slice's own analysis
+is over its 0.6% share (0.607% and 0.678%) at a point inside the slice, whose
+straps are its own. The SRAM power is the specified figure, so every drop is
+an estimate. The slice's stage stamps were advanced by hand for the new
+plan values, which only the top reads, so G1 and G2 use the slice of W4. The
+sign-off DRC was not run whole. A run stopped after 74 of its 448 windows,
+which held M4.S.2 (the slice's open fault) and the classes that W5's whole run
+passed, and no V6, V8, M8 or M9 spacing fault; the kit's deck on four windows
+cut from the bands, a channel and a slice's middle found none either.
+
