@@ -175,9 +175,10 @@ slice-early: slice-place
 top-early: top-place
 	signoff run signoff/ftu_top.toml --early $(ftu_top_DIR)/place.def
 
-# CI runs three lists side by side, each in its order: the function checks,
-# which read only the RTL, the slice's checks once the slice is routed, and
-# the top's flow and checks. A list's output follows once it ends.
+# CI runs the function checks, which read only the RTL, beside the flow and
+# the layout checks. Each list runs in its order, and its output follows once
+# it ends. The layout checks run one at a time, which keeps the router's
+# checks of both levels within the memory.
 # $(1) name, $(2) targets
 ci_list = $(MAKE) --no-print-directory $(2) > $(BUILD)/ci/$(1).log 2>&1; echo $$? > $(BUILD)/ci/$(1).status
 ci_report = for list in $(1); do \
@@ -186,18 +187,14 @@ ci_report = for list in $(1); do \
   done; \
   for list in $(1); do [ "$$(cat $(BUILD)/ci/$$list.status)" = 0 ] || exit 1; done
 
-.PHONY: ci-layout
-ci-layout: slice-final slice-abstract
-	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/slice.* $(BUILD)/ci/top.*
-	@( $(call ci_list,slice,slice-check slice-layout-check slice-equiv slice-early slice-targets) ) & \
-	  ( $(call ci_list,top,top-check top-final top-layout-check top-equiv top-early top-targets ci-own) ); \
-	  wait; \
-	  $(call ci_report,slice top)
+CI_FUNCTION := model-check reset-xcheck slice-function top-function
+CI_LAYOUT := slice-check slice-final slice-layout-check slice-equiv slice-early slice-targets \
+  top-check top-final top-layout-check top-equiv top-early top-targets ci-own
 
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/*
-	@( $(call ci_list,function,model-check reset-xcheck slice-function top-function) ) & \
-	  ( $(call ci_list,layout,ci-layout) ); \
+	@( $(call ci_list,function,$(CI_FUNCTION)) ) & \
+	  ( $(call ci_list,layout,$(CI_LAYOUT)) ); \
 	  wait; \
 	  $(call ci_report,function layout)
 
