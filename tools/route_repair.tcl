@@ -1,5 +1,6 @@
 source $::env(PROJECT_DIR)/flow/clock_report.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PROJECT_DIR)/flow/test_limits.tcl
 
 # Hold at the fast corner and setup at port paths move by up to 20 ps from
 # the global routes to the extracted wires. Where a scene then falls short,
