@@ -16,16 +16,16 @@ ftu_slice,timed_endpoints,26898
 ftu_slice,wire_length_um,346263
 ftu_top,bench_latency_cycles,27
 ftu_top,bench_sustained_pct,95.1
-ftu_top,cell_area_um2,8131.83
+ftu_top,cell_area_um2,7960.17
 ftu_top,core_area_um2,217786
 ftu_top,die_area_um2,217786
 ftu_top,excepted_endpoints,2220
 ftu_top,exceptions,10
-ftu_top,hold_slack_ns,0.002666
+ftu_top,hold_slack_ns,0.009431
 ftu_top,multicycles,3
 ftu_top,period_ns,0.7407
-ftu_top,power_mw,424.273
-ftu_top,setup_slack_ns,0.028208
-ftu_top,synth_cells,35230
+ftu_top,power_mw,422.724
+ftu_top,setup_slack_ns,0.020471
+ftu_top,synth_cells,35242
 ftu_top,timed_endpoints,73533
-ftu_top,wire_length_um,990310
+ftu_top,wire_length_um,955925
