@@ -7,8 +7,8 @@ clusters, between the cluster's DMA engine and its lookup engine. The unit is
 delivered as a hardened block, ``ftu_top``, which contains four copies of the
 hardened slice ``ftu_slice``. Ports and their behaviour are specified in
 *Brachium-FTU Interface*, and the function and floorplan in *Brachium-FTU
-Specification*. The figures below are those of the final layouts of runs W4
-(slice) and W5 (top), on which the hand-off views were built.
+Specification*. The figures below are those of the layouts of runs W6
+(slice) and W7 (top) unless a figure names another run.
 
 
 Outline and Layers
@@ -214,93 +214,71 @@ each slice takes its supply at its own M5 straps.
 Bump Sites
 ----------
 
-The sites below are those of the grid in ``flow/ftu_top/pdn.tcl`` as built in
-run W5, and they are the feed points of the project's own IR analysis. The M9
-straps come in VDD and VSS pairs, 1.6 um wide and 1.0 um apart, every 50 um
-across the die. Each rail has a bump every 50 um along each of its straps, and
-the VSS rows are offset by half a pitch from the VDD rows.
-
-======  ======  ===================================  ===============================
-Rail    Bumps   Strap centres, x (um)                Bump rows, y (um)
-======  ======  ===================================  ===============================
-VDD     90      15.1 + 50 k, k = 0 to 9              25 + 50 j, j = 0 to 8
-VSS     80      12.5 + 50 k, k = 0 to 9              50 + 50 j, j = 0 to 7
-======  ======  ===================================  ===============================
-
-The top VDD row (y = 425 um) lies on the north edge of the outline. The sites
-are part of the hand-off in ``ir/ftu_top_bumps_VDD.csv`` and
-``ir/ftu_top_bumps_VSS.csv``, one line a bump with its x, y, strap width and
-rail voltage.
+Each rail has 10 x 8 bumps, 50 um apart, in an array centred on the die. The
+first VDD bump stands at (18.568, 25.125) um, and the VSS array is offset by
+25 um in x and y. Each pad is 16 um square and feeds the three M9 straps of its
+rail under it (2.0 um straps, one a rail every 6.0 um) at their crossings with
+the rail's M8 straps, 459 feed points a rail. The grid is that of
+``flow/ftu_top/pdn.tcl`` (*Brachium-FTU Specification*, section Current
+Budget). The feed points are listed in ``signoff/ftu_top.bumps.toml``, written
+by ``make bumps`` from the placed top, and the hand-off carries that file as
+``ir/ftu_top.bumps.toml`` and the points of each analysis as
+``ir/CORNER/ftu_top_bumps_RAIL.csv``.
 
 Current per Rail
 ----------------
 
 The currents follow from the unit's power in the project's own IR analysis
-(``make ir``) on the layouts of runs W4 and W5, at the SS corner and its
-0.63 V supply.
+(``make ir``) on the layouts of runs W6 and W7 (run O2), with the SRAMs at the
+powers that *Brachium-FTU Specification*, section Power and IR Drop, gives.
 
-=====================================  ========  ================  =================  =================
-Workload                               Power     Current per rail  Mean per VDD bump  Mean per VSS bump
-=====================================  ========  ================  =================  =================
-1.25 times the peak functional power   305.9 mW  485.6 mA          5.40 mA            6.07 mA
-shift, from the scan shift simulation  48.5 mW   76.9 mA           0.85 mA            0.96 mA
-=====================================  ========  ================  =================  =================
+=====================================  ======  ========  ================  ==============
+Workload                               Corner  Power     Current per rail  Mean per bump
+=====================================  ======  ========  ================  ==============
+1.25 times the peak functional power   SS      294.3 mW  467 mA            5.8 mA
+1.25 times the peak functional power   FF      390.1 mW  507 mA            6.3 mA
+shift, from the scan shift simulation  SS      42.8 mW   68 mA             0.85 mA
+shift, from the scan shift simulation  FF      62.4 mW   81 mA             1.01 mA
+=====================================  ======  ========  ================  ==============
 
-The powers include the four slices (59.2 mW each at 1.25 times the peak and
-8.4 mW in shift) and the SRAMs at the powers that *Brachium-FTU
-Specification*, section Power and IR Drop, gives. The solver does not report
-the current of each bump, so the table gives the mean.
-
-Redesigned Grid
----------------
-
-The top's grid above M6 misses its share of the drop (below) and is being
-redesigned. Its bump sites and currents will replace the two tables above,
-which hold the figures of the present grid. Until then this table stays open.
-
-======  ======================  =================  ==============  ============
-Rail    Bump sites              Current at 1.25    Current in      From run
-                                times the peak     shift
-======  ======================  =================  ==============  ============
-VDD     open                    open               open            open
-VSS     open                    open               open            open
-======  ======================  =================  ==============  ============
+The currents are taken at 0.63 V (SS) and 0.77 V (FF). The solver does not
+report the current of each bump, so the table gives the mean over the 80 bumps
+of a rail.
 
 IR Drop
 -------
 
-The drops of the two levels add, so the specification's 3% of 0.63 V is shared
-out between them. Sign-off computes the drop at the workload's own power, so
-its limits are 3% / 1.25 = 2.4%, and the project's own analysis holds the grid
-to 3% at 1.25 times the peak and in shift.
+The drops of the two levels add. Sign-off holds each level to its share at
+the workload's own power, and the project's own analysis holds both levels
+together to the specification's 3% at 1.25 times the peak and in shift.
 
 ==============  ==================  ===========  ==========================
 Level           Share at the        At 0.63 V    Measured from
-                workload (2.4%)
+                workload
 ==============  ==================  ===========  ==========================
 ``ftu_slice``   0.6%                3.8 mV       the slice's M5 supply pins
 ``ftu_top``     1.8%                11.3 mV      the bumps
 ==============  ==================  ===========  ==========================
 
-The project's own analysis on the layouts of runs W4 and W5 reads:
+Sign-off at the workload reads 0.427% on VDD and 0.424% on VSS in the slice
+(run W6) and 0.92% and 1.12% at the top (run W7). The project's own analysis
+(run O2, worse of SS and FF) reads:
 
-=============  ===================  =======  =======  =====
+=============  ===================  =======  =======  ====================
 Level          Workload             VDD      VSS      Limit
-=============  ===================  =======  =======  =====
-``ftu_slice``  1.25 times the peak  0.744%   0.746%   0.6%
-``ftu_slice``  shift                0.200%   0.177%   0.6%
-``ftu_top``    1.25 times the peak  10.357%  9.510%   1.8%
-``ftu_top``    shift                3.067%   2.333%   1.8%
-both levels    1.25 times the peak  11.101%  10.256%  3%
-both levels    shift                3.267%   2.510%   3%
-=============  ===================  =======  =======  =====
+=============  ===================  =======  =======  ====================
+``ftu_slice``  1.25 times the peak  0.730%   0.691%   share 0.6%
+``ftu_top``    1.25 times the peak  1.311%   1.021%   share 1.8%
+both levels    1.25 times the peak  2.041%   1.712%   3%
+``ftu_slice``  shift                0.130%   0.114%   share 0.6%
+``ftu_top``    shift                0.389%   0.323%   share 1.8%
+both levels    shift                0.519%   0.435%   3%
+=============  ===================  =======  =======  ====================
 
-At 1.25 times the peak the top's worst node is at ``u_slice3``, where the
-solver draws each slice's current at the middle of its pin straps, which
-overstates the drop there. The top's own cells read 8.850% on VDD and 7.699%
-on VSS. In shift the worst node lies at the crossing of the channels
-(251.3, 240.6 um), among the clock muxes. Only the slice in shift meets its
-share, and the maps in the hand-off show where the top's grid falls short.
+The slice's part at 1.25 times the peak exceeds its share, which is the
+sign-off limit at the workload, while both levels together stay within 3%.
+The top's worst node at 1.25 times the peak lies under a north pin row, in
+the input registers of the lanes.
 
 The drop of the chip's package and bumps comes on top of these figures.
 
@@ -445,19 +423,14 @@ Check                       Tool      What it reads back
 Open Items
 ==========
 
-The unit is not signed off. The open items stand in ``signoff/pending`` with
-their figures:
+The unit is not signed off. The slice gives SIGNOFF PASS (run W6). The
+top's whole run (W7) failed its electrical check on 21 scan-enable pins with
+slow slews, which the flow now repairs after routing (run E1), and the top
+has not had a whole run since. The open item stands in ``signoff/pending``
+with its figure:
 
-- The top's grid above M6 misses the top's share of the IR drop (section
-  Power). Sign-off reads 8.69% on VDD and 8.76% on VSS in run W5, and the
-  project's own analysis misses at 1.25 times the peak on both levels and in
-  shift on the top.
-- Sign-off's DRC found 40 M4 spacing markers inside the slices in run W5, where
-  one of the slice's M5 supply straps lies over the pin edge of an SRAM.
-- Flat timing across both levels reads -6.7 ps on two ``pool_out`` bits in
-  functional mode at SS, where the top's sign-off reads +28.2 ps.
 - A beat of eight one-element batches takes 38 cycles from ``dma_*`` to
   ``lkp_*``, against the 28 of *Brachium-FTU Specification*, section Latency.
 
-A change to the grid or to the slice's straps gives new layouts, and every
-view above must then be built again.
+The views of the hand-off are built from the layouts at hand, and must be
+built again after any change to them.

@@ -319,6 +319,28 @@ otherwise. Areas are standard-cell and macro area as the flow reports it.
      - M7 0.544 um everywhere; sign-off 0.92% VDD, 1.13% VSS; own 1.30%
        and 0.97%, unit 1.91% and 1.65%
 
+   * - W7
+     - top
+     - whole sign-off run
+     - +20.5
+     - 0
+     - +9.4
+     - 0 after detailed routing
+     - 0 judged
+     - 7,960 cells, 217,787 die
+     - 26 checks pass; ir and drc fail only on stale pending rows,
+       electrical on 21 scan-enable pins; recorded
+   * - O2
+     - both
+     - own checks on the layouts of W6 and W7
+     - +10.3 flat
+     - 0 flat
+     - +12.0 flat
+     - n/a
+     - n/a
+     - n/a
+     - every own check passes but latency (38 cycles for eight batch ends)
+
 The records below give cause and fix for the runs that changed something.
 
 S1 and S2, first synthesis
@@ -1011,3 +1033,78 @@ which held M4.S.2 (the slice's open fault) and the classes that W5's whole run
 passed, and no V6, V8, M8 or M9 spacing fault; the kit's deck on four windows
 cut from the bands, a channel and a slice's middle found none either.
 
+W7, the top's whole sign-off run
+--------------------------------
+
+The top was rebuilt with the grid of G2, the slice of W6 and the repair and
+extraction settings of T1 to T4 (8 threads, layouts of commit c627d24), and
+run whole with ``make top-signoff SIGNOFF_FLAGS=--record``. A first attempt
+was killed by the kernel for lack of memory while other runs shared the
+machine; the run below was restarted with fewer runs beside it.
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   FAIL  electrical   13 of 19 items passed
+         fail slew/func/SS: 21 pins over; worst u_return3.data_stage[0][49]$_DFF_P_/SE 0.4934 ns (at most 0.32)
+   FAIL  ir           2 of 4 items passed
+         fail pending/drop/VDD: nothing fails under the pending row ftu_top:ir:drop/VDD: remove the row
+         note: static, with ideal supplies: VDD at the 459 points of power.sources
+   FAIL  drc          3 of 4 items passed
+         fail pending/rule/M4.S.2: nothing fails under the pending row ftu_top:drc:rule/M4.S.2: remove the row
+         note: the deck ran on 448 of the die's 2236 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   SIGNOFF FAIL ftu_top (not signed off): 26 passed; failed: ir, drc, electrical
+
+The IR check now feeds the grid at the bump sites and reads 0.92% on VDD and
+1.12% on VSS against 1.8%, with each slice loaded by its power from W6. The
+DRC's windows held no M4.S.2 marker and no judged marker at all. Both rows
+left ``signoff/pending``. The deck's windows are drawn at random, so this run
+covered 448 of the 2,236, the slices' interiors among them. The stock
+classes that the command does not judge grew from 146,807 to 742,554 markers,
+almost all in the via rules of the new grid's arrays (V7.M8.AUX.2 from 20,216
+to 483,433, V6.M7.AUX.2 from 2,070 to 86,501), classes that the command
+notes stock blocks break too.
+
+The slew misses sit on the scan-enable tree. The clock-tree stage's repair
+sized its buffers down to HB1xp67 delay cells, since case analysis holds
+``scan_en`` in every mode and the tree carries no timing there, and no
+repair after it sees their slews. Run E1 repairs them after routing.
+
+O2, the project's own checks
+----------------------------
+
+On the layouts of W6 and W7 (``make own-checks``):
+
+================================  =========================================================
+check                             result
+================================  =========================================================
+``slice-check``, ``top-check``    pass: slice 62.0%, channels up to 11.880 um
+``slice-targets``                 pass: SLVT 11.1%, hold cells 2.04%, chains 280 to 281
+``top-targets``                   pass: SLVT 10.0% (unit 10.8%), hold cells 5.52% (unit
+                                  3.00%), 86 chains of 277 to 287, shift edge 26.6%
+``reset-xcheck``, netlist         pass: no control output unknown after reset
+``scan-shift``                    pass: every chain flushed on the final netlists
+``flat-timing``                   pass: setup +10.3 ps (func, SS), hold +12.0 ps (FF)
+``ir``                            pass: both levels 2.041% VDD, 1.712% VSS at 1.25 times
+                                  peak (FF); 0.519% and 0.435% in shift
+``latency``                       open: 27 cycles, and 38 for a beat of eight batch ends
+================================  =========================================================
+
+The own IR analysis ran at SS and FF with the workload simulated on the
+final netlists and the bump sites of ``signoff/ftu_top.bumps.toml``. The
+specification's 3% holds for both levels together, and each level's part is
+reported against its share:
+
+=========================  ===================  ===================
+case (worst corner)        slice part           top part
+=========================  ===================  ===================
+1.25 times peak, VDD (FF)  0.730% (share 0.6%)  1.311% (share 1.8%)
+1.25 times peak, VSS (FF)  0.691%               1.021%
+shift, VDD (FF)            0.130%               0.389%
+shift, VSS (FF)            0.112%               0.323%
+=========================  ===================  ===================
+
+The slice's part at 1.25 times peak is over its 0.6% share, which is the
+sign-off limit at the workload, where W6 reads 0.427%. Its worst node is the
+corner of the row beside the strap pair moved off the SRAM edge at 66.684 um.

@@ -14,56 +14,71 @@ a 530-bit pass-through and the clock and scan logic. The specification is
 [doc/interface.rst](doc/interface.rst), and the chip's side is in
 [doc/integration.rst](doc/integration.rst).
 
-![The placed top level: four slices, the north band, the centre channels and the south band with the output buffer and queue SRAMs](doc/images/ftu_top_place.png)
+![The routed top level: four slices with their SRAMs, the north band, the centre channels and the south band with the output buffer and queue SRAMs, under the M7 supply straps](doc/images/ftu_top_route.png)
 
-The picture is drawn by `make picture` from the placed top level.
+The picture is drawn by `make picture` from the routed top level, with its
+cells, the slices and the M7 straps of the supply grid and without signal
+wires. The routed slice is in [doc/images/ftu_slice_route.png](doc/images/ftu_slice_route.png).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen. Both levels are
-synthesized at full size, placed, given clock trees, routed and streamed to
-GDS at 740.7 ps. The whole sign-off run was made on the layouts of commit
-f3dd41f, where the slice gave **SIGNOFF PASS** and the top passed every check
-but two: its IR drop, and its DRC, which found an M4 spacing fault inside the
-slices that the slice's own sampled DRC missed (below). Later repair and
-extraction settings rebuilt both layouts (runs T3 and T4), and on these only
-the command's timing checks and the equivalence proofs were run. The figures
-come from the runs in [runs/README.rst](runs/README.rst): those of timing,
-SLVT and hold cells from T3 and T4, the others from the runs at f3dd41f.
+The design is **not signed off**. The slice gives **SIGNOFF PASS** in its
+whole sign-off run (W6). The top's whole run (W7) passed 26 checks and failed
+three: its IR and DRC checks failed only on pending rows under which nothing
+failed any more (drop 0.92% and 1.12% against 1.8%, and no judged DRC
+marker), and its electrical check found 21 scan-enable pins with slow slews.
+The flow now repairs those after routing, and the slack, electrical and
+routing checks pass on the layouts rebuilt with that repair (run E1), but the
+top has not had a whole run since. One target stays open: a beat of eight
+one-element batches takes 38 cycles against the 28-cycle latency limit. The
+RTL is frozen.
+
+The figures come from the runs in [runs/README.rst](runs/README.rst): W6, W7
+and the own checks O2 on the layouts of commit c627d24, and E1 on the layouts
+of commit 0ef67a3, which this commit carries unchanged apart from documents.
 
 | target (the specification's) | limit | measured | where |
 |---|---|---|---|
-| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +18.3 ps, top +6.5 ps (sign-off, extracted); flat across the hierarchy +14.1 ps | runs T3, T4 |
-| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | slice +10.6 ps, top +6.9 ps (sign-off); flat +12.1 ps | runs T3, T4 |
-| sustained throughput | at least 87.5% | 95.1% (`+test=workload`) | run B3 |
-| latency without backpressure | at most 28 cycles | 27 on the workload and on every directed case but one; a beat of eight one-element batches takes 38 (open) | run O1 |
-| SLVT instances | at most 28% | slice 9.6%, top 8.3%, unit 9.3%, routed | runs T3, T4 |
-| hold buffers | under 7% of cell area | slice 2.10%, top 5.03%, unit 2.90%, routed | runs T3, T4 |
-| slice starting utilization | 62% | 62.3% (63.2% after placement) | run O1 |
-| plain top channels | at most 12 um | 11.88 um | run O1 |
-| scan chains | at most 400 flops, within 5% | 86 chains of 277 to 287 flops, 2.1% from the mean, all flushed on the final netlists | run O1 |
-| flops on one shift edge | at most 30% | 26.6% | run O1 |
-| static IR drop, slice | 0.6% at the workload (sign-off) | VDD 0.379%, VSS 0.456% | run W4 |
-| static IR drop, top | 1.8% at the workload (sign-off); 3% a rail over both levels at 1.25 times peak and in shift (own) | sign-off 8.69% VDD, 8.76% VSS; own analysis 8.9% at the top's own cells at 1.25 times peak, 2.49% in shift (open) | runs W5, O1 |
+| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +16.5 ps, top +20.5 ps (sign-off, extracted); flat across the hierarchy +10.3 ps | runs W6, W7, O2 |
+| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | slice +9.8 ps, top +9.4 ps (sign-off); flat +12.0 ps | runs W6, W7, O2 |
+| slew, capacitance, fanout | Liberty and SDC limits | slice pass; top pass after the test-port repair (21 scan-enable pins over in W7) | runs W6, W7, E1 |
+| sustained throughput | at least 87.5% | 95.1% (`+test=workload`) | runs W6, W7 |
+| latency without backpressure | at most 28 cycles | 27 on the workload and on every directed case but one; a beat of eight one-element batches takes 38 (open) | run O2 |
+| SLVT instances | at most 28% | slice 11.1%, top 10.0%, unit 10.8%, routed | run O2 |
+| hold buffers | under 7% of cell area | slice 2.04%, top 5.52%, unit 3.00%, routed | run O2 |
+| slice starting utilization | 62% | 62.0% (62.9% routed) | runs O2, W6 |
+| plain top channels | at most 12 um | 11.88 um | run O2 |
+| scan chains | at most 400 flops, within 5% | 86 chains of 277 to 287 flops, 2.1% from the mean, all flushed on the final netlists | run O2 |
+| flops on one shift edge | at most 30% | 26.6% | run O2 |
+| static IR drop, slice (sign-off, workload) | 0.6% | VDD 0.427%, VSS 0.424% | run W6 |
+| static IR drop, top (sign-off, workload, at the bump sites) | 1.8% | VDD 0.92%, VSS 1.12% | run W7 |
+| static IR drop, both levels (own analysis, 1.25 times peak and shift, SS and FF) | 3% a rail | 2.04% VDD, 1.71% VSS at 1.25 times peak (slice 0.73%, top 1.31%); 0.52% in shift | run O2 |
+| die area | slice 36,199 um2, top 217,787 um2 | 250.128 x 144.720 um, 512.136 x 425.250 um | runs W6, W7 |
 
 Closed: the specification, the reference model, the RTL (frozen), the
 testbench (12 runs, coverage passing), the constraints of both levels in the
 three modes, synthesis, floorplan, scan, placement, clock trees, routing and
-GDS of both levels, the slice's whole sign-off (SIGNOFF PASS), every check of
-the top's sign-off but IR drop and DRC, the equivalence proofs of both final
-netlists against the RTL, and the project's own checks of floorplan, SLVT
-share, hold-buffer share, chains and shift-edge share, reset (four-state, RTL
-and netlists) and the scan shift simulation through every chain.
+GDS of both levels, the slice's whole sign-off (SIGNOFF PASS), the top's
+power grid (redesigned from a current budget, fed at its bump sites in both
+analyses), DRC inside the slices, flat timing, the hold margin, the
+equivalence proofs of both final netlists, the hand-off views (`make
+handoff`), and the project's own checks of floorplan, SLVT share, hold-buffer
+share, chains and shift-edge share, reset (four-state, RTL and netlists), the
+scan shift simulation through every chain, and IR drop.
 
-Open, each in [signoff/pending](signoff/pending) with its figure:
+Open, in [signoff/pending](signoff/pending) with its figure:
 
-- the top's power grid above M6, whose drop misses the top's 1.8% share: the
-  command reads 8.69% (its loading of each slice's power at one node
-  overstates that), and the project's own analysis reads 8.9% at the top's
-  own cells at 1.25 times the peak and 2.49% in shift;
-- 40 DRC markers (M4 spacing) inside the slices, where one of the slice's M5
-  supply straps lies over the pin edge of an SRAM;
-- the latency of a beat of eight one-element batches, 38 cycles against 28.
+- the latency of a beat of eight one-element batches, 38 cycles against 28,
+  because an output beat holds one batch and each batch end takes an issued
+  cycle of its own. A change that lets beats carry several batch ends has been
+  specified and reviewed, and it passes the bench at 27 cycles, but it missed
+  setup in the top's layout and is not in this commit.
+
+Not yet repeated on the layouts of this commit: the top's whole sign-off run
+(the repair of E1 changed its routed layout), and the own checks. The flow's
+clock-tree repair still sizes the scan-enable tree down to delay cells that
+the platform bars; the repair after routing mends what that breaks, but the
+cause is not found.
 
 ## Building and testing
 
@@ -77,13 +92,18 @@ both levels at full size from synthesis to GDS, runs the sign-off command's
 slack and routing checks on the final layouts, proves the final netlists equal
 to the RTL, runs the early sign-off on the placed layouts, holds them to the
 floorplan, scan, Vt and hold-buffer targets, and runs the latency check, the
-scan shift simulation and flat timing. An own check that fails is open only
-where [signoff/pending](signoff/pending) lists it.
+scan shift simulation and flat timing. The function checks run beside the
+flow and the layout checks. An own check that fails is open only where
+[signoff/pending](signoff/pending) lists it.
 
 `make signoff` rebuilds both levels, runs the whole sign-off of the slice and
 then of the top, and runs every own check on the final layouts (about two
-hours on 15 cores, most of it the top's DRC). `make handoff` collects the views
-that chip integration takes. Single stages are `make slice-place`,
+hours on 15 cores, most of it the top's DRC and IR analysis; the top's run
+takes up to 22 GB). `make signoff SIGNOFF_FLAGS=--record` also writes the
+runs' figures to `runs/signoff.csv`. `make handoff` builds every view that chip
+integration takes (GDS, netlists, SPEF, SDC by mode and corner, LEF and
+Liberty of both levels, SCANDEF and chain tables, IR maps) with a manifest,
+and `make picture` draws the pictures above. Single stages are `make slice-place`,
 `make top-place`, `make slice-equiv` and so on; a stage is redone only when the
 content of its inputs changes. Results go to `build/`.
 
