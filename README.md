@@ -39,13 +39,13 @@ of commit 0ef67a3, which this commit carries unchanged apart from documents.
 
 | target (the specification's) | limit | measured | where |
 |---|---|---|---|
-| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +16.5 ps, top +20.5 ps (sign-off, extracted); flat across the hierarchy +10.3 ps | runs W6, W7, O2 |
-| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | slice +9.8 ps, top +9.4 ps (sign-off); flat +12.0 ps | runs W6, W7, O2 |
-| slew, capacitance, fanout | Liberty and SDC limits | slice pass; top pass after the test-port repair (21 scan-enable pins over in W7) | runs W6, W7, E1 |
+| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +16.5 ps, top +17.4 ps (sign-off, extracted; +20.5 ps in W7); flat across the hierarchy +10.2 ps | runs W6, E1 |
+| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | slice +9.8 ps, top +6.7 ps (sign-off; +9.4 ps in W7); flat +12.1 ps | runs W6, E1 |
+| slew, capacitance, fanout | Liberty and SDC limits | slice pass; top pass, worst slew 0.195 ns of 0.32 (21 scan-enable pins over in W7, before the test-port repair) | runs W6, W7, E1 |
 | sustained throughput | at least 87.5% | 95.1% (`+test=workload`) | runs W6, W7 |
 | latency without backpressure | at most 28 cycles | 27 on the workload and on every directed case but one; a beat of eight one-element batches takes 38 (open) | run O2 |
-| SLVT instances | at most 28% | slice 11.1%, top 10.0%, unit 10.8%, routed | run O2 |
-| hold buffers | under 7% of cell area | slice 2.04%, top 5.52%, unit 3.00%, routed | run O2 |
+| SLVT instances | at most 28% | slice 11.1%, top 9.2%, unit 10.6%, routed | runs O2, E1 |
+| hold buffers | under 7% of cell area | slice 2.04%, top 4.30%, unit 2.66%, routed | runs O2, E1 |
 | slice starting utilization | 62% | 62.0% (62.9% routed) | runs O2, W6 |
 | plain top channels | at most 12 um | 11.88 um | run O2 |
 | scan chains | at most 400 flops, within 5% | 86 chains of 277 to 287 flops, 2.1% from the mean, all flushed on the final netlists | run O2 |
