@@ -182,7 +182,7 @@ top-early: top-place
 # $(1) name, $(2) targets
 ci_list = $(MAKE) --no-print-directory $(2) > $(BUILD)/ci/$(1).log 2>&1; echo $$? > $(BUILD)/ci/$(1).status
 ci_report = for list in $(1); do \
-    sed 's/^/$$list: /' $(BUILD)/ci/$$list.log; \
+    sed "s/^/$$list: /" $(BUILD)/ci/$$list.log; \
     echo "$$list: exit $$(cat $(BUILD)/ci/$$list.status)"; \
   done; \
   for list in $(1); do [ "$$(cat $(BUILD)/ci/$$list.status)" = 0 ] || exit 1; done
