@@ -35,7 +35,9 @@ RTL is frozen.
 
 The figures come from the runs in [runs/README.rst](runs/README.rst): W6, W7
 and the own checks O2 on the layouts of commit c627d24, and E1 on the layouts
-of commit 0ef67a3, which this commit carries unchanged apart from documents.
+of commit 0ef67a3, whose RTL, constraints and flow this commit carries
+unchanged. A clean-clone run of the test command at 0ef67a3 passed in 39
+minutes.
 
 | target (the specification's) | limit | measured | where |
 |---|---|---|---|
