@@ -73,8 +73,10 @@ Open, in [signoff/pending](signoff/pending) with its figure:
 - the latency of a beat of eight one-element batches, 38 cycles against 28,
   because an output beat holds one batch and each batch end takes an issued
   cycle of its own. A change that lets beats carry several batch ends has been
-  specified and reviewed, and it passes the bench at 27 cycles, but it missed
-  setup in the top's layout and is not in this commit.
+  specified and reviewed, and it passes the bench at 27 cycles. Its first
+  layout missed setup by 85.6 ps at the top, and a reworked version, which
+  meets setup in the flow, has not yet been through the bench and sign-off,
+  so it is not in this commit.
 
 Not yet repeated on the layouts of this commit: the top's whole sign-off run
 (the repair of E1 changed its routed layout), and the own checks. The flow's
