@@ -38,7 +38,7 @@ $(1)_FLOW := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/plan.tcl flow/
 $(1)_PLACE := flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl flow/image.tcl
 $(1)_CTS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/modes.tcl flow/clock_report.tcl tools/hold_repair.tcl
 $(1)_ROUTE := flow/route_prepare.tcl flow/route_report.tcl flow/modes.tcl flow/clock_report.tcl \
-  tools/route_repair.tcl tools/hold_repair.tcl
+  flow/test_limits.tcl tools/route_repair.tcl tools/hold_repair.tcl
 $(1)_FINAL := flow/final_timing.tcl flow/modes.tcl flow/clock_report.tcl
 endef
 $(eval $(call level_rules,ftu_slice))
@@ -175,38 +175,45 @@ slice-early: slice-place
 top-early: top-place
 	signoff run signoff/ftu_top.toml --early $(ftu_top_DIR)/place.def
 
-# CI runs three lists side by side, each in its order: the function checks,
-# which read only the RTL, the slice's checks once the slice is routed, and
-# the top's flow and checks. A list's output follows once it ends.
+# CI runs the function checks, which read only the RTL, beside the flow and
+# the layout checks. Each list runs in its order, and its output follows once
+# it ends. The layout checks run one at a time, which keeps the router's
+# checks of both levels within the memory.
 # $(1) name, $(2) targets
 ci_list = $(MAKE) --no-print-directory $(2) > $(BUILD)/ci/$(1).log 2>&1; echo $$? > $(BUILD)/ci/$(1).status
 ci_report = for list in $(1); do \
-    sed 's/^/$$list: /' $(BUILD)/ci/$$list.log; \
+    sed "s/^/$$list: /" $(BUILD)/ci/$$list.log; \
     echo "$$list: exit $$(cat $(BUILD)/ci/$$list.status)"; \
   done; \
   for list in $(1); do [ "$$(cat $(BUILD)/ci/$$list.status)" = 0 ] || exit 1; done
 
-.PHONY: ci-layout
-ci-layout: slice-final slice-abstract
-	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/slice.* $(BUILD)/ci/top.*
-	@( $(call ci_list,slice,slice-check slice-layout-check slice-equiv slice-early slice-targets) ) & \
-	  ( $(call ci_list,top,top-check top-final top-layout-check top-equiv top-early top-targets ci-own) ); \
-	  wait; \
-	  $(call ci_report,slice top)
+CI_FUNCTION := model-check reset-xcheck slice-function top-function
+CI_LAYOUT := slice-check slice-final slice-layout-check slice-equiv slice-early slice-targets \
+  top-check top-final top-layout-check top-equiv top-early top-targets ci-own
 
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/*
-	@( $(call ci_list,function,model-check reset-xcheck slice-function top-function) ) & \
-	  ( $(call ci_list,layout,ci-layout) ); \
+	@( $(call ci_list,function,$(CI_FUNCTION)) ) & \
+	  ( $(call ci_list,layout,$(CI_LAYOUT)) ); \
 	  wait; \
 	  $(call ci_report,function layout)
 
-# the README's picture, drawn from the placed top at 0.7 um a pixel
+# The README's pictures, drawn from the routed layouts without signal wires:
+# the top at 0.7 um a pixel with its M7 supply straps, the slice at 0.3 um
+# with its M5 straps.
 .PHONY: picture
-picture: top-place
+picture: top-final
 	mkdir -p doc/images
-	IMAGE_RESOLUTION=0.7 $(call draw_image,$(ftu_top_DIR)/place.def,$(ftu_top_DIR)/readme.png,$(ftu_slice_DIR)/ftu_slice.lef)
-	cp $(ftu_top_DIR)/readme.png doc/images/ftu_top_place.png
+	IMAGE_DEF=$(ftu_top_DIR)/final/ftu_top.def IMAGE_FILE=$(ftu_top_DIR)/picture.png IMAGE_RESOLUTION=0.7 \
+	  IMAGE_HIDDEN_LAYERS="M2 M3 M4 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
+	  IMAGE_LEFS="$(LAYOUT_LEFS) $(SLICE_LEF)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/picture.tcl > $(ftu_top_DIR)/picture.log 2>&1
+	IMAGE_DEF=$(ftu_slice_DIR)/final/ftu_slice.def IMAGE_FILE=$(ftu_slice_DIR)/picture.png IMAGE_RESOLUTION=0.3 \
+	  IMAGE_HIDDEN_LAYERS="M1 M2 M3 M4 V1 V2 V3 V4" \
+	  IMAGE_LEFS="$(LAYOUT_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/picture.tcl > $(ftu_slice_DIR)/picture.log 2>&1
+	cp $(ftu_top_DIR)/picture.png doc/images/ftu_top_route.png
+	cp $(ftu_slice_DIR)/picture.png doc/images/ftu_slice_route.png
 
 # slack in every mode and corner and the router's checks on the final layout
 .PHONY: slice-layout-check top-layout-check
