@@ -319,7 +319,7 @@ outputs as unknown. To leave test, stop both clocks low, set ``test_mode`` to
 Chains
 ------
 
-The unit has 86 chains of 277 to 287 flops, 24,170 flops in all, with no
+The unit has 88 chains of 275 to 294 flops, 24,895 flops in all, with no
 lockup latch. Only the two flops of the phase counter are not scanned. Every
 scan flop has only an inverted output, so a chain of odd length inverts from
 ``scan_in`` to ``scan_out``.
@@ -331,14 +331,14 @@ Ports         Chains of         Phase  Chains  Flops a chain
 12 to 23      ``u_slice1``      1      12      280 (chain 0), 281
 24 to 35      ``u_slice2``      2      12      280 (chain 0), 281
 36 to 47      ``u_slice3``      3      12      280 (chain 0), 281
-48 to 58      top group 0       0      11      279
-59 to 67      top group 1       1      9       281 or 282
-68 to 75      top group 2       2      8       277 or 278
-76 to 85      top group 3       3      10      286 or 287
+48 to 61      top group 0       0      14      286 or 287
+62 to 70      top group 1       1      9       281 or 282
+71 to 77      top group 2       2      7       275 or 276
+78 to 87      top group 3       3      10      293 or 294
 ============  ================  =====  ======  ====================
 
 Each slice chain runs from the slice's own ``scan_in`` pin to its ``scan_out``
-pin, which the top connects straight to its ports. At most 26.6% of the unit's
+pin, which the top connects straight to its ports. At most 29.6% of the unit's
 flops shift on one edge (phase 0, with slice 0 and top group 0). The chain
 definitions of the hand-off give every chain's ports, phase and flop order
 (section Hand-Off Views), and the scan shift simulation has flushed every

@@ -15,7 +15,7 @@ Top Ports
 
 Every output comes straight from a flop, apart from ``scan_out`` and the upper
 halves of the ``lkp_data`` slots, which are tied to 0. ``TOP_SCAN_CHAINS`` is a
-constant of the package ``ftu_pkg`` and is 86.
+constant of the package ``ftu_pkg`` and is 88.
 
 =======================  =====  ===================  =========  ==============================================
 Port                     Dir    Width                Clock      Description
@@ -94,10 +94,10 @@ Ports           Chains of         Phase  Chains
 12 to 23        ``u_slice1``      1      12
 24 to 35        ``u_slice2``      2      12
 36 to 47        ``u_slice3``      3      12
-48 to 58        top group 0       0      11
-59 to 67        top group 1       1      9
-68 to 75        top group 2       2      8
-76 to 85        top group 3       3      10
+48 to 61        top group 0       0      14
+62 to 70        top group 1       1      9
+71 to 77        top group 2       2      7
+78 to 87        top group 3       3      10
 ==============  ================  =====  ======
 
 The chain definitions of the hand-off list the flops of each chain in order.

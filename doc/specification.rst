@@ -820,24 +820,24 @@ shift edge may carry more than 30% of the unit's flops. Each slice has its own
 chains on its ``scan_in`` and ``scan_out`` ports, which the top brings out to
 its own ports. The top's chains are shared out between its groups in
 proportion to their flops. The chain counts are the package constants
-``SLICE_SCAN_CHAINS`` (12) and ``TOP_OWN_SCAN_CHAINS`` (38), set from the flop
-counts of the first synthesis. The stitching gives the top's chains to its
-groups in proportion to their flops:
+``SLICE_SCAN_CHAINS`` (12) and ``TOP_OWN_SCAN_CHAINS`` (40), set from the flop
+counts of the synthesized levels (section RTL Freeze). The stitching gives the
+top's chains to its groups in proportion to their flops:
 
 ===============  =====  ======  ======  ==============
 Chains of        Phase  Flops   Chains  Chain lengths
 ===============  =====  ======  ======  ==============
 slice k          k      3,371   12      280 to 281
-top group 0      0      3,069   11      279
+top group 0      0      4,010   14      286 to 287
 top group 1      1      2,533   9       281 to 282
-top group 2      2      2,223   8       277 to 278
-top group 3      3      2,861   10      286 to 287
+top group 2      2      1,930   7       275 to 276
+top group 3      3      2,938   10      293 to 294
 ===============  =====  ======  ======  ==============
 
-The 24,170 scanned flops in 86 chains give a mean of 281.0 flops, so every
-chain must hold between 267 and 295. The phase with the most flops is phase 0,
-with slice 0 and group 0, which carries 3,371 + 3,069 = 6,440 of the unit's
-24,172 flops, or 26.6%. These counts are from the placed layout of both levels.
+The 24,895 scanned flops in 88 chains give a mean of 282.9 flops, so every
+chain must hold between 268 and 297. The phase with the most flops is phase 0,
+with slice 0 and group 0, which carries 3,371 + 4,010 = 7,381 of the unit's
+24,897 flops, or 29.6%. These counts are from the placed layout of both levels.
 The ports of each chain are listed in *Brachium-FTU
 Interface*, section Scan Ports.
 
@@ -1251,22 +1251,19 @@ the entry builder's read of its limits (section Length Entries) were then
 rebuilt, and so was the output buffer's pause, in which ``lkp_ready`` now makes
 only the last choice. No change moves a cycle at the ports, except that length
 entries reach the length and offset queue one cycle later, which no rule of the
-ports fixes. In the flow's final timing the rebuilt top meets setup in every
-mode, by 20.9 ps at the slow corner in functional mode, and hold by 3.9 ps at
-the fast corner in capture mode, on ``lkp_ready`` into the output buffer's
-pause state. Sign-off's own timing of the same layout reads 19.8 ps of setup
-and 9.8 ps of hold.
+ports fixes.
 
 The cell, flop and chain tables in this document are those of the first
 freeze. In the layout of the rebuilt top, groups 0 to 3 hold 4,010, 2,533,
-1,930 and 2,938 scanned flops, 11,411 in all. The 38 top chains are split 13,
-8, 7 and 10 between the groups and hold 275 to 317 flops, so the top's chains
-differ from their mean by 8.4% and the unit's by 9.5%, over the limit of 5%.
-Phase 0 carries 7,381 of the unit's 24,895 flops, or 29.6%, within 30%. By the
-stitching's rule, forty chains would be split 14, 9, 7 and 10 and hold 275 to
-294 flops, within 3.9% of the unit's mean. ``TOP_OWN_SCAN_CHAINS`` is still 38.
-Setting it to 40 widens ``scan_in`` and ``scan_out`` from 86 to 88 bits
-(*Brachium-FTU Interface*, section Scan Ports).
+1,930 and 2,938 scanned flops, 11,411 in all. With 38 top chains, split 13,
+8, 7 and 10 between the groups, the chains held 275 to 317 flops, 9.5% from
+the unit's mean, over the limit of 5%. ``TOP_OWN_SCAN_CHAINS`` is therefore
+40, which the stitching's rule splits 14, 9, 7 and 10: the top's chains hold
+275 to 294 flops, and the unit's 88 chains are within 3.9% of their mean of
+282.9. ``scan_in`` and ``scan_out`` are 88 bits wide (*Brachium-FTU
+Interface*, section Scan Ports). Phase 0 carries 7,381 of the unit's 24,895
+flops, or 29.6%, within 30%. The timing of the final layout of this RTL is in
+the project's run records.
 
 The die and core of each level, from the slice's 62% starting utilization and
 the 12 um channel limit, are given under Floorplan and Clocking.

@@ -7,7 +7,7 @@ package ftu_pkg;
 
   // scan chains, set from the flop count of the first synthesis
   localparam int SLICE_SCAN_CHAINS = 12;
-  localparam int TOP_OWN_SCAN_CHAINS = 38;
+  localparam int TOP_OWN_SCAN_CHAINS = 40;
   localparam int TOP_SCAN_CHAINS = SLICES * SLICE_SCAN_CHAINS + TOP_OWN_SCAN_CHAINS;
 
   // lane latency, slice input register to slice output register
