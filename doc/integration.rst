@@ -47,11 +47,11 @@ DMA control      ``dma_count``, ``dma_valid``, ``dma_ready``,      31    north  
 AXI4-Lite        ``s_axi_*``                                       115   north  M5         x = 224.4 to 235.9
 clock and reset  ``clk``, ``rst_n``, ``axi_phase``, ``test_clk``,  6     north  M5         x = 255.8 to 256.3
                  ``test_mode``, ``scan_en``
-scan             ``scan_in``                                       86    north  M5         x = 273.4 to 282.2
-scan             ``scan_out``                                      86    north  M5         x = 282.3 to 290.4
+scan             ``scan_in``                                       88    north  M5         x = 273.2 to 282.2
+scan             ``scan_out``                                      88    north  M5         x = 282.3 to 290.6
 lookup lengths   ``lkp_len_*``                                     57    south  M5         x = 125.2 to 131.2
-lookup data      ``lkp_data``, ``lkp_count``, ``lkp_last``,        519   south  M5         x = 358.0 to 410.2
-                 ``lkp_valid``, ``lkp_ready``
+lookup data      ``lkp_data``, ``lkp_count``, ``lkp_valid``,       518   south  M5         x = 358.0 to 410.2
+                 ``lkp_ready``
 pass-through     ``pool_in``                                       530   west   M4 and M6  y = 395.8 to 424.7
 pass-through     ``pool_out``                                      530   east   M4 and M6  y = 395.8 to 424.7
 ===============  ================================================  ====  =====  =========  ==================
@@ -171,26 +171,32 @@ whose commit met an AXI reset must also be written again.
 Streams
 =======
 
-The unit buffers up to eight descriptors on ``dma_len_*`` and two beats on
-``dma_*``. The DMA engine may send each descriptor ahead of its list's
-elements or drive the two streams independently, but it must not hold a
-descriptor back until elements of its own list or of later lists have been
-accepted. The latency limit of *Brachium-FTU Specification*, section Latency,
-assumes that a list's descriptor is accepted no later than its first element.
+The unit holds two beats of ``dma_*`` and up to 32 descriptors of
+``dma_len_*`` whose length entries have not been made, of which up to 16 may
+be lists with elements not yet started. The DMA engine may send each
+descriptor ahead of its list's elements or drive the two streams
+independently, but it must not hold a descriptor back until elements of its
+own list or of later lists have been accepted. The latency limit of
+*Brachium-FTU Specification*, section Latency, counts from the later of an
+element's transfer and the first cycle in which its list's descriptor is
+offered, so a descriptor offered after its elements delays them
+(*Brachium-FTU Interface*, section DMA Streams).
 
-``lkp_ready`` and ``lkp_len_ready`` are independent, and the unit makes each
-list's entry before the first index of that list reaches the output buffer.
-The lookup engine may therefore make one ready wait on the other stream in
-either of two ways:
+There is no ``lkp_last``: a beat may hold indices of several lists and
+batches, and the length stream divides the data stream, each entry owning the
+next ``lkp_len_length`` indices. ``lkp_ready`` and ``lkp_len_ready`` are
+independent. The lookup engine may make one ready wait on the other stream in
+either of two ways, never both:
 
-- feature-first, where ``lkp_ready`` waits until the entry of the list whose
-  indices come next has been taken
-- data-first, where ``lkp_len_ready`` waits until every index of the list whose
-  entry is offered has been taken.
+- feature-first, where ``lkp_ready`` waits until the entries that own the
+  indices of the offered beat have been taken
+- data-first, where ``lkp_len_ready`` waits until every index that the offered
+  entry owns has been taken.
 
-The engine must not make ``lkp_ready`` wait for the entry of any later list.
-A list longer than the output buffer (about 2,048 indices) would then fill it
-before the next list could start, and neither stream would move again.
+The engine must not make ``lkp_ready`` wait for an entry that owns no index of
+the offered beat. The entry of a later list is made only after that list has
+started, which can need the output buffer's 256 beats for the lists before it
+(*Brachium-FTU Interface*, section Lookup Streams).
 
 
 Pass-Through
