@@ -306,14 +306,15 @@ puts [format "%s at %s: %d chains, %d flops on them, %d phase generator flops of
 set own_edges [lmap {edge count} [lsort -stride 2 -index 0 $edges] { format "%s %s %d" {*}$edge $count }]
 puts "$level flops by shift edge: [join $own_edges {, }]"
 
-# Balance is the larger of (longest - mean) and (mean - shortest) as a
-# percentage of the mean, where the mean is the scanned flops over the chains.
+# Balance is how much longer the longest chain is than the shortest, as a
+# percentage of the shortest (specification, section Scan); the mean is the
+# scanned flops over the chains.
 proc balance {lengths} {
   set total [tcl::mathop::+ {*}$lengths]
   set mean [expr {double($total) / [llength $lengths]}]
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
-  list $mean $shortest $longest [expr {100.0 * max($longest - $mean, $mean - $shortest) / $mean}]
+  list $mean $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}]
 }
 
 lassign [balance $lengths] mean shortest longest spread
@@ -321,7 +322,7 @@ puts [format "%s chains hold %d to %d flops, mean %.1f" $level $shortest $longes
 puts [format "FIGURE %s_chain_max_flops %d" $level $longest]
 puts [format "FIGURE %s_chain_balance_pct %.1f" $level $spread]
 if {$spread > $balance_limit} {
-  fail [format "%s chains differ from their mean by %.1f%%, over %.0f%%" $level $spread $balance_limit]
+  fail [format "%s chains: the longest is %.1f%% longer than the shortest, over %.0f%%" $level $spread $balance_limit]
 }
 
 if {[info exists ::env(CHECK_COUNTS)]} {
@@ -425,7 +426,7 @@ if {[info exists ::env(CHECK_BLOCKS)]} {
     fail "a chain of the unit holds $longest flops, over $max_flops"
   }
   if {$spread > $balance_limit} {
-    fail [format "the unit's chains differ from their mean by %.1f%%, over %.0f%%" $spread $balance_limit]
+    fail [format "the unit's chains: the longest is %.1f%% longer than the shortest, over %.0f%%" $spread $balance_limit]
   }
 
   set total [tcl::mathop::+ {*}[dict values $unit_edges]]
