@@ -723,7 +723,9 @@ slice clocks and the four top group clocks. Clock k is ``clk`` when
 and the phase 0 pulse when ``test_mode`` is 1 and ``scan_en`` is 0. Slice k
 runs on slice clock k through its single ``clk`` port in every mode. The top's
 flops are split into four groups by quadrant, and each transport stage belongs
-to the group of the quadrant that it sits in.
+to the group of the quadrant that it sits in, except slice 1's second return
+stage in the south band, which is in group 2 so that the chains of groups 2
+and 3 are within the balance of section Scan.
 
 =====  ==========  ==================================================================
 Group  Quadrant    Contents
@@ -732,7 +734,8 @@ Group  Quadrant    Contents
                    sequencer, slots 0, 1, 4 and 5, AXI4-Lite slave on ``axi_clk``,
                    first pass-through stage
 1      north-east  slots 2, 3, 6 and 7, table loader, second pass-through stage
-2      south-west  tag delay line, packer, length and offset queue
+2      south-west  tag delay line, packer, length and offset queue, slice 1's second
+                   return stage
 3      south-east  entry builder, output elastic buffer
 =====  ==========  ==================================================================
 
@@ -815,7 +818,7 @@ Chains stay within one shift phase. A chain may cross to the next phase only
 through a lockup latch, because a step of two phases or more is a race that
 timing analysis does not show, and the present design needs none. Chains are
 stitched by placement after global placement and hold at most 400 flops.
-Every chain is within 5% of the mean chain length of the whole unit, and no
+The longest chain of the whole unit is at most 5% longer than the shortest, and no
 shift edge may carry more than 30% of the unit's flops. Each slice has its own
 chains on its ``scan_in`` and ``scan_out`` ports, which the top brings out to
 its own ports. The top's chains are shared out between its groups in
@@ -830,12 +833,13 @@ Chains of        Phase  Flops   Chains  Chain lengths
 slice k          k      3,371   12      280 to 281
 top group 0      0      4,010   14      286 to 287
 top group 1      1      2,533   9       281 to 282
-top group 2      2      1,930   7       275 to 276
-top group 3      3      2,938   10      293 to 294
+top group 2      2      1,998   7       285 to 286
+top group 3      3      2,870   10      287
 ===============  =====  ======  ======  ==============
 
-The 24,895 scanned flops in 88 chains give a mean of 282.9 flops, so every
-chain must hold between 268 and 297. The phase with the most flops is phase 0,
+The 24,895 scanned flops in 88 chains give a mean of 282.9 flops, and the
+chains hold 280 to 287 flops, so the longest is 2.5% longer than the
+shortest. The phase with the most flops is phase 0,
 with slice 0 and group 0, which carries 3,371 + 4,010 = 7,381 of the unit's
 24,897 flops, or 29.6%. These counts are from the placed layout of both levels.
 The ports of each chain are listed in *Brachium-FTU
@@ -1258,12 +1262,16 @@ freeze. In the layout of the rebuilt top, groups 0 to 3 hold 4,010, 2,533,
 1,930 and 2,938 scanned flops, 11,411 in all. With 38 top chains, split 13,
 8, 7 and 10 between the groups, the chains held 275 to 317 flops, 9.5% from
 the unit's mean, over the limit of 5%. ``TOP_OWN_SCAN_CHAINS`` is therefore
-40, which the stitching's rule splits 14, 9, 7 and 10: the top's chains hold
-275 to 294 flops, and the unit's 88 chains are within 3.9% of their mean of
-282.9. ``scan_in`` and ``scan_out`` are 88 bits wide (*Brachium-FTU
-Interface*, section Scan Ports). Phase 0 carries 7,381 of the unit's 24,895
-flops, or 29.6%, within 30%. The timing of the final layout of this RTL is in
-the project's run records.
+40, which the stitching's rule splits 14, 9, 7 and 10, and ``scan_in`` and
+``scan_out`` are 88 bits wide (*Brachium-FTU Interface*, section Scan Ports).
+The top's chains then held 275 to 294 flops, within 3.9% of the unit's mean
+but 6.9% apart, beyond 5% if balance is read as the longest chain against
+the shortest, as the floorplan check reads it. Slice 1's second return stage
+(68 flops) was therefore moved from group 3 to group 2, which leaves groups 0
+to 3 with 4,010, 2,533, 1,998 and 2,870 flops and the unit's chains with 280
+to 287 flops, 2.5% apart. Phase 0 carries 7,381 of the unit's 24,897 flops,
+or 29.6%, within 30%. The timing of the final layout of this RTL is in the
+project's run records.
 
 The die and core of each level, from the slice's 62% starting utilization and
 the 12 um channel limit, are given under Floorplan and Clocking.

@@ -590,6 +590,8 @@ module ftu_top
 
   // Return, two stages from every slice. Top-row slices take the first in
   // the centre channel, bottom-row slices take both in the south band.
+  // Slice 1's second stage is in group 2, so that the chains of groups 2
+  // and 3 hold 286 and 287 flops (specification, section Scan).
   logic [L-1:0]           return_middle_valid [0:1];
   logic [RETURN_BITS-1:0] return_middle_payload [0:1];
 
@@ -637,8 +639,8 @@ module ftu_top
     .DATA_WIDTH  (RETURN_BITS),
     .STAGES      (1)
   ) u_return1_south (
-    .clk       (group_clk[3]),
-    .rst       (reset_core[3]),
+    .clk       (group_clk[2]),
+    .rst       (reset_core[2]),
     .valid_in  (return_middle_valid[1]),
     .data_in   (return_middle_payload[1]),
     .valid_out (return_valid[1]),
