@@ -325,7 +325,7 @@ outputs as unknown. To leave test, stop both clocks low, set ``test_mode`` to
 Chains
 ------
 
-The unit has 88 chains of 275 to 294 flops, 24,895 flops in all, with no
+The unit has 88 chains of 280 to 287 flops, 24,895 flops in all, with no
 lockup latch. Only the two flops of the phase counter are not scanned. Every
 scan flop has only an inverted output, so a chain of odd length inverts from
 ``scan_in`` to ``scan_out``.
@@ -339,8 +339,8 @@ Ports         Chains of         Phase  Chains  Flops a chain
 36 to 47      ``u_slice3``      3      12      280 (chain 0), 281
 48 to 61      top group 0       0      14      286 or 287
 62 to 70      top group 1       1      9       281 or 282
-71 to 77      top group 2       2      7       275 or 276
-78 to 87      top group 3       3      10      293 or 294
+71 to 77      top group 2       2      7       285 or 286
+78 to 87      top group 3       3      10      287
 ============  ================  =====  ======  ====================
 
 Each slice chain runs from the slice's own ``scan_in`` pin to its ``scan_out``
