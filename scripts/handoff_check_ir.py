@@ -97,7 +97,7 @@ def main():
         if case in arguments.bumps:
             level = case.rsplit("_", 1)[0]
             for net in ("VDD", "VSS"):
-                stated = re.search(rf"^feed {net}\s+(\d+) bumps", report, re.M)
+                stated = re.search(rf"^feed {net}\s+(\d+) points", report, re.M)
                 try:
                     with open(f"{arguments.dir}/{level}_bumps_{net}.csv") as stream:
                         sites = [[float(value) for value in line.split(",")] for line in stream if line.strip()]
