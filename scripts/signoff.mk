@@ -11,7 +11,7 @@ OWN_CHECKS := floorplan:slice-check floorplan:top-check \
   reset_xcheck:reset-xcheck reset_xcheck:reset-xcheck-netlist \
   scan_shift:scan-shift flat_timing:flat-timing ir_drop:ir latency:latency
 
-.PHONY: signoff slice-signoff top-signoff own-checks
+.PHONY: signoff slice-signoff top-signoff own-checks signoff-verdict
 
 # A level that fails still lets the rest run, so that every miss is known.
 # The top's levels check reads the slice's run from its default folder.
@@ -55,8 +55,9 @@ ci-own: top-final slice-abstract
 signoff: slice-signoff top-signoff
 	@mkdir -p $(OWN_DIR)
 	@$(MAKE) --no-print-directory own-checks; echo $$? > $(OWN_DIR)/status
-	@python3 -c 'import json, sys; \
-	  verdicts = [json.load(open(f"build/signoff/{level}/report.json"))["verdict"] for level in ("ftu_slice", "ftu_top")]; \
-	  own = int(open("$(OWN_DIR)/status").read()); \
-	  print(f"sign-off: slice {verdicts[0]}, top {verdicts[1]}; own checks {\"pass or open\" if own == 0 else \"FAIL\"}"); \
-	  sys.exit(0 if own == 0 and all(v in ("PASS", "OPEN") for v in verdicts) else 1)'
+	@$(MAKE) --no-print-directory signoff-verdict
+
+# the verdict of the last make signoff, from its reports
+signoff-verdict:
+	@python3 scripts/signoff_verdict.py --own-status $(OWN_DIR)/status --pending signoff/pending \
+	  ftu_slice=build/signoff/ftu_slice/report.json ftu_top=build/signoff/ftu_top/report.json
