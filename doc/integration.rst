@@ -7,8 +7,9 @@ clusters, between the cluster's DMA engine and its lookup engine. The unit is
 delivered as a hardened block, ``ftu_top``, which contains four copies of the
 hardened slice ``ftu_slice``. Ports and their behaviour are specified in
 *Brachium-FTU Interface*, and the function and floorplan in *Brachium-FTU
-Specification*. The figures below are those of the layouts of runs W6
-(slice) and W7 (top) unless a figure names another run.
+Specification*. The figures below are those of the release layouts, built
+from a clean checkout and signed off in runs W8 (slice) and W9 (top), with the
+project's own checks in run O3, unless a figure names another run.
 
 
 Outline and Layers
@@ -235,16 +236,16 @@ Current per Rail
 ----------------
 
 The currents follow from the unit's power in the project's own IR analysis
-(``make ir``) on the layouts of runs W6 and W7 (run O2), with the SRAMs at the
+(``make ir``) on the layouts of runs W8 and W9 (run O3), with the SRAMs at the
 powers that *Brachium-FTU Specification*, section Power and IR Drop, gives.
 
 =====================================  ======  ========  ================  ==============
 Workload                               Corner  Power     Current per rail  Mean per bump
 =====================================  ======  ========  ================  ==============
-1.25 times the peak functional power   SS      294.3 mW  467 mA            5.8 mA
-1.25 times the peak functional power   FF      390.1 mW  507 mA            6.3 mA
+1.25 times the peak functional power   SS      293.5 mW  466 mA            5.8 mA
+1.25 times the peak functional power   FF      389.4 mW  506 mA            6.3 mA
 shift, from the scan shift simulation  SS      42.8 mW   68 mA             0.85 mA
-shift, from the scan shift simulation  FF      62.4 mW   81 mA             1.01 mA
+shift, from the scan shift simulation  FF      62.6 mW   81 mA             1.02 mA
 =====================================  ======  ========  ================  ==============
 
 The currents are taken at 0.63 V (SS) and 0.77 V (FF). The solver does not
@@ -266,19 +267,19 @@ Level           Share at the        At 0.63 V    Measured from
 ``ftu_top``     1.8%                11.3 mV      the bumps
 ==============  ==================  ===========  ==========================
 
-Sign-off at the workload reads 0.427% on VDD and 0.424% on VSS in the slice
-(run W6) and 0.92% and 1.12% at the top (run W7). The project's own analysis
-(run O2, worse of SS and FF) reads:
+Sign-off at the workload reads 0.423% on VDD and 0.423% on VSS in the slice
+(run W8) and 0.91% and 1.12% at the top (run W9). The project's own analysis
+(run O3, worse of SS and FF) reads:
 
 =============  ===================  =======  =======  ====================
 Level          Workload             VDD      VSS      Limit
 =============  ===================  =======  =======  ====================
-``ftu_slice``  1.25 times the peak  0.730%   0.691%   share 0.6%
-``ftu_top``    1.25 times the peak  1.311%   1.021%   share 1.8%
-both levels    1.25 times the peak  2.041%   1.712%   3%
-``ftu_slice``  shift                0.130%   0.114%   share 0.6%
-``ftu_top``    shift                0.389%   0.323%   share 1.8%
-both levels    shift                0.519%   0.435%   3%
+``ftu_slice``  1.25 times the peak  0.728%   0.694%   share 0.6%
+``ftu_top``    1.25 times the peak  1.252%   0.932%   share 1.8%
+both levels    1.25 times the peak  1.980%   1.601%   3%
+``ftu_slice``  shift                0.131%   0.115%   share 0.6%
+``ftu_top``    shift                0.404%   0.401%   share 1.8%
+both levels    shift                0.535%   0.515%   3%
 =============  ===================  =======  =======  ====================
 
 The slice's part at 1.25 times the peak exceeds its share, which is the
@@ -359,29 +360,30 @@ Hand-Off Views
 mode, and the make target that made it), and reads every view back with an
 open tool. A view that can't be made fails its target.
 
-==================================  ===================================  =======================
-Files                               View                                 Target
-==================================  ===================================  =======================
-``gds/ftu_top.gds``                 GDS of the top, slices merged        ``handoff-gds``
-``gds/ftu_slice.gds``               GDS of the slice                     ``handoff-gds``
-``netlist/ftu_top.v``               top netlist, slices as cells         ``handoff-netlist``
-``netlist/ftu_slice.v``             slice netlist                        ``handoff-netlist``
-``netlist/ftu_unit.v``              both levels in one file              ``handoff-netlist``
-``spef/LEVEL_CORNER.spef``          parasitics, slow and fast            ``handoff-spef``
-``sdc/LEVEL_MODE_CORNER.sdc``       constraints as sign-off reads them,  ``handoff-sdc``
-                                    each mode at slow and fast
-``lef/LEVEL.lef``                   abstract                             ``handoff-abstract``
-``lib/LEVEL_CORNER.lib``            timing, slow, typical and fast       ``handoff-abstract``
-``scan/LEVEL.scandef``              SCANDEF of each level                ``handoff-scan``
-``scan/ftu_top_scan_chains.txt``    one row a chain                      ``handoff-scan``
-``scan/LEVEL_scan_flops.tsv``       every flop in shift order            ``handoff-scan``
-``reports/LEVEL_chain_report.txt``  chains traced on the layouts,        ``handoff-shift-edges``
-                                    shift-edge share
-``ir/LEVEL_WORKLOAD_RAIL.png``      IR map                               ``handoff-ir``
-``ir/LEVEL_WORKLOAD_RAIL.csv``      voltage table of the map             ``handoff-ir``
-``ir/LEVEL_WORKLOAD.rpt``           IR report, shift mode included       ``handoff-ir``
-``ir/ftu_top_bumps_RAIL.csv``       bump sites of the IR analysis        ``handoff-ir``
-==================================  ===================================  =======================
+=====================================  ===================================  =======================
+Files                                  View                                 Target
+=====================================  ===================================  =======================
+``gds/ftu_top.gds``                    GDS of the top, slices merged        ``handoff-gds``
+``gds/ftu_slice.gds``                  GDS of the slice                     ``handoff-gds``
+``netlist/ftu_top.v``                  top netlist, slices as cells         ``handoff-netlist``
+``netlist/ftu_slice.v``                slice netlist                        ``handoff-netlist``
+``netlist/ftu_unit.v``                 both levels in one file              ``handoff-netlist``
+``spef/LEVEL_CORNER.spef``             parasitics, slow and fast            ``handoff-spef``
+``sdc/LEVEL_MODE_CORNER.sdc``          constraints as sign-off reads them,  ``handoff-sdc``
+                                       each mode at slow and fast
+``lef/LEVEL.lef``                      abstract                             ``handoff-abstract``
+``lib/LEVEL_CORNER.lib``               timing, slow, typical and fast       ``handoff-abstract``
+``scan/LEVEL.scandef``                 SCANDEF of each level                ``handoff-scan``
+``scan/ftu_top_scan_chains.txt``       one row a chain                      ``handoff-scan``
+``scan/LEVEL_scan_flops.tsv``          every flop in shift order            ``handoff-scan``
+``reports/LEVEL_chain_report.txt``     chains traced on the layouts,        ``handoff-shift-edges``
+                                       shift-edge share
+``ir/CORNER/LEVEL_WORKLOAD_RAIL.png``  IR map, SS and FF                    ``handoff-ir``
+``ir/CORNER/LEVEL_WORKLOAD_RAIL.csv``  voltage table of the map             ``handoff-ir``
+``ir/CORNER/LEVEL_WORKLOAD.rpt``       IR report, shift mode included       ``handoff-ir``
+``ir/CORNER/ftu_top_bumps_RAIL.csv``   bump sites of the IR analysis        ``handoff-ir``
+``ir/ftu_top.bumps.toml``              feed points of sign-off              ``handoff-ir``
+=====================================  ===================================  =======================
 
 The views are used as follows.
 
@@ -429,14 +431,21 @@ Check                       Tool      What it reads back
 Open Items
 ==========
 
-The unit is not signed off. The slice gives SIGNOFF PASS (run W6). The
-top's whole run (W7) failed its electrical check on 21 scan-enable pins with
-slow slews, which the flow now repairs after routing (run E1), and the top
-has not had a whole run since. The open item stands in ``signoff/pending``
-with its figure:
+The unit is signed off: both levels give SIGNOFF PASS in their whole runs
+from a clean checkout (W8, W9) and under the release bars (V1, V2), every own
+check passes (O3), and ``signoff/pending`` is empty. These stay open:
 
-- A beat of eight one-element batches takes 38 cycles from ``dma_*`` to
-  ``lkp_*``, against the 28 of *Brachium-FTU Specification*, section Latency.
+- Latency during a table commit. A list that would start in a beat accepted
+  while a commit is pending waits until the lanes have drained and the row
+  has been written, so its elements can exceed the 28 cycles of
+  *Brachium-FTU Specification*, section Latency, by about 25 cycles (section
+  Known Limit there). The testbench leaves commit windows out of its latency
+  figure. Software that must hold the limit commits tables only while no
+  lists are sent.
+- The DRC of sign-off samples its windows (448 of 2,236 at the top, 78 of 390
+  in the slice). The chip's own DRC of the merged GDS covers the rest.
+- The SRAM views are typical only and the SRAMs have no layout, so their
+  timing and power are estimates (section Outline and Layers).
 
 The views of the hand-off are built from the layouts at hand, and must be
 built again after any change to them.

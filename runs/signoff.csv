@@ -1,6 +1,6 @@
 name,figure,value
 ftu_slice,bench_latency_cycles,27
-ftu_slice,bench_sustained_pct,95.1
+ftu_slice,bench_sustained_pct,96.9
 ftu_slice,cell_area_um2,5177.66
 ftu_slice,core_area_um2,36198.5
 ftu_slice,die_area_um2,36198.5
@@ -9,23 +9,23 @@ ftu_slice,exceptions,10
 ftu_slice,hold_slack_ns,0.00975
 ftu_slice,multicycles,3
 ftu_slice,period_ns,0.7407
-ftu_slice,power_mw,86.0374
-ftu_slice,setup_slack_ns,0.016523
+ftu_slice,power_mw,85.6591
+ftu_slice,setup_slack_ns,0.016521
 ftu_slice,synth_cells,34282
 ftu_slice,timed_endpoints,26898
-ftu_slice,wire_length_um,346263
+ftu_slice,wire_length_um,346273
 ftu_top,bench_latency_cycles,27
-ftu_top,bench_sustained_pct,95.1
-ftu_top,cell_area_um2,7960.17
+ftu_top,bench_sustained_pct,96.9
+ftu_top,cell_area_um2,8111.7
 ftu_top,core_area_um2,217786
 ftu_top,die_area_um2,217786
-ftu_top,excepted_endpoints,2220
+ftu_top,excepted_endpoints,2224
 ftu_top,exceptions,10
-ftu_top,hold_slack_ns,0.009431
+ftu_top,hold_slack_ns,0.009132
 ftu_top,multicycles,3
 ftu_top,period_ns,0.7407
-ftu_top,power_mw,422.724
-ftu_top,setup_slack_ns,0.020471
-ftu_top,synth_cells,35242
-ftu_top,timed_endpoints,73533
-ftu_top,wire_length_um,955925
+ftu_top,power_mw,420.812
+ftu_top,setup_slack_ns,0.012216
+ftu_top,synth_cells,36397
+ftu_top,timed_endpoints,77876
+ftu_top,wire_length_um,965428

@@ -16,73 +16,79 @@ a 530-bit pass-through and the clock and scan logic. The specification is
 
 ![The routed top level: four slices with their SRAMs, the north band, the centre channels and the south band with the output buffer and queue SRAMs, under the M7 supply straps](doc/images/ftu_top_route.png)
 
-The picture is drawn by `make picture` from the routed top level, with its
-cells, the slices and the M7 straps of the supply grid and without signal
-wires. The routed slice is in [doc/images/ftu_slice_route.png](doc/images/ftu_slice_route.png).
+The picture is drawn by `make picture` from the routed top level of the
+release run, with its cells, the slices and the M7 straps of the supply grid
+and without signal wires. The routed slice is in
+[doc/images/ftu_slice_route.png](doc/images/ftu_slice_route.png).
 
 ## Status
 
-The design is **not signed off**. The slice gives **SIGNOFF PASS** in its
-whole sign-off run (W6). The top's whole run (W7) passed 26 checks and failed
-three: its IR and DRC checks failed only on pending rows under which nothing
-failed any more (drop 0.92% and 1.12% against 1.8%, and no judged DRC
-marker), and its electrical check found 21 scan-enable pins with slow slews.
-The flow now repairs those after routing, and the slack, electrical and
-routing checks pass on the layouts rebuilt with that repair (run E1), but the
-top has not had a whole run since. One target stays open: a beat of eight
-one-element batches takes 38 cycles against the 28-cycle latency limit. The
-RTL is frozen.
+Release **v1.0** is **signed off**. From a clean checkout of commit b35e06f,
+`make signoff` built both levels from synthesis to GDS and ran the sign-off
+command and every own check: the slice and the top both give **SIGNOFF PASS**
+(runs W8 and W9, recorded in [runs/signoff.csv](runs/signoff.csv)), both give
+SIGNOFF PASS again under the release bars (`signoff run --release`, runs V1
+and V2), and every own check passes (run O3). [signoff/pending](signoff/pending)
+is empty. The RTL is frozen (*Brachium-FTU Specification*, section RTL Freeze).
+Later commits change documents and records, the hand-off's IR read-back
+check and the step that prints `make signoff`'s verdict (which stopped on a
+syntax error after every check of the release run had passed; run O3), and
+no input of the layouts; the tag `v1.0` marks the commit that records the
+release. The figures below come from
+those runs, listed in [runs/README.rst](runs/README.rst).
 
-The figures come from the runs in [runs/README.rst](runs/README.rst): W6, W7
-and the own checks O2 on the layouts of commit c627d24, and E1 on the layouts
-of commit 0ef67a3, whose RTL, constraints and flow this commit carries
-unchanged. A clean-clone run of the test command at 0ef67a3 passed in 39
-minutes.
-
-| target (the specification's) | limit | measured | where |
+| target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +16.5 ps, top +17.4 ps (sign-off, extracted; +20.5 ps in W7); flat across the hierarchy +10.2 ps | runs W6, E1 |
-| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | slice +9.8 ps, top +6.7 ps (sign-off; +9.4 ps in W7); flat +12.1 ps | runs W6, E1 |
-| slew, capacitance, fanout | Liberty and SDC limits | slice pass; top pass, worst slew 0.195 ns of 0.32 (21 scan-enable pins over in W7, before the test-port repair) | runs W6, W7, E1 |
-| sustained throughput | at least 87.5% | 95.1% (`+test=workload`) | runs W6, W7 |
-| latency without backpressure | at most 28 cycles | 27 on the workload and on every directed case but one; a beat of eight one-element batches takes 38 (open) | run O2 |
-| SLVT instances | at most 28% | slice 11.1%, top 9.2%, unit 10.6%, routed | runs O2, E1 |
-| hold buffers | under 7% of cell area | slice 2.04%, top 4.30%, unit 2.66%, routed | runs O2, E1 |
-| slice starting utilization | 62% | 62.0% (62.9% routed) | runs O2, W6 |
-| plain top channels | at most 12 um | 11.88 um | run O2 |
-| scan chains | at most 400 flops, within 5% | 86 chains of 277 to 287 flops, 2.1% from the mean, all flushed on the final netlists | run O2 |
-| flops on one shift edge | at most 30% | 26.6% | run O2 |
-| static IR drop, slice (sign-off, workload) | 0.6% | VDD 0.427%, VSS 0.424% | run W6 |
-| static IR drop, top (sign-off, workload, at the bump sites) | 1.8% | VDD 0.92%, VSS 1.12% | run W7 |
-| static IR drop, both levels (own analysis, 1.25 times peak and shift, SS and FF) | 3% a rail | 2.04% VDD, 1.71% VSS at 1.25 times peak (slice 0.73%, top 1.31%); 0.52% in shift | run O2 |
-| die area | slice 36,199 um2, top 217,787 um2 | 250.128 x 144.720 um, 512.136 x 425.250 um | runs W6, W7 |
+| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +16.5 ps, top +12.2 ps (extracted); flat across the hierarchy +10.2 ps | W8, W9, O3 |
+| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | slice +9.8 ps, top +9.1 ps; flat +12.1 ps | W8, W9, O3 |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at both levels; top worst slew 0.184 ns of 0.32 | W8, W9 |
+| sustained throughput | at least 87.5% | 96.9% (`+test=workload`) | W8, W9 |
+| latency without backpressure | at most 28 cycles | 27, every bench run and the eight one-element batches included (commit windows left out, see below) | W9, O3 |
+| SLVT instances | at most 28% | slice 11.1%, top 6.9%, unit 10.0%, routed | O3 |
+| hold buffers | under 7% of cell area | slice 2.04%, top 4.57%, unit 2.75%, routed | O3 |
+| slice starting utilization | 62% | 62.0% (62.9% routed) | O3, W8 |
+| plain top channels | at most 12 um | 11.88 um | O3 |
+| scan chains | at most 400 flops, within 5% | 88 chains of 280 to 287 flops, the longest 2.5% over the shortest, all flushed on the final netlists | O3 |
+| flops on one shift edge | at most 30% | 29.6% (phase 0) | O3 |
+| static IR drop, slice (sign-off, workload) | 0.6% | VDD 0.423%, VSS 0.423% | W8 |
+| static IR drop, top (sign-off, workload, at the bump sites) | 1.8% | VDD 0.913%, VSS 1.119% | W9 |
+| static IR drop, both levels (own analysis, 1.25 times peak and shift, SS and FF) | 3% a rail | 1.98% VDD, 1.60% VSS at 1.25 times peak (slice 0.73%, top 1.25%); 0.54% in shift | O3 |
+| die area | slice 36,199 um2, top 217,787 um2 | 250.128 x 144.720 um, 512.136 x 425.250 um | W8, W9 |
 
-Closed: the specification, the reference model, the RTL (frozen), the
-testbench (12 runs, coverage passing), the constraints of both levels in the
-three modes, synthesis, floorplan, scan, placement, clock trees, routing and
-GDS of both levels, the slice's whole sign-off (SIGNOFF PASS), the top's
-power grid (redesigned from a current budget, fed at its bump sites in both
-analyses), DRC inside the slices, flat timing, the hold margin, the
+Closed: the specification, the reference model, the RTL (frozen again after
+the batch-end change, which brought the latency of eight one-element batches
+from 38 to 27 cycles), the testbench (16 runs at the top, coverage and
+mutants passing), the constraints of both levels in the three modes,
+synthesis, floorplan, scan, placement, clock trees, routing and GDS of both
+levels, the whole sign-off of both levels, the top's power grid (designed
+from a current budget and fed at its bump sites in both analyses), the
 equivalence proofs of both final netlists, the hand-off views (`make
-handoff`), and the project's own checks of floorplan, SLVT share, hold-buffer
-share, chains and shift-edge share, reset (four-state, RTL and netlists), the
-scan shift simulation through every chain, and IR drop.
+handoff`, run F1), and the project's own checks of floorplan, SLVT share,
+hold-buffer share, chains and shift-edge share, reset (four-state, RTL and
+netlists), the scan shift simulation through every chain, flat timing,
+latency and IR drop.
 
-Open, in [signoff/pending](signoff/pending) with its figure:
+Open, with no row in the pending list because no check of sign-off or of the
+project fails on them:
 
-- the latency of a beat of eight one-element batches, 38 cycles against 28,
-  because an output beat holds one batch and each batch end takes an issued
-  cycle of its own. A change that lets beats carry several batch ends has been
-  specified and reviewed, and it passes the bench at 27 cycles. Its first
-  layout missed setup by 85.6 ps at the top, and a reworked version, which
-  meets setup in the flow, has not yet been through the bench and sign-off,
-  so it is not in this commit.
-
-Not yet repeated on the layouts of this commit: the top's whole sign-off run
-(the repair of E1 changed its routed layout), and the own checks. The flow's
-clock-tree repair still sizes the scan-enable tree down to delay cells that
-the platform bars; the repair after routing mends what that breaks, but the
-cause is not found.
+- Latency during a table commit: a list that would start in a beat accepted
+  while a commit is pending waits until the lanes have drained and the row
+  is written, about 25 cycles over the limit (*Brachium-FTU Specification*,
+  section Known Limit; design review D6). The bench's latency figure leaves
+  commit windows out.
+- Sign-off's DRC samples its windows (448 of 2,236 at the top, 78 of 390 in
+  the slice); 748,314 markers at the top lie in rules that stock blocks break
+  too (mainly the via AUX rules of the grid's via arrays) and are not judged.
+- The clock-tree stage's repair still sizes the scan-enable tree down to
+  HB1xp67 delay cells that the platform's dont-use pattern bars; the repair
+  after routing mends the slews, but the cause is not found.
+- The slice's part of the own IR analysis at 1.25 times the peak (0.73%) is
+  over the slice's share at the workload (0.6%); the two levels together are
+  within 3%.
+- Phase 0 carries 29.6% of the flops, close to the 30% limit.
+- Synthesis underestimates the input arrival on `dma_len_*`, which sets the
+  top's worst setup path (+12.2 ps from `dma_len_length` into the descriptor
+  queue).
 
 ## Building and testing
 
@@ -100,11 +106,17 @@ scan shift simulation and flat timing. The function checks run beside the
 flow and the layout checks. An own check that fails is open only where
 [signoff/pending](signoff/pending) lists it.
 
-`make signoff` rebuilds both levels, runs the whole sign-off of the slice and
-then of the top, and runs every own check on the final layouts (about two
-hours on 15 cores, most of it the top's DRC and IR analysis; the top's run
-takes up to 22 GB). `make signoff SIGNOFF_FLAGS=--record` also writes the
-runs' figures to `runs/signoff.csv`. `make handoff` builds every view that chip
+A clean-clone run of `.ci/run` at commit b35e06f passed in 41 minutes, with
+the release run beside it on the machine.
+
+`make signoff` rebuilds both levels (about 15 minutes from an empty build
+folder), runs the whole sign-off of the slice and then of the top, and runs
+every own check on the final layouts (about two hours on 15 cores, most of it
+the top's DRC and the IR analysis; the top's run takes up to 22 GB).
+`make signoff SIGNOFF_FLAGS=--record` also writes the runs' figures to
+`runs/signoff.csv`. The release bars are a run of their own, after the record:
+`signoff run signoff/ftu_slice.toml --release`, then the same for
+`signoff/ftu_top.toml` (the command refuses `--record` with `--release`). `make handoff` builds every view that chip
 integration takes (GDS, netlists, SPEF, SDC by mode and corner, LEF and
 Liberty of both levels, SCANDEF and chain tables, IR maps) with a manifest,
 and `make picture` draws the pictures above. Single stages are `make slice-place`,
