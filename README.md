@@ -34,8 +34,9 @@ Later commits change documents and records, the hand-off's IR read-back
 check and the step that prints `make signoff`'s verdict (which stopped on a
 syntax error after every check of the release run had passed; run O3), and
 no input of the layouts; the tag `v1.0` marks the commit that records the
-release. The figures below come from
-those runs, listed in [runs/README.rst](runs/README.rst).
+release. `make handoff` built every hand-off view in the same clone and
+read each back (run F1). The figures below come from those runs, listed in
+[runs/README.rst](runs/README.rst).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
