@@ -139,9 +139,13 @@ Port               Dir    Width   Description
 
 An element on the ``in_`` ports in cycle c appears on the ``out_`` ports in
 cycle c+12. The slice never stalls. ``tbl_data`` must be stable from at least
-one cycle before ``tbl_write`` rises until at least two cycles after it falls,
-and no element may be in the lanes from the cycle in which ``tbl_write`` is
-high until the write has been applied in the cycle after.
+one cycle before ``tbl_write`` rises until at least two cycles after it falls.
+The slice writes in the cycle after ``tbl_write``, into the SRAMs of the table
+that ``tbl_table`` selects, and the stage that reads that table must then be
+empty. With ``tbl_write`` high in cycle t, ``in_valid`` must be 0 in every
+lane in cycle t for table 0 (read at L0), in cycle t-4 for table 1 (L4) and in
+cycle t-6 for table 2 (L6). Elements before that cycle see the old row, and
+elements after it the new one.
 
 
 Streams
@@ -256,7 +260,9 @@ replace those of the staging word. A write of word 7 also commits the staged
 row, whatever its strobes, to the table, feature and group of its own address.
 The staging words carry no address of their own, and the staging register
 keeps its contents after a commit. The committing write's B response is sent
-after the row has been written into every lane. Tables are write-only.
+after the row is in effect in every lane, and for a configuration row also in
+the length entries of every list that starts after the commit. Tables are
+write-only.
 
 The port takes one write at a time and one read at a time.
 ``s_axi_awready`` and ``s_axi_wready`` rise together, once both
@@ -337,15 +343,20 @@ after the committing write, before its B transfer             old or new row
 on or after the B transfer                                    new row
 ============================================================  ==================
 
-While a commit waits, beats are accepted under the usual rules until no list is
-open and every list in a beat accepted before the request reached the core has
-started. The open list is completed with whatever beats it needs, so a pending
-commit never stops the DMA engine from finishing a list. ``dma_ready`` is then
-low until the row has been written, for about 25 cycles. While the DMA engine
-leaves a list unfinished, the commit and its B response wait for it. The row is
-also written only once every started list has its length entry, so while the
-length and offset queue is full and ``lkp_len_ready`` is low, the commit waits
-for the lookup engine to take entries.
+A commit never lowers ``dma_ready``. While it waits, beats are accepted under
+the usual rules, and the core takes it at the first list boundary after every
+list in a beat accepted before the request reached the core has started. The
+open list is completed with whatever beats it needs. The cycle in which the
+commit is taken issues no element, and the row is written in every lane when
+that empty slot passes the stage that reads it, so the commit costs about one
+cycle of input and adds at most one cycle to the latency of the elements
+behind it (*Brachium-FTU Specification*, sections Latency and Tables and
+Commits). The B response follows about 14 ``clk`` cycles after the commit is
+taken. While the DMA engine leaves a list unfinished, the commit and its B
+response wait for it. The B response of a configuration row also waits until
+every list that started before the commit has its length entry, so while the
+length and offset queue is full and ``lkp_len_ready`` is low, it waits for the
+lookup engine to take entries.
 
 
 Concurrent Requests
@@ -420,9 +431,10 @@ cleared and COMMITS returns to 0. The core keeps running.
 Reset During a Commit
 ---------------------
 
-The core takes a commit when it has reached a list boundary and the lanes are
-empty, and copies the staged row in the next cycle. Whatever the reset, a row
-is never left partly written, and every lane holds the same row.
+The core takes a commit at a list boundary and copies the staged row on that
+edge. The SRAMs of every lane and, for a configuration row, the top's copy of
+the limits are written on one edge, so whatever the reset, a row is never left
+partly written, and every lane holds the same row.
 
 ==============================  ===================================================================
 Reset                           Outcome
@@ -439,6 +451,7 @@ AXI reset alone                 A commit that the core has not taken is withdraw
                                 which it takes the commit, so a reset on that edge still writes
                                 the staged row.
 both resets                     Every element and descriptor in flight is dropped and the staging
-                                register is cleared. The commit is withdrawn unless its row is
-                                already being written, in which case the write completes.
+                                register is cleared. The commit is withdrawn unless its write
+                                strobe has already left the table loader, in which case the
+                                write completes.
 ==============================  ===================================================================

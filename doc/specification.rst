@@ -296,10 +296,9 @@ continues past the rest of the current head and the eight slots after it:
 
 Otherwise ``dma_ready`` is low in the cycle in which the fresh beat is issued.
 It is also low while issue lacks beat credits or is paused by the output
-buffer, while a pending commit has reached its list boundary (section Tables
-and Commits), and while the core is in reset. An assertion checks that a beat
-accepted while no commit, pause or credit shortage holds issue is the only
-beat in the buffer in the next cycle.
+buffer, and while the core is in reset. A table commit does not lower it. An
+assertion checks that a beat accepted while no waiting commit, pause or credit
+shortage holds issue is the only beat in the buffer in the next cycle.
 
 Length Entries
 --------------
@@ -576,20 +575,28 @@ one element of a list whose descriptor is first     1        d+21 (24)    24, co
 offered in cycle d, three or more cycles after a                          from d
 ==================================================  =======  ===========  ===========
 
+A table commit adds at most one cycle to these figures (section Tables and
+Commits). The decision that takes the commit issues nothing and moves every
+later decision by one cycle. A list that a marked head holds back starts two
+decisions after the end of the open list, but that end lies in a head decided
+in the cycle after its acceptance, because a beat accepted behind a fresh
+head is covered by a list that runs through it. The held list therefore still
+starts within four cycles of the later of its two cycles. No element meets
+two commits, since the next commit waits for the first one's B response. An
+element that is decided five cycles after the later of its two cycles carries
+the stamp counter less 4, one cycle later than that cycle, and its index is
+presented at most 28 cycles after it. The beat of eight one-element batches
+behind a commit taken in cycle a+1 is decided from a+2 to a+5 and presented
+in cycle a+28.
+
 In the beat of eight one-element batches, the decisions in cycles a+1 to a+4
 start two lists each, the eight indices merge two a cycle from a+21 to a+24,
 and at a+24 the oldest reaches the flush age as the eighth arrives. One beat
 with ``lkp_count`` 8 is presented in cycle a+27, and the eight entries, each
 with length 1, offset 0 and last set, leave on ``lkp_len_*`` one a cycle.
 
-Known Limit
------------
-
-The limit does not hold for a list that waits for a table commit. A list that
-would start in a beat accepted while a commit is pending starts only after the
-lanes have drained and the row has been written, about 25 cycles after the
-last issue (section Tables and Commits), so its elements can exceed the limit
-by about that much. The case is open.
+Descriptors Offered Late
+------------------------
 
 Counted from the element's transfer alone, the limit holds when the element's
 descriptor and every descriptor before it have been taken by the cycle in which
@@ -619,7 +626,8 @@ beat with more than two list starts        1 input cycle for every further two s
 fresh beat not known to issue at once      1 input cycle
 stall of S cycles, up to 64                about S + 23 output cycles
 stall that uses up the beat credits        about S + 1 output cycles
-table row commit                           about 25 input cycles after the open list ends
+table row commit                           1 decision without issue, and at most 1 issued
+                                           cycle for the starts that a marked head holds
 =========================================  =============================================
 
 Only lists with elements count as starts. Batch ends and empty lists cost no
@@ -642,20 +650,64 @@ Every lane holds the tables of all 64 features, so any element can go to any
 lane. Tables are written over AXI4-Lite into a 256-bit staging register, one
 32-bit word at a time, and the write of a row's last word commits the row.
 
-A commit takes effect between lists. From the cycle in which the table loader
-takes the commit request, every beat accepted at ``dma_*`` is marked, and no
-list starts in a marked beat. Lists in beats accepted earlier still start, and
-the open list runs to its end, taking further beats from the DMA engine as it
-needs them, so a pending commit does not block the beats that the open list
-needs to finish. Once no list is open and the head beat, if there is one, is
-marked, ``dma_ready`` is held low and the loader waits until every issued
-element has left the lanes and every started list has its length entry, 18
-cycles after the last issue or the last entry of a started list, whichever is
-later. Then one broadcast
-on the ``tbl_*`` bus writes the row into every lane of every slice in the same
-cycle. A configuration row also updates the top's copy of max_length and
-``table_size != 0``. The marks are then cleared, traffic resumes, and the
-committing write's B response follows.
+A commit takes effect between two lists, at an empty slot that passes
+through every lane. From the cycle after the table loader sees the commit
+request, every beat accepted at ``dma_*`` is marked. Lists in beats accepted
+earlier start as usual, and the open list runs to its end, taking further
+beats from the DMA engine as it needs them, so a waiting commit never blocks
+the beats that the open list needs to finish. Where the open list ends in a
+marked head, only lists that also end in that head start beside it, and a
+list that would stay open waits. The loader takes the commit in the first
+decision that finds no open list and a head that is marked or absent. That
+decision issues nothing. Because the lanes never stall and every slice is fed
+over two stages, the empty slot stands at the same stage in every lane of
+every slice, five cycles after the decision at L0.
+
+The loader copies the staged row on the edge that takes the commit, and
+raises ``tbl_write`` so that every slice writes the selected SRAMs in the
+cycle in which the empty slot stands at the stage that reads them. Elements
+ahead of the slot have read the old row, and the elements behind it read the
+new one. Nothing drains, and ``dma_ready`` stays as the other rules set it.
+
+=============================  ========  ==================  ===================
+Table (commit taken in         Read at   ``tbl_write`` high  SRAMs written at
+decision b)                                                  the edge ending
+=============================  ========  ==================  ===================
+0, configuration               L0        b+4                 b+5
+1, first-level separators      L4        b+8                 b+9
+2, second-level groups         L6        b+10                b+11
+=============================  ========  ==================  ===================
+
+A configuration row also writes the top's copy of max_length and
+``table_size != 0``, on the same edge as the configuration SRAMs, through a
+register without reset in the entry builder that matches the slices'
+registered ``tbl_write``. No reset can therefore apply one write without the
+other. Length entries of lists that started before the commit can read the
+copy after that edge, because the entry sequencer takes a started list only
+in descriptor order and may lag behind the tracker (section Length Entries).
+The entry builder therefore keeps the replaced feature's old max_length and
+``table_size != 0``, and the sequencer marks every entry of such a list that
+it takes from cycle b+4 on. A marked entry of the replaced feature is built
+with the old values. In cycles b+1 to b+3 the sequencer takes only lists that
+started before the commit, so that no later list reads the copy before the
+write. The sequencer learns of the commit in cycle b+1, when every list that
+it counts as started began before it, because decision b started none.
+
+The loader completes the commit 12 cycles after taking it, once the row is in
+effect in every lane, and for a configuration row once every list that
+started before it has its entry. The committing write's B response then
+follows. A commit costs one decision without issue, and where the open list
+ends in a marked head, at most one more issued cycle for the starts that the
+head holds back.
+
+Release 1.0 took a commit only after the lanes had drained and every started
+list had its entry, about 25 cycles after the last issue, and held
+``dma_ready`` low meanwhile. Lists in marked beats then exceeded the latency
+limit by about that much. Release 1.1 changes the top's table loader,
+distributor, entry sequencer and entry builder to the rules above as a
+functional ECO on the release 1.0 layout. The slices are not changed, because
+the slice already writes at the registered strobe and its SRAMs are idle for
+an empty slot.
 
 Every list sees either the old row or the new one, for all of its elements and
 its length entry. A list is counted as accepted with the beat that holds its
@@ -663,9 +715,9 @@ first element. Lists accepted before the committing write see the old row, and
 lists accepted on or after its B response see the new row. A list accepted in
 between may see either.
 
-The loader copies the staged row one cycle before it raises the write strobe
-and holds it until the next commit. The slice registers ``tbl_write`` and
-writes every SRAM that the table code selects:
+The loader holds the copied row until the next commit, which comes only after
+this commit's B response. The slice registers ``tbl_write`` and writes every
+SRAM that the table code selects:
 
 ==========  =======================================  ==================================================
 Table       SRAMs                                    Row and data
@@ -683,8 +735,10 @@ write data. The top holds it stable from at least one cycle before
 ``tbl_write`` rises until at least two cycles after it falls, so the
 constraints time ``tbl_data`` to the SRAM data pins as a two-cycle path. An
 assertion in ``ftu_slice`` checks the stability. This saves the hold buffers
-of about 2,000 write-data pins in every slice. The lanes do not read an SRAM
-while a write is applied, because they are empty then.
+of about 2,000 write-data pins in every slice. ``tbl_data`` changes on the
+edge that takes a commit, at least three cycles before the first strobe. No
+read meets a write, because the empty slot stands at the reading stage when
+the write is applied, and the testbench checks this at the slice ports.
 
 
 Clocks
@@ -786,7 +840,7 @@ slice need them.
 The AXI reset clears the handshakes, the staging register and the commit
 request one ``axi_clk`` cycle after its pin register, so two ``axi_clk``
 cycles are the least. A commit that the core has already taken finishes its
-row write within six ``clk`` cycles, and the AXI4-Lite slave accepts no write
+row write within 12 ``clk`` cycles, and the AXI4-Lite slave accepts no write
 until the table loader is idle again. No new request can therefore be answered
 by the old commit's completion, whatever the length of the reset. The required
 8 cycles leave room for a deeper reset tree.

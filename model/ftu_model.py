@@ -62,6 +62,13 @@ Entry = namedtuple("Entry", "feature length offset last")
 Descriptor = namedtuple("Descriptor", "length feature last")
 Beat = namedtuple("Beat", "count slots")
 Commit = namedtuple("Commit", "before_list table feature group row")
+
+# A commit is taken in a decision that issues nothing. That empty slot reaches
+# lane stage L0 after the decision register, the issue register and the two
+# feed stages, and the slice writes one cycle after its registered strobe.
+DECISION_TO_L0 = 5
+TABLE_READ_STAGE = {TABLE_CONFIG: 0, TABLE_SEPARATOR: 4, TABLE_BOUNDARY: 6}
+COMMIT_WRITE_CYCLES = 12
 StreamResult = namedtuple("StreamResult", "indices entries open_list unused_elements")
 Division = namedtuple("Division", "owned batches open_batch")
 
@@ -281,6 +288,12 @@ def next_offset(offset, length, last):
     return (offset + length) & MASK32
 
 
+def commit_schedule(table, taken):
+    """cycles of the strobe and of the write for a commit taken in decision 'taken'"""
+    write = taken + DECISION_TO_L0 + TABLE_READ_STAGE[table]
+    return write - 1, write
+
+
 def run_streams(tables, beats, descriptors, commits=()):
     tables = copy_tables(tables)
     elements = list(beat_elements(beats))
@@ -497,6 +510,10 @@ def self_test():
     commit = Commit(5, TABLE_CONFIG, 5, 0, pack_config(OP_HASH, table_size=0, max_length=100))
     result = run_streams(tables, beats, descriptors, [commit])
     check("commit between lists", (result.indices, result.entries[5]), ([0, 2, 0, 0], Entry(5, 0, 0, 1)))
+    check("configuration write at L0", commit_schedule(TABLE_CONFIG, 100), (104, 105))
+    check("separator write at L4", commit_schedule(TABLE_SEPARATOR, 100), (108, 109))
+    check("group write at L6", commit_schedule(TABLE_BOUNDARY, 100), (110, 111))
+    check("last write before completion", commit_schedule(TABLE_BOUNDARY, 0)[1] < COMMIT_WRITE_CYCLES, True)
     result = run_streams(tables, beats[:3], descriptors)
     check("open list", (result.indices, result.open_list, result.entries[-1]), ([0, 2, 0, 0] + [0] * 4, 5,
                                                                                 Entry(5, 8, 0, 1)))
