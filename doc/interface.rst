@@ -348,9 +348,9 @@ the usual rules, and the core takes it at the first list boundary after every
 list in a beat accepted before the request reached the core has started. The
 open list is completed with whatever beats it needs. The cycle in which the
 commit is taken issues no element, and the row is written in every lane when
-that empty slot passes the stage that reads it, so the commit costs about one
-cycle of input and adds at most one cycle to the latency of the elements
-behind it (*Brachium-FTU Specification*, sections Latency and Tables and
+that empty slot passes the stage that reads it, so the commit costs at most
+three cycles of input and adds at most one cycle to the latency of the
+elements behind it (*Brachium-FTU Specification*, sections Latency and Tables and
 Commits). The B response follows about 14 ``clk`` cycles after the commit is
 taken. While the DMA engine leaves a list unfinished, the commit and its B
 response wait for it. The B response of a configuration row also waits until

@@ -296,9 +296,13 @@ continues past the rest of the current head and the eight slots after it:
 
 Otherwise ``dma_ready`` is low in the cycle in which the fresh beat is issued.
 It is also low while issue lacks beat credits or is paused by the output
-buffer, and while the core is in reset. A table commit does not lower it. An
-assertion checks that a beat accepted while no waiting commit, pause or credit
-shortage holds issue is the only beat in the buffer in the next cycle.
+buffer, and while the core is in reset. A table commit lowers it only through
+these rules. The count of the buffer after the cycle includes a head that a
+waiting commit holds, so a fresh beat accepted behind a head that is then
+held waits in the second entry, and no further beat is accepted until the
+head leaves. Assertions check that the buffer never takes a third beat, and
+that a beat accepted while no waiting commit, pause or credit shortage holds
+issue is the only beat in the buffer in the next cycle.
 
 Length Entries
 --------------
@@ -578,16 +582,20 @@ offered in cycle d, three or more cycles after a                          from d
 A table commit adds at most one cycle to these figures (section Tables and
 Commits). The decision that takes the commit issues nothing and moves every
 later decision by one cycle. A list that a marked head holds back starts two
-decisions after the end of the open list, but that end lies in a head decided
-in the cycle after its acceptance, because a beat accepted behind a fresh
-head is covered by a list that runs through it. The held list therefore still
-starts within four cycles of the later of its two cycles. No element meets
-two commits, since the next commit waits for the first one's B response. An
-element that is decided five cycles after the later of its two cycles carries
-the stamp counter less 4, one cycle later than that cycle, and its index is
-presented at most 28 cycles after it. The beat of eight one-element batches
-behind a commit taken in cycle a+1 is decided from a+2 to a+5 and presented
-in cycle a+28.
+decisions after the end of the open list. That end lies in a head decided in
+the cycle after its acceptance, because a beat accepted behind a fresh head
+is covered by a list that runs through it, so the held list starts at most
+three cycles after the head's acceptance. Every element is therefore decided
+within five cycles of the later of its two cycles. No element meets two
+commits, since the next commit waits for the first one's B response. An
+element that is decided five cycles after that cycle carries the stamp
+counter less 4, one cycle later than that cycle, and its index is presented
+at most 28 cycles after it. The worst case is a marked head accepted in cycle
+a in which the open list ends in slot 0, with one-element lists in slots 1 to
+6 and a long list from slot 7. It is decided in a+1 (slots 0 to 2), the
+commit is taken in a+2, and the rest follows in a+3, a+4 and a+5, so the long
+list's first index is presented in a+28. A commit adds nothing to the
+descriptor path, because the entry sequencer never waits for one.
 
 In the beat of eight one-element batches, the decisions in cycles a+1 to a+4
 start two lists each, the eight indices merge two a cycle from a+21 to a+24,
@@ -626,8 +634,7 @@ beat with more than two list starts        1 input cycle for every further two s
 fresh beat not known to issue at once      1 input cycle
 stall of S cycles, up to 64                about S + 23 output cycles
 stall that uses up the beat credits        about S + 1 output cycles
-table row commit                           1 decision without issue, and at most 1 issued
-                                           cycle for the starts that a marked head holds
+table row commit                           at most 3 input cycles
 =========================================  =============================================
 
 Only lists with elements count as starts. Batch ends and empty lists cost no
@@ -659,12 +666,15 @@ the beats that the open list needs to finish. Where the open list ends in a
 marked head, only lists that also end in that head start beside it, and a
 list that would stay open waits. The loader takes the commit in the first
 decision that finds no open list and a head that is marked or absent. That
-decision issues nothing. Because the lanes never stall and every slice is fed
+decision issues nothing. The marks are cleared on the edge that takes the
+commit, or that withdraws it after an AXI reset. The loader reads the AXI
+side's request and staging register directly, so on one edge it either takes
+the request and copies the staged row, or sees the request withdrawn. Because the lanes never stall and every slice is fed
 over two stages, the empty slot stands at the same stage in every lane of
 every slice, five cycles after the decision at L0.
 
-The loader copies the staged row on the edge that takes the commit, and
-raises ``tbl_write`` so that every slice writes the selected SRAMs in the
+The loader copies the staged row on the edge that takes the commit, into
+registers without reset, and raises ``tbl_write`` so that every slice writes the selected SRAMs in the
 cycle in which the empty slot stands at the stage that reads them. Elements
 ahead of the slot have read the old row, and the elements behind it read the
 new one. Nothing drains, and ``dma_ready`` stays as the other rules set it.
@@ -682,23 +692,29 @@ A configuration row also writes the top's copy of max_length and
 ``table_size != 0``, on the same edge as the configuration SRAMs, through a
 register without reset in the entry builder that matches the slices'
 registered ``tbl_write``. No reset can therefore apply one write without the
-other. Length entries of lists that started before the commit can read the
-copy after that edge, because the entry sequencer takes a started list only
-in descriptor order and may lag behind the tracker (section Length Entries).
-The entry builder therefore keeps the replaced feature's old max_length and
-``table_size != 0``, and the sequencer marks every entry of such a list that
-it takes from cycle b+4 on. A marked entry of the replaced feature is built
-with the old values. In cycles b+1 to b+3 the sequencer takes only lists that
-started before the commit, so that no later list reads the copy before the
-write. The sequencer learns of the commit in cycle b+1, when every list that
-it counts as started began before it, because decision b started none.
+other. An entry reads the copy two cycles after the entry sequencer takes it
+(the sequencer's register, then the builder's input register). Length entries
+of lists that started before the commit can read the copy after the write,
+because the sequencer takes a started list only in descriptor order and may
+lag behind the tracker (section Length Entries), and entries of lists that
+started after it can read the copy before the write. The sequencer therefore
+never waits for a commit, and marks entries instead. It learns of a
+configuration commit in cycle b+1, when every list that it counts as started
+began before the commit, because decision b started none. An entry of such an
+earlier list taken from b+4 on is marked as earlier, and the builder gives an
+earlier entry of the committed feature the replaced max_length and
+``table_size != 0``, which it keeps from the write. An entry of a later list
+taken in b+1 to b+3 is marked as later, and the builder gives a later entry of
+the committed feature the new values from the loader's copied row. Every other
+entry reads the copy.
 
 The loader completes the commit 12 cycles after taking it, once the row is in
 effect in every lane, and for a configuration row once every list that
 started before it has its entry. The committing write's B response then
 follows. A commit costs one decision without issue, and where the open list
 ends in a marked head, at most one more issued cycle for the starts that the
-head holds back.
+head holds back. Because the beat behind such a head waits, a commit costs
+at most three input cycles.
 
 Release 1.0 took a commit only after the lanes had drained and every started
 list had its entry, about 25 cycles after the last issue, and held
@@ -811,7 +827,8 @@ commit, which is carried out once the core reset has ended. An AXI reset alone
 clears the staging register and the COMMITS count and withdraws a commit that
 the core has not yet taken, while the core keeps running. With both resets the
 unit returns to its state after power-up, except for the SRAM contents, the
-copy of max_length and ``table_size != 0``, and the pass-through stages. The
+copy of max_length and ``table_size != 0``, the table loader's copied row, and
+the pass-through stages. The
 outcome at the ports, including a reset during a commit, is given in
 *Brachium-FTU Interface*, section Resets.
 
