@@ -105,18 +105,19 @@ index 6b6299f..bdfe194 100644
    logic [3:0] end_started;
  
 diff --git a/rtl/ftu_entry_builder.sv b/rtl/ftu_entry_builder.sv
-index 31864be..a886271 100644
+index 31864be..30401f4 100644
 --- a/rtl/ftu_entry_builder.sv
 +++ b/rtl/ftu_entry_builder.sv
-@@ -3,6 +3,7 @@ module ftu_entry_builder (
+@@ -3,6 +3,8 @@ module ftu_entry_builder (
    input  logic         rst,
  
    input  logic [1:0]   start,
 +  input  logic [1:0]   earlier,
++  input  logic [1:0]   later,
    input  logic [5:0]   first_feature,
    input  logic [15:0]  first_length,
    input  logic         first_last,
-@@ -20,19 +21,41 @@ module ftu_entry_builder (
+@@ -20,19 +22,43 @@ module ftu_entry_builder (
  );
  
    // Copy of every feature's max_length and table_size != 0. Like the lane
@@ -141,7 +142,8 @@ index 31864be..a886271 100644
    end
  
 +  // The row that the last write replaced, for the marked entries of lists
-+  // that started before it
++  // that started before it. Marked entries of later lists that read before
++  // the write take the new row from the loader.
 +  logic [5:0]  replaced_feature;
 +  logic [15:0] replaced_max_length;
 +  logic        replaced_enabled;
@@ -157,21 +159,24 @@ index 31864be..a886271 100644
    // list starts, registered after the trip from the distributor
    logic [1:0]  received_start;
 +  logic [1:0]  received_earlier;
++  logic [1:0]  received_later;
    logic [5:0]  received_feature [2];
    logic [15:0] received_length [2];
    logic        received_last [2];
-@@ -40,8 +63,10 @@ module ftu_entry_builder (
+@@ -40,8 +66,12 @@ module ftu_entry_builder (
    always_ff @(posedge clk) begin
      if (rst) begin
        received_start <= 2'b00;
 +      received_earlier <= 2'b00;
++      received_later <= 2'b00;
      end else begin
        received_start <= start;
 +      received_earlier <= earlier;
++      received_later <= later;
      end
    end
  
-@@ -76,8 +101,13 @@ module ftu_entry_builder (
+@@ -76,8 +106,16 @@ module ftu_entry_builder (
        fetched_feature[e] <= received_feature[e];
        fetched_length[e] <= received_length[e];
        fetched_last[e] <= received_last[e];
@@ -180,6 +185,9 @@ index 31864be..a886271 100644
 +      if (received_earlier[e] && received_feature[e] == replaced_feature) begin
 +        fetched_limit[e] <= replaced_max_length;
 +        fetched_kept[e] <= replaced_enabled;
++      end else if (received_later[e] && received_feature[e] == limits_feature) begin
++        fetched_limit[e] <= limits_max_length;
++        fetched_kept[e] <= limits_enabled;
 +      end else begin
 +        fetched_limit[e] <= max_length[received_feature[e]];
 +        fetched_kept[e] <= enabled[received_feature[e]];
@@ -188,10 +196,10 @@ index 31864be..a886271 100644
    end
  
 diff --git a/rtl/ftu_entry_sequencer.sv b/rtl/ftu_entry_sequencer.sv
-index ed4c2cc..04b6781 100644
+index ed4c2cc..0beff7a 100644
 --- a/rtl/ftu_entry_sequencer.sv
 +++ b/rtl/ftu_entry_sequencer.sv
-@@ -22,10 +22,12 @@ module ftu_entry_sequencer #(
+@@ -22,10 +22,13 @@ module ftu_entry_sequencer #(
    input  logic [1:0]  list_start,
    input  logic        entry_credit_ok,
    output logic [1:0]  entry_take,
@@ -203,20 +211,22 @@ index ed4c2cc..04b6781 100644
  
    output logic [1:0]  entry_valid,
 +  output logic [1:0]  entry_earlier,
++  output logic [1:0]  entry_later,
    output logic [22:0] entry_first,
    output logic [22:0] entry_second
  );
-@@ -58,31 +60,62 @@ module ftu_entry_sequencer #(
+@@ -58,31 +61,64 @@ module ftu_entry_sequencer #(
    assign first_is_list = first_descriptor[15:0] != '0;
    assign second_is_list = second_descriptor[15:0] != '0;
  
 +  // Lists started before a configuration commit was taken read the old
-+  // limits. limits_taken comes one cycle after the decision that took the
-+  // commit, which started nothing, so every list counted then is such a list.
-+  // The builder's copy is written five cycles after that decision. For three
-+  // cycles only those lists are taken, so that no later list reads the copy
-+  // before the write. Those taken after the window are marked, and the
-+  // builder gives them the old limits.
++  // limits, and later lists the new ones. limits_taken comes one cycle after
++  // the decision that took the commit, which started nothing, so every list
++  // counted then is an earlier one. An entry reads the builder's copy two
++  // cycles after it is taken, and the copy is written five cycles after that
++  // decision. Earlier lists taken after the three-cycle window and later
++  // lists taken within it are marked, and the builder gives them the replaced
++  // or the new row's limits.
 +  logic [5:0] earlier_left;
 +  logic [5:0] earlier_now;
 +  logic [1:0] window;
@@ -231,13 +241,9 @@ index ed4c2cc..04b6781 100644
 +  assign second_earlier = second_is_list && earlier_now > 6'(first_is_list);
 +
    // empty lists go at once, lists with elements once started
--  assign take_first = entry_credit_ok && first_valid && (!first_is_list || started_now != '0);
-+  assign take_first = entry_credit_ok && first_valid && (!first_is_list || started_now != '0)
-+                      && (!window_open || !first_is_list || first_earlier);
+   assign take_first = entry_credit_ok && first_valid && (!first_is_list || started_now != '0);
    assign take_second = take_first && second_valid
--                       && (!second_is_list || started_now > 6'(first_is_list));
-+                       && (!second_is_list || started_now > 6'(first_is_list))
-+                       && (!window_open || !second_is_list || second_earlier);
+                        && (!second_is_list || started_now > 6'(first_is_list));
    assign lists_taken = 2'(take_first && first_is_list) + 2'(take_second && second_is_list);
 +  assign earlier_taken = 2'(take_first && first_earlier) + 2'(take_second && second_earlier);
    assign descriptor_pop = 2'(take_first) + 2'(take_second);
@@ -269,13 +275,16 @@ index ed4c2cc..04b6781 100644
      if (rst) begin
        entry_valid <= 2'b00;
 +      entry_earlier <= 2'b00;
++      entry_later <= 2'b00;
      end else begin
        entry_valid <= {take_second, take_first};
 +      entry_earlier <= {take_second && second_earlier && !window_open, take_first && first_earlier && !window_open};
++      entry_later <= {take_second && second_is_list && !second_earlier && window_open,
++                      take_first && first_is_list && !first_earlier && window_open};
      end
    end
  
-@@ -93,8 +126,11 @@ module ftu_entry_sequencer #(
+@@ -93,8 +129,11 @@ module ftu_entry_sequencer #(
  
    assign entry_take = 2'(entry_valid[0]) + 2'(entry_valid[1]);
  
@@ -424,10 +433,10 @@ index 0d66e34..e85a5d5 100644
    end
  
 diff --git a/rtl/ftu_top.sv b/rtl/ftu_top.sv
-index cfe0c74..7635822 100644
+index cfe0c74..ac9da19 100644
 --- a/rtl/ftu_top.sv
 +++ b/rtl/ftu_top.sv
-@@ -215,9 +215,10 @@ module ftu_top
+@@ -215,9 +215,11 @@ module ftu_top
    logic [1:0]  issue_start;
    logic        entry_credit_ok;
    logic [1:0]  entry_take;
@@ -437,10 +446,11 @@ index cfe0c74..7635822 100644
 +  logic        limits_pending;
    logic [1:0]  sequenced_valid;
 +  logic [1:0]  sequenced_earlier;
++  logic [1:0]  sequenced_later;
    logic [22:0] sequenced_first;
    logic [22:0] sequenced_second;
  
-@@ -242,9 +243,10 @@ module ftu_top
+@@ -242,9 +244,11 @@ module ftu_top
      .list_start        (issue_start),
      .entry_credit_ok   (entry_credit_ok),
      .entry_take        (entry_take),
@@ -450,10 +460,11 @@ index cfe0c74..7635822 100644
 +    .limits_pending    (limits_pending),
      .entry_valid       (sequenced_valid),
 +    .entry_earlier     (sequenced_earlier),
++    .entry_later       (sequenced_later),
      .entry_first       (sequenced_first),
      .entry_second      (sequenced_second)
    );
-@@ -257,7 +259,6 @@ module ftu_top
+@@ -257,7 +261,6 @@ module ftu_top
    logic        beat_credit_ok;
    logic        commit_hold;
    logic        commit_boundary;
@@ -461,7 +472,7 @@ index cfe0c74..7635822 100644
    logic        issue_valid;
    logic [7:0]  issue_lanes;
    logic [7:0]  issue_in_open;
-@@ -298,9 +299,6 @@ module ftu_top
+@@ -298,9 +301,6 @@ module ftu_top
      .beat_credit_ok           (beat_credit_ok),
      .commit_hold              (commit_hold),
      .commit_boundary          (commit_boundary),
@@ -471,15 +482,16 @@ index cfe0c74..7635822 100644
      .issue_valid              (issue_valid),
      .issue_lanes              (issue_lanes),
      .issue_in_open            (issue_in_open),
-@@ -755,6 +753,7 @@ module ftu_top
+@@ -755,6 +755,8 @@ module ftu_top
      .clk               (group_clk[3]),
      .rst               (reset_core[3]),
      .start             (sequenced_valid),
 +    .earlier           (sequenced_earlier),
++    .later             (sequenced_later),
      .first_feature     (sequenced_first[21:16]),
      .first_length      (sequenced_first[15:0]),
      .first_last        (sequenced_first[22]),
-@@ -835,7 +834,8 @@ module ftu_top
+@@ -835,7 +837,8 @@ module ftu_top
      .commit_busy       (commit_busy),
      .commit_hold       (commit_hold),
      .commit_boundary   (commit_boundary),
