@@ -7,8 +7,11 @@ began, by reviewers who had no part in writing it, and its fixes were reviewed
 again. Findings R1 to R13 come from the first review and C1 to C5 from the
 second, and D1 to D6 were found during design. The fix of D5 was specified
 after the RTL freeze and reviewed in the same way before its RTL was written,
-and E1 to E8 come from that review. Every fix is part of *Brachium-FTU Specification*, which also states the findings
-that are still open. Runs named ``+test=`` are runs of the top-level
+and E1 to E8 come from that review. The fix of D6, which release 1.1 brings
+as a functional ECO, was reviewed in the same way before its RTL was
+finished, and G1 to G9 come from that review. Every fix is part of
+*Brachium-FTU Specification*, which also states the findings that are still
+open. Runs named ``+test=`` are runs of the top-level
 testbench, ``make`` targets are the project's own checks, and checks marked as
 planned do not exist yet.
 
@@ -254,11 +257,17 @@ planned do not exist yet.
    * - D6 Latency during a table commit
      - A list that would start in a beat accepted while a commit is pending
        waits until the lanes have drained and the row is written, about 25
-       cycles, so its elements exceed 28 cycles. The testbench leaves commit
+       cycles, so its elements exceed 28 cycles. The testbench left commit
        windows out of its latency check.
      - serious
-     - None yet. The case is open and stated as a known limit.
-     - none; a planned case in ``+test=tables`` will measure it
+     - Release 1.1 takes a commit at a list boundary in a decision that
+       issues nothing, and each slice writes the table when that empty slot
+       stands at the stage that reads it. The top's copy of the limits is
+       written on the edge of the configuration SRAMs. It is a functional
+       ECO of the top. Release 1.0 keeps the miss.
+     - ``+test=commits``, which counts the latency of every element with
+       commit windows included, and the bench's check that no table write
+       meets an element at the stage that reads the table
    * - E1 Latency counted from a descriptor that the unit refused
      - The descriptor queue held eight. With the 16 descriptors of a beat of
        eight one-element lists, each followed by an empty list, sent ahead,
@@ -347,3 +356,73 @@ planned do not exist yet.
      - minor
      - The offset is defined modulo 2^32.
      - none; the entry builder's 32-bit sum wraps
+   * - G1 Sequencer hold delays a refused descriptor
+     - With the descriptor queue full behind a one-element list and a commit
+       taken in decision a, the sequencer took only earlier lists in a+1 to
+       a+3, so the next descriptor was refused until a+5, decided in a+6 and
+       presented in a+29.
+     - serious
+     - The sequencer never waits. It marks entries of earlier lists taken
+       after the write and of later lists taken before it, and the builder
+       gives them the replaced or the new limits.
+     - ``+test=commits``, with configuration commits behind a full
+       descriptor queue, and the latency figure of every run
+   * - G2 Beat buffer behind a held head
+     - A fresh beat accepted behind a marked head whose long list is then
+       held seemed to let a third beat in, read from the rule for
+       ``dma_ready``.
+     - serious
+     - None needed in the design, since ``dma_ready`` counts the held head.
+       The rule now states it, and an assertion checks that the buffer never
+       takes a third beat.
+     - the distributor's assertions in every run, and ``+test=commits`` with
+       open lists ending in every slot of a marked head
+   * - G3 Marks not cleared
+     - The specification did not say when marks end, so a list held by one
+       commit could see the next commit's row.
+     - moderate
+     - Marks clear on the edge that takes or withdraws the commit.
+     - ``+test=commits`` with back-to-back commits of one row, and
+       ``+test=commit_resets``
+   * - G4 AXI reset and a take on the next edge
+     - A registered copy of the request could take a commit after an AXI
+       reset had cleared the staging register and write a row of zeros.
+     - moderate
+     - The loader reads the request and the staging register directly, so
+       one edge either takes the commit or sees it withdrawn.
+     - ``+test=commit_resets``, with AXI resets placed on every edge from
+       the committing write to the B response
+   * - G5 Both resets after the strobe has left
+     - With both resets two cycles before the slices write, a reset copied
+       row would be written as zeros.
+     - moderate
+     - The loader's copied row, table, feature and group have no reset, and
+       section Resets lists them among what both resets keep.
+     - ``+test=commit_resets``, with both resets placed on every edge of a
+       commit
+   * - G6 Read cycle of the limits copy not given
+     - The cycles in which entries are marked hold only if an entry reads
+       the copy two cycles after it is taken.
+     - minor
+     - Section Tables and Commits gives the two cycles.
+     - ``+test=commits``, with configuration commits of a feature whose
+       entries lag behind runs of empty lists
+   * - G7 Latency argument of a held list
+     - With the open list ending in slot 0, one-element lists in slots 1 to
+       6 and a long list from slot 7, the long list starts five cycles after
+       its beat, not four, and meets the limit only through the stamp
+       clamp.
+     - minor
+     - Section Latency gives five cycles, the clamp and this worst case.
+     - ``+test=commits`` and the latency figure
+   * - G8 Input cost of a commit
+     - The cost was given as one decision, where a held head and the beat
+       behind it lose three input cycles.
+     - minor
+     - The throughput table gives at most three input cycles.
+     - none, a figure of the text
+   * - G9 Integration notes out of date
+     - *Brachium-FTU Integration Notes* still gave the release 1.0 limit.
+     - minor
+     - The notes describe release 1.1 and say what release 1.0 misses.
+     - none, a wording fix
