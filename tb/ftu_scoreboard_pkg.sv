@@ -158,9 +158,9 @@ package ftu_scoreboard_pkg;
       return commit_pending && commit_feature == feature;
     endfunction
 
-    // The commit splits the lists of its feature at a list boundary, so a list that starts in the beat
-    // accepted last, or later, may use either row, as long as the rows stay in order and equal within a
-    // list. Earlier beats were issued before that beat was accepted, so their lists started before the commit.
+    // The commit splits the lists of its feature at a list boundary. A list whose first element came with
+    // the committing write, or later, may use either row, as long as the rows stay in order and equal within
+    // a list. A list whose first element came earlier must use the old row.
     function void commit_start(int table_id, int feature, int group, row_t row);
       int first_open;
       if (commit_pending)
@@ -174,7 +174,7 @@ package ftu_scoreboard_pkg;
       if (length_list > first_open)
         first_open = length_list;
       for (int list = first_open; list < lists.size(); list++) begin
-        if (lists[list].feature != feature || lists[list].accepted == 0 || lists[list].first < last_beat_start ||
+        if (lists[list].feature != feature || lists[list].accepted == 0 || first_accept_cycle(list) < now ||
             lists[list].high != generation[feature])
           continue;
         for (int index = lists[list].first; index < lists[list].first + lists[list].accepted; index++)
@@ -648,6 +648,18 @@ package ftu_scoreboard_pkg;
       for (int list = length_list; list < descriptor_list; list++)
         count += int'(lists[list].length > 0);
       return count;
+    endfunction
+
+    // the list whose elements are still arriving, or -1 between lists
+    function int open_list();
+      if (accept_list >= lists.size() || lists[accept_list].accepted == 0 ||
+          lists[accept_list].accepted == lists[accept_list].length)
+        return -1;
+      return accept_list;
+    endfunction
+
+    function longint first_accept_cycle(int list);
+      return elements[lists[list].first].accept_cycle;
     endfunction
 
     // cycles from the first element of the last list to its descriptor's first offer

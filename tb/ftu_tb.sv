@@ -870,6 +870,7 @@ module ftu_tb;
   endfunction
 
   function automatic void axi_collect();
+    int open_list;
     bit outstanding_before;
     bit seen_before;
     int commits_before;
@@ -949,6 +950,10 @@ module ftu_tb;
         if (writes[0].commit && commit_in_core_reset && core_reset_low_since <= cycle - 4)
           error("B response of a commit accepted during a core reset while the core is still in reset");
         if (writes[0].commit) begin
+          open_list = scoreboard.open_list();
+          if (open_list >= 0 && scoreboard.first_accept_cycle(open_list) < commit_accept_cycle)
+            error($sformatf("B response of a commit while list %0d, accepted before the committing write, is still arriving",
+                            open_list));
           scoreboard.close_window(commit_window, cycle + 2);
           if (writes[0].commit_known)
             scoreboard.commit_done();
