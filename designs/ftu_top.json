@@ -82,7 +82,6 @@
       "+test=axi",
       "+test=edges",
       "+test=resets",
-      "+test=commit_resets",
       "+test=cases",
       "+test=late_descriptors"
     ]

@@ -2687,6 +2687,9 @@ module ftu_tb;
     wait_cycles(200);
 
     capture_pattern(0);
+
+    // then resets in every cycle of a commit's hand-off
+    test_commit_resets();
   endtask
 
   // resets placed in every cycle of the hand-off of a commit to the core
@@ -2737,7 +2740,7 @@ module ftu_tb;
     int handoff;
     longint accepted;
 
-    cycle_limit = 20000;
+    cycle_limit = cycle + 20000;
     axi_delay_max = 0;
     response_ready_pct = 100;
     full_rate();
@@ -2964,7 +2967,6 @@ module ftu_tb;
       "axi": test_axi();
       "edges": test_edges();
       "resets": test_resets();
-      "commit_resets": test_commit_resets();
       "cases": test_cases();
       "late_descriptors": test_late_descriptors();
       default: error($sformatf("unknown test %s", test_name));
