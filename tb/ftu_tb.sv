@@ -534,6 +534,7 @@ module ftu_tb;
   int stall_window = 0;
   longint engine_waits = 0;
   bit release_ready = 0;
+  bit backpressure_seen = 0;
 
   bit cases_mode = 0;
   logic [31:0] case_indices[$];
@@ -667,6 +668,8 @@ module ftu_tb;
     // of later ones while beats keep coming every cycle, so the window stays open until the output has run
     // empty once, and at least for the drain and refill of the stall.
     stalled = lookup_waiting || entry_waiting;
+    if (stalled && rst_n && !core_reset_now && !core_reset_before)
+      backpressure_seen = 1;
     if (stalled) begin
       if (!stall_active && !stall_draining) begin
         stall_start = cycle + 1;
@@ -1470,7 +1473,9 @@ module ftu_tb;
              scoreboard.latency_max, scoreboard.latency_checked, scoreboard.latency_max_all);
     $display("latency from the element's transfer %0d cycles over %0d elements with their descriptors taken ahead",
              scoreboard.element_latency_max, scoreboard.element_latency_checked);
-    if (scoreboard.latency_checked > 0)
+
+    // only runs without backpressure print the latency figure
+    if (!backpressure_seen && scoreboard.latency_checked > 0)
       $display("FIGURE latency_cycles %0d", scoreboard.latency_max);
     if (scoreboard.errors == 0)
       $display("BENCH PASS");
