@@ -76,6 +76,7 @@
       "+test=workload",
       "+test=backpressure",
       "+test=short_batches",
+      "+test=commits",
       "+test=latency",
       "+test=engines",
       "+test=tables",

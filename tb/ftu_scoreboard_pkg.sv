@@ -63,6 +63,7 @@ package ftu_scoreboard_pkg;
     int commit_group;
     row_t commit_row;
     int commits_applied;
+    int table_commits[3];
 
     // streams
     list_t lists[$];
@@ -78,6 +79,8 @@ package ftu_scoreboard_pkg;
     longint length_offset;
     int beats;
     int partial_beats;
+    longint last_beat_cycle;
+    int last_beat_starts;
 
     // latency, and its worst case over a stretch that the bench marks
     longint exclusion_start[$];
@@ -87,6 +90,12 @@ package ftu_scoreboard_pkg;
     longint latency_max;
     longint latency_max_all;
     longint latency_checked;
+    longint latency_checked_all;
+    longint telling_checked;
+    int worst_list;
+    int worst_position;
+    longint worst_start;
+    longint worst_presented;
     longint element_latency_max;
     longint element_latency_checked;
     longint probe_max;
@@ -112,11 +121,20 @@ package ftu_scoreboard_pkg;
       latency_max = 0;
       latency_max_all = 0;
       latency_checked = 0;
+      latency_checked_all = 0;
+      telling_checked = 0;
+      worst_list = -1;
+      worst_position = 0;
+      worst_start = 0;
+      worst_presented = 0;
+      last_beat_cycle = -1;
+      last_beat_starts = 0;
       element_latency_max = 0;
       element_latency_checked = 0;
       probe_max = 0;
       probe_checked = 0;
       commits_applied = 0;
+      table_commits = '{0, 0, 0};
       commit_pending = 0;
       for (int f = 0; f < FEATURES; f++) begin
         config_known[f] = 0;
@@ -219,6 +237,7 @@ package ftu_scoreboard_pkg;
       apply_row(commit_table, commit_feature, commit_group, commit_row);
       commit_pending = 0;
       commits_applied++;
+      table_commits[commit_table]++;
       for (int index = last_beat_start; index < elements.size(); index++)
         if (elements[index].accept_cycle == now && elements[index].alternate &&
             lists[elements[index].list].feature == feature)
@@ -361,6 +380,7 @@ package ftu_scoreboard_pkg;
       if (count > 8)
         count = 8;
       last_beat_start = elements.size();
+      last_beat_cycle = cycle;
       starts = 0;
       for (int slot = 0; slot < count; slot++) begin
         element_t element;
@@ -397,6 +417,7 @@ package ftu_scoreboard_pkg;
         narrow(accept_list, element.generation, element.generation + int'(element.alternate),
                "an element's acceptance time");
       end
+      last_beat_starts = starts;
     endfunction
 
     // length and offset stream
@@ -590,6 +611,8 @@ package ftu_scoreboard_pkg;
             narrow(data_list, element.generation + 1, element.generation + 1, "an element's index");
         end
 
+        if (element.alternate && (element.index != element.alternate_index || element.keep != element.alternate_keep))
+          telling_checked++;
         if (!list.descriptor_accepted)
           error($sformatf("list %0d element %0d: index sent before the list's descriptor was taken", data_list,
                           data_position));
@@ -598,8 +621,14 @@ package ftu_scoreboard_pkg;
         start = (list.descriptor_offer > element.accept_cycle) ? list.descriptor_offer : element.accept_cycle;
         latency = token.cycle - start;
         element_latency = token.cycle - element.accept_cycle;
-        if (latency > latency_max_all)
+        latency_checked_all++;
+        if (latency > latency_max_all) begin
           latency_max_all = latency;
+          worst_list = data_list;
+          worst_position = data_position;
+          worst_start = start;
+          worst_presented = token.cycle;
+        end
         if (!excluded(element.accept_cycle, token.cycle)) begin
           latency_checked++;
           probe_checked++;

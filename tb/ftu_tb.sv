@@ -281,6 +281,9 @@ module ftu_tb;
 
   beat_t replay_beats[$];
 
+  // values that tell a feature's old row from the one being committed, which replace most of its values
+  logic [31:0] telling_pool[FEATURES][$];
+
   function automatic logic [31:0] special_value();
     logic [31:0] specials[14] = '{32'h0000_0000, 32'h8000_0000, 32'h7f80_0000, 32'hff80_0000, 32'h7fc0_0000,
                                   32'hffc0_0001, 32'h7f80_0001, 32'h0000_0001, 32'h807f_ffff, 32'h0080_0000,
@@ -443,7 +446,11 @@ module ftu_tb;
     end
     data = random_beat();
     for (int slot = 0; slot < slots; slot++) begin
+      int feature;
       data[64*slot +: 64] = element_values.pop_front();
+      feature = scoreboard.lists[element_lists[0]].feature;
+      if (telling_pool[feature].size() > 0 && chance(70))
+        data[64*slot +: 32] = telling_pool[feature][random_below(telling_pool[feature].size())];
       if (!descriptor_release.exists(element_lists[0]))
         descriptor_release[element_lists[0]] = cycle + 1 + longint'(random_range(descriptor_lag_min,
                                                                                  descriptor_lag_max));
@@ -750,6 +757,17 @@ module ftu_tb;
   bit commit_in_core_reset = 0;
   int commit_window = 0;
 
+  // commits against element traffic
+  localparam int LONG_LIST = 600;
+  localparam int BACK_TO_BACK_CYCLES = 4;
+  bit commit_watch = 0;
+  longint commit_response_cycle = -NEVER;
+  longint commit_gap_min = NEVER;
+  int commits_in_long_list = 0;
+  int commits_on_busy_beat = 0;
+  int commits_back_to_back = 0;
+  int commits_at_first_beat = 0;
+
   function automatic bit table_address(logic [15:0] address);
     return address[15:14] == 2'b10 || (address[15] == 1'b0 && address[13:11] == 3'd0);
   endfunction
@@ -792,6 +810,7 @@ module ftu_tb;
   function automatic void accept_write(int index);
     write_t request;
     int word;
+    int open_list;
     request = writes[index];
     writes[index].accepted = 1;
     if (commit_outstanding)
@@ -814,6 +833,15 @@ module ftu_tb;
     commit_in_core_reset = core_reset_low_since <= cycle - 4;
     scoreboard.commit_start(int'(request.address[15:14]), int'(request.address[10:5]),
                             int'(request.address[13:11]), staging);
+    if (!commit_watch)
+      return;
+    open_list = scoreboard.open_list();
+    if (open_list >= 0 && scoreboard.lists[open_list].length >= LONG_LIST)
+      commits_in_long_list++;
+    if (cycle - commit_response_cycle < commit_gap_min)
+      commit_gap_min = cycle - commit_response_cycle;
+    if (cycle - commit_response_cycle <= BACK_TO_BACK_CYCLES)
+      commits_back_to_back++;
   endfunction
 
   function automatic void axi_flush();
@@ -892,6 +920,9 @@ module ftu_tb;
         if (writes[0].commit) begin
           commit_outstanding = 0;
           commits_counted++;
+          commit_response_cycle = cycle;
+          if (commit_watch && scoreboard.last_beat_cycle == cycle && scoreboard.last_beat_starts >= 2)
+            commits_on_busy_beat++;
         end
         void'(writes.pop_front());
         write_address_next--;
@@ -1144,34 +1175,53 @@ module ftu_tb;
     end
   endtask
 
-  // values whose index changes when one row of a bucket feature is replaced
-  function automatic void telling_values(int feature, int table_id, int group, row_t row, int count,
-                                         inout logic [31:0] values[$]);
-    row_t configuration;
-    row_t separators;
-    groups_t groups;
-    row_t changed_separators;
-    groups_t changed_groups;
+  function automatic row_t current_row(int feature, int table_id, int group);
+    case (table_id)
+      TABLE_CONFIG: return scoreboard.config_row[feature];
+      TABLE_SEPARATOR: return scoreboard.separator_row[feature];
+      default: return scoreboard.boundary_row[feature][group];
+    endcase
+  endfunction
+
+  // values whose index differs between two versions of one row of a feature, with its other rows as loaded
+  function automatic int row_telling_values(int feature, int table_id, int group, row_t old_row, row_t new_row,
+                                            int count, inout logic [31:0] values[$]);
+    row_t configurations[2];
+    row_t separators[2];
+    groups_t groups[2];
     int found;
-    configuration = scoreboard.config_row[feature];
-    separators = scoreboard.separator_row[feature];
-    for (int g = 0; g < 8; g++)
-      groups[256*g +: 256] = scoreboard.boundary_row[feature][g];
-    changed_separators = (table_id == TABLE_SEPARATOR) ? row : separators;
-    changed_groups = groups;
-    if (table_id == TABLE_BOUNDARY)
-      changed_groups[256*group +: 256] = row;
+    for (int side = 0; side < 2; side++) begin
+      row_t row;
+      row = (side == 0) ? old_row : new_row;
+      configurations[side] = scoreboard.config_row[feature];
+      separators[side] = scoreboard.separator_row[feature];
+      for (int g = 0; g < 8; g++)
+        groups[side][256*g +: 256] = scoreboard.boundary_row[feature][g];
+      case (table_id)
+        TABLE_CONFIG: configurations[side] = row;
+        TABLE_SEPARATOR: separators[side] = row;
+        default: groups[side][256*group +: 256] = row;
+      endcase
+    end
+
     found = 0;
     for (int attempt = 0; attempt < 4000 && found < count; attempt++) begin
       logic [31:0] value;
       value = value_of_key(random_between(order_key(FP_MINUS_2000), order_key(FP_PLUS_2000)));
-      if (lane_index({32'd0, value}, configuration, separators, groups) !=
-          lane_index({32'd0, value}, configuration, changed_separators, changed_groups)) begin
+      if (lane_index({32'd0, value}, configurations[0], separators[0], groups[0]) !=
+          lane_index({32'd0, value}, configurations[1], separators[1], groups[1])) begin
         values.push_back(value);
         found++;
       end
     end
-    if (found < count)
+    return found;
+  endfunction
+
+  // values whose index changes when one row of a bucket feature is replaced
+  function automatic void telling_values(int feature, int table_id, int group, row_t row, int count,
+                                         inout logic [31:0] values[$]);
+    if (row_telling_values(feature, table_id, group, current_row(feature, table_id, group), row, count, values) <
+        count)
       error($sformatf("bench: no value tells the rows of feature %0d apart", feature));
   endfunction
 
@@ -1461,6 +1511,17 @@ module ftu_tb;
       step();
 
   // run control
+  bit latency_every_element = 0;
+
+  function automatic void latency_worst();
+    list_t list;
+    list = scoreboard.lists[scoreboard.worst_list];
+    $display("worst latency %0d cycles over %0d elements: list %0d (feature %0d, length %0d) element %0d, counted from cycle %0d, presented in cycle %0d%s",
+             scoreboard.latency_max_all, scoreboard.latency_checked_all, scoreboard.worst_list, list.feature,
+             list.length, scoreboard.worst_position, scoreboard.worst_start, scoreboard.worst_presented,
+             scoreboard.excluded(scoreboard.worst_start, scoreboard.worst_presented) ? ", in a commit window" : "");
+  endfunction
+
   function automatic void end_run();
     run_over = 1;
     $display("cycles %0d, elements accepted %0d, beats %0d (%0d partial), entries %0d (%0d first after a core reset)",
@@ -1474,8 +1535,13 @@ module ftu_tb;
     $display("latency from the element's transfer %0d cycles over %0d elements with their descriptors taken ahead",
              scoreboard.element_latency_max, scoreboard.element_latency_checked);
 
-    // only runs without backpressure print the latency figure
-    if (!backpressure_seen && scoreboard.latency_checked > 0)
+    // Only runs without backpressure print the latency figure. Sign-off reads it from the first run in the
+    // design's list that prints it, so the commits run stands ahead of the others there.
+    if (latency_every_element && scoreboard.latency_checked_all > 0) begin
+      latency_worst();
+      if (!backpressure_seen)
+        $display("FIGURE latency_cycles %0d", scoreboard.latency_max_all);
+    end else if (!backpressure_seen && scoreboard.latency_checked > 0)
       $display("FIGURE latency_cycles %0d", scoreboard.latency_max);
     if (scoreboard.errors == 0)
       $display("BENCH PASS");
@@ -2767,6 +2833,265 @@ module ftu_tb;
         commit_with_reset(target, kind, offset);
   endtask
 
+  // A group row keeps its boundaries between the two separators that select it, so that the feature's
+  // values reach them.
+  function automatic row_t group_row_within(int feature, int group);
+    row_t separators;
+    row_t row;
+    logic [31:0] keys[$];
+    logic [31:0] low;
+    logic [31:0] high;
+    separators = scoreboard.separator_row[feature];
+    low = order_key(FP_MINUS_2000);
+    high = order_key(FP_PLUS_2000);
+    if (group > 0 && !is_nan(separators[32*(group-1) +: 32]))
+      low = order_key(separators[32*(group-1) +: 32]);
+    if (group < 7 && !is_nan(separators[32*group +: 32]))
+      high = order_key(separators[32*group +: 32]);
+    if (high <= low)
+      high = low + 32'd1;
+    for (int i = 0; i < 8; i++)
+      keys.push_back(random_between(low, high));
+    keys.sort();
+    for (int i = 0; i < 8; i++)
+      row[32*i +: 32] = value_of_key(keys[i]);
+    return row;
+  endfunction
+
+  // a group that some value of the feature selects
+  function automatic int reachable_group(int feature, int below);
+    row_t separators;
+    int group;
+    separators = scoreboard.separator_row[feature];
+    do
+      group = random_below(below);
+    while (group > 0 && is_nan(separators[32*(group-1) +: 32]));
+    return group;
+  endfunction
+
+  // a row that changes the results of a feature in traffic
+  function automatic row_t changed_row(int feature, int table_id, int group);
+    row_t separators;
+    groups_t groups;
+    logic [31:0] size;
+    int max_lengths[6] = '{1, 2, 5, 12, 40, 65535};
+    int op;
+    op = int'(config_op(scoreboard.config_row[feature]));
+    case (table_id)
+      TABLE_CONFIG: begin
+        if (chance(30))
+          op = op ^ 1;
+        size = chance(15) ? 32'd0 : random_table_size();
+        return random_config(op, max_lengths[random_below(6)], size);
+      end
+      TABLE_SEPARATOR: begin
+        random_boundaries(op == 1, separators, groups);
+        return separators;
+      end
+      default:
+        return group_row_within(feature, group);
+    endcase
+  endfunction
+
+  // A new row for a feature in traffic, with a pool of values that tell it from the row in place, from which
+  // the lists of a bucket feature draw most of their values. Words 0 to 6 are written, and word 7 as well
+  // when the row is to be committed at once.
+  function automatic void write_new_row(int feature, int table_id, bit commit, int max_length, output int group,
+                                        output row_t row);
+    logic [31:0] values[$];
+    group = (table_id == TABLE_BOUNDARY) ? reachable_group(feature, 8) : 0;
+    row = changed_row(feature, table_id, group);
+    if (table_id == TABLE_CONFIG && max_length >= 0)
+      row[207:192] = 16'(max_length);
+    telling_pool[feature].delete();
+    if (!config_op(scoreboard.config_row[feature])[1]) begin
+      void'(row_telling_values(feature, table_id, group, current_row(feature, table_id, group), row, 24, values));
+      telling_pool[feature] = values;
+    end
+    for (int word = 0; word < 7 + int'(commit); word++)
+      write_word(row_address(table_id, feature, group, word), row[32*word +: 32], 4'hf);
+  endfunction
+
+  // Word 7 follows once a quarter of the long list has been accepted. A new max_length falls within the long
+  // list, and the lists behind it arrive while the commit is pending. The DMA engine then pauses within the
+  // long list for long enough to let the lanes drain.
+  task automatic commit_in_long_list(int feature, int table_id, int features[$]);
+    row_t row;
+    int group;
+    int long_list;
+    int lists;
+    write_new_row(feature, table_id, 0, random_range(100, LONG_LIST - 100), group, row);
+    wait_axi_idle();
+
+    add_list(feature, random_range(1, 5), 0);
+    long_list = lists_added;
+    add_list(feature, LONG_LIST, 0);
+    lists = random_range(12, 20);
+    for (int k = 0; k < lists; k++)
+      add_list(chance(50) ? feature : features[random_below(features.size())], random_range(1, 6), k == lists - 1);
+    while (scoreboard.lists[long_list].accepted < LONG_LIST / 4)
+      @(posedge clk);
+    write_word(row_address(table_id, feature, group, 7), row[32*7 +: 32], 4'hf);
+    while (!commit_outstanding)
+      @(posedge clk);
+    wait_cycles(8);
+    data_hold = 1;
+    wait_cycles(40);
+    data_hold = 0;
+    wait_axi_idle();
+    quiet(30);
+  endtask
+
+  // Each committing write after the first waits only for the B transfer before it: the same group row
+  // again, the row with only word 7 rewritten, and a configuration row committed twice.
+  task automatic back_to_back_commits(int bucket_feature, int hash_feature, int features[$]);
+    row_t rows[$];
+    row_t rewritten;
+    logic [31:0] values[$];
+    logic [31:0] low;
+    logic [31:0] high;
+    int group;
+    group = reachable_group(bucket_feature, 7);
+    rows.push_back(current_row(bucket_feature, TABLE_BOUNDARY, group));
+    rows.push_back(group_row_within(bucket_feature, group));
+
+    // a last boundary moved down towards the one before it
+    rewritten = rows[1];
+    low = order_key(rewritten[32*6 +: 32]) + 32'd1;
+    high = order_key(rewritten[32*7 +: 32]);
+    if (high > low)
+      rewritten[32*7 +: 32] = value_of_key(random_between(low, high - 32'd1));
+    else
+      rewritten[32*7 +: 32] = FP_QUIET_NAN;
+    rows.push_back(rewritten);
+    foreach (rows[k])
+      if (k > 0)
+        void'(row_telling_values(bucket_feature, TABLE_BOUNDARY, group, rows[k-1], rows[k], 16, values));
+    telling_pool[bucket_feature] = values;
+
+    length_min = 1;
+    length_max = 4;
+    empty_pct = 5;
+    batch_min = 1;
+    batch_max = 8;
+    start_traffic(features);
+    wait_cycles(60);
+    write_row(TABLE_BOUNDARY, bucket_feature, group, rows[1]);
+    write_word(row_address(TABLE_BOUNDARY, bucket_feature, group, 7), rows[1][32*7 +: 32], 4'hf);
+    write_word(row_address(TABLE_BOUNDARY, bucket_feature, group, 7), rows[2][32*7 +: 32], 4'hf);
+    write_row(TABLE_CONFIG, hash_feature, 0, changed_row(hash_feature, TABLE_CONFIG, 0));
+    write_word(row_address(TABLE_CONFIG, hash_feature, 0, 7), 32'(random64()), 4'b0000);
+    wait_axi_idle();
+    drain();
+  endtask
+
+  // Words 0 to 6 are written while the DMA engine is idle, and the first beat is offered the given number of
+  // cycles after the committing write.
+  task automatic commit_after_idle(int feature, int table_id, int other, int offset);
+    row_t row;
+    int group;
+    int lists;
+    write_new_row(feature, table_id, 0, -1, group, row);
+    wait_axi_idle();
+    quiet(40);
+
+    data_hold = 1;
+    lists = random_range(4, 8);
+    for (int k = 0; k < lists; k++)
+      add_list((k % 3 == 2) ? other : feature, random_range(1, 3), k == lists - 1);
+    write_word(row_address(table_id, feature, group, 7), row[32*7 +: 32], 4'hf);
+    while (!commit_outstanding)
+      @(posedge clk);
+    wait_cycles(offset);
+    data_hold = 0;
+    while (dma_valid !== 1'b1)
+      @(posedge clk);
+    if (commit_outstanding && !response_seen)
+      commits_at_first_beat++;
+    wait_axi_idle();
+    quiet(30);
+  endtask
+
+  // commits of every table kind against traffic at full rate, with latency counted for every element
+  task automatic test_commits();
+    int features[$] = '{0, 1, 2, 8, 9};
+    int kinds[3] = '{TABLE_CONFIG, TABLE_SEPARATOR, TABLE_BOUNDARY};
+    int long_features[$] = '{0, 0, 0, 8, 2};
+    int long_tables[$] = '{TABLE_CONFIG, TABLE_SEPARATOR, TABLE_BOUNDARY, TABLE_CONFIG, TABLE_BOUNDARY};
+    int bucket_features[$] = '{0, 1};
+    int hash_features[$] = '{8, 9};
+    int idle_features[$] = '{0, 2, 9, 1, 0, 2, 9, 1, 0, 2, 9, 1};
+    int idle_tables[$] = '{0, 2, 0, 0, 1, 2, 0, 1, 2, 2, 0, 2};
+    int idle_others[$] = '{8, 0, 1, 9, 8, 0, 1, 9, 8, 0, 1, 9};
+    int longest[$] = '{3, 40};
+    int loaded[3];
+    int committed[3];
+
+    cycle_limit = cycle + 40000;
+    axi_delay_max = 0;
+    response_ready_pct = 100;
+    load_features(features, '{0, 0, 1, 2, 3});
+    loaded = scoreboard.table_commits;
+    full_rate();
+    latency_every_element = 1;
+    commit_watch = 1;
+
+    // a long list open at the committing write
+    foreach (long_features[k])
+      commit_in_long_list(long_features[k], long_tables[k], features);
+
+    // commits back to back
+    foreach (bucket_features[k])
+      back_to_back_commits(bucket_features[k], hash_features[k], features);
+
+    // the first beat after an idle period, 0 to 11 cycles after the committing write
+    foreach (idle_features[offset])
+      commit_after_idle(idle_features[offset], idle_tables[offset], idle_others[offset], offset);
+
+    // Short lists, several starting in every beat, then lists of every length, where now and then two
+    // commits are queued together. Each phase lasts 1,500 cycles.
+    foreach (longest[phase]) begin
+      longint phase_end;
+      length_min = 1 - phase;
+      length_max = longest[phase];
+      empty_pct = 10 - 5 * phase;
+      long_pct = 3 * phase;
+      long_length = 300;
+      batch_min = 1;
+      batch_max = 8 + 16 * phase;
+      start_traffic(features);
+      phase_end = cycle + 1500;
+      while (cycle < phase_end) begin
+        int feature;
+        int table_id;
+        int group;
+        row_t row;
+        feature = features[random_below(features.size())];
+        table_id = config_op(scoreboard.config_row[feature])[1] ? TABLE_CONFIG : random_below(3);
+        write_new_row(feature, table_id, 1, -1, group, row);
+        if (phase == 0 || chance(70))
+          wait_axi_idle();
+        wait_cycles(random_below(24 + 36 * phase));
+      end
+      drain();
+    end
+    wait_axi_idle();
+
+    foreach (kinds[k])
+      committed[k] = scoreboard.table_commits[kinds[k]] - loaded[kinds[k]];
+    $display("commits under traffic: %0d configuration, %0d separator and %0d group rows; %0d indices checked, %0d of them of elements that two rows tell apart",
+             committed[0], committed[1], committed[2], scoreboard.latency_checked_all, scoreboard.telling_checked);
+    $display("commits with a list of %0d open %0d, with the B transfer on a beat of several list starts %0d, back to back %0d (the closest %0d cycles after a B transfer), pending at the first beat after an idle period %0d",
+             LONG_LIST, commits_in_long_list, commits_on_busy_beat, commits_back_to_back, commit_gap_min,
+             commits_at_first_beat);
+    foreach (kinds[k])
+      if (committed[k] == 0)
+        error($sformatf("no row of table %0d was committed under traffic", kinds[k]));
+    if (commits_in_long_list == 0 || commits_on_busy_beat == 0 || commits_back_to_back < 3 ||
+        commits_at_first_beat == 0)
+      error("a case of the commits run was not reached");
+  endtask
+
   // the reference model's own case
   task automatic test_cases();
     logic [31:0] counts[4];
@@ -2895,6 +3220,18 @@ module ftu_tb;
     end
   endtask
 
+  // The commits run is started in a process of its own. Verilator inlines every task into the process that
+  // calls it, and with this run inside, the main process grows past the number of lambdas that the C++
+  // compiler can name in a coverage build.
+  bit commits_started = 0;
+  bit commits_done = 0;
+
+  initial begin
+    wait (commits_started);
+    test_commits();
+    commits_done = 1;
+  end
+
   initial begin
     int seed;
     longint hash;
@@ -2972,6 +3309,10 @@ module ftu_tb;
       "axi": test_axi();
       "edges": test_edges();
       "resets": test_resets();
+      "commits": begin
+        commits_started = 1;
+        wait (commits_done);
+      end
       "cases": test_cases();
       "late_descriptors": test_late_descriptors();
       default: error($sformatf("unknown test %s", test_name));
