@@ -63,6 +63,7 @@ package ftu_scoreboard_pkg;
     int commit_group;
     row_t commit_row;
     int commits_applied;
+    int table_commits[3];
 
     // streams
     list_t lists[$];
@@ -78,6 +79,8 @@ package ftu_scoreboard_pkg;
     longint length_offset;
     int beats;
     int partial_beats;
+    longint last_beat_cycle;
+    int last_beat_starts;
 
     // latency, and its worst case over a stretch that the bench marks
     longint exclusion_start[$];
@@ -87,6 +90,12 @@ package ftu_scoreboard_pkg;
     longint latency_max;
     longint latency_max_all;
     longint latency_checked;
+    longint latency_checked_all;
+    longint telling_checked;
+    int worst_list;
+    int worst_position;
+    longint worst_start;
+    longint worst_presented;
     longint element_latency_max;
     longint element_latency_checked;
     longint probe_max;
@@ -112,11 +121,20 @@ package ftu_scoreboard_pkg;
       latency_max = 0;
       latency_max_all = 0;
       latency_checked = 0;
+      latency_checked_all = 0;
+      telling_checked = 0;
+      worst_list = -1;
+      worst_position = 0;
+      worst_start = 0;
+      worst_presented = 0;
+      last_beat_cycle = -1;
+      last_beat_starts = 0;
       element_latency_max = 0;
       element_latency_checked = 0;
       probe_max = 0;
       probe_checked = 0;
       commits_applied = 0;
+      table_commits = '{0, 0, 0};
       commit_pending = 0;
       for (int f = 0; f < FEATURES; f++) begin
         config_known[f] = 0;
@@ -158,9 +176,9 @@ package ftu_scoreboard_pkg;
       return commit_pending && commit_feature == feature;
     endfunction
 
-    // The commit splits the lists of its feature at a list boundary, so a list that starts in the beat
-    // accepted last, or later, may use either row, as long as the rows stay in order and equal within a
-    // list. Earlier beats were issued before that beat was accepted, so their lists started before the commit.
+    // The commit splits the lists of its feature at a list boundary. A list whose first element came with
+    // the committing write, or later, may use either row, as long as the rows stay in order and equal within
+    // a list. A list whose first element came earlier must use the old row.
     function void commit_start(int table_id, int feature, int group, row_t row);
       int first_open;
       if (commit_pending)
@@ -174,7 +192,7 @@ package ftu_scoreboard_pkg;
       if (length_list > first_open)
         first_open = length_list;
       for (int list = first_open; list < lists.size(); list++) begin
-        if (lists[list].feature != feature || lists[list].accepted == 0 || lists[list].first < last_beat_start ||
+        if (lists[list].feature != feature || lists[list].accepted == 0 || first_accept_cycle(list) < now ||
             lists[list].high != generation[feature])
           continue;
         for (int index = lists[list].first; index < lists[list].first + lists[list].accepted; index++)
@@ -219,6 +237,7 @@ package ftu_scoreboard_pkg;
       apply_row(commit_table, commit_feature, commit_group, commit_row);
       commit_pending = 0;
       commits_applied++;
+      table_commits[commit_table]++;
       for (int index = last_beat_start; index < elements.size(); index++)
         if (elements[index].accept_cycle == now && elements[index].alternate &&
             lists[elements[index].list].feature == feature)
@@ -361,6 +380,7 @@ package ftu_scoreboard_pkg;
       if (count > 8)
         count = 8;
       last_beat_start = elements.size();
+      last_beat_cycle = cycle;
       starts = 0;
       for (int slot = 0; slot < count; slot++) begin
         element_t element;
@@ -397,6 +417,7 @@ package ftu_scoreboard_pkg;
         narrow(accept_list, element.generation, element.generation + int'(element.alternate),
                "an element's acceptance time");
       end
+      last_beat_starts = starts;
     endfunction
 
     // length and offset stream
@@ -590,6 +611,8 @@ package ftu_scoreboard_pkg;
             narrow(data_list, element.generation + 1, element.generation + 1, "an element's index");
         end
 
+        if (element.alternate && (element.index != element.alternate_index || element.keep != element.alternate_keep))
+          telling_checked++;
         if (!list.descriptor_accepted)
           error($sformatf("list %0d element %0d: index sent before the list's descriptor was taken", data_list,
                           data_position));
@@ -598,8 +621,14 @@ package ftu_scoreboard_pkg;
         start = (list.descriptor_offer > element.accept_cycle) ? list.descriptor_offer : element.accept_cycle;
         latency = token.cycle - start;
         element_latency = token.cycle - element.accept_cycle;
-        if (latency > latency_max_all)
+        latency_checked_all++;
+        if (latency > latency_max_all) begin
           latency_max_all = latency;
+          worst_list = data_list;
+          worst_position = data_position;
+          worst_start = start;
+          worst_presented = token.cycle;
+        end
         if (!excluded(element.accept_cycle, token.cycle)) begin
           latency_checked++;
           probe_checked++;
@@ -648,6 +677,18 @@ package ftu_scoreboard_pkg;
       for (int list = length_list; list < descriptor_list; list++)
         count += int'(lists[list].length > 0);
       return count;
+    endfunction
+
+    // the list whose elements are still arriving, or -1 between lists
+    function int open_list();
+      if (accept_list >= lists.size() || lists[accept_list].accepted == 0 ||
+          lists[accept_list].accepted == lists[accept_list].length)
+        return -1;
+      return accept_list;
+    endfunction
+
+    function longint first_accept_cycle(int list);
+      return elements[lists[list].first].accept_cycle;
     endfunction
 
     // cycles from the first element of the last list to its descriptor's first offer
