@@ -433,7 +433,7 @@ index 0d66e34..e85a5d5 100644
    end
  
 diff --git a/rtl/ftu_top.sv b/rtl/ftu_top.sv
-index cfe0c74..ac9da19 100644
+index cfe0c74..d8f753d 100644
 --- a/rtl/ftu_top.sv
 +++ b/rtl/ftu_top.sv
 @@ -215,9 +215,11 @@ module ftu_top
@@ -501,3 +501,25 @@ index cfe0c74..ac9da19 100644
      .tbl_write         (tbl_write),
      .tbl_table         (tbl_table),
      .tbl_feature       (tbl_feature),
+@@ -847,6 +850,21 @@ module ftu_top
+     .limits_enabled    (limits_enabled)
+   );
+ 
++  // A table write meets the empty slot of its commit at the stage that reads
++  // the table: L0, L4 or L6 of the cycle after the strobe, which took the
++  // slice inputs 0, 4 or 6 cycles before it.
++  write_meets_slot: assert property (@(posedge clk) disable iff (reset_core[1] !== 1'b0 || test_mode !== 1'b0)
++                                     tbl_write |->
++                                     (tbl_table == TABLE_CONFIG
++                                      && {slice_in_valid[3], slice_in_valid[2], slice_in_valid[1], slice_in_valid[0]} == '0)
++                                     || (tbl_table == TABLE_SEPARATOR
++                                         && $past({slice_in_valid[3], slice_in_valid[2], slice_in_valid[1],
++                                                   slice_in_valid[0]}, 4) == '0)
++                                     || (tbl_table == TABLE_BOUNDARY
++                                         && $past({slice_in_valid[3], slice_in_valid[2], slice_in_valid[1],
++                                                   slice_in_valid[0]}, 6) == '0)
++                                     || tbl_table == 2'd3);
++
+   // pass-through, no reset so that it keeps moving while the unit is reset
+   logic [529:0] pool_middle;
+ 
