@@ -128,7 +128,7 @@ planned do not exist yet.
      - minor
      - Both resets are synchronous at the pins and registered once, and the
        handshakes clear in the next cycle.
-     - ``+test=resets`` and ``+test=commit_resets``
+     - ``+test=resets``, with its sweep of resets around commits
    * - R12 Table size 0 gives index 0
      - Index 0 is not below a table size of 0.
      - minor
@@ -225,8 +225,8 @@ planned do not exist yet.
        first and the row was written as all zeros in every lane.
      - minor
      - The loader copies the row on the edge at which it takes the commit.
-     - ``+test=commit_resets`` (an AXI reset in each cycle of the commit
-       hand-off)
+     - the commit-reset sweep of ``+test=resets`` (an AXI reset in each
+       cycle of the commit hand-off)
    * - D5 Batch ends and empty lists delay issue (fixes D1 and C5)
      - A beat of eight one-element batches took 15 issued cycles and eight
        beats with ``lkp_last``, 38 cycles (``make latency``). Every two empty
@@ -383,14 +383,14 @@ planned do not exist yet.
      - moderate
      - Marks clear on the edge that takes or withdraws the commit.
      - ``+test=commits`` with back-to-back commits of one row, and
-       ``+test=commit_resets``
+       the commit-reset sweep of ``+test=resets``
    * - G4 AXI reset and a take on the next edge
      - A registered copy of the request could take a commit after an AXI
        reset had cleared the staging register and write a row of zeros.
      - moderate
      - The loader reads the request and the staging register directly, so
        one edge either takes the commit or sees it withdrawn.
-     - ``+test=commit_resets``, with AXI resets placed on every edge from
+     - the commit-reset sweep of ``+test=resets``, with AXI resets placed on every edge from
        the committing write to the B response
    * - G5 Both resets after the strobe has left
      - With both resets two cycles before the slices write, a reset copied
@@ -398,7 +398,7 @@ planned do not exist yet.
      - moderate
      - The loader's copied row, table, feature and group have no reset, and
        section Resets lists them among what both resets keep.
-     - ``+test=commit_resets``, with both resets placed on every edge of a
+     - the commit-reset sweep of ``+test=resets``, with both resets placed on every edge of a
        commit
    * - G6 Read cycle of the limits copy not given
      - The cycles in which entries are marked hold only if an entry reads

@@ -2,7 +2,7 @@ include tools/bench.mk
 
 LATENCY_DIR := $(BUILD)/checks/latency
 LATENCY_LIMIT := 28
-LATENCY_RUNS := latency workload late_descriptors
+LATENCY_RUNS := commits latency workload late_descriptors
 LATENCY_SOURCES = $(ftu_top_RTL) $(wildcard macros/*.sv) \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ftu_top.json"))["bench"]["files"]))')
 

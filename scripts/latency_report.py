@@ -4,6 +4,7 @@ import sys
 
 MEASURED = re.compile(r"^latency outside backpressure (\d+) cycles over (\d+) elements")
 FROM_ELEMENT = re.compile(r"^latency from the element's transfer (\d+) cycles over (\d+) elements")
+WINDOWS = re.compile(r"^worst latency (\d+) cycles over (\d+) elements: (.*)$")
 CASE = re.compile(r"^latency case (.+): (\d+) cycles over (\d+) elements \((specified|at most) (\d+)\)$")
 
 limit = int(sys.argv[1])
@@ -56,6 +57,12 @@ for path in sys.argv[2:]:
             if elements:
                 judge(f"{run}, from the element with its descriptor taken ahead", cycles, elements, limit)
                 worst["element_latency"] = max(worst.get("element_latency", 0), cycles)
+            continue
+        match = WINDOWS.match(line)
+        if match:
+            cycles, elements = int(match[1]), int(match[2])
+            judge(f"{run}, every element, commit windows included ({match[3]})", cycles, elements, limit)
+            worst["latency"] = max(worst.get("latency", 0), cycles)
             continue
         match = CASE.match(line)
         if match:
