@@ -4,6 +4,7 @@ package ftu_scoreboard_pkg;
 
   localparam int FEATURES = 64;
   localparam int NO_GENERATION = 32'h7fff_ffff;
+  localparam longint NO_CYCLE = 64'h3fff_ffff_ffff_ffff;
 
   localparam int TABLE_CONFIG = 0;
   localparam int TABLE_SEPARATOR = 1;
@@ -62,6 +63,9 @@ package ftu_scoreboard_pkg;
     int commit_feature;
     int commit_group;
     row_t commit_row;
+    longint settle_from;
+    int settle_low;
+    int settle_high;
     int commits_applied;
     int table_commits[3];
 
@@ -100,6 +104,7 @@ package ftu_scoreboard_pkg;
     longint element_latency_checked;
     longint probe_max;
     longint probe_checked;
+    longint case_max;
 
     // errors
     int errors;
@@ -133,6 +138,8 @@ package ftu_scoreboard_pkg;
       element_latency_checked = 0;
       probe_max = 0;
       probe_checked = 0;
+      case_max = 0;
+      settle_from = NO_CYCLE;
       commits_applied = 0;
       table_commits = '{0, 0, 0};
       commit_pending = 0;
@@ -181,6 +188,8 @@ package ftu_scoreboard_pkg;
     // a list. A list whose first element came earlier must use the old row.
     function void commit_start(int table_id, int feature, int group, row_t row);
       int first_open;
+      if (commit_pending && settle_from != NO_CYCLE)
+        commit_settle();
       if (commit_pending)
         error("a table write was accepted while a row commit was pending");
       commit_pending = 1;
@@ -255,6 +264,50 @@ package ftu_scoreboard_pkg;
         default: boundary_known[commit_feature][commit_group] = 0;
       endcase
       commit_pending = 0;
+      settle_from = NO_CYCLE;
+    endfunction
+
+    // a commit withdrawn before the core took it leaves every list on the old row
+    function void commit_withdrawn();
+      int feature;
+      if (!commit_pending)
+        return;
+      feature = commit_feature;
+      settle_from = NO_CYCLE;
+      foreach (ambiguous_lists[feature][k])
+        if (lists[ambiguous_lists[feature][k]].high > generation[feature])
+          narrow(ambiguous_lists[feature][k], 0, generation[feature], "a withdrawn commit");
+      commit_pending = 0;
+    endfunction
+
+    // An AXI reset either withdraws the commit or lets the core finish it, and by the given cycle the row is
+    // fixed. Lists whose first element comes from then on must all see the same row, which they decide.
+    function void commit_unsettled(longint from);
+      if (!commit_pending)
+        return;
+      settle_from = from;
+      settle_low = generation[commit_feature];
+      settle_high = generation[commit_feature] + 1;
+    endfunction
+
+    function bit settled(int list);
+      return settle_from != NO_CYCLE && lists[list].feature == commit_feature && lists[list].first >= 0 &&
+             first_accept_cycle(list) >= settle_from;
+    endfunction
+
+    function void commit_settle();
+      int feature;
+      feature = commit_feature;
+      if (!commit_pending || settle_from == NO_CYCLE)
+        return;
+      if (settle_low == settle_high && settle_low > generation[feature]) begin
+        settle_from = NO_CYCLE;
+        apply_row(commit_table, feature, commit_group, commit_row);
+        commit_pending = 0;
+      end else if (settle_low == settle_high)
+        commit_withdrawn();
+      else
+        commit_lost();
     endfunction
 
     function row_t config_at(int feature, int gen);
@@ -325,6 +378,12 @@ package ftu_scoreboard_pkg;
       int new_low;
       int new_high;
       feature = lists[index].feature;
+      if (settled(index)) begin
+        if (settle_low > low)
+          low = settle_low;
+        if (settle_high < high)
+          high = settle_high;
+      end
       new_low = (lists[index].low > low) ? lists[index].low : low;
       new_high = (lists[index].high < high) ? lists[index].high : high;
       if (new_low > new_high) begin
@@ -339,18 +398,24 @@ package ftu_scoreboard_pkg;
         return;
       lists[index].low = new_low;
       lists[index].high = new_high;
+      if (settled(index)) begin
+        settle_low = new_low;
+        settle_high = new_high;
+      end
       if (new_high > new_low && new_high != NO_GENERATION && !lists[index].ambiguous) begin
         lists[index].ambiguous = 1;
         ambiguous_lists[feature].push_back(index);
       end
 
-      // a commit takes effect between lists, so generations never go back
+      // a commit takes effect between lists, so generations never go back, and once settled never change
       foreach (ambiguous_lists[feature][k]) begin
         int other;
+        bit together;
         other = ambiguous_lists[feature][k];
-        if (other > index && lists[other].low < new_low)
+        together = settled(index) && settled(other);
+        if ((other > index || together) && lists[other].low < new_low)
           lists[other].low = new_low;
-        if (other < index && lists[other].high > new_high)
+        if ((other < index || together) && lists[other].high > new_high)
           lists[other].high = new_high;
         if (lists[other].low > lists[other].high)
           error($sformatf("lists %0d and %0d of feature %0d see a table commit in the wrong order",
@@ -622,6 +687,8 @@ package ftu_scoreboard_pkg;
         latency = token.cycle - start;
         element_latency = token.cycle - element.accept_cycle;
         latency_checked_all++;
+        if (latency > case_max)
+          case_max = latency;
         if (latency > latency_max_all) begin
           latency_max_all = latency;
           worst_list = data_list;

@@ -247,6 +247,10 @@ module ftu_tb;
   longint descriptor_release[int];
   bit data_hold = 0;
 
+  // beats and descriptors still to be offered before the stream stops, or -1 to run freely
+  int beats_allowed = -1;
+  int descriptors_allowed = -1;
+
   int traffic_features[$];
   bit traffic_on = 0;
   bit traffic_stop = 0;
@@ -420,7 +424,7 @@ module ftu_tb;
     if (dma_busy)
       return;
     dma_valid = 0;
-    if (data_hold || chance(dma_gap_pct))
+    if (data_hold || beats_allowed == 0 || chance(dma_gap_pct))
       return;
     if (replay_beats.size() > 0) begin
       beat_t beat;
@@ -444,6 +448,8 @@ module ftu_tb;
       if (descriptors_first && element_lists[slots - 1] >= descriptors_taken)
         return;
     end
+    if (beats_allowed > 0)
+      beats_allowed--;
     data = random_beat();
     for (int slot = 0; slot < slots; slot++) begin
       int feature;
@@ -491,7 +497,7 @@ module ftu_tb;
     if (length_busy)
       return;
     dma_len_valid = 0;
-    if (descriptors.size() == 0 || chance(length_gap_pct))
+    if (descriptors.size() == 0 || descriptors_allowed == 0 || chance(length_gap_pct))
       return;
 
     // a late descriptor of a list with elements waits for the beat that offers its first element
@@ -501,6 +507,8 @@ module ftu_tb;
       if (!descriptor_release.exists(list) || cycle + 1 < descriptor_release[list])
         return;
     end
+    if (descriptors_allowed > 0)
+      descriptors_allowed--;
     descriptor = descriptors.pop_front();
     length_offer = cycle + 1;
     dma_len_length = 16'(descriptor.length);
@@ -845,9 +853,17 @@ module ftu_tb;
   endfunction
 
   function automatic void axi_flush();
-    // a commit that the core has taken still holds issue until its row is written
+    int open_list;
+
+    // A commit that waits for a list accepted before it, whose data is held back, is withdrawn. Any other may
+    // have been taken, and the lists behind the reset show which.
     if (commit_outstanding && !response_seen) begin
-      scoreboard.commit_lost();
+      open_list = scoreboard.open_list();
+      if ((data_hold || beats_allowed == 0) && !dma_busy && open_list >= 0 &&
+          scoreboard.first_accept_cycle(open_list) < commit_accept_cycle)
+        scoreboard.commit_withdrawn();
+      else
+        scoreboard.commit_unsettled(cycle + 8);
       scoreboard.close_window(commit_window, cycle + 40);
     end
     writes.delete();
@@ -2764,16 +2780,27 @@ module ftu_tb;
   endtask
 
   // resets placed in every cycle of the hand-off of a commit to the core
-  task automatic commit_with_reset(int target, int kind, int offset);
+  int rows_kept_new = 0;
+  int rows_kept_old = 0;
+  int rows_written_again = 0;
+
+  function automatic bit row_known(int feature, int table_id, int group);
+    case (table_id)
+      TABLE_CONFIG: return scoreboard.config_known[feature];
+      TABLE_SEPARATOR: return scoreboard.separator_known[feature];
+      default: return scoreboard.boundary_known[feature][group];
+    endcase
+  endfunction
+
+  // After an AXI reset the row is the old one or the staged one, the same in every lane and in the length
+  // entries, and the lists behind the reset decide which.
+  task automatic commit_with_reset(int target, int table_id, int kind, int offset);
     row_t row;
-    int op;
-    logic [31:0] size;
-    op = 2 + random_below(2);
-    size = random_table_size();
-    row = random_config(op, 65535, size);
-    for (int word = 0; word < 7; word++)
-      write_word(row_address(TABLE_CONFIG, target, 0, word), row[32*word +: 32], 4'hf);
+    int group;
+    int generation;
+    write_new_row(target, table_id, 0, (table_id == TABLE_CONFIG) ? random_range(2, 9) : -1, group, row);
     wait_axi_idle();
+    generation = scoreboard.generation[target];
     plan_core = kind != 1;
     plan_axi = kind != 0;
     plan_offset = offset;
@@ -2781,7 +2808,7 @@ module ftu_tb;
     plan_core_started = 0;
     plan_axi_started = 0;
     plan_waiting = 1;
-    write_word(row_address(TABLE_CONFIG, target, 0, 7), row[32*7 +: 32], 4'hf);
+    write_word(row_address(table_id, target, group, 7), row[32*7 +: 32], 4'hf);
     while (!plan_armed)
       @(posedge clk);
     while ((plan_core && (!plan_core_started || core_reset_left > 0 || core_reset_now)) ||
@@ -2795,30 +2822,47 @@ module ftu_tb;
     read_word(COMMITS_ADDRESS);
     wait_axi_idle();
 
-    // a row left unknown by an AXI reset is written again
-    if (!scoreboard.config_known[target]) begin
-      write_row(TABLE_CONFIG, target, 0, random_config(2, 65535, random_table_size()));
+    // Release 1.0 writes the copy of the limits a cycle before the configuration SRAMs, and both resets
+    // between the two leave them apart. Its row is therefore written again before lists check it.
+    if (kind == 2 && table_id == TABLE_CONFIG) begin
+      scoreboard.commit_lost();
+      write_row(table_id, target, group, row);
       wait_axi_idle();
+      generation = -1;
     end
-    for (int k = 0; k < 3; k++)
-      add_list(target, random_range(1, 12), k == 2);
+
+    for (int k = 0; k < 4; k++)
+      add_list(target, random_range(4, 12), k == 3);
     add_list(0, random_range(1, 12), 1);
     quiet(30);
+    scoreboard.commit_settle();
+    if (generation < 0)
+      rows_written_again++;
+    else if (scoreboard.generation[target] > generation)
+      rows_kept_new++;
+    else if (row_known(target, table_id, group))
+      rows_kept_old++;
+    else begin
+      rows_written_again++;
+      write_row(table_id, target, group, row);
+      wait_axi_idle();
+    end
   endtask
 
   task automatic test_commit_resets();
-    int target = 20;
+    int targets[3] = '{20, 21, 21};
+    int tables[3] = '{TABLE_CONFIG, TABLE_SEPARATOR, TABLE_BOUNDARY};
     int handoff;
     longint accepted;
 
-    cycle_limit = cycle + 20000;
+    cycle_limit = cycle + 60000;
     axi_delay_max = 0;
     response_ready_pct = 100;
     full_rate();
-    load_features('{0, target}, '{0, 2});
+    load_features('{0, 20, 21}, '{0, 2, 0});
 
     // the hand-off without a reset sets the range of offsets
-    write_row(TABLE_CONFIG, target, 0, random_config(2, 65535, random_table_size()));
+    write_row(TABLE_CONFIG, 20, 0, random_config(2, 65535, random_table_size()));
     while (!commit_outstanding)
       @(posedge clk);
     accepted = commit_accept_cycle;
@@ -2828,9 +2872,12 @@ module ftu_tb;
     wait_axi_idle();
     $display("commit hand-off: B response %0d cycles after the committing write", handoff);
 
-    for (int kind = 0; kind < 3; kind++)
-      for (int offset = 0; offset <= handoff + 2; offset += (kind == 1) ? 2 : 1)
-        commit_with_reset(target, kind, offset);
+    foreach (tables[t])
+      for (int kind = 0; kind < 3; kind++)
+        for (int offset = 0; offset <= handoff + 2; offset += (kind == 1) ? 2 : 1)
+          commit_with_reset(targets[t], tables[t], kind, offset);
+    $display("commits with resets from the committing write to the B response: %0d kept the new row, %0d the old row, %0d written again",
+             rows_kept_new, rows_kept_old, rows_written_again);
   endtask
 
   // A group row keeps its boundaries between the two separators that select it, so that the feature's
@@ -3220,16 +3267,23 @@ module ftu_tb;
     end
   endtask
 
-  // The commits run is started in a process of its own. Verilator inlines every task into the process that
-  // calls it, and with this run inside, the main process grows past the number of lambdas that the C++
-  // compiler can name in a coverage build.
+  // The commits and resets runs are started in processes of their own. Verilator inlines every task into the
+  // process that calls it, and with these runs inside, the main process grows past the number of lambdas that
+  // the C++ compiler can name in a coverage build.
   bit commits_started = 0;
-  bit commits_done = 0;
+  bit resets_started = 0;
+  bit apart_done = 0;
 
   initial begin
     wait (commits_started);
     test_commits();
-    commits_done = 1;
+    apart_done = 1;
+  end
+
+  initial begin
+    wait (resets_started);
+    test_resets();
+    apart_done = 1;
   end
 
   initial begin
@@ -3308,10 +3362,13 @@ module ftu_tb;
       "tables": test_tables();
       "axi": test_axi();
       "edges": test_edges();
-      "resets": test_resets();
+      "resets": begin
+        resets_started = 1;
+        wait (apart_done);
+      end
       "commits": begin
         commits_started = 1;
-        wait (commits_done);
+        wait (apart_done);
       end
       "cases": test_cases();
       "late_descriptors": test_late_descriptors();
