@@ -3059,6 +3059,194 @@ module ftu_tb;
     quiet(30);
   endtask
 
+  // Directed commit cases, each counted where it was reached, with the worst latency of its elements. The
+  // rows of one hash feature rotate through three limits, so that each commit changes every length entry.
+  localparam int COMMIT_CASES = 5;
+  localparam int CASE_FULL_QUEUE = 0;
+  localparam int CASE_WORST = 4;
+
+  int case_reached[COMMIT_CASES];
+  longint case_latency[COMMIT_CASES];
+  int limits_rows = 0;
+
+  // cycles from a committing write to the first beat that the waiting commit marks
+  int commit_delay = -1;
+
+  function automatic void reach(int id, longint latency);
+    case_reached[id]++;
+    if (latency > case_latency[id])
+      case_latency[id] = latency;
+  endfunction
+
+  // 1 when a list saw a row newer than the given generation, 0 when it saw no newer one, -1 when undecided
+  function automatic int row_seen(int list, int generation);
+    if (scoreboard.lists[list].low > generation)
+      return 1;
+    if (scoreboard.lists[list].high <= generation)
+      return 0;
+    return -1;
+  endfunction
+
+  function automatic longint element_accepted(int list, int position);
+    return scoreboard.elements[scoreboard.lists[list].first + position].accept_cycle;
+  endfunction
+
+  // the next row in turn, past the one of table size 0 where the case needs kept elements
+  function automatic row_t limits_row(bit keep);
+    int max_lengths[3] = '{4, 12, 20};
+    logic [31:0] sizes[3] = '{32'd1000, 32'd97, 32'd0};
+    limits_rows++;
+    if (keep && limits_rows % 3 == 2)
+      limits_rows++;
+    return random_config(2 + limits_rows % 2, max_lengths[limits_rows % 3], sizes[limits_rows % 3]);
+  endfunction
+
+  task automatic stage_row(int table_id, int feature, int group, row_t row);
+    for (int word = 0; word < 7; word++)
+      write_word(row_address(table_id, feature, group, word), row[32*word +: 32], 4'hf);
+    wait_axi_idle();
+  endtask
+
+  // word 7, then the given number of cycles after its acceptance
+  task automatic commit_staged(int table_id, int feature, int group, row_t row, int after);
+    write_word(row_address(table_id, feature, group, 7), row[32*7 +: 32], 4'hf);
+    while (!commit_outstanding)
+      @(posedge clk);
+    wait_cycles(after);
+  endtask
+
+  // the case's descriptors ahead of its first beat
+  task automatic first_beat();
+    while ((descriptors.size() > 0 && descriptors_allowed != 0) || length_busy)
+      @(posedge clk);
+    beats_allowed = 1;
+  endtask
+
+  task automatic finish_case();
+    beats_allowed = -1;
+    descriptors_allowed = -1;
+    wait_axi_idle();
+    drain();
+  endtask
+
+  // A configuration commit near the start of a one-element list at the head of a full descriptor queue,
+  // with 31 empty lists behind it and the next list's descriptor refused. Its beat is offered 0 to 15 cycles
+  // after the committing write is sent.
+  task automatic full_queue_commits(int feature);
+    int offsets[16];
+    int seen[16];
+    longint latencies[16];
+    row_t row;
+    int first;
+    int generation;
+    for (int step = 0; step < 16; step++) begin
+      row = limits_row(1);
+      stage_row(TABLE_CONFIG, feature, 0, row);
+      beats_allowed = 0;
+      first = lists_added;
+      add_list(feature, 1, 0);
+      for (int k = 0; k < 31; k++)
+        add_list(feature, 0, 0);
+      add_list(feature, 7, 1);
+      while (scoreboard.descriptor_list < first + 32 || !length_busy)
+        @(posedge clk);
+      wait_cycles(4);
+      generation = scoreboard.generation[feature];
+      scoreboard.case_max = 0;
+      write_word(row_address(TABLE_CONFIG, feature, 0, 7), row[32*7 +: 32], 4'hf);
+      wait_cycles(step);
+      finish_case();
+      offsets[step] = int'(element_accepted(first, 0) - commit_accept_cycle);
+      seen[step] = row_seen(first, generation);
+      latencies[step] = scoreboard.case_max;
+    end
+
+    // A beat that the waiting commit marks finds the unit idle and its list sees the new row. The first such
+    // beat gives the delay, and the commit was taken in the decision of the cycle in which marking began.
+    foreach (offsets[k])
+      if (seen[k] == 1 && (commit_delay < 0 || offsets[k] < commit_delay))
+        commit_delay = offsets[k];
+    if (commit_delay < 0) begin
+      error("bench: no beat was marked by a waiting commit");
+      commit_delay = 4;
+    end
+    foreach (offsets[k])
+      if (seen[k] == 1 && offsets[k] - commit_delay <= 2)
+        reach(CASE_FULL_QUEUE + 2 - offsets[k] + commit_delay, latencies[k]);
+
+    // Taken in the decision after the beat's acceptance: the beat before it is a marked head in which the open
+    // list ends in slot 0, and the list from slot 1 waits because it ends in slot 0 of this beat.
+    row = limits_row(1);
+    stage_row(TABLE_CONFIG, feature, 0, row);
+    beats_allowed = 0;
+    first = lists_added;
+    add_list(feature, 49, 0);
+    add_list(feature, 8, 0);
+    add_list(feature, 1, 0);
+    for (int k = 0; k < 30; k++)
+      add_list(feature, 0, 0);
+    add_list(feature, 6, 1);
+    while (scoreboard.descriptor_list < first + 32 || !length_busy)
+      @(posedge clk);
+    beats_allowed = 1;
+    while (scoreboard.lists[first].accepted < 8)
+      @(posedge clk);
+    generation = scoreboard.generation[feature];
+    scoreboard.case_max = 0;
+    commit_staged(TABLE_CONFIG, feature, 0, row, commit_delay + 2);
+    finish_case();
+    if (row_seen(first + 1, generation) == 1 && element_accepted(first + 1, 7) == element_accepted(first + 1, 0) + 1)
+      reach(CASE_FULL_QUEUE + 3, scoreboard.case_max);
+  endtask
+
+  // The worst case of a commit: a marked head whose open list ends in slot 0, with one-element lists in slots
+  // 1 to 6 and a long list from slot 7, whose first index is presented 28 cycles after the head's acceptance.
+  task automatic worst_case_commit(int feature);
+    row_t row;
+    int first;
+    int generation;
+    row = limits_row(1);
+    stage_row(TABLE_CONFIG, feature, 0, row);
+    beats_allowed = 0;
+    first = lists_added;
+    add_list(feature, 33, 0);
+    for (int k = 0; k < 6; k++)
+      add_list(feature, 1, 0);
+    add_list(feature, 25, 1);
+    first_beat();
+    while (scoreboard.lists[first].accepted < 8)
+      @(posedge clk);
+    generation = scoreboard.generation[feature];
+    scoreboard.case_max = 0;
+    commit_staged(TABLE_CONFIG, feature, 0, row, commit_delay + 2);
+    finish_case();
+    if (row_seen(first + 7, generation) == 1) begin
+      reach(CASE_WORST, scoreboard.case_max);
+      if (scoreboard.case_max < LATENCY_LIMIT)
+        error($sformatf("the worst case of a commit took %0d cycles, specified %0d", scoreboard.case_max,
+                        LATENCY_LIMIT));
+    end
+  endtask
+
+  task automatic directed_commits(int feature, int bucket_feature, int other);
+    full_queue_commits(feature);
+    worst_case_commit(feature);
+  endtask
+
+  function automatic void commit_cases_reached();
+    string names[COMMIT_CASES] = '{
+      "taken two decisions before the acceptance of a beat behind a full descriptor queue",
+      "taken one decision before it",
+      "taken in the decision of its acceptance",
+      "taken in the decision after it",
+      "worst case, a held list from slot 7 of a marked head"};
+    $display("commit delay: a beat accepted %0d cycles after a committing write is the first that the commit marks",
+             commit_delay);
+    foreach (names[k])
+      $display("commit case %s: reached %0d times%s", names[k], case_reached[k],
+               (case_latency[k] > 0) ? $sformatf(", worst latency %0d cycles", case_latency[k]) : "");
+  endfunction
+
   // commits of every table kind against traffic at full rate, with latency counted for every element
   task automatic test_commits();
     int features[$] = '{0, 1, 2, 8, 9};
@@ -3074,14 +3262,17 @@ module ftu_tb;
     int loaded[3];
     int committed[3];
 
-    cycle_limit = cycle + 40000;
+    cycle_limit = cycle + 60000;
     axi_delay_max = 0;
     response_ready_pct = 100;
     load_features(features, '{0, 0, 1, 2, 3});
+    load_feature(12, limits_row(1));
+    wait_axi_idle();
     loaded = scoreboard.table_commits;
     full_rate();
     latency_every_element = 1;
     commit_watch = 1;
+    directed_commits(12, 1, 8);
 
     // a long list open at the committing write
     foreach (long_features[k])
@@ -3131,6 +3322,7 @@ module ftu_tb;
     $display("commits with a list of %0d open %0d, with the B transfer on a beat of several list starts %0d, back to back %0d (the closest %0d cycles after a B transfer), pending at the first beat after an idle period %0d",
              LONG_LIST, commits_in_long_list, commits_on_busy_beat, commits_back_to_back, commit_gap_min,
              commits_at_first_beat);
+    commit_cases_reached();
     foreach (kinds[k])
       if (committed[k] == 0)
         error($sformatf("no row of table %0d was committed under traffic", kinds[k]));
