@@ -3061,9 +3061,11 @@ module ftu_tb;
 
   // Directed commit cases, each counted where it was reached, with the worst latency of its elements. The
   // rows of one hash feature rotate through three limits, so that each commit changes every length entry.
-  localparam int COMMIT_CASES = 5;
+  localparam int COMMIT_CASES = 7;
   localparam int CASE_FULL_QUEUE = 0;
-  localparam int CASE_WORST = 4;
+  localparam int CASE_HEAD_SHORT = 4;
+  localparam int CASE_HEAD_LONG = 5;
+  localparam int CASE_WORST = 6;
 
   int case_reached[COMMIT_CASES];
   longint case_latency[COMMIT_CASES];
@@ -3199,6 +3201,38 @@ module ftu_tb;
       reach(CASE_FULL_QUEUE + 3, scoreboard.case_max);
   endtask
 
+  // An open list that ends in a given slot of a marked head, followed by one-element lists or by a list that
+  // runs from the next slot through two more beats, which waits for the commit.
+  task automatic marked_head_commits(int feature);
+    for (int variant = 0; variant < 2; variant++)
+      for (int slot = 0; slot < 8; slot++) begin
+        row_t row;
+        int first;
+        int generation;
+        row = limits_row(1);
+        stage_row(TABLE_CONFIG, feature, 0, row);
+        beats_allowed = 0;
+        first = lists_added;
+        add_list(feature, 17 + slot, 0);
+        if (variant == 0) begin
+          for (int k = 0; k < 8; k++)
+            add_list(feature, 1, 0);
+          add_list(feature, 8, 1);
+        end else
+          add_list(feature, 23 - slot, 1);
+        first_beat();
+        while (scoreboard.lists[first].accepted < 8)
+          @(posedge clk);
+        generation = scoreboard.generation[feature];
+        scoreboard.case_max = 0;
+        commit_staged(TABLE_CONFIG, feature, 0, row, commit_delay + 2);
+        finish_case();
+        if (element_accepted(first, 16 + slot) - commit_accept_cycle >= commit_delay &&
+            (variant == 0 || row_seen(first + 1, generation) == 1))
+          reach(CASE_HEAD_SHORT + variant, scoreboard.case_max);
+      end
+  endtask
+
   // The worst case of a commit: a marked head whose open list ends in slot 0, with one-element lists in slots
   // 1 to 6 and a long list from slot 7, whose first index is presented 28 cycles after the head's acceptance.
   task automatic worst_case_commit(int feature);
@@ -3230,6 +3264,7 @@ module ftu_tb;
 
   task automatic directed_commits(int feature, int bucket_feature, int other);
     full_queue_commits(feature);
+    marked_head_commits(feature);
     worst_case_commit(feature);
   endtask
 
@@ -3239,6 +3274,8 @@ module ftu_tb;
       "taken one decision before it",
       "taken in the decision of its acceptance",
       "taken in the decision after it",
+      "open list ending in a marked head, one-element lists behind it",
+      "open list ending in a marked head, a list through two more beats behind it",
       "worst case, a held list from slot 7 of a marked head"};
     $display("commit delay: a beat accepted %0d cycles after a committing write is the first that the commit marks",
              commit_delay);
