@@ -775,6 +775,18 @@ module ftu_tb;
   int commits_on_busy_beat = 0;
   int commits_back_to_back = 0;
   int commits_at_first_beat = 0;
+  int commits_same_row = 0;
+  logic [15:0] last_commit_address = '0;
+  longint last_commit_cycle = 0;
+
+  // lists of a feature accepted since a given cycle that have not all been presented
+  function automatic bit lists_in_flight(int feature, longint since);
+    for (int list = scoreboard.data_list; list < scoreboard.lists.size(); list++)
+      if (scoreboard.lists[list].feature == feature && scoreboard.lists[list].first >= 0 &&
+          scoreboard.first_accept_cycle(list) >= since)
+        return 1;
+    return 0;
+  endfunction
 
   function automatic bit table_address(logic [15:0] address);
     return address[15:14] == 2'b10 || (address[15] == 1'b0 && address[13:11] == 3'd0);
@@ -850,6 +862,11 @@ module ftu_tb;
       commit_gap_min = cycle - commit_response_cycle;
     if (cycle - commit_response_cycle <= BACK_TO_BACK_CYCLES)
       commits_back_to_back++;
+    if (cycle - commit_response_cycle <= BACK_TO_BACK_CYCLES && (request.address & 16'hfffc) == last_commit_address &&
+        lists_in_flight(int'(request.address[10:5]), last_commit_cycle))
+      commits_same_row++;
+    last_commit_address = request.address & 16'hfffc;
+    last_commit_cycle = cycle;
   endfunction
 
   function automatic void axi_flush();
@@ -3061,11 +3078,14 @@ module ftu_tb;
 
   // Directed commit cases, each counted where it was reached, with the worst latency of its elements. The
   // rows of one hash feature rotate through three limits, so that each commit changes every length entry.
-  localparam int COMMIT_CASES = 7;
+  localparam int COMMIT_CASES = 10;
   localparam int CASE_FULL_QUEUE = 0;
   localparam int CASE_HEAD_SHORT = 4;
   localparam int CASE_HEAD_LONG = 5;
-  localparam int CASE_WORST = 6;
+  localparam int CASE_HELD_ACROSS = 6;
+  localparam int CASE_SAME_ROW = 7;
+  localparam int CASE_WITHDRAWN = 8;
+  localparam int CASE_WORST = 9;
 
   int case_reached[COMMIT_CASES];
   longint case_latency[COMMIT_CASES];
@@ -3233,6 +3253,87 @@ module ftu_tb;
       end
   endtask
 
+  // A list held by a commit waits in the marked head for its descriptor, while a second commit of the group
+  // row follows the first's B transfer. Marks end when a commit is taken, so the list sees the first row.
+  task automatic held_across_commits(int feature);
+    for (int step = 0; step < 4; step++) begin
+      row_t rows[3];
+      logic [31:0] values[$];
+      logic [31:0] low;
+      logic [31:0] high;
+      int group;
+      int first;
+      int generation;
+      longint accepted;
+      group = reachable_group(feature, 7);
+      rows[0] = current_row(feature, TABLE_BOUNDARY, group);
+      rows[1] = group_row_within(feature, group);
+      rows[2] = rows[1];
+      low = order_key(rows[1][32*6 +: 32]) + 32'd1;
+      high = order_key(rows[1][32*7 +: 32]);
+      rows[2][32*7 +: 32] = (high > low) ? value_of_key(random_between(low, high - 32'd1)) : FP_QUIET_NAN;
+      void'(row_telling_values(feature, TABLE_BOUNDARY, group, rows[0], rows[1], 12, values));
+      void'(row_telling_values(feature, TABLE_BOUNDARY, group, rows[1], rows[2], 12, values));
+      telling_pool[feature] = values;
+      stage_row(TABLE_BOUNDARY, feature, group, rows[1]);
+
+      beats_allowed = 0;
+      descriptors_allowed = 1;
+      first = lists_added;
+      add_list(feature, 12, 0);
+      add_list(feature, 4, 0);
+      add_list(feature, 8, 1);
+      first_beat();
+      while (scoreboard.lists[first].accepted < 8)
+        @(posedge clk);
+      generation = scoreboard.generation[feature];
+      scoreboard.case_max = 0;
+      write_word(row_address(TABLE_BOUNDARY, feature, group, 7), rows[2][32*7 +: 32], 4'hf);
+      commit_staged(TABLE_BOUNDARY, feature, group, rows[1], commit_delay + 2);
+      accepted = commit_accept_cycle;
+      beats_allowed = 1;
+      while (commit_accept_cycle == accepted)
+        @(posedge clk);
+      wait_cycles(commit_delay + 4);
+      finish_case();
+      if (row_seen(first + 1, generation) == 1 && row_seen(first + 1, generation + 1) == 0)
+        reach(CASE_HELD_ACROSS, scoreboard.case_max);
+    end
+    telling_pool[feature].delete();
+  endtask
+
+  // An AXI reset withdraws a commit that waits for an open list whose data is held back, and the row is
+  // committed again over traffic.
+  task automatic withdrawn_commits(int feature);
+    for (int step = 0; step < 2; step++) begin
+      row_t row;
+      int first;
+      int generation;
+      row = limits_row(0);
+      stage_row(TABLE_CONFIG, feature, 0, row);
+      beats_allowed = 0;
+      first = lists_added;
+      add_list(feature, 12, 0);
+      add_list(feature, 5, 0);
+      add_list(feature, 9, 0);
+      first_beat();
+      while (scoreboard.lists[first].accepted < 8 || dma_busy)
+        @(posedge clk);
+      generation = scoreboard.generation[feature];
+      scoreboard.case_max = 0;
+      commit_staged(TABLE_CONFIG, feature, 0, row, commit_delay + 2);
+      axi_reset();
+      beats_allowed = -1;
+      for (int k = 0; k < 12; k++)
+        add_list(feature, random_range(1, 6), k == 11);
+      wait_cycles(step * 8);
+      write_row(TABLE_CONFIG, feature, 0, limits_row(0));
+      finish_case();
+      if (row_seen(first + 2, generation) == 0 && scoreboard.generation[feature] == generation + 1)
+        reach(CASE_WITHDRAWN, scoreboard.case_max);
+    end
+  endtask
+
   // The worst case of a commit: a marked head whose open list ends in slot 0, with one-element lists in slots
   // 1 to 6 and a long list from slot 7, whose first index is presented 28 cycles after the head's acceptance.
   task automatic worst_case_commit(int feature);
@@ -3265,6 +3366,8 @@ module ftu_tb;
   task automatic directed_commits(int feature, int bucket_feature, int other);
     full_queue_commits(feature);
     marked_head_commits(feature);
+    held_across_commits(bucket_feature);
+    withdrawn_commits(feature);
     worst_case_commit(feature);
   endtask
 
@@ -3276,7 +3379,11 @@ module ftu_tb;
       "taken in the decision after it",
       "open list ending in a marked head, one-element lists behind it",
       "open list ending in a marked head, a list through two more beats behind it",
+      "held list waiting across two commits of one row",
+      "commit of one row right after the B transfer of the last, with its lists in flight",
+      "commit withdrawn by an AXI reset while an open list waits",
       "worst case, a held list from slot 7 of a marked head"};
+    case_reached[CASE_SAME_ROW] = commits_same_row;
     $display("commit delay: a beat accepted %0d cycles after a committing write is the first that the commit marks",
              commit_delay);
     foreach (names[k])
