@@ -3078,14 +3078,16 @@ module ftu_tb;
 
   // Directed commit cases, each counted where it was reached, with the worst latency of its elements. The
   // rows of one hash feature rotate through three limits, so that each commit changes every length entry.
-  localparam int COMMIT_CASES = 10;
+  localparam int COMMIT_CASES = 12;
   localparam int CASE_FULL_QUEUE = 0;
   localparam int CASE_HEAD_SHORT = 4;
   localparam int CASE_HEAD_LONG = 5;
   localparam int CASE_HELD_ACROSS = 6;
   localparam int CASE_SAME_ROW = 7;
   localparam int CASE_WITHDRAWN = 8;
-  localparam int CASE_WORST = 9;
+  localparam int CASE_EARLIER = 9;
+  localparam int CASE_LATER = 10;
+  localparam int CASE_WORST = 11;
 
   int case_reached[COMMIT_CASES];
   longint case_latency[COMMIT_CASES];
@@ -3334,6 +3336,54 @@ module ftu_tb;
     end
   endtask
 
+  // Configuration commits of a feature whose length entries lag behind runs of empty lists. The list whose
+  // beat holds the sequencer starts beside a long list that is open when the commit arrives, so the commit is
+  // taken four decisions after that beat's acceptance. The entry of the long list is taken later by the empty
+  // lists before it, and the entry of the next list, which starts after the commit, by those between them.
+  task automatic lagging_entry_commits(int feature, int other);
+    for (int step = 0; step < 16; step++) begin
+      row_t row;
+      int first;
+      int generation;
+      int ahead;
+      int between;
+      ahead = (step < 11) ? 2 * step : 0;
+      between = (step < 11) ? 0 : 2 * (step - 10);
+      row = limits_row(0);
+      stage_row(TABLE_CONFIG, feature, 0, row);
+      beats_allowed = 0;
+      first = lists_added;
+      add_list(other, 1, 0);
+      for (int k = 0; k < ahead; k++)
+        add_list(feature, 0, 0);
+      add_list(feature, 23, 0);
+      for (int k = 0; k < between; k++)
+        add_list(feature, 0, 0);
+      add_list(feature, 5, 0);
+      add_list(feature, 3, 1);
+      while (descriptors.size() > 0 || length_busy)
+        @(posedge clk);
+      generation = scoreboard.generation[feature];
+      scoreboard.case_max = 0;
+      // the first beat a cycle before the commit marks beats, so that the long list starts ahead of it
+      commit_staged(TABLE_CONFIG, feature, 0, row, commit_delay - 3);
+      finish_case();
+
+      // Lists are taken two a cycle from two cycles after the beat's acceptance, and a started list is
+      // counted from the cycle after its start.
+      if (row_seen(first + ahead + 1, generation) == 0 && row_seen(first + ahead + between + 2, generation) == 1) begin
+        int earlier_taken;
+        int later_taken;
+        earlier_taken = (ahead + 1) / 2 - 2;
+        later_taken = (between / 2 - 1 > 2) ? between / 2 - 1 : 2;
+        if (earlier_taken >= 4)
+          reach(CASE_EARLIER, scoreboard.case_max);
+        if (earlier_taken < 1 && later_taken <= 3)
+          reach(CASE_LATER, scoreboard.case_max);
+      end
+    end
+  endtask
+
   // The worst case of a commit: a marked head whose open list ends in slot 0, with one-element lists in slots
   // 1 to 6 and a long list from slot 7, whose first index is presented 28 cycles after the head's acceptance.
   task automatic worst_case_commit(int feature);
@@ -3368,6 +3418,7 @@ module ftu_tb;
     marked_head_commits(feature);
     held_across_commits(bucket_feature);
     withdrawn_commits(feature);
+    lagging_entry_commits(feature, other);
     worst_case_commit(feature);
   endtask
 
@@ -3382,6 +3433,8 @@ module ftu_tb;
       "held list waiting across two commits of one row",
       "commit of one row right after the B transfer of the last, with its lists in flight",
       "commit withdrawn by an AXI reset while an open list waits",
+      "entry of a list started before a configuration commit, taken four or more cycles after it",
+      "entry of a list started after a configuration commit, taken within three cycles",
       "worst case, a held list from slot 7 of a marked head"};
     case_reached[CASE_SAME_ROW] = commits_same_row;
     $display("commit delay: a beat accepted %0d cycles after a committing write is the first that the commit marks",
