@@ -2815,6 +2815,7 @@ module ftu_tb;
     row_t row;
     int group;
     int generation;
+    bit written_again;
     write_new_row(target, table_id, 0, (table_id == TABLE_CONFIG) ? random_range(2, 9) : -1, group, row);
     wait_axi_idle();
     generation = scoreboard.generation[target];
@@ -2841,11 +2842,11 @@ module ftu_tb;
 
     // Release 1.0 writes the copy of the limits a cycle before the configuration SRAMs, and both resets
     // between the two leave them apart. Its row is therefore written again before lists check it.
-    if (kind == 2 && table_id == TABLE_CONFIG) begin
+    written_again = kind == 2 && table_id == TABLE_CONFIG;
+    if (written_again) begin
       scoreboard.commit_lost();
       write_row(table_id, target, group, row);
       wait_axi_idle();
-      generation = -1;
     end
 
     for (int k = 0; k < 4; k++)
@@ -2853,7 +2854,7 @@ module ftu_tb;
     add_list(0, random_range(1, 12), 1);
     quiet(30);
     scoreboard.commit_settle();
-    if (generation < 0)
+    if (written_again)
       rows_written_again++;
     else if (scoreboard.generation[target] > generation)
       rows_kept_new++;
