@@ -247,6 +247,10 @@ module ftu_tb;
   longint descriptor_release[int];
   bit data_hold = 0;
 
+  // beats and descriptors still to be offered before the stream stops, or -1 to run freely
+  int beats_allowed = -1;
+  int descriptors_allowed = -1;
+
   int traffic_features[$];
   bit traffic_on = 0;
   bit traffic_stop = 0;
@@ -420,7 +424,7 @@ module ftu_tb;
     if (dma_busy)
       return;
     dma_valid = 0;
-    if (data_hold || chance(dma_gap_pct))
+    if (data_hold || beats_allowed == 0 || chance(dma_gap_pct))
       return;
     if (replay_beats.size() > 0) begin
       beat_t beat;
@@ -444,6 +448,8 @@ module ftu_tb;
       if (descriptors_first && element_lists[slots - 1] >= descriptors_taken)
         return;
     end
+    if (beats_allowed > 0)
+      beats_allowed--;
     data = random_beat();
     for (int slot = 0; slot < slots; slot++) begin
       int feature;
@@ -491,7 +497,7 @@ module ftu_tb;
     if (length_busy)
       return;
     dma_len_valid = 0;
-    if (descriptors.size() == 0 || chance(length_gap_pct))
+    if (descriptors.size() == 0 || descriptors_allowed == 0 || chance(length_gap_pct))
       return;
 
     // a late descriptor of a list with elements waits for the beat that offers its first element
@@ -501,6 +507,8 @@ module ftu_tb;
       if (!descriptor_release.exists(list) || cycle + 1 < descriptor_release[list])
         return;
     end
+    if (descriptors_allowed > 0)
+      descriptors_allowed--;
     descriptor = descriptors.pop_front();
     length_offer = cycle + 1;
     dma_len_length = 16'(descriptor.length);
@@ -767,6 +775,18 @@ module ftu_tb;
   int commits_on_busy_beat = 0;
   int commits_back_to_back = 0;
   int commits_at_first_beat = 0;
+  int commits_same_row = 0;
+  logic [15:0] last_commit_address = '0;
+  longint last_commit_cycle = 0;
+
+  // lists of a feature accepted since a given cycle that have not all been presented
+  function automatic bit lists_in_flight(int feature, longint since);
+    for (int list = scoreboard.data_list; list < scoreboard.lists.size(); list++)
+      if (scoreboard.lists[list].feature == feature && scoreboard.lists[list].first >= 0 &&
+          scoreboard.first_accept_cycle(list) >= since)
+        return 1;
+    return 0;
+  endfunction
 
   function automatic bit table_address(logic [15:0] address);
     return address[15:14] == 2'b10 || (address[15] == 1'b0 && address[13:11] == 3'd0);
@@ -842,12 +862,25 @@ module ftu_tb;
       commit_gap_min = cycle - commit_response_cycle;
     if (cycle - commit_response_cycle <= BACK_TO_BACK_CYCLES)
       commits_back_to_back++;
+    if (cycle - commit_response_cycle <= BACK_TO_BACK_CYCLES && (request.address & 16'hfffc) == last_commit_address &&
+        lists_in_flight(int'(request.address[10:5]), last_commit_cycle))
+      commits_same_row++;
+    last_commit_address = request.address & 16'hfffc;
+    last_commit_cycle = cycle;
   endfunction
 
   function automatic void axi_flush();
-    // a commit that the core has taken still holds issue until its row is written
+    int open_list;
+
+    // A commit that waits for a list accepted before it, whose data is held back, is withdrawn. Any other may
+    // have been taken, and the lists behind the reset show which.
     if (commit_outstanding && !response_seen) begin
-      scoreboard.commit_lost();
+      open_list = scoreboard.open_list();
+      if ((data_hold || beats_allowed == 0) && !dma_busy && open_list >= 0 &&
+          scoreboard.first_accept_cycle(open_list) < commit_accept_cycle)
+        scoreboard.commit_withdrawn();
+      else
+        scoreboard.commit_unsettled(cycle + 8);
       scoreboard.close_window(commit_window, cycle + 40);
     end
     writes.delete();
@@ -2764,16 +2797,28 @@ module ftu_tb;
   endtask
 
   // resets placed in every cycle of the hand-off of a commit to the core
-  task automatic commit_with_reset(int target, int kind, int offset);
+  int rows_kept_new = 0;
+  int rows_kept_old = 0;
+  int rows_written_again = 0;
+
+  function automatic bit row_known(int feature, int table_id, int group);
+    case (table_id)
+      TABLE_CONFIG: return scoreboard.config_known[feature];
+      TABLE_SEPARATOR: return scoreboard.separator_known[feature];
+      default: return scoreboard.boundary_known[feature][group];
+    endcase
+  endfunction
+
+  // After an AXI reset the row is the old one or the staged one, the same in every lane and in the length
+  // entries, and the lists behind the reset decide which.
+  task automatic commit_with_reset(int target, int table_id, int kind, int offset);
     row_t row;
-    int op;
-    logic [31:0] size;
-    op = 2 + random_below(2);
-    size = random_table_size();
-    row = random_config(op, 65535, size);
-    for (int word = 0; word < 7; word++)
-      write_word(row_address(TABLE_CONFIG, target, 0, word), row[32*word +: 32], 4'hf);
+    int group;
+    int generation;
+    bit written_again;
+    write_new_row(target, table_id, 0, (table_id == TABLE_CONFIG) ? random_range(2, 9) : -1, group, row);
     wait_axi_idle();
+    generation = scoreboard.generation[target];
     plan_core = kind != 1;
     plan_axi = kind != 0;
     plan_offset = offset;
@@ -2781,7 +2826,7 @@ module ftu_tb;
     plan_core_started = 0;
     plan_axi_started = 0;
     plan_waiting = 1;
-    write_word(row_address(TABLE_CONFIG, target, 0, 7), row[32*7 +: 32], 4'hf);
+    write_word(row_address(table_id, target, group, 7), row[32*7 +: 32], 4'hf);
     while (!plan_armed)
       @(posedge clk);
     while ((plan_core && (!plan_core_started || core_reset_left > 0 || core_reset_now)) ||
@@ -2795,30 +2840,47 @@ module ftu_tb;
     read_word(COMMITS_ADDRESS);
     wait_axi_idle();
 
-    // a row left unknown by an AXI reset is written again
-    if (!scoreboard.config_known[target]) begin
-      write_row(TABLE_CONFIG, target, 0, random_config(2, 65535, random_table_size()));
+    // Release 1.0 writes the copy of the limits a cycle before the configuration SRAMs, and both resets
+    // between the two leave them apart. Its row is therefore written again before lists check it.
+    written_again = kind == 2 && table_id == TABLE_CONFIG;
+    if (written_again) begin
+      scoreboard.commit_lost();
+      write_row(table_id, target, group, row);
       wait_axi_idle();
     end
-    for (int k = 0; k < 3; k++)
-      add_list(target, random_range(1, 12), k == 2);
+
+    for (int k = 0; k < 4; k++)
+      add_list(target, random_range(4, 12), k == 3);
     add_list(0, random_range(1, 12), 1);
     quiet(30);
+    scoreboard.commit_settle();
+    if (written_again)
+      rows_written_again++;
+    else if (scoreboard.generation[target] > generation)
+      rows_kept_new++;
+    else if (row_known(target, table_id, group))
+      rows_kept_old++;
+    else begin
+      rows_written_again++;
+      write_row(table_id, target, group, row);
+      wait_axi_idle();
+    end
   endtask
 
   task automatic test_commit_resets();
-    int target = 20;
+    int targets[3] = '{20, 21, 21};
+    int tables[3] = '{TABLE_CONFIG, TABLE_SEPARATOR, TABLE_BOUNDARY};
     int handoff;
     longint accepted;
 
-    cycle_limit = cycle + 20000;
+    cycle_limit = cycle + 60000;
     axi_delay_max = 0;
     response_ready_pct = 100;
     full_rate();
-    load_features('{0, target}, '{0, 2});
+    load_features('{0, 20, 21}, '{0, 2, 0});
 
     // the hand-off without a reset sets the range of offsets
-    write_row(TABLE_CONFIG, target, 0, random_config(2, 65535, random_table_size()));
+    write_row(TABLE_CONFIG, 20, 0, random_config(2, 65535, random_table_size()));
     while (!commit_outstanding)
       @(posedge clk);
     accepted = commit_accept_cycle;
@@ -2828,9 +2890,12 @@ module ftu_tb;
     wait_axi_idle();
     $display("commit hand-off: B response %0d cycles after the committing write", handoff);
 
-    for (int kind = 0; kind < 3; kind++)
-      for (int offset = 0; offset <= handoff + 2; offset += (kind == 1) ? 2 : 1)
-        commit_with_reset(target, kind, offset);
+    foreach (tables[t])
+      for (int kind = 0; kind < 3; kind++)
+        for (int offset = 0; offset <= handoff + 2; offset += (kind == 1) ? 2 : 1)
+          commit_with_reset(targets[t], tables[t], kind, offset);
+    $display("commits with resets from the committing write to the B response: %0d kept the new row, %0d the old row, %0d written again",
+             rows_kept_new, rows_kept_old, rows_written_again);
   endtask
 
   // A group row keeps its boundaries between the two separators that select it, so that the feature's
@@ -3012,6 +3077,374 @@ module ftu_tb;
     quiet(30);
   endtask
 
+  // Directed commit cases, each counted where it was reached, with the worst latency of its elements. The
+  // rows of one hash feature rotate through three limits, so that each commit changes every length entry.
+  localparam int COMMIT_CASES = 12;
+  localparam int CASE_FULL_QUEUE = 0;
+  localparam int CASE_HEAD_SHORT = 4;
+  localparam int CASE_HEAD_LONG = 5;
+  localparam int CASE_HELD_ACROSS = 6;
+  localparam int CASE_SAME_ROW = 7;
+  localparam int CASE_WITHDRAWN = 8;
+  localparam int CASE_EARLIER = 9;
+  localparam int CASE_LATER = 10;
+  localparam int CASE_WORST = 11;
+
+  int case_reached[COMMIT_CASES];
+  longint case_latency[COMMIT_CASES];
+  int limits_rows = 0;
+
+  // cycles from a committing write to the first beat that the waiting commit marks
+  int commit_delay = -1;
+
+  function automatic void reach(int id, longint latency);
+    case_reached[id]++;
+    if (latency > case_latency[id])
+      case_latency[id] = latency;
+  endfunction
+
+  // 1 when a list saw a row newer than the given generation, 0 when it saw no newer one, -1 when undecided
+  function automatic int row_seen(int list, int generation);
+    if (scoreboard.lists[list].low > generation)
+      return 1;
+    if (scoreboard.lists[list].high <= generation)
+      return 0;
+    return -1;
+  endfunction
+
+  function automatic longint element_accepted(int list, int position);
+    return scoreboard.elements[scoreboard.lists[list].first + position].accept_cycle;
+  endfunction
+
+  // the next row in turn, past the one of table size 0 where the case needs kept elements
+  function automatic row_t limits_row(bit keep);
+    int max_lengths[3] = '{4, 12, 20};
+    logic [31:0] sizes[3] = '{32'd1000, 32'd97, 32'd0};
+    limits_rows++;
+    if (keep && limits_rows % 3 == 2)
+      limits_rows++;
+    return random_config(2 + limits_rows % 2, max_lengths[limits_rows % 3], sizes[limits_rows % 3]);
+  endfunction
+
+  task automatic stage_row(int table_id, int feature, int group, row_t row);
+    for (int word = 0; word < 7; word++)
+      write_word(row_address(table_id, feature, group, word), row[32*word +: 32], 4'hf);
+    wait_axi_idle();
+  endtask
+
+  // word 7, then the given number of cycles after its acceptance
+  task automatic commit_staged(int table_id, int feature, int group, row_t row, int after);
+    write_word(row_address(table_id, feature, group, 7), row[32*7 +: 32], 4'hf);
+    while (!commit_outstanding)
+      @(posedge clk);
+    wait_cycles(after);
+  endtask
+
+  // the case's descriptors ahead of its first beat
+  task automatic first_beat();
+    while ((descriptors.size() > 0 && descriptors_allowed != 0) || length_busy)
+      @(posedge clk);
+    beats_allowed = 1;
+  endtask
+
+  task automatic finish_case();
+    beats_allowed = -1;
+    descriptors_allowed = -1;
+    wait_axi_idle();
+    drain();
+  endtask
+
+  // A configuration commit near the start of a one-element list at the head of a full descriptor queue,
+  // with 31 empty lists behind it and the next list's descriptor refused. Its beat is offered 0 to 15 cycles
+  // after the committing write is sent.
+  task automatic full_queue_commits(int feature);
+    int offsets[16];
+    int seen[16];
+    longint latencies[16];
+    row_t row;
+    int first;
+    int generation;
+    for (int step = 0; step < 16; step++) begin
+      row = limits_row(1);
+      stage_row(TABLE_CONFIG, feature, 0, row);
+      beats_allowed = 0;
+      first = lists_added;
+      add_list(feature, 1, 0);
+      for (int k = 0; k < 31; k++)
+        add_list(feature, 0, 0);
+      add_list(feature, 7, 1);
+      while (scoreboard.descriptor_list < first + 32 || !length_busy)
+        @(posedge clk);
+      wait_cycles(4);
+      generation = scoreboard.generation[feature];
+      scoreboard.case_max = 0;
+      write_word(row_address(TABLE_CONFIG, feature, 0, 7), row[32*7 +: 32], 4'hf);
+      wait_cycles(step);
+      finish_case();
+      offsets[step] = int'(element_accepted(first, 0) - commit_accept_cycle);
+      seen[step] = row_seen(first, generation);
+      latencies[step] = scoreboard.case_max;
+    end
+
+    // A beat that the waiting commit marks finds the unit idle and its list sees the new row. The first such
+    // beat gives the delay, and the commit was taken in the decision of the cycle in which marking began.
+    foreach (offsets[k])
+      if (seen[k] == 1 && (commit_delay < 0 || offsets[k] < commit_delay))
+        commit_delay = offsets[k];
+    if (commit_delay < 0) begin
+      error("bench: no beat was marked by a waiting commit");
+      commit_delay = 4;
+    end
+    foreach (offsets[k])
+      if (seen[k] == 1 && offsets[k] - commit_delay <= 2)
+        reach(CASE_FULL_QUEUE + 2 - offsets[k] + commit_delay, latencies[k]);
+
+    // Taken in the decision after the beat's acceptance: the beat before it is a marked head in which the open
+    // list ends in slot 0, and the list from slot 1 waits because it ends in slot 0 of this beat.
+    row = limits_row(1);
+    stage_row(TABLE_CONFIG, feature, 0, row);
+    beats_allowed = 0;
+    first = lists_added;
+    add_list(feature, 49, 0);
+    add_list(feature, 8, 0);
+    add_list(feature, 1, 0);
+    for (int k = 0; k < 30; k++)
+      add_list(feature, 0, 0);
+    add_list(feature, 6, 1);
+    while (scoreboard.descriptor_list < first + 32 || !length_busy)
+      @(posedge clk);
+    beats_allowed = 1;
+    while (scoreboard.lists[first].accepted < 8)
+      @(posedge clk);
+    generation = scoreboard.generation[feature];
+    scoreboard.case_max = 0;
+    commit_staged(TABLE_CONFIG, feature, 0, row, commit_delay + 2);
+    finish_case();
+    if (row_seen(first + 1, generation) == 1 && element_accepted(first + 1, 7) == element_accepted(first + 1, 0) + 1)
+      reach(CASE_FULL_QUEUE + 3, scoreboard.case_max);
+  endtask
+
+  // An open list that ends in a given slot of a marked head, followed by one-element lists or by a list that
+  // runs from the next slot through two more beats, which waits for the commit.
+  task automatic marked_head_commits(int feature);
+    for (int variant = 0; variant < 2; variant++)
+      for (int slot = 0; slot < 8; slot++) begin
+        row_t row;
+        int first;
+        int generation;
+        row = limits_row(1);
+        stage_row(TABLE_CONFIG, feature, 0, row);
+        beats_allowed = 0;
+        first = lists_added;
+        add_list(feature, 17 + slot, 0);
+        if (variant == 0) begin
+          for (int k = 0; k < 8; k++)
+            add_list(feature, 1, 0);
+          add_list(feature, 8, 1);
+        end else
+          add_list(feature, 23 - slot, 1);
+        first_beat();
+        while (scoreboard.lists[first].accepted < 8)
+          @(posedge clk);
+        generation = scoreboard.generation[feature];
+        scoreboard.case_max = 0;
+        commit_staged(TABLE_CONFIG, feature, 0, row, commit_delay + 2);
+        finish_case();
+        if (element_accepted(first, 16 + slot) - commit_accept_cycle >= commit_delay &&
+            (variant == 0 || row_seen(first + 1, generation) == 1))
+          reach(CASE_HEAD_SHORT + variant, scoreboard.case_max);
+      end
+  endtask
+
+  // A list held by a commit waits in the marked head for its descriptor, while a second commit of the group
+  // row follows the first's B transfer. Marks end when a commit is taken, so the list sees the first row.
+  task automatic held_across_commits(int feature);
+    for (int step = 0; step < 4; step++) begin
+      row_t rows[3];
+      logic [31:0] values[$];
+      logic [31:0] low;
+      logic [31:0] high;
+      int group;
+      int first;
+      int generation;
+      longint accepted;
+      group = reachable_group(feature, 7);
+      rows[0] = current_row(feature, TABLE_BOUNDARY, group);
+      rows[1] = group_row_within(feature, group);
+      rows[2] = rows[1];
+      low = order_key(rows[1][32*6 +: 32]) + 32'd1;
+      high = order_key(rows[1][32*7 +: 32]);
+      rows[2][32*7 +: 32] = (high > low) ? value_of_key(random_between(low, high - 32'd1)) : FP_QUIET_NAN;
+      void'(row_telling_values(feature, TABLE_BOUNDARY, group, rows[0], rows[1], 12, values));
+      void'(row_telling_values(feature, TABLE_BOUNDARY, group, rows[1], rows[2], 12, values));
+      telling_pool[feature] = values;
+      stage_row(TABLE_BOUNDARY, feature, group, rows[1]);
+
+      beats_allowed = 0;
+      descriptors_allowed = 1;
+      first = lists_added;
+      add_list(feature, 12, 0);
+      add_list(feature, 4, 0);
+      add_list(feature, 8, 1);
+      first_beat();
+      while (scoreboard.lists[first].accepted < 8)
+        @(posedge clk);
+      generation = scoreboard.generation[feature];
+      scoreboard.case_max = 0;
+      write_word(row_address(TABLE_BOUNDARY, feature, group, 7), rows[2][32*7 +: 32], 4'hf);
+      commit_staged(TABLE_BOUNDARY, feature, group, rows[1], commit_delay + 2);
+      accepted = commit_accept_cycle;
+      beats_allowed = 1;
+      while (commit_accept_cycle == accepted)
+        @(posedge clk);
+      wait_cycles(commit_delay + 4);
+      finish_case();
+      if (row_seen(first + 1, generation) == 1 && row_seen(first + 1, generation + 1) == 0)
+        reach(CASE_HELD_ACROSS, scoreboard.case_max);
+    end
+    telling_pool[feature].delete();
+  endtask
+
+  // An AXI reset withdraws a commit that waits for an open list whose data is held back, and the row is
+  // committed again over traffic.
+  task automatic withdrawn_commits(int feature);
+    for (int step = 0; step < 2; step++) begin
+      row_t row;
+      int first;
+      int generation;
+      row = limits_row(0);
+      stage_row(TABLE_CONFIG, feature, 0, row);
+      beats_allowed = 0;
+      first = lists_added;
+      add_list(feature, 12, 0);
+      add_list(feature, 5, 0);
+      add_list(feature, 9, 0);
+      first_beat();
+      while (scoreboard.lists[first].accepted < 8 || dma_busy)
+        @(posedge clk);
+      generation = scoreboard.generation[feature];
+      scoreboard.case_max = 0;
+      commit_staged(TABLE_CONFIG, feature, 0, row, commit_delay + 2);
+      axi_reset();
+      beats_allowed = -1;
+      for (int k = 0; k < 12; k++)
+        add_list(feature, random_range(1, 6), k == 11);
+      wait_cycles(step * 8);
+      write_row(TABLE_CONFIG, feature, 0, limits_row(0));
+      finish_case();
+      if (row_seen(first + 2, generation) == 0 && scoreboard.generation[feature] == generation + 1)
+        reach(CASE_WITHDRAWN, scoreboard.case_max);
+    end
+  endtask
+
+  // Configuration commits of a feature whose length entries lag behind runs of empty lists. The list whose
+  // beat holds the sequencer starts beside a long list that is open when the commit arrives, so the commit is
+  // taken four decisions after that beat's acceptance. The entry of the long list is taken later by the empty
+  // lists before it, and the entry of the next list, which starts after the commit, by those between them.
+  task automatic lagging_entry_commits(int feature, int other);
+    for (int step = 0; step < 16; step++) begin
+      row_t row;
+      int first;
+      int generation;
+      int ahead;
+      int between;
+      ahead = (step < 11) ? 2 * step : 0;
+      between = (step < 11) ? 0 : 2 * (step - 10);
+      row = limits_row(0);
+      stage_row(TABLE_CONFIG, feature, 0, row);
+      beats_allowed = 0;
+      first = lists_added;
+      add_list(other, 1, 0);
+      for (int k = 0; k < ahead; k++)
+        add_list(feature, 0, 0);
+      add_list(feature, 23, 0);
+      for (int k = 0; k < between; k++)
+        add_list(feature, 0, 0);
+      add_list(feature, 5, 0);
+      add_list(feature, 3, 1);
+      while (descriptors.size() > 0 || length_busy)
+        @(posedge clk);
+      generation = scoreboard.generation[feature];
+      scoreboard.case_max = 0;
+      // the first beat a cycle before the commit marks beats, so that the long list starts ahead of it
+      commit_staged(TABLE_CONFIG, feature, 0, row, commit_delay - 3);
+      finish_case();
+
+      // Lists are taken two a cycle from two cycles after the beat's acceptance, and a started list is
+      // counted from the cycle after its start.
+      if (row_seen(first + ahead + 1, generation) == 0 && row_seen(first + ahead + between + 2, generation) == 1) begin
+        int earlier_taken;
+        int later_taken;
+        earlier_taken = (ahead + 1) / 2 - 2;
+        later_taken = (between / 2 - 1 > 2) ? between / 2 - 1 : 2;
+        if (earlier_taken >= 4)
+          reach(CASE_EARLIER, scoreboard.case_max);
+        if (earlier_taken < 1 && later_taken <= 3)
+          reach(CASE_LATER, scoreboard.case_max);
+      end
+    end
+  endtask
+
+  // The worst case of a commit: a marked head whose open list ends in slot 0, with one-element lists in slots
+  // 1 to 6 and a long list from slot 7, whose first index is presented 28 cycles after the head's acceptance.
+  task automatic worst_case_commit(int feature);
+    row_t row;
+    int first;
+    int generation;
+    row = limits_row(1);
+    stage_row(TABLE_CONFIG, feature, 0, row);
+    beats_allowed = 0;
+    first = lists_added;
+    add_list(feature, 33, 0);
+    for (int k = 0; k < 6; k++)
+      add_list(feature, 1, 0);
+    add_list(feature, 25, 1);
+    first_beat();
+    while (scoreboard.lists[first].accepted < 8)
+      @(posedge clk);
+    generation = scoreboard.generation[feature];
+    scoreboard.case_max = 0;
+    commit_staged(TABLE_CONFIG, feature, 0, row, commit_delay + 2);
+    finish_case();
+    if (row_seen(first + 7, generation) == 1) begin
+      reach(CASE_WORST, scoreboard.case_max);
+      if (scoreboard.case_max < LATENCY_LIMIT)
+        error($sformatf("the worst case of a commit took %0d cycles, specified %0d", scoreboard.case_max,
+                        LATENCY_LIMIT));
+    end
+  endtask
+
+  task automatic directed_commits(int feature, int bucket_feature, int other);
+    full_queue_commits(feature);
+    marked_head_commits(feature);
+    held_across_commits(bucket_feature);
+    withdrawn_commits(feature);
+    lagging_entry_commits(feature, other);
+    worst_case_commit(feature);
+  endtask
+
+  function automatic void commit_cases_reached();
+    string names[COMMIT_CASES] = '{
+      "taken two decisions before the acceptance of a beat behind a full descriptor queue",
+      "taken one decision before it",
+      "taken in the decision of its acceptance",
+      "taken in the decision after it",
+      "open list ending in a marked head, one-element lists behind it",
+      "open list ending in a marked head, a list through two more beats behind it",
+      "held list waiting across two commits of one row",
+      "commit of one row right after the B transfer of the last, with its lists in flight",
+      "commit withdrawn by an AXI reset while an open list waits",
+      "entry of a list started before a configuration commit, taken four or more cycles after it",
+      "entry of a list started after a configuration commit, taken within three cycles",
+      "worst case, a held list from slot 7 of a marked head"};
+    case_reached[CASE_SAME_ROW] = commits_same_row;
+    $display("commit delay: a beat accepted %0d cycles after a committing write is the first that the commit marks",
+             commit_delay);
+    foreach (names[k])
+      $display("commit case %s: reached %0d times%s", names[k], case_reached[k],
+               (case_latency[k] > 0) ? $sformatf(", worst latency %0d cycles", case_latency[k]) : "");
+  endfunction
+
   // commits of every table kind against traffic at full rate, with latency counted for every element
   task automatic test_commits();
     int features[$] = '{0, 1, 2, 8, 9};
@@ -3027,14 +3460,17 @@ module ftu_tb;
     int loaded[3];
     int committed[3];
 
-    cycle_limit = cycle + 40000;
+    cycle_limit = cycle + 60000;
     axi_delay_max = 0;
     response_ready_pct = 100;
     load_features(features, '{0, 0, 1, 2, 3});
+    load_feature(12, limits_row(1));
+    wait_axi_idle();
     loaded = scoreboard.table_commits;
     full_rate();
     latency_every_element = 1;
     commit_watch = 1;
+    directed_commits(12, 1, 8);
 
     // a long list open at the committing write
     foreach (long_features[k])
@@ -3084,6 +3520,7 @@ module ftu_tb;
     $display("commits with a list of %0d open %0d, with the B transfer on a beat of several list starts %0d, back to back %0d (the closest %0d cycles after a B transfer), pending at the first beat after an idle period %0d",
              LONG_LIST, commits_in_long_list, commits_on_busy_beat, commits_back_to_back, commit_gap_min,
              commits_at_first_beat);
+    commit_cases_reached();
     foreach (kinds[k])
       if (committed[k] == 0)
         error($sformatf("no row of table %0d was committed under traffic", kinds[k]));
@@ -3220,16 +3657,23 @@ module ftu_tb;
     end
   endtask
 
-  // The commits run is started in a process of its own. Verilator inlines every task into the process that
-  // calls it, and with this run inside, the main process grows past the number of lambdas that the C++
-  // compiler can name in a coverage build.
+  // The commits and resets runs are started in processes of their own. Verilator inlines every task into the
+  // process that calls it, and with these runs inside, the main process grows past the number of lambdas that
+  // the C++ compiler can name in a coverage build.
   bit commits_started = 0;
-  bit commits_done = 0;
+  bit resets_started = 0;
+  bit apart_done = 0;
 
   initial begin
     wait (commits_started);
     test_commits();
-    commits_done = 1;
+    apart_done = 1;
+  end
+
+  initial begin
+    wait (resets_started);
+    test_resets();
+    apart_done = 1;
   end
 
   initial begin
@@ -3308,10 +3752,13 @@ module ftu_tb;
       "tables": test_tables();
       "axi": test_axi();
       "edges": test_edges();
-      "resets": test_resets();
+      "resets": begin
+        resets_started = 1;
+        wait (apart_done);
+      end
       "commits": begin
         commits_started = 1;
-        wait (commits_done);
+        wait (apart_done);
       end
       "cases": test_cases();
       "late_descriptors": test_late_descriptors();
