@@ -523,3 +523,40 @@ index cfe0c74..d8f753d 100644
    // pass-through, no reset so that it keeps moving while the unit is reset
    logic [529:0] pool_middle;
  
+diff --git a/tb/ftu_tb.sv b/tb/ftu_tb.sv
+index 1f634b7..6cd21f6 100644
+--- a/tb/ftu_tb.sv
++++ b/tb/ftu_tb.sv
+@@ -2815,7 +2815,6 @@ module ftu_tb;
+     row_t row;
+     int group;
+     int generation;
+-    bit written_again;
+     write_new_row(target, table_id, 0, (table_id == TABLE_CONFIG) ? random_range(2, 9) : -1, group, row);
+     wait_axi_idle();
+     generation = scoreboard.generation[target];
+@@ -2840,23 +2839,12 @@ module ftu_tb;
+     read_word(COMMITS_ADDRESS);
+     wait_axi_idle();
+ 
+-    // Release 1.0 writes the copy of the limits a cycle before the configuration SRAMs, and both resets
+-    // between the two leave them apart. Its row is therefore written again before lists check it.
+-    written_again = kind == 2 && table_id == TABLE_CONFIG;
+-    if (written_again) begin
+-      scoreboard.commit_lost();
+-      write_row(table_id, target, group, row);
+-      wait_axi_idle();
+-    end
+-
+     for (int k = 0; k < 4; k++)
+       add_list(target, random_range(4, 12), k == 3);
+     add_list(0, random_range(1, 12), 1);
+     quiet(30);
+     scoreboard.commit_settle();
+-    if (written_again)
+-      rows_written_again++;
+-    else if (scoreboard.generation[target] > generation)
++    if (scoreboard.generation[target] > generation)
+       rows_kept_new++;
+     else if (row_known(target, table_id, group))
+       rows_kept_old++;
