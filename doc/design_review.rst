@@ -9,7 +9,7 @@ second, and D1 to D6 were found during design. The fix of D5 was specified
 after the RTL freeze and reviewed in the same way before its RTL was written,
 and E1 to E8 come from that review. The fix of D6, which release 1.1 brings
 as a functional ECO, was reviewed in the same way before its RTL was
-finished, and G1 to G9 come from that review. Every fix is part of
+finished, and G1 to G9 come from that review. G10 was found by a test written for G5. Every fix is part of
 *Brachium-FTU Specification*, which also states the findings that are still
 open. Runs named ``+test=`` are runs of the top-level
 testbench, ``make`` targets are the project's own checks, and checks marked as
@@ -426,3 +426,13 @@ planned do not exist yet.
      - minor
      - The notes describe release 1.1 and say what release 1.0 misses.
      - none, a wording fix
+   * - G10 Release 1.0 leaves the limits copy apart from its SRAMs
+     - Found by the stricter reset sweep written for G5: release 1.0 writes
+       the copy of max_length and ``table_size != 0`` one cycle before the
+       configuration SRAMs, and both resets falling between the two writes
+       leave new limits in the copy and the old row in the lanes.
+     - moderate
+     - Release 1.1 writes both on one edge. Release 1.0 keeps the fault; its
+       bench writes such a row again before checking it.
+     - the commit-reset sweep of ``+test=resets`` in the ECO's bench, which
+       checks every row and fails on release 1.0
