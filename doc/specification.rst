@@ -719,12 +719,12 @@ at most three input cycles.
 Release 1.0 took a commit only after the lanes had drained and every started
 list had its entry, about 25 cycles after the last issue, and held
 ``dma_ready`` low meanwhile. Lists in marked beats then exceeded the latency
-limit by about that much. It also wrote the copy of the limits one cycle before the
-configuration SRAMs, so both resets between the two writes leave them apart. Release 1.1 changes the top's table loader,
-distributor, entry sequencer and entry builder to the rules above as a
-functional ECO on the release 1.0 layout. The slices are not changed, because
-the slice already writes at the registered strobe and its SRAMs are idle for
-an empty slot.
+limit by about that much. It also wrote the copy of the limits one cycle before
+the configuration SRAMs, so both resets between the two writes leave them
+apart. Release 1.1 changes the top's table loader, distributor, entry sequencer
+and entry builder to the rules above as a functional ECO on the release 1.0
+layout. The slices are not changed, because the slice already writes at the
+registered strobe and its SRAMs are idle for an empty slot.
 
 Every list sees either the old row or the new one, for all of its elements and
 its length entry. A list is counted as accepted with the beat that holds its
