@@ -145,9 +145,16 @@ top-place: top-floorplan
 $(eval $(call layout_stages,ftu_top,top,$(SLICE_LEF),$(SLICE_GDS)))
 top-final: slice-final
 
+# The top's floorplan and placed layout with its chains. A layout changed
+# after routing, such as the ECO's, is checked at its final DEF alone, with
+# TOP_CHECK_FLOORPLAN empty.
+TOP_CHECK_FLOORPLAN ?= $(ftu_top_DIR)/floorplan.def
+TOP_CHECK_STAGE ?= place
+TOP_CHECK_DEF ?= $(ftu_top_DIR)/place.def
+
 top-check: top-place
-	$(call check_floorplan,ftu_top,floorplan,$(ftu_top_DIR)/floorplan.def,,$(SLICE_LEF))
-	$(call check_floorplan,ftu_top,place,$(ftu_top_DIR)/place.def,$(ftu_top_DIR)/ftu_top.scan_chains.tsv,$(SLICE_LEF),$(ftu_slice_DIR)/ftu_slice.scan_chains.tsv)
+	$(if $(TOP_CHECK_FLOORPLAN),$(call check_floorplan,ftu_top,floorplan,$(TOP_CHECK_FLOORPLAN),,$(SLICE_LEF)))
+	$(call check_floorplan,ftu_top,$(TOP_CHECK_STAGE),$(TOP_CHECK_DEF),$(TOP_CHAINS),$(SLICE_LEF),$(ftu_slice_DIR)/ftu_slice.scan_chains.tsv)
 include scripts/checks.mk
 include scripts/latency.mk
 include scripts/scan.mk

@@ -1,11 +1,11 @@
-FLAT_DIR := $(BUILD)/flat
+FLAT_DIR ?= $(BUILD)/flat
 FLAT_MODES := func shift capture
 FLAT_THREADS ?= 1
 
 # the final layouts of both levels, and the slice's views
-FLAT_TOP_NETLIST ?= $(BUILD)/ftu_top/final/ftu_top.v
+FLAT_TOP_NETLIST ?= $(TOP_NETLIST)
 FLAT_BLOCK_NETLIST ?= $(BUILD)/ftu_slice/final/ftu_slice.v
-FLAT_TOP_SPEF ?= $(BUILD)/ftu_top/results/asap7/ftu_top/base/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP_SPEF)
 FLAT_BLOCK_SPEF ?= $(BUILD)/ftu_slice/results/asap7/ftu_slice/base/6_final.spef
 FLAT_VIEW_SS ?= $(BUILD)/ftu_slice/ftu_slice_slow.lib
 FLAT_VIEW_FF ?= $(BUILD)/ftu_slice/ftu_slice_fast.lib

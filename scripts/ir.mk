@@ -1,4 +1,4 @@
-IR_DIR := $(BUILD)/ir
+IR_DIR ?= $(BUILD)/ir
 IR_SIM := $(IR_DIR)/sim
 IR_THREADS ?= 2
 
@@ -30,16 +30,16 @@ IR_SHIFT_SCALE := 1.0
 
 # layouts
 IR_SLICE_DEF := $(BUILD)/ftu_slice/final/ftu_slice.def
-IR_TOP_DEF := $(BUILD)/ftu_top/final/ftu_top.def
+IR_TOP_DEF := $(TOP_DEF)
 IR_SLICE_NETLIST := $(BUILD)/ftu_slice/final/ftu_slice.v
-IR_TOP_NETLIST := $(BUILD)/ftu_top/final/ftu_top.v
+IR_TOP_NETLIST := $(TOP_NETLIST)
 IR_SLICE_SPEF := $(BUILD)/ftu_slice/results/asap7/ftu_slice/base/6_final.spef
-IR_TOP_SPEF := $(BUILD)/ftu_top/results/asap7/ftu_top/base/6_final.spef
+IR_TOP_SPEF := $(TOP_SPEF)
 IR_SLICE_LEF := $(BUILD)/ftu_slice/ftu_slice.lef
 
 # shift activity from the scan shift simulation of the final netlists, whose
 # top instance is given as a dotted scope
-IR_SHIFT_VCD ?= $(BUILD)/scan/ftu_top_shift.vcd
+IR_SHIFT_VCD ?= $(SCAN_DIR)/ftu_top_shift.vcd
 IR_SHIFT_SCOPE ?= scan_shift.dut
 
 # workload simulation
@@ -50,7 +50,7 @@ IR_SHIFT_SCOPE ?= scan_shift.dut
 include tools/ir_sim.mk
 IR_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("designs/ftu_top.json"))["clocks"][0]["period_ns"])')
 IR_WINDOW_CYCLES ?= 1000
-IR_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ftu_top.json"))["bench"]["files"]))')
+IR_BENCH := $(TOP_BENCH)
 IR_WORKLOAD := +test=workload +period_ns=$(IR_PERIOD_NS)
 
 # The kit ships cell models for RVT only. The other thresholds behave the
@@ -65,7 +65,7 @@ $(IR_SIM)/models/asap7sc7p5t_%.v:
 
 # Each run must pass the testbench, so that the netlist run repeats the RTL
 # run cycle for cycle.
-IR_RTL := $(call design_files,ftu_top)
+IR_RTL := $(TOP_RTL)
 $(IR_SIM)/rtl.vcd: $(IR_RTL) $(IR_BENCH) $(wildcard macros/*.sv) $(IR_MODELS) scripts/ir_trace.sv
 	@mkdir -p $(dir $@)
 	@rm -f $@
@@ -81,7 +81,7 @@ ir_window = $$(sed -n 's/^$(1) //p' $(IR_SIM)/window.txt)
 $(IR_SIM)/gates.vcd: $(IR_TOP_NETLIST) $(IR_SLICE_NETLIST) $(IR_BENCH) $(wildcard macros/*.sv) $(IR_MODELS) \
   scripts/ir_trace.sv $(IR_SIM)/window.txt
 	@rm -f $@
-	$(call run_ir_sim,$(IR_SIM)/gates_run.log,rtl/ftu_pkg.sv $(IR_BENCH) $(IR_TOP_NETLIST) $(IR_SLICE_NETLIST) \
+	$(call run_ir_sim,$(IR_SIM)/gates_run.log,$(TOP_PACKAGE) $(IR_BENCH) $(IR_TOP_NETLIST) $(IR_SLICE_NETLIST) \
 	  macros/*.sv scripts/ir_trace.sv,$(IR_MODELS),$(IR_SIM_GATE_OPTIONS) $(IR_WORKLOAD) +ir_vcd=$@ \
 	  +ir_from_ps=$(call ir_window,from_ps) +ir_to_ps=$(call ir_window,to_ps) +ir_slice=$(call ir_window,slice)) || \
 	  { rm -f $@; exit 1; }

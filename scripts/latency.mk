@@ -1,10 +1,9 @@
 include tools/bench.mk
 
-LATENCY_DIR := $(BUILD)/checks/latency
+LATENCY_DIR ?= $(CHECK_DIR)/latency
 LATENCY_LIMIT := 28
 LATENCY_RUNS := latency workload late_descriptors
-LATENCY_SOURCES = $(ftu_top_RTL) $(wildcard macros/*.sv) \
-  $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ftu_top.json"))["bench"]["files"]))')
+LATENCY_SOURCES = $(TOP_RTL) $(wildcard macros/*.sv) $(TOP_BENCH)
 
 .PHONY: latency
 

@@ -6,9 +6,9 @@ include tools/scan_sim.mk
 # with the chains as the stitching wrote them. The slice netlist serves all
 # four slice instances of the top.
 SCAN_DIR ?= $(BUILD)/scan
-SCAN_TOP_NETLIST ?= $(BUILD)/ftu_top/final/ftu_top.v
+SCAN_TOP_NETLIST ?= $(TOP_NETLIST)
 SCAN_SLICE_NETLIST ?= $(BUILD)/ftu_slice/final/ftu_slice.v
-SCAN_TOP_CHAINS ?= $(BUILD)/ftu_top/ftu_top.scan_chains.tsv
+SCAN_TOP_CHAINS ?= $(TOP_CHAINS)
 SCAN_SLICE_CHAINS ?= $(BUILD)/ftu_slice/ftu_slice.scan_chains.tsv
 SCAN_SRAM_MODELS := macros/fakeram7_64x256.sv macros/fakeram_256x128.sv macros/fakeram_256x64.sv
 SCAN_INPUTS := $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_SLICE_CHAINS) \

@@ -2,7 +2,7 @@ SIGNOFF_CORES ?= 8
 
 # --record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-OWN_DIR := $(BUILD)/checks/own
+OWN_DIR ?= $(BUILD)/checks/own
 
 # the project's own checks after sign-off, each a make target, with the key
 # of its row in signoff/pending (several keys joined by +)
@@ -23,12 +23,13 @@ top-signoff: top-final
 
 # Each own check runs on the final layouts. A check that fails is open
 # where signoff/pending lists one of its keys, and fails the run if not.
-# $(1) entries of keys and a target
-run_own_checks = mkdir -p $(OWN_DIR); \
+# $(1) entries of keys and a target, $(2) folder of the logs, $(3) variables
+# that name the layout, the release's when empty
+run_own_checks = mkdir -p $(2); \
   status=0; \
   for entry in $(1); do \
     keys=$$(echo $$entry | cut -d: -f1); target=$$(echo $$entry | cut -d: -f2); \
-    $(MAKE) --no-print-directory $$target CHECK_STAGE=final > $(OWN_DIR)/$$target.log 2>&1; \
+    $(MAKE) --no-print-directory $$target CHECK_STAGE=final $(3) > $(2)/$$target.log 2>&1; \
     if [ $$? -eq 0 ]; then \
       echo "PASS  $$target"; \
     elif grep -q "^\($$(echo $$keys | sed 's/+/\\|/g')\)[[:space:]]" signoff/pending; then \
@@ -36,19 +37,19 @@ run_own_checks = mkdir -p $(OWN_DIR); \
     else \
       echo "FAIL  $$target"; status=1; \
     fi; \
-    grep -h "^FIGURE\|^FAIL\|^ERROR\|PASS$$" $(OWN_DIR)/$$target.log | sed 's/^/        /' | head -20; \
+    grep -h "^FIGURE\|^FAIL\|^ERROR\|PASS$$" $(2)/$$target.log | sed 's/^/        /' | head -20; \
   done; \
   exit $$status
 
 own-checks: top-final slice-abstract
-	@$(call run_own_checks,$(OWN_CHECKS))
+	@$(call run_own_checks,$(OWN_CHECKS),$(OWN_DIR))
 
 # the own checks that CI runs on the final layouts
 CI_OWN_CHECKS := latency:latency scan_shift:scan-shift flat_timing:flat-timing
 
 .PHONY: ci-own
 ci-own: top-final slice-abstract
-	@$(call run_own_checks,$(CI_OWN_CHECKS))
+	@$(call run_own_checks,$(CI_OWN_CHECKS),$(OWN_DIR))
 
 # The design is signed off when both levels say SIGNOFF PASS and every own
 # check passes.
