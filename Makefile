@@ -161,6 +161,7 @@ include scripts/scan.mk
 include scripts/flat.mk
 include scripts/ir.mk
 include scripts/signoff.mk
+include scripts/eco_signoff.mk
 include scripts/handoff.mk
 
 # function, early sign-off and the continuous-integration set

@@ -51,14 +51,24 @@ CI_OWN_CHECKS := latency:latency scan_shift:scan-shift flat_timing:flat-timing
 ci-own: top-final slice-abstract
 	@$(call run_own_checks,$(CI_OWN_CHECKS),$(OWN_DIR))
 
-# The design is signed off when both levels say SIGNOFF PASS and every own
-# check passes.
+# Release 1.0 is signed off when both levels say SIGNOFF PASS and every own
+# check passes, and release 1.1 when its ECO of the top does too. The ECO's
+# report of an earlier run is removed first, so that a build that fails
+# leaves none for the verdict.
 signoff: slice-signoff top-signoff
-	@mkdir -p $(OWN_DIR)
+	@mkdir -p $(OWN_DIR) $(ECO_OWN_DIR)
 	@$(MAKE) --no-print-directory own-checks; echo $$? > $(OWN_DIR)/status
+	@rm -f $(ECO_REPORT)
+	@if $(MAKE) --no-print-directory $(ECO_BUILD_TARGET); then \
+	  $(MAKE) --no-print-directory eco-signoff; \
+	  $(MAKE) --no-print-directory eco-own-checks; echo $$? > $(ECO_OWN_DIR)/status; \
+	else \
+	  echo "ERROR the ECO layout was not built"; echo 2 > $(ECO_OWN_DIR)/status; \
+	fi
 	@$(MAKE) --no-print-directory signoff-verdict
 
 # the verdict of the last make signoff, from its reports
 signoff-verdict:
-	@python3 scripts/signoff_verdict.py --own-status $(OWN_DIR)/status --pending signoff/pending \
-	  ftu_slice=build/signoff/ftu_slice/report.json ftu_top=build/signoff/ftu_top/report.json
+	@python3 scripts/signoff_verdict.py --own-status release=$(OWN_DIR)/status --own-status eco=$(ECO_OWN_DIR)/status \
+	  --pending signoff/pending ftu_slice=build/signoff/ftu_slice/report.json \
+	  ftu_top=build/signoff/ftu_top/report.json ftu_top_eco=$(ECO_REPORT)

@@ -1,7 +1,7 @@
-"""Print the verdict of make signoff: both levels' sign-off and the own checks.
+"""Print the verdict of make signoff: each layout's sign-off and own checks.
 
-The design is signed off when each level's report says PASS, every own check
-passed and the pending list has no row. A level whose report says OPEN (only
+The design is signed off when each report says PASS, every set of own checks
+passed and the pending list has no row. A report that says OPEN (only
 pending items failed), or an own check that is listed as open, lets make
 signoff pass but is printed as not signed off. A missing or unreadable
 report, status or pending list fails.
@@ -13,8 +13,8 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--own-status", required=True,
-                        help="file holding the exit status of make own-checks")
+    parser.add_argument("--own-status", required=True, action="append", metavar="SET=STATUS",
+                        help="a set of own checks and the file holding its exit status, once for each set")
     parser.add_argument("--pending", required=True,
                         help="the pending list, whose rows are open items")
     parser.add_argument("reports", nargs="+", metavar="LEVEL=REPORT",
@@ -35,14 +35,18 @@ def main():
         verdicts.append((level, verdict))
         if verdict not in ("PASS", "OPEN"):
             failed = True
-    try:
-        with open(arguments.own_status) as stream:
-            own = int(stream.read().strip())
-    except (OSError, ValueError) as error:
-        print(f"ERROR cannot read the own checks' status from {arguments.own_status}: {error}")
-        own = 1
-    if own != 0:
-        failed = True
+    own = []
+    for entry in arguments.own_status:
+        name, _, path = entry.partition("=")
+        try:
+            with open(path) as stream:
+                status = int(stream.read().strip())
+        except (OSError, ValueError) as error:
+            print(f"ERROR cannot read the status of the {name} own checks from {path}: {error}")
+            status = 1
+        own.append((name, status))
+        if status != 0:
+            failed = True
 
     try:
         with open(arguments.pending) as stream:
@@ -53,9 +57,9 @@ def main():
         failed = True
 
     levels = ", ".join(f"{level} {verdict}" for level, verdict in verdicts)
-    own_text = "pass or open" if own == 0 else "FAIL"
-    print(f"sign-off: {levels}; own checks {own_text}")
-    signed_off = not failed and own == 0 and all(verdict == "PASS" for _, verdict in verdicts) \
+    own_text = ", ".join(f"{name} {'pass or open' if status == 0 else 'FAIL'}" for name, status in own)
+    print(f"sign-off: {levels}; own checks: {own_text}")
+    signed_off = not failed and all(verdict == "PASS" for _, verdict in verdicts) \
         and len(verdicts) == len(arguments.reports) and not pending
     print("signed off" if signed_off else f"not signed off ({len(pending)} pending rows)" if pending
           else "not signed off")
