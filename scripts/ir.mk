@@ -94,6 +94,7 @@ $(IR_DIR)/ftu_top_func.nets $(IR_DIR)/ftu_slice_func.nets &: $(IR_SIM)/gates.vcd
 # the slice's feed points, where the top's M6 straps land on its M5 pins
 IR_SLICE_COPY ?= u_slice0
 $(IR_DIR)/ftu_slice_VDD.points $(IR_DIR)/ftu_slice_VSS.points &: $(IR_TOP_DEF) $(IR_SLICE_LEF) scripts/ir_sources.py
+	@mkdir -p $(IR_DIR)
 	python3 scripts/ir_sources.py --def $(IR_TOP_DEF) --lef $(IR_SLICE_LEF) --block ftu_slice \
 	  --instance $(IR_SLICE_COPY) --layers M5 M6 --out $(IR_DIR)/ftu_slice_
 
