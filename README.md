@@ -114,6 +114,13 @@ the release run beside it on the machine.
 folder), runs the whole sign-off of the slice and then of the top, and runs
 every own check on the final layouts (about two hours on 15 cores, most of it
 the top's DRC and the IR analysis; the top's run takes up to 22 GB).
+It then builds release 1.1, the ECO of the top (`make eco-route`), runs its
+sign-off (`make eco-signoff`, configuration `signoff/ftu_top_eco.toml`) and the
+top's own checks on its layout (`make eco-own-checks`, results in
+`build/checks_eco`), and prints one verdict for the three reports and both
+sets of own checks. The own checks read the release's files unless the
+`TOP_*` variables in `scripts/checks.mk` name others, and `eco-own-checks`
+takes the ECO's layout from `ECO_LAYOUT_DIR` (default `build/ftu_top_eco`).
 `make signoff SIGNOFF_FLAGS=--record` also writes the runs' figures to
 `runs/signoff.csv`. The release bars are a run of their own, after the record:
 `signoff run signoff/ftu_slice.toml --release`, then the same for
