@@ -1,0 +1,2 @@
+source $::env(ECO_REPAIR_TCL)
+source [file dirname [info script]]/route_repair.tcl
