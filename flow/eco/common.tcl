@@ -1,0 +1,131 @@
+# pins, cells and places on every signal net, to find the nets that an edit changed
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] { $bterm getName }]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  lsort $pins
+}
+
+proc net_snapshot {} {
+  set snapshot {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set snapshot [$net getName] [net_pins $net]
+    }
+  }
+  return $snapshot
+}
+
+# The wires of nets whose pins changed, moved or are new are taken out, so
+# that the incremental global route and the router lay them again.
+proc destroy_changed_wires {snapshot} {
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $snapshot $name] && [dict get $snapshot $name] eq [net_pins $net]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend changed $name
+  }
+  return $changed
+}
+
+proc master_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [[$inst getMaster] getName]
+  }
+  return $snapshot
+}
+
+proc changed_cells {snapshot} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [[$inst getMaster] getName]} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+# The given cells are placed while every other cell is held, spread first
+# by global placement with the given options if there are any
+proc place_cells {movable {spread {}}} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $movable [$inst getName]]} continue
+    dict set held $inst [list [$inst getPlacementStatus] [$inst getLocation]]
+    $inst setPlacementStatus LOCKED
+  }
+  puts "eco: [dict size $movable] new or resized cells placed, [dict size $held] held"
+  if {[llength $spread]} {
+    global_placement -incremental -skip_io {*}$spread
+  }
+  detailed_placement
+  set moved 0
+  dict for {inst state} $held {
+    lassign $state status location
+    $inst setPlacementStatus $status
+    if {[$inst getLocation] ne $location} {
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "eco: $moved held cells moved"
+  }
+  check_placement
+}
+
+proc violation_count {report} {
+  set count 0
+  set handle [open $report]
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type*" $line]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
+proc read_names {file} {
+  set names {}
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    dict set names $line 1
+  }
+  close $handle
+  return $names
+}
+
+# dont_touch on every cell and signal net but the given ones, and off again
+proc hold_all_but {cells nets} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && ![dict exists $nets [$net getName]]} {
+      $net setDoNotTouch 1
+      incr count
+    }
+  }
+  return $count
+}
+
+proc release_all {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    $net setDoNotTouch 0
+  }
+}

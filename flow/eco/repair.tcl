@@ -1,0 +1,45 @@
+set eco_input eco_1_edit.odb
+source $::env(PROJECT_DIR)/flow/eco/load.tcl
+set block [ord::get_db_block]
+
+# every mode at both corners, on the global routes
+set ::mode_wires {estimate_parasitics -global_routing}
+source $::env(PROJECT_DIR)/flow/modes.tcl
+report_modes eco_before_repair
+
+# The repair works only on the nets that the edit changed, the new cells
+# and the cells on those nets. Everything else is dont_touch, since on the
+# global routes the release's paths read worse than on its extracted wires,
+# and repair across the whole top resized and buffered paths that the ECO
+# never touched.
+set free_nets [read_names $::env(RESULTS_DIR)/eco_1_edit.nets]
+set free_cells [read_names $::env(RESULTS_DIR)/eco_1_edit.cells]
+foreach name [dict keys $free_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    dict set free_cells [[$iterm getInst] getName] 1
+  }
+}
+set held [hold_all_but $free_cells $free_nets]
+puts "eco: $held cells and nets held during repair"
+
+# slew, capacitance, setup and hold, then the new and resized cells are
+# legalized with every other cell held and their nets routed again
+set nets_before [net_snapshot]
+set masters_before [master_snapshot]
+global_route -start_incremental
+repair_design_helper
+source $::env(HOLD_REPAIR_TCL)
+source $::env(ECO_REPAIR_TCL)
+repair_timing_helper
+place_cells [changed_cells $masters_before]
+set changed_nets [destroy_changed_wires $nets_before]
+global_route -end_incremental
+puts "eco: repair changed [llength $changed_nets] nets"
+
+release_all
+estimate_parasitics -global_routing
+report_modes eco_repair
+report_clock_tree eco_repair
+write_db $::env(RESULTS_DIR)/eco_2_repair.odb
