@@ -155,6 +155,7 @@ include scripts/flat.mk
 include scripts/ir.mk
 include scripts/signoff.mk
 include scripts/handoff.mk
+include scripts/eco.mk
 
 # function, early sign-off and the continuous-integration set
 .PHONY: model-check slice-function top-function slice-early top-early ci
