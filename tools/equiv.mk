@@ -1,7 +1,7 @@
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 900
 
-.PHONY: slice-equiv top-equiv
+.PHONY: slice-equiv top-equiv eco-equiv
 
 # $(1) level, $(2) database, $(3) clock ports, $(4) hardened blocks
 run_equiv = EQUIV_TOP=$(1) EQUIV_DB=$(2) EQUIV_CLOCKS="$(3)" EQUIV_BOXES="$(4)" \
@@ -20,3 +20,13 @@ slice-equiv: slice-final
 top-equiv: top-final
 	$(call stage,$(BUILD)/equiv/ftu_top-equiv.sum,$(call equiv_inputs,ftu_top) $(ftu_top_RESULTS)/6_final.odb,\
 	  $(call run_equiv,ftu_top,$(ftu_top_RESULTS)/6_final.odb,clk test_clk,ftu_slice))
+
+# the ECO's final netlist against the patched RTL, with the synthesis stages
+# of the ECO's own synthesis
+eco-equiv: eco-route
+	$(call stage,$(BUILD)/equiv/ftu_top_eco-equiv.sum,designs/ftu_top.json $(ECO_RTL) $(SYNTH_CELL_LIBS) $(SRAM_VIEWS) \
+	  tools/equiv.mk $(wildcard tools/equiv/*) $(ECO_RESULTS)/6_final.odb,\
+	  EQUIV_TOP=ftu_top EQUIV_DB=$(ECO_RESULTS)/6_final.odb EQUIV_CLOCKS="clk test_clk" EQUIV_BOXES=ftu_slice \
+	  EQUIV_RTL="$(ECO_RTL)" EQUIV_LIBS="$(SYNTH_CELL_LIBS) $(SRAM_VIEWS)" \
+	  EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_WORK=$(BUILD)/equiv/ftu_top_eco \
+	  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv/check.sh)
