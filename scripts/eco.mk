@@ -43,10 +43,12 @@ eco-place: eco-synth
 	    --jobs $(ECO_THREADS) --layout-netlist $(ftu_top_DIR)/final/ftu_top.v \
 	    --report $(ECO_DIR)/eco/changes.rpt --patch $(ECO_DIR)/eco/patch.tcl)
 	$(call stage,$(ECO_DIR)/edit.sum,$(ECO_DIR)/diff.sum $(ECO_START) $(ftu_top_DIR)/ftu_top.scan_chains.tsv \
+	  $(ftu_slice_DIR)/ftu_slice.scan_chains.tsv \
 	  flow/eco/edit.tcl flow/eco/netlist.tcl flow/eco/scan.tcl $(ECO_FLOW_FILES),\
 	  $(call run_eco_script,$(ECO_DIR),$(ECO_NETLIST),flow/eco/edit.tcl,eco_1_edit,\
 	    ECO_START=$(ECO_START) ECO_PATCH=$(ECO_DIR)/eco/patch.tcl \
-	    ECO_CHAINS_IN=$(ftu_top_DIR)/ftu_top.scan_chains.tsv ECO_CHAINS_OUT=$(ECO_CHAINS)) && \
+	    ECO_CHAINS_IN=$(ftu_top_DIR)/ftu_top.scan_chains.tsv ECO_CHAINS_OUT=$(ECO_CHAINS) \
+	    ECO_BLOCK_CHAINS=$(ftu_slice_DIR)/ftu_slice.scan_chains.tsv) && \
 	  grep -h "^eco: " $(ECO_DIR)/logs/asap7/ftu_top/base/eco_1_edit.log)
 	$(call stage,$(ECO_DIR)/repair.sum,$(ECO_DIR)/edit.sum flow/eco/repair.tcl $(ftu_top_SDC) $(ECO_FLOW_FILES),\
 	  $(call run_eco_script,$(ECO_DIR),$(ECO_NETLIST),flow/eco/repair.tcl,eco_2_repair) && \

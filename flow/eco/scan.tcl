@@ -10,7 +10,20 @@ while {[gets $file line] >= 0} {
 }
 close $file
 set removed_outputs {}
-set longest [tcl::mathfunc::max {*}[lmap {chain members} $chains { llength $members }]]
+
+# The unit's chains may differ by 5% of the shortest, the hardened blocks'
+# own chains included, so a chain takes new flops up to that length.
+proc chain_lengths {file} {
+  set lengths {}
+  set handle [open $file]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    dict incr lengths [lindex [split $line \t] 0]
+  }
+  close $handle
+  dict values $lengths
+}
+set block_shortest [tcl::mathfunc::min {*}[chain_lengths $::env(ECO_BLOCK_CHAINS)]]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -186,9 +199,10 @@ proc insert_registers {registers} {
     [$inst findITerm SE] connect $enable
 
     set phase [phase_of $root]
+    set shortest [tcl::mathfunc::min $::block_shortest {*}[lmap {chain members} $::chains { llength $members }]]
     set best ""
     set cost 1e30
-    foreach limit [list $::longest [expr {$::longest + 1}] 400] {
+    foreach limit [list [expr {min(400, int(1.05 * $shortest))}] 400] {
       dict for {chain members} $::chains {
         if {[dict get $::phases $chain] != $phase || [llength $members] >= $limit} continue
         for {set position 1} {$position < [llength $members]} {incr position} {
