@@ -433,7 +433,7 @@ index 0d66e34..e85a5d5 100644
    end
  
 diff --git a/rtl/ftu_top.sv b/rtl/ftu_top.sv
-index cfe0c74..ac9da19 100644
+index cfe0c74..d8f753d 100644
 --- a/rtl/ftu_top.sv
 +++ b/rtl/ftu_top.sv
 @@ -215,9 +215,11 @@ module ftu_top
@@ -501,3 +501,62 @@ index cfe0c74..ac9da19 100644
      .tbl_write         (tbl_write),
      .tbl_table         (tbl_table),
      .tbl_feature       (tbl_feature),
+@@ -847,6 +850,21 @@ module ftu_top
+     .limits_enabled    (limits_enabled)
+   );
+ 
++  // A table write meets the empty slot of its commit at the stage that reads
++  // the table: L0, L4 or L6 of the cycle after the strobe, which took the
++  // slice inputs 0, 4 or 6 cycles before it.
++  write_meets_slot: assert property (@(posedge clk) disable iff (reset_core[1] !== 1'b0 || test_mode !== 1'b0)
++                                     tbl_write |->
++                                     (tbl_table == TABLE_CONFIG
++                                      && {slice_in_valid[3], slice_in_valid[2], slice_in_valid[1], slice_in_valid[0]} == '0)
++                                     || (tbl_table == TABLE_SEPARATOR
++                                         && $past({slice_in_valid[3], slice_in_valid[2], slice_in_valid[1],
++                                                   slice_in_valid[0]}, 4) == '0)
++                                     || (tbl_table == TABLE_BOUNDARY
++                                         && $past({slice_in_valid[3], slice_in_valid[2], slice_in_valid[1],
++                                                   slice_in_valid[0]}, 6) == '0)
++                                     || tbl_table == 2'd3);
++
+   // pass-through, no reset so that it keeps moving while the unit is reset
+   logic [529:0] pool_middle;
+ 
+diff --git a/tb/ftu_tb.sv b/tb/ftu_tb.sv
+index 1f634b7..6cd21f6 100644
+--- a/tb/ftu_tb.sv
++++ b/tb/ftu_tb.sv
+@@ -2815,7 +2815,6 @@ module ftu_tb;
+     row_t row;
+     int group;
+     int generation;
+-    bit written_again;
+     write_new_row(target, table_id, 0, (table_id == TABLE_CONFIG) ? random_range(2, 9) : -1, group, row);
+     wait_axi_idle();
+     generation = scoreboard.generation[target];
+@@ -2840,23 +2839,12 @@ module ftu_tb;
+     read_word(COMMITS_ADDRESS);
+     wait_axi_idle();
+ 
+-    // Release 1.0 writes the copy of the limits a cycle before the configuration SRAMs, and both resets
+-    // between the two leave them apart. Its row is therefore written again before lists check it.
+-    written_again = kind == 2 && table_id == TABLE_CONFIG;
+-    if (written_again) begin
+-      scoreboard.commit_lost();
+-      write_row(table_id, target, group, row);
+-      wait_axi_idle();
+-    end
+-
+     for (int k = 0; k < 4; k++)
+       add_list(target, random_range(4, 12), k == 3);
+     add_list(0, random_range(1, 12), 1);
+     quiet(30);
+     scoreboard.commit_settle();
+-    if (written_again)
+-      rows_written_again++;
+-    else if (scoreboard.generation[target] > generation)
++    if (scoreboard.generation[target] > generation)
+       rows_kept_new++;
+     else if (row_known(target, table_id, group))
+       rows_kept_old++;
