@@ -76,13 +76,13 @@
       "+test=workload",
       "+test=backpressure",
       "+test=short_batches",
+      "+test=commits",
       "+test=latency",
       "+test=engines",
       "+test=tables",
       "+test=axi",
       "+test=edges",
       "+test=resets",
-      "+test=commit_resets",
       "+test=cases",
       "+test=late_descriptors"
     ]

@@ -4,6 +4,7 @@ package ftu_scoreboard_pkg;
 
   localparam int FEATURES = 64;
   localparam int NO_GENERATION = 32'h7fff_ffff;
+  localparam longint NO_CYCLE = 64'h3fff_ffff_ffff_ffff;
 
   localparam int TABLE_CONFIG = 0;
   localparam int TABLE_SEPARATOR = 1;
@@ -62,7 +63,11 @@ package ftu_scoreboard_pkg;
     int commit_feature;
     int commit_group;
     row_t commit_row;
+    longint settle_from;
+    int settle_low;
+    int settle_high;
     int commits_applied;
+    int table_commits[3];
 
     // streams
     list_t lists[$];
@@ -78,6 +83,8 @@ package ftu_scoreboard_pkg;
     longint length_offset;
     int beats;
     int partial_beats;
+    longint last_beat_cycle;
+    int last_beat_starts;
 
     // latency, and its worst case over a stretch that the bench marks
     longint exclusion_start[$];
@@ -87,10 +94,17 @@ package ftu_scoreboard_pkg;
     longint latency_max;
     longint latency_max_all;
     longint latency_checked;
+    longint latency_checked_all;
+    longint telling_checked;
+    int worst_list;
+    int worst_position;
+    longint worst_start;
+    longint worst_presented;
     longint element_latency_max;
     longint element_latency_checked;
     longint probe_max;
     longint probe_checked;
+    longint case_max;
 
     // errors
     int errors;
@@ -112,11 +126,22 @@ package ftu_scoreboard_pkg;
       latency_max = 0;
       latency_max_all = 0;
       latency_checked = 0;
+      latency_checked_all = 0;
+      telling_checked = 0;
+      worst_list = -1;
+      worst_position = 0;
+      worst_start = 0;
+      worst_presented = 0;
+      last_beat_cycle = -1;
+      last_beat_starts = 0;
       element_latency_max = 0;
       element_latency_checked = 0;
       probe_max = 0;
       probe_checked = 0;
+      case_max = 0;
+      settle_from = NO_CYCLE;
       commits_applied = 0;
+      table_commits = '{0, 0, 0};
       commit_pending = 0;
       for (int f = 0; f < FEATURES; f++) begin
         config_known[f] = 0;
@@ -158,11 +183,13 @@ package ftu_scoreboard_pkg;
       return commit_pending && commit_feature == feature;
     endfunction
 
-    // The commit splits the lists of its feature at a list boundary, so a list that starts in the beat
-    // accepted last, or later, may use either row, as long as the rows stay in order and equal within a
-    // list. Earlier beats were issued before that beat was accepted, so their lists started before the commit.
+    // The commit splits the lists of its feature at a list boundary. A list whose first element came with
+    // the committing write, or later, may use either row, as long as the rows stay in order and equal within
+    // a list. A list whose first element came earlier must use the old row.
     function void commit_start(int table_id, int feature, int group, row_t row);
       int first_open;
+      if (commit_pending && settle_from != NO_CYCLE)
+        commit_settle();
       if (commit_pending)
         error("a table write was accepted while a row commit was pending");
       commit_pending = 1;
@@ -174,7 +201,7 @@ package ftu_scoreboard_pkg;
       if (length_list > first_open)
         first_open = length_list;
       for (int list = first_open; list < lists.size(); list++) begin
-        if (lists[list].feature != feature || lists[list].accepted == 0 || lists[list].first < last_beat_start ||
+        if (lists[list].feature != feature || lists[list].accepted == 0 || first_accept_cycle(list) < now ||
             lists[list].high != generation[feature])
           continue;
         for (int index = lists[list].first; index < lists[list].first + lists[list].accepted; index++)
@@ -219,6 +246,7 @@ package ftu_scoreboard_pkg;
       apply_row(commit_table, commit_feature, commit_group, commit_row);
       commit_pending = 0;
       commits_applied++;
+      table_commits[commit_table]++;
       for (int index = last_beat_start; index < elements.size(); index++)
         if (elements[index].accept_cycle == now && elements[index].alternate &&
             lists[elements[index].list].feature == feature)
@@ -236,6 +264,50 @@ package ftu_scoreboard_pkg;
         default: boundary_known[commit_feature][commit_group] = 0;
       endcase
       commit_pending = 0;
+      settle_from = NO_CYCLE;
+    endfunction
+
+    // a commit withdrawn before the core took it leaves every list on the old row
+    function void commit_withdrawn();
+      int feature;
+      if (!commit_pending)
+        return;
+      feature = commit_feature;
+      settle_from = NO_CYCLE;
+      foreach (ambiguous_lists[feature][k])
+        if (lists[ambiguous_lists[feature][k]].high > generation[feature])
+          narrow(ambiguous_lists[feature][k], 0, generation[feature], "a withdrawn commit");
+      commit_pending = 0;
+    endfunction
+
+    // An AXI reset either withdraws the commit or lets the core finish it, and by the given cycle the row is
+    // fixed. Lists whose first element comes from then on must all see the same row, which they decide.
+    function void commit_unsettled(longint from);
+      if (!commit_pending)
+        return;
+      settle_from = from;
+      settle_low = generation[commit_feature];
+      settle_high = generation[commit_feature] + 1;
+    endfunction
+
+    function bit settled(int list);
+      return settle_from != NO_CYCLE && lists[list].feature == commit_feature && lists[list].first >= 0 &&
+             first_accept_cycle(list) >= settle_from;
+    endfunction
+
+    function void commit_settle();
+      int feature;
+      feature = commit_feature;
+      if (!commit_pending || settle_from == NO_CYCLE)
+        return;
+      if (settle_low == settle_high && settle_low > generation[feature]) begin
+        settle_from = NO_CYCLE;
+        apply_row(commit_table, feature, commit_group, commit_row);
+        commit_pending = 0;
+      end else if (settle_low == settle_high)
+        commit_withdrawn();
+      else
+        commit_lost();
     endfunction
 
     function row_t config_at(int feature, int gen);
@@ -306,6 +378,12 @@ package ftu_scoreboard_pkg;
       int new_low;
       int new_high;
       feature = lists[index].feature;
+      if (settled(index)) begin
+        if (settle_low > low)
+          low = settle_low;
+        if (settle_high < high)
+          high = settle_high;
+      end
       new_low = (lists[index].low > low) ? lists[index].low : low;
       new_high = (lists[index].high < high) ? lists[index].high : high;
       if (new_low > new_high) begin
@@ -320,18 +398,24 @@ package ftu_scoreboard_pkg;
         return;
       lists[index].low = new_low;
       lists[index].high = new_high;
+      if (settled(index)) begin
+        settle_low = new_low;
+        settle_high = new_high;
+      end
       if (new_high > new_low && new_high != NO_GENERATION && !lists[index].ambiguous) begin
         lists[index].ambiguous = 1;
         ambiguous_lists[feature].push_back(index);
       end
 
-      // a commit takes effect between lists, so generations never go back
+      // a commit takes effect between lists, so generations never go back, and once settled never change
       foreach (ambiguous_lists[feature][k]) begin
         int other;
+        bit together;
         other = ambiguous_lists[feature][k];
-        if (other > index && lists[other].low < new_low)
+        together = settled(index) && settled(other);
+        if ((other > index || together) && lists[other].low < new_low)
           lists[other].low = new_low;
-        if (other < index && lists[other].high > new_high)
+        if ((other < index || together) && lists[other].high > new_high)
           lists[other].high = new_high;
         if (lists[other].low > lists[other].high)
           error($sformatf("lists %0d and %0d of feature %0d see a table commit in the wrong order",
@@ -361,6 +445,7 @@ package ftu_scoreboard_pkg;
       if (count > 8)
         count = 8;
       last_beat_start = elements.size();
+      last_beat_cycle = cycle;
       starts = 0;
       for (int slot = 0; slot < count; slot++) begin
         element_t element;
@@ -397,6 +482,7 @@ package ftu_scoreboard_pkg;
         narrow(accept_list, element.generation, element.generation + int'(element.alternate),
                "an element's acceptance time");
       end
+      last_beat_starts = starts;
     endfunction
 
     // length and offset stream
@@ -590,6 +676,8 @@ package ftu_scoreboard_pkg;
             narrow(data_list, element.generation + 1, element.generation + 1, "an element's index");
         end
 
+        if (element.alternate && (element.index != element.alternate_index || element.keep != element.alternate_keep))
+          telling_checked++;
         if (!list.descriptor_accepted)
           error($sformatf("list %0d element %0d: index sent before the list's descriptor was taken", data_list,
                           data_position));
@@ -598,8 +686,16 @@ package ftu_scoreboard_pkg;
         start = (list.descriptor_offer > element.accept_cycle) ? list.descriptor_offer : element.accept_cycle;
         latency = token.cycle - start;
         element_latency = token.cycle - element.accept_cycle;
-        if (latency > latency_max_all)
+        latency_checked_all++;
+        if (latency > case_max)
+          case_max = latency;
+        if (latency > latency_max_all) begin
           latency_max_all = latency;
+          worst_list = data_list;
+          worst_position = data_position;
+          worst_start = start;
+          worst_presented = token.cycle;
+        end
         if (!excluded(element.accept_cycle, token.cycle)) begin
           latency_checked++;
           probe_checked++;
@@ -648,6 +744,18 @@ package ftu_scoreboard_pkg;
       for (int list = length_list; list < descriptor_list; list++)
         count += int'(lists[list].length > 0);
       return count;
+    endfunction
+
+    // the list whose elements are still arriving, or -1 between lists
+    function int open_list();
+      if (accept_list >= lists.size() || lists[accept_list].accepted == 0 ||
+          lists[accept_list].accepted == lists[accept_list].length)
+        return -1;
+      return accept_list;
+    endfunction
+
+    function longint first_accept_cycle(int list);
+      return elements[lists[list].first].accept_cycle;
     endfunction
 
     // cycles from the first element of the last list to its descriptor's first offer

@@ -247,6 +247,10 @@ module ftu_tb;
   longint descriptor_release[int];
   bit data_hold = 0;
 
+  // beats and descriptors still to be offered before the stream stops, or -1 to run freely
+  int beats_allowed = -1;
+  int descriptors_allowed = -1;
+
   int traffic_features[$];
   bit traffic_on = 0;
   bit traffic_stop = 0;
@@ -280,6 +284,9 @@ module ftu_tb;
   } beat_t;
 
   beat_t replay_beats[$];
+
+  // values that tell a feature's old row from the one being committed, which replace most of its values
+  logic [31:0] telling_pool[FEATURES][$];
 
   function automatic logic [31:0] special_value();
     logic [31:0] specials[14] = '{32'h0000_0000, 32'h8000_0000, 32'h7f80_0000, 32'hff80_0000, 32'h7fc0_0000,
@@ -417,7 +424,7 @@ module ftu_tb;
     if (dma_busy)
       return;
     dma_valid = 0;
-    if (data_hold || chance(dma_gap_pct))
+    if (data_hold || beats_allowed == 0 || chance(dma_gap_pct))
       return;
     if (replay_beats.size() > 0) begin
       beat_t beat;
@@ -441,9 +448,15 @@ module ftu_tb;
       if (descriptors_first && element_lists[slots - 1] >= descriptors_taken)
         return;
     end
+    if (beats_allowed > 0)
+      beats_allowed--;
     data = random_beat();
     for (int slot = 0; slot < slots; slot++) begin
+      int feature;
       data[64*slot +: 64] = element_values.pop_front();
+      feature = scoreboard.lists[element_lists[0]].feature;
+      if (telling_pool[feature].size() > 0 && chance(70))
+        data[64*slot +: 32] = telling_pool[feature][random_below(telling_pool[feature].size())];
       if (!descriptor_release.exists(element_lists[0]))
         descriptor_release[element_lists[0]] = cycle + 1 + longint'(random_range(descriptor_lag_min,
                                                                                  descriptor_lag_max));
@@ -484,7 +497,7 @@ module ftu_tb;
     if (length_busy)
       return;
     dma_len_valid = 0;
-    if (descriptors.size() == 0 || chance(length_gap_pct))
+    if (descriptors.size() == 0 || descriptors_allowed == 0 || chance(length_gap_pct))
       return;
 
     // a late descriptor of a list with elements waits for the beat that offers its first element
@@ -494,6 +507,8 @@ module ftu_tb;
       if (!descriptor_release.exists(list) || cycle + 1 < descriptor_release[list])
         return;
     end
+    if (descriptors_allowed > 0)
+      descriptors_allowed--;
     descriptor = descriptors.pop_front();
     length_offer = cycle + 1;
     dma_len_length = 16'(descriptor.length);
@@ -534,6 +549,7 @@ module ftu_tb;
   int stall_window = 0;
   longint engine_waits = 0;
   bit release_ready = 0;
+  bit backpressure_seen = 0;
 
   bit cases_mode = 0;
   logic [31:0] case_indices[$];
@@ -667,6 +683,8 @@ module ftu_tb;
     // of later ones while beats keep coming every cycle, so the window stays open until the output has run
     // empty once, and at least for the drain and refill of the stall.
     stalled = lookup_waiting || entry_waiting;
+    if (stalled && rst_n && !core_reset_now && !core_reset_before)
+      backpressure_seen = 1;
     if (stalled) begin
       if (!stall_active && !stall_draining) begin
         stall_start = cycle + 1;
@@ -747,6 +765,29 @@ module ftu_tb;
   bit commit_in_core_reset = 0;
   int commit_window = 0;
 
+  // commits against element traffic
+  localparam int LONG_LIST = 600;
+  localparam int BACK_TO_BACK_CYCLES = 4;
+  bit commit_watch = 0;
+  longint commit_response_cycle = -NEVER;
+  longint commit_gap_min = NEVER;
+  int commits_in_long_list = 0;
+  int commits_on_busy_beat = 0;
+  int commits_back_to_back = 0;
+  int commits_at_first_beat = 0;
+  int commits_same_row = 0;
+  logic [15:0] last_commit_address = '0;
+  longint last_commit_cycle = 0;
+
+  // lists of a feature accepted since a given cycle that have not all been presented
+  function automatic bit lists_in_flight(int feature, longint since);
+    for (int list = scoreboard.data_list; list < scoreboard.lists.size(); list++)
+      if (scoreboard.lists[list].feature == feature && scoreboard.lists[list].first >= 0 &&
+          scoreboard.first_accept_cycle(list) >= since)
+        return 1;
+    return 0;
+  endfunction
+
   function automatic bit table_address(logic [15:0] address);
     return address[15:14] == 2'b10 || (address[15] == 1'b0 && address[13:11] == 3'd0);
   endfunction
@@ -789,6 +830,7 @@ module ftu_tb;
   function automatic void accept_write(int index);
     write_t request;
     int word;
+    int open_list;
     request = writes[index];
     writes[index].accepted = 1;
     if (commit_outstanding)
@@ -811,12 +853,34 @@ module ftu_tb;
     commit_in_core_reset = core_reset_low_since <= cycle - 4;
     scoreboard.commit_start(int'(request.address[15:14]), int'(request.address[10:5]),
                             int'(request.address[13:11]), staging);
+    if (!commit_watch)
+      return;
+    open_list = scoreboard.open_list();
+    if (open_list >= 0 && scoreboard.lists[open_list].length >= LONG_LIST)
+      commits_in_long_list++;
+    if (cycle - commit_response_cycle < commit_gap_min)
+      commit_gap_min = cycle - commit_response_cycle;
+    if (cycle - commit_response_cycle <= BACK_TO_BACK_CYCLES)
+      commits_back_to_back++;
+    if (cycle - commit_response_cycle <= BACK_TO_BACK_CYCLES && (request.address & 16'hfffc) == last_commit_address &&
+        lists_in_flight(int'(request.address[10:5]), last_commit_cycle))
+      commits_same_row++;
+    last_commit_address = request.address & 16'hfffc;
+    last_commit_cycle = cycle;
   endfunction
 
   function automatic void axi_flush();
-    // a commit that the core has taken still holds issue until its row is written
+    int open_list;
+
+    // A commit that waits for a list accepted before it, whose data is held back, is withdrawn. Any other may
+    // have been taken, and the lists behind the reset show which.
     if (commit_outstanding && !response_seen) begin
-      scoreboard.commit_lost();
+      open_list = scoreboard.open_list();
+      if ((data_hold || beats_allowed == 0) && !dma_busy && open_list >= 0 &&
+          scoreboard.first_accept_cycle(open_list) < commit_accept_cycle)
+        scoreboard.commit_withdrawn();
+      else
+        scoreboard.commit_unsettled(cycle + 8);
       scoreboard.close_window(commit_window, cycle + 40);
     end
     writes.delete();
@@ -870,6 +934,7 @@ module ftu_tb;
   endfunction
 
   function automatic void axi_collect();
+    int open_list;
     bit outstanding_before;
     bit seen_before;
     int commits_before;
@@ -888,6 +953,9 @@ module ftu_tb;
         if (writes[0].commit) begin
           commit_outstanding = 0;
           commits_counted++;
+          commit_response_cycle = cycle;
+          if (commit_watch && scoreboard.last_beat_cycle == cycle && scoreboard.last_beat_starts >= 2)
+            commits_on_busy_beat++;
         end
         void'(writes.pop_front());
         write_address_next--;
@@ -949,6 +1017,10 @@ module ftu_tb;
         if (writes[0].commit && commit_in_core_reset && core_reset_low_since <= cycle - 4)
           error("B response of a commit accepted during a core reset while the core is still in reset");
         if (writes[0].commit) begin
+          open_list = scoreboard.open_list();
+          if (open_list >= 0 && scoreboard.first_accept_cycle(open_list) < commit_accept_cycle)
+            error($sformatf("B response of a commit while list %0d, accepted before the committing write, is still arriving",
+                            open_list));
           scoreboard.close_window(commit_window, cycle + 2);
           if (writes[0].commit_known)
             scoreboard.commit_done();
@@ -1136,34 +1208,53 @@ module ftu_tb;
     end
   endtask
 
-  // values whose index changes when one row of a bucket feature is replaced
-  function automatic void telling_values(int feature, int table_id, int group, row_t row, int count,
-                                         inout logic [31:0] values[$]);
-    row_t configuration;
-    row_t separators;
-    groups_t groups;
-    row_t changed_separators;
-    groups_t changed_groups;
+  function automatic row_t current_row(int feature, int table_id, int group);
+    case (table_id)
+      TABLE_CONFIG: return scoreboard.config_row[feature];
+      TABLE_SEPARATOR: return scoreboard.separator_row[feature];
+      default: return scoreboard.boundary_row[feature][group];
+    endcase
+  endfunction
+
+  // values whose index differs between two versions of one row of a feature, with its other rows as loaded
+  function automatic int row_telling_values(int feature, int table_id, int group, row_t old_row, row_t new_row,
+                                            int count, inout logic [31:0] values[$]);
+    row_t configurations[2];
+    row_t separators[2];
+    groups_t groups[2];
     int found;
-    configuration = scoreboard.config_row[feature];
-    separators = scoreboard.separator_row[feature];
-    for (int g = 0; g < 8; g++)
-      groups[256*g +: 256] = scoreboard.boundary_row[feature][g];
-    changed_separators = (table_id == TABLE_SEPARATOR) ? row : separators;
-    changed_groups = groups;
-    if (table_id == TABLE_BOUNDARY)
-      changed_groups[256*group +: 256] = row;
+    for (int side = 0; side < 2; side++) begin
+      row_t row;
+      row = (side == 0) ? old_row : new_row;
+      configurations[side] = scoreboard.config_row[feature];
+      separators[side] = scoreboard.separator_row[feature];
+      for (int g = 0; g < 8; g++)
+        groups[side][256*g +: 256] = scoreboard.boundary_row[feature][g];
+      case (table_id)
+        TABLE_CONFIG: configurations[side] = row;
+        TABLE_SEPARATOR: separators[side] = row;
+        default: groups[side][256*group +: 256] = row;
+      endcase
+    end
+
     found = 0;
     for (int attempt = 0; attempt < 4000 && found < count; attempt++) begin
       logic [31:0] value;
       value = value_of_key(random_between(order_key(FP_MINUS_2000), order_key(FP_PLUS_2000)));
-      if (lane_index({32'd0, value}, configuration, separators, groups) !=
-          lane_index({32'd0, value}, configuration, changed_separators, changed_groups)) begin
+      if (lane_index({32'd0, value}, configurations[0], separators[0], groups[0]) !=
+          lane_index({32'd0, value}, configurations[1], separators[1], groups[1])) begin
         values.push_back(value);
         found++;
       end
     end
-    if (found < count)
+    return found;
+  endfunction
+
+  // values whose index changes when one row of a bucket feature is replaced
+  function automatic void telling_values(int feature, int table_id, int group, row_t row, int count,
+                                         inout logic [31:0] values[$]);
+    if (row_telling_values(feature, table_id, group, current_row(feature, table_id, group), row, count, values) <
+        count)
       error($sformatf("bench: no value tells the rows of feature %0d apart", feature));
   endfunction
 
@@ -1453,6 +1544,17 @@ module ftu_tb;
       step();
 
   // run control
+  bit latency_every_element = 0;
+
+  function automatic void latency_worst();
+    list_t list;
+    list = scoreboard.lists[scoreboard.worst_list];
+    $display("worst latency %0d cycles over %0d elements: list %0d (feature %0d, length %0d) element %0d, counted from cycle %0d, presented in cycle %0d%s",
+             scoreboard.latency_max_all, scoreboard.latency_checked_all, scoreboard.worst_list, list.feature,
+             list.length, scoreboard.worst_position, scoreboard.worst_start, scoreboard.worst_presented,
+             scoreboard.excluded(scoreboard.worst_start, scoreboard.worst_presented) ? ", in a commit window" : "");
+  endfunction
+
   function automatic void end_run();
     run_over = 1;
     $display("cycles %0d, elements accepted %0d, beats %0d (%0d partial), entries %0d (%0d first after a core reset)",
@@ -1465,7 +1567,14 @@ module ftu_tb;
              scoreboard.latency_max, scoreboard.latency_checked, scoreboard.latency_max_all);
     $display("latency from the element's transfer %0d cycles over %0d elements with their descriptors taken ahead",
              scoreboard.element_latency_max, scoreboard.element_latency_checked);
-    if (scoreboard.latency_checked > 0)
+
+    // Only runs without backpressure print the latency figure. Sign-off reads it from the first run in the
+    // design's list that prints it, so the commits run stands ahead of the others there.
+    if (latency_every_element && scoreboard.latency_checked_all > 0) begin
+      latency_worst();
+      if (!backpressure_seen)
+        $display("FIGURE latency_cycles %0d", scoreboard.latency_max_all);
+    end else if (!backpressure_seen && scoreboard.latency_checked > 0)
       $display("FIGURE latency_cycles %0d", scoreboard.latency_max);
     if (scoreboard.errors == 0)
       $display("BENCH PASS");
@@ -2682,19 +2791,34 @@ module ftu_tb;
     wait_cycles(200);
 
     capture_pattern(0);
+
+    // then resets in every cycle of a commit's hand-off
+    test_commit_resets();
   endtask
 
   // resets placed in every cycle of the hand-off of a commit to the core
-  task automatic commit_with_reset(int target, int kind, int offset);
+  int rows_kept_new = 0;
+  int rows_kept_old = 0;
+  int rows_written_again = 0;
+
+  function automatic bit row_known(int feature, int table_id, int group);
+    case (table_id)
+      TABLE_CONFIG: return scoreboard.config_known[feature];
+      TABLE_SEPARATOR: return scoreboard.separator_known[feature];
+      default: return scoreboard.boundary_known[feature][group];
+    endcase
+  endfunction
+
+  // After an AXI reset the row is the old one or the staged one, the same in every lane and in the length
+  // entries, and the lists behind the reset decide which.
+  task automatic commit_with_reset(int target, int table_id, int kind, int offset);
     row_t row;
-    int op;
-    logic [31:0] size;
-    op = 2 + random_below(2);
-    size = random_table_size();
-    row = random_config(op, 65535, size);
-    for (int word = 0; word < 7; word++)
-      write_word(row_address(TABLE_CONFIG, target, 0, word), row[32*word +: 32], 4'hf);
+    int group;
+    int generation;
+    bit written_again;
+    write_new_row(target, table_id, 0, (table_id == TABLE_CONFIG) ? random_range(2, 9) : -1, group, row);
     wait_axi_idle();
+    generation = scoreboard.generation[target];
     plan_core = kind != 1;
     plan_axi = kind != 0;
     plan_offset = offset;
@@ -2702,7 +2826,7 @@ module ftu_tb;
     plan_core_started = 0;
     plan_axi_started = 0;
     plan_waiting = 1;
-    write_word(row_address(TABLE_CONFIG, target, 0, 7), row[32*7 +: 32], 4'hf);
+    write_word(row_address(table_id, target, group, 7), row[32*7 +: 32], 4'hf);
     while (!plan_armed)
       @(posedge clk);
     while ((plan_core && (!plan_core_started || core_reset_left > 0 || core_reset_now)) ||
@@ -2716,30 +2840,47 @@ module ftu_tb;
     read_word(COMMITS_ADDRESS);
     wait_axi_idle();
 
-    // a row left unknown by an AXI reset is written again
-    if (!scoreboard.config_known[target]) begin
-      write_row(TABLE_CONFIG, target, 0, random_config(2, 65535, random_table_size()));
+    // Release 1.0 writes the copy of the limits a cycle before the configuration SRAMs, and both resets
+    // between the two leave them apart. Its row is therefore written again before lists check it.
+    written_again = kind == 2 && table_id == TABLE_CONFIG;
+    if (written_again) begin
+      scoreboard.commit_lost();
+      write_row(table_id, target, group, row);
       wait_axi_idle();
     end
-    for (int k = 0; k < 3; k++)
-      add_list(target, random_range(1, 12), k == 2);
+
+    for (int k = 0; k < 4; k++)
+      add_list(target, random_range(4, 12), k == 3);
     add_list(0, random_range(1, 12), 1);
     quiet(30);
+    scoreboard.commit_settle();
+    if (written_again)
+      rows_written_again++;
+    else if (scoreboard.generation[target] > generation)
+      rows_kept_new++;
+    else if (row_known(target, table_id, group))
+      rows_kept_old++;
+    else begin
+      rows_written_again++;
+      write_row(table_id, target, group, row);
+      wait_axi_idle();
+    end
   endtask
 
   task automatic test_commit_resets();
-    int target = 20;
+    int targets[3] = '{20, 21, 21};
+    int tables[3] = '{TABLE_CONFIG, TABLE_SEPARATOR, TABLE_BOUNDARY};
     int handoff;
     longint accepted;
 
-    cycle_limit = 20000;
+    cycle_limit = cycle + 60000;
     axi_delay_max = 0;
     response_ready_pct = 100;
     full_rate();
-    load_features('{0, target}, '{0, 2});
+    load_features('{0, 20, 21}, '{0, 2, 0});
 
     // the hand-off without a reset sets the range of offsets
-    write_row(TABLE_CONFIG, target, 0, random_config(2, 65535, random_table_size()));
+    write_row(TABLE_CONFIG, 20, 0, random_config(2, 65535, random_table_size()));
     while (!commit_outstanding)
       @(posedge clk);
     accepted = commit_accept_cycle;
@@ -2749,9 +2890,643 @@ module ftu_tb;
     wait_axi_idle();
     $display("commit hand-off: B response %0d cycles after the committing write", handoff);
 
-    for (int kind = 0; kind < 3; kind++)
-      for (int offset = 0; offset <= handoff + 2; offset += (kind == 1) ? 2 : 1)
-        commit_with_reset(target, kind, offset);
+    foreach (tables[t])
+      for (int kind = 0; kind < 3; kind++)
+        for (int offset = 0; offset <= handoff + 2; offset += (kind == 1) ? 2 : 1)
+          commit_with_reset(targets[t], tables[t], kind, offset);
+    $display("commits with resets from the committing write to the B response: %0d kept the new row, %0d the old row, %0d written again",
+             rows_kept_new, rows_kept_old, rows_written_again);
+  endtask
+
+  // A group row keeps its boundaries between the two separators that select it, so that the feature's
+  // values reach them.
+  function automatic row_t group_row_within(int feature, int group);
+    row_t separators;
+    row_t row;
+    logic [31:0] keys[$];
+    logic [31:0] low;
+    logic [31:0] high;
+    separators = scoreboard.separator_row[feature];
+    low = order_key(FP_MINUS_2000);
+    high = order_key(FP_PLUS_2000);
+    if (group > 0 && !is_nan(separators[32*(group-1) +: 32]))
+      low = order_key(separators[32*(group-1) +: 32]);
+    if (group < 7 && !is_nan(separators[32*group +: 32]))
+      high = order_key(separators[32*group +: 32]);
+    if (high <= low)
+      high = low + 32'd1;
+    for (int i = 0; i < 8; i++)
+      keys.push_back(random_between(low, high));
+    keys.sort();
+    for (int i = 0; i < 8; i++)
+      row[32*i +: 32] = value_of_key(keys[i]);
+    return row;
+  endfunction
+
+  // a group that some value of the feature selects
+  function automatic int reachable_group(int feature, int below);
+    row_t separators;
+    int group;
+    separators = scoreboard.separator_row[feature];
+    do
+      group = random_below(below);
+    while (group > 0 && is_nan(separators[32*(group-1) +: 32]));
+    return group;
+  endfunction
+
+  // a row that changes the results of a feature in traffic
+  function automatic row_t changed_row(int feature, int table_id, int group);
+    row_t separators;
+    groups_t groups;
+    logic [31:0] size;
+    int max_lengths[6] = '{1, 2, 5, 12, 40, 65535};
+    int op;
+    op = int'(config_op(scoreboard.config_row[feature]));
+    case (table_id)
+      TABLE_CONFIG: begin
+        if (chance(30))
+          op = op ^ 1;
+        size = chance(15) ? 32'd0 : random_table_size();
+        return random_config(op, max_lengths[random_below(6)], size);
+      end
+      TABLE_SEPARATOR: begin
+        random_boundaries(op == 1, separators, groups);
+        return separators;
+      end
+      default:
+        return group_row_within(feature, group);
+    endcase
+  endfunction
+
+  // A new row for a feature in traffic, with a pool of values that tell it from the row in place, from which
+  // the lists of a bucket feature draw most of their values. Words 0 to 6 are written, and word 7 as well
+  // when the row is to be committed at once.
+  function automatic void write_new_row(int feature, int table_id, bit commit, int max_length, output int group,
+                                        output row_t row);
+    logic [31:0] values[$];
+    group = (table_id == TABLE_BOUNDARY) ? reachable_group(feature, 8) : 0;
+    row = changed_row(feature, table_id, group);
+    if (table_id == TABLE_CONFIG && max_length >= 0)
+      row[207:192] = 16'(max_length);
+    telling_pool[feature].delete();
+    if (!config_op(scoreboard.config_row[feature])[1]) begin
+      void'(row_telling_values(feature, table_id, group, current_row(feature, table_id, group), row, 24, values));
+      telling_pool[feature] = values;
+    end
+    for (int word = 0; word < 7 + int'(commit); word++)
+      write_word(row_address(table_id, feature, group, word), row[32*word +: 32], 4'hf);
+  endfunction
+
+  // Word 7 follows once a quarter of the long list has been accepted. A new max_length falls within the long
+  // list, and the lists behind it arrive while the commit is pending. The DMA engine then pauses within the
+  // long list for long enough to let the lanes drain.
+  task automatic commit_in_long_list(int feature, int table_id, int features[$]);
+    row_t row;
+    int group;
+    int long_list;
+    int lists;
+    write_new_row(feature, table_id, 0, random_range(100, LONG_LIST - 100), group, row);
+    wait_axi_idle();
+
+    add_list(feature, random_range(1, 5), 0);
+    long_list = lists_added;
+    add_list(feature, LONG_LIST, 0);
+    lists = random_range(12, 20);
+    for (int k = 0; k < lists; k++)
+      add_list(chance(50) ? feature : features[random_below(features.size())], random_range(1, 6), k == lists - 1);
+    while (scoreboard.lists[long_list].accepted < LONG_LIST / 4)
+      @(posedge clk);
+    write_word(row_address(table_id, feature, group, 7), row[32*7 +: 32], 4'hf);
+    while (!commit_outstanding)
+      @(posedge clk);
+    wait_cycles(8);
+    data_hold = 1;
+    wait_cycles(40);
+    data_hold = 0;
+    wait_axi_idle();
+    quiet(30);
+  endtask
+
+  // Each committing write after the first waits only for the B transfer before it: the same group row
+  // again, the row with only word 7 rewritten, and a configuration row committed twice.
+  task automatic back_to_back_commits(int bucket_feature, int hash_feature, int features[$]);
+    row_t rows[$];
+    row_t rewritten;
+    logic [31:0] values[$];
+    logic [31:0] low;
+    logic [31:0] high;
+    int group;
+    group = reachable_group(bucket_feature, 7);
+    rows.push_back(current_row(bucket_feature, TABLE_BOUNDARY, group));
+    rows.push_back(group_row_within(bucket_feature, group));
+
+    // a last boundary moved down towards the one before it
+    rewritten = rows[1];
+    low = order_key(rewritten[32*6 +: 32]) + 32'd1;
+    high = order_key(rewritten[32*7 +: 32]);
+    if (high > low)
+      rewritten[32*7 +: 32] = value_of_key(random_between(low, high - 32'd1));
+    else
+      rewritten[32*7 +: 32] = FP_QUIET_NAN;
+    rows.push_back(rewritten);
+    foreach (rows[k])
+      if (k > 0)
+        void'(row_telling_values(bucket_feature, TABLE_BOUNDARY, group, rows[k-1], rows[k], 16, values));
+    telling_pool[bucket_feature] = values;
+
+    length_min = 1;
+    length_max = 4;
+    empty_pct = 5;
+    batch_min = 1;
+    batch_max = 8;
+    start_traffic(features);
+    wait_cycles(60);
+    write_row(TABLE_BOUNDARY, bucket_feature, group, rows[1]);
+    write_word(row_address(TABLE_BOUNDARY, bucket_feature, group, 7), rows[1][32*7 +: 32], 4'hf);
+    write_word(row_address(TABLE_BOUNDARY, bucket_feature, group, 7), rows[2][32*7 +: 32], 4'hf);
+    write_row(TABLE_CONFIG, hash_feature, 0, changed_row(hash_feature, TABLE_CONFIG, 0));
+    write_word(row_address(TABLE_CONFIG, hash_feature, 0, 7), 32'(random64()), 4'b0000);
+    wait_axi_idle();
+    drain();
+  endtask
+
+  // Words 0 to 6 are written while the DMA engine is idle, and the first beat is offered the given number of
+  // cycles after the committing write.
+  task automatic commit_after_idle(int feature, int table_id, int other, int offset);
+    row_t row;
+    int group;
+    int lists;
+    write_new_row(feature, table_id, 0, -1, group, row);
+    wait_axi_idle();
+    quiet(40);
+
+    data_hold = 1;
+    lists = random_range(4, 8);
+    for (int k = 0; k < lists; k++)
+      add_list((k % 3 == 2) ? other : feature, random_range(1, 3), k == lists - 1);
+    write_word(row_address(table_id, feature, group, 7), row[32*7 +: 32], 4'hf);
+    while (!commit_outstanding)
+      @(posedge clk);
+    wait_cycles(offset);
+    data_hold = 0;
+    while (dma_valid !== 1'b1)
+      @(posedge clk);
+    if (commit_outstanding && !response_seen)
+      commits_at_first_beat++;
+    wait_axi_idle();
+    quiet(30);
+  endtask
+
+  // Directed commit cases, each counted where it was reached, with the worst latency of its elements. The
+  // rows of one hash feature rotate through three limits, so that each commit changes every length entry.
+  localparam int COMMIT_CASES = 12;
+  localparam int CASE_FULL_QUEUE = 0;
+  localparam int CASE_HEAD_SHORT = 4;
+  localparam int CASE_HEAD_LONG = 5;
+  localparam int CASE_HELD_ACROSS = 6;
+  localparam int CASE_SAME_ROW = 7;
+  localparam int CASE_WITHDRAWN = 8;
+  localparam int CASE_EARLIER = 9;
+  localparam int CASE_LATER = 10;
+  localparam int CASE_WORST = 11;
+
+  int case_reached[COMMIT_CASES];
+  longint case_latency[COMMIT_CASES];
+  int limits_rows = 0;
+
+  // cycles from a committing write to the first beat that the waiting commit marks
+  int commit_delay = -1;
+
+  function automatic void reach(int id, longint latency);
+    case_reached[id]++;
+    if (latency > case_latency[id])
+      case_latency[id] = latency;
+  endfunction
+
+  // 1 when a list saw a row newer than the given generation, 0 when it saw no newer one, -1 when undecided
+  function automatic int row_seen(int list, int generation);
+    if (scoreboard.lists[list].low > generation)
+      return 1;
+    if (scoreboard.lists[list].high <= generation)
+      return 0;
+    return -1;
+  endfunction
+
+  function automatic longint element_accepted(int list, int position);
+    return scoreboard.elements[scoreboard.lists[list].first + position].accept_cycle;
+  endfunction
+
+  // the next row in turn, past the one of table size 0 where the case needs kept elements
+  function automatic row_t limits_row(bit keep);
+    int max_lengths[3] = '{4, 12, 20};
+    logic [31:0] sizes[3] = '{32'd1000, 32'd97, 32'd0};
+    limits_rows++;
+    if (keep && limits_rows % 3 == 2)
+      limits_rows++;
+    return random_config(2 + limits_rows % 2, max_lengths[limits_rows % 3], sizes[limits_rows % 3]);
+  endfunction
+
+  task automatic stage_row(int table_id, int feature, int group, row_t row);
+    for (int word = 0; word < 7; word++)
+      write_word(row_address(table_id, feature, group, word), row[32*word +: 32], 4'hf);
+    wait_axi_idle();
+  endtask
+
+  // word 7, then the given number of cycles after its acceptance
+  task automatic commit_staged(int table_id, int feature, int group, row_t row, int after);
+    write_word(row_address(table_id, feature, group, 7), row[32*7 +: 32], 4'hf);
+    while (!commit_outstanding)
+      @(posedge clk);
+    wait_cycles(after);
+  endtask
+
+  // the case's descriptors ahead of its first beat
+  task automatic first_beat();
+    while ((descriptors.size() > 0 && descriptors_allowed != 0) || length_busy)
+      @(posedge clk);
+    beats_allowed = 1;
+  endtask
+
+  task automatic finish_case();
+    beats_allowed = -1;
+    descriptors_allowed = -1;
+    wait_axi_idle();
+    drain();
+  endtask
+
+  // A configuration commit near the start of a one-element list at the head of a full descriptor queue,
+  // with 31 empty lists behind it and the next list's descriptor refused. Its beat is offered 0 to 15 cycles
+  // after the committing write is sent.
+  task automatic full_queue_commits(int feature);
+    int offsets[16];
+    int seen[16];
+    longint latencies[16];
+    row_t row;
+    int first;
+    int generation;
+    for (int step = 0; step < 16; step++) begin
+      row = limits_row(1);
+      stage_row(TABLE_CONFIG, feature, 0, row);
+      beats_allowed = 0;
+      first = lists_added;
+      add_list(feature, 1, 0);
+      for (int k = 0; k < 31; k++)
+        add_list(feature, 0, 0);
+      add_list(feature, 7, 1);
+      while (scoreboard.descriptor_list < first + 32 || !length_busy)
+        @(posedge clk);
+      wait_cycles(4);
+      generation = scoreboard.generation[feature];
+      scoreboard.case_max = 0;
+      write_word(row_address(TABLE_CONFIG, feature, 0, 7), row[32*7 +: 32], 4'hf);
+      wait_cycles(step);
+      finish_case();
+      offsets[step] = int'(element_accepted(first, 0) - commit_accept_cycle);
+      seen[step] = row_seen(first, generation);
+      latencies[step] = scoreboard.case_max;
+    end
+
+    // A beat that the waiting commit marks finds the unit idle and its list sees the new row. The first such
+    // beat gives the delay, and the commit was taken in the decision of the cycle in which marking began.
+    foreach (offsets[k])
+      if (seen[k] == 1 && (commit_delay < 0 || offsets[k] < commit_delay))
+        commit_delay = offsets[k];
+    if (commit_delay < 0) begin
+      error("bench: no beat was marked by a waiting commit");
+      commit_delay = 4;
+    end
+    foreach (offsets[k])
+      if (seen[k] == 1 && offsets[k] - commit_delay <= 2)
+        reach(CASE_FULL_QUEUE + 2 - offsets[k] + commit_delay, latencies[k]);
+
+    // Taken in the decision after the beat's acceptance: the beat before it is a marked head in which the open
+    // list ends in slot 0, and the list from slot 1 waits because it ends in slot 0 of this beat.
+    row = limits_row(1);
+    stage_row(TABLE_CONFIG, feature, 0, row);
+    beats_allowed = 0;
+    first = lists_added;
+    add_list(feature, 49, 0);
+    add_list(feature, 8, 0);
+    add_list(feature, 1, 0);
+    for (int k = 0; k < 30; k++)
+      add_list(feature, 0, 0);
+    add_list(feature, 6, 1);
+    while (scoreboard.descriptor_list < first + 32 || !length_busy)
+      @(posedge clk);
+    beats_allowed = 1;
+    while (scoreboard.lists[first].accepted < 8)
+      @(posedge clk);
+    generation = scoreboard.generation[feature];
+    scoreboard.case_max = 0;
+    commit_staged(TABLE_CONFIG, feature, 0, row, commit_delay + 2);
+    finish_case();
+    if (row_seen(first + 1, generation) == 1 && element_accepted(first + 1, 7) == element_accepted(first + 1, 0) + 1)
+      reach(CASE_FULL_QUEUE + 3, scoreboard.case_max);
+  endtask
+
+  // An open list that ends in a given slot of a marked head, followed by one-element lists or by a list that
+  // runs from the next slot through two more beats, which waits for the commit.
+  task automatic marked_head_commits(int feature);
+    for (int variant = 0; variant < 2; variant++)
+      for (int slot = 0; slot < 8; slot++) begin
+        row_t row;
+        int first;
+        int generation;
+        row = limits_row(1);
+        stage_row(TABLE_CONFIG, feature, 0, row);
+        beats_allowed = 0;
+        first = lists_added;
+        add_list(feature, 17 + slot, 0);
+        if (variant == 0) begin
+          for (int k = 0; k < 8; k++)
+            add_list(feature, 1, 0);
+          add_list(feature, 8, 1);
+        end else
+          add_list(feature, 23 - slot, 1);
+        first_beat();
+        while (scoreboard.lists[first].accepted < 8)
+          @(posedge clk);
+        generation = scoreboard.generation[feature];
+        scoreboard.case_max = 0;
+        commit_staged(TABLE_CONFIG, feature, 0, row, commit_delay + 2);
+        finish_case();
+        if (element_accepted(first, 16 + slot) - commit_accept_cycle >= commit_delay &&
+            (variant == 0 || row_seen(first + 1, generation) == 1))
+          reach(CASE_HEAD_SHORT + variant, scoreboard.case_max);
+      end
+  endtask
+
+  // A list held by a commit waits in the marked head for its descriptor, while a second commit of the group
+  // row follows the first's B transfer. Marks end when a commit is taken, so the list sees the first row.
+  task automatic held_across_commits(int feature);
+    for (int step = 0; step < 4; step++) begin
+      row_t rows[3];
+      logic [31:0] values[$];
+      logic [31:0] low;
+      logic [31:0] high;
+      int group;
+      int first;
+      int generation;
+      longint accepted;
+      group = reachable_group(feature, 7);
+      rows[0] = current_row(feature, TABLE_BOUNDARY, group);
+      rows[1] = group_row_within(feature, group);
+      rows[2] = rows[1];
+      low = order_key(rows[1][32*6 +: 32]) + 32'd1;
+      high = order_key(rows[1][32*7 +: 32]);
+      rows[2][32*7 +: 32] = (high > low) ? value_of_key(random_between(low, high - 32'd1)) : FP_QUIET_NAN;
+      void'(row_telling_values(feature, TABLE_BOUNDARY, group, rows[0], rows[1], 12, values));
+      void'(row_telling_values(feature, TABLE_BOUNDARY, group, rows[1], rows[2], 12, values));
+      telling_pool[feature] = values;
+      stage_row(TABLE_BOUNDARY, feature, group, rows[1]);
+
+      beats_allowed = 0;
+      descriptors_allowed = 1;
+      first = lists_added;
+      add_list(feature, 12, 0);
+      add_list(feature, 4, 0);
+      add_list(feature, 8, 1);
+      first_beat();
+      while (scoreboard.lists[first].accepted < 8)
+        @(posedge clk);
+      generation = scoreboard.generation[feature];
+      scoreboard.case_max = 0;
+      write_word(row_address(TABLE_BOUNDARY, feature, group, 7), rows[2][32*7 +: 32], 4'hf);
+      commit_staged(TABLE_BOUNDARY, feature, group, rows[1], commit_delay + 2);
+      accepted = commit_accept_cycle;
+      beats_allowed = 1;
+      while (commit_accept_cycle == accepted)
+        @(posedge clk);
+      wait_cycles(commit_delay + 4);
+      finish_case();
+      if (row_seen(first + 1, generation) == 1 && row_seen(first + 1, generation + 1) == 0)
+        reach(CASE_HELD_ACROSS, scoreboard.case_max);
+    end
+    telling_pool[feature].delete();
+  endtask
+
+  // An AXI reset withdraws a commit that waits for an open list whose data is held back, and the row is
+  // committed again over traffic.
+  task automatic withdrawn_commits(int feature);
+    for (int step = 0; step < 2; step++) begin
+      row_t row;
+      int first;
+      int generation;
+      row = limits_row(0);
+      stage_row(TABLE_CONFIG, feature, 0, row);
+      beats_allowed = 0;
+      first = lists_added;
+      add_list(feature, 12, 0);
+      add_list(feature, 5, 0);
+      add_list(feature, 9, 0);
+      first_beat();
+      while (scoreboard.lists[first].accepted < 8 || dma_busy)
+        @(posedge clk);
+      generation = scoreboard.generation[feature];
+      scoreboard.case_max = 0;
+      commit_staged(TABLE_CONFIG, feature, 0, row, commit_delay + 2);
+      axi_reset();
+      beats_allowed = -1;
+      for (int k = 0; k < 12; k++)
+        add_list(feature, random_range(1, 6), k == 11);
+      wait_cycles(step * 8);
+      write_row(TABLE_CONFIG, feature, 0, limits_row(0));
+      finish_case();
+      if (row_seen(first + 2, generation) == 0 && scoreboard.generation[feature] == generation + 1)
+        reach(CASE_WITHDRAWN, scoreboard.case_max);
+    end
+  endtask
+
+  // Configuration commits of a feature whose length entries lag behind runs of empty lists. The list whose
+  // beat holds the sequencer starts beside a long list that is open when the commit arrives, so the commit is
+  // taken four decisions after that beat's acceptance. The entry of the long list is taken later by the empty
+  // lists before it, and the entry of the next list, which starts after the commit, by those between them.
+  task automatic lagging_entry_commits(int feature, int other);
+    for (int step = 0; step < 16; step++) begin
+      row_t row;
+      int first;
+      int generation;
+      int ahead;
+      int between;
+      ahead = (step < 11) ? 2 * step : 0;
+      between = (step < 11) ? 0 : 2 * (step - 10);
+      row = limits_row(0);
+      stage_row(TABLE_CONFIG, feature, 0, row);
+      beats_allowed = 0;
+      first = lists_added;
+      add_list(other, 1, 0);
+      for (int k = 0; k < ahead; k++)
+        add_list(feature, 0, 0);
+      add_list(feature, 23, 0);
+      for (int k = 0; k < between; k++)
+        add_list(feature, 0, 0);
+      add_list(feature, 5, 0);
+      add_list(feature, 3, 1);
+      while (descriptors.size() > 0 || length_busy)
+        @(posedge clk);
+      generation = scoreboard.generation[feature];
+      scoreboard.case_max = 0;
+      // the first beat a cycle before the commit marks beats, so that the long list starts ahead of it
+      commit_staged(TABLE_CONFIG, feature, 0, row, commit_delay - 3);
+      finish_case();
+
+      // Lists are taken two a cycle from two cycles after the beat's acceptance, and a started list is
+      // counted from the cycle after its start.
+      if (row_seen(first + ahead + 1, generation) == 0 && row_seen(first + ahead + between + 2, generation) == 1) begin
+        int earlier_taken;
+        int later_taken;
+        earlier_taken = (ahead + 1) / 2 - 2;
+        later_taken = (between / 2 - 1 > 2) ? between / 2 - 1 : 2;
+        if (earlier_taken >= 4)
+          reach(CASE_EARLIER, scoreboard.case_max);
+        if (earlier_taken < 1 && later_taken <= 3)
+          reach(CASE_LATER, scoreboard.case_max);
+      end
+    end
+  endtask
+
+  // The worst case of a commit: a marked head whose open list ends in slot 0, with one-element lists in slots
+  // 1 to 6 and a long list from slot 7, whose first index is presented 28 cycles after the head's acceptance.
+  task automatic worst_case_commit(int feature);
+    row_t row;
+    int first;
+    int generation;
+    row = limits_row(1);
+    stage_row(TABLE_CONFIG, feature, 0, row);
+    beats_allowed = 0;
+    first = lists_added;
+    add_list(feature, 33, 0);
+    for (int k = 0; k < 6; k++)
+      add_list(feature, 1, 0);
+    add_list(feature, 25, 1);
+    first_beat();
+    while (scoreboard.lists[first].accepted < 8)
+      @(posedge clk);
+    generation = scoreboard.generation[feature];
+    scoreboard.case_max = 0;
+    commit_staged(TABLE_CONFIG, feature, 0, row, commit_delay + 2);
+    finish_case();
+    if (row_seen(first + 7, generation) == 1) begin
+      reach(CASE_WORST, scoreboard.case_max);
+      if (scoreboard.case_max < LATENCY_LIMIT)
+        error($sformatf("the worst case of a commit took %0d cycles, specified %0d", scoreboard.case_max,
+                        LATENCY_LIMIT));
+    end
+  endtask
+
+  task automatic directed_commits(int feature, int bucket_feature, int other);
+    full_queue_commits(feature);
+    marked_head_commits(feature);
+    held_across_commits(bucket_feature);
+    withdrawn_commits(feature);
+    lagging_entry_commits(feature, other);
+    worst_case_commit(feature);
+  endtask
+
+  function automatic void commit_cases_reached();
+    string names[COMMIT_CASES] = '{
+      "taken two decisions before the acceptance of a beat behind a full descriptor queue",
+      "taken one decision before it",
+      "taken in the decision of its acceptance",
+      "taken in the decision after it",
+      "open list ending in a marked head, one-element lists behind it",
+      "open list ending in a marked head, a list through two more beats behind it",
+      "held list waiting across two commits of one row",
+      "commit of one row right after the B transfer of the last, with its lists in flight",
+      "commit withdrawn by an AXI reset while an open list waits",
+      "entry of a list started before a configuration commit, taken four or more cycles after it",
+      "entry of a list started after a configuration commit, taken within three cycles",
+      "worst case, a held list from slot 7 of a marked head"};
+    case_reached[CASE_SAME_ROW] = commits_same_row;
+    $display("commit delay: a beat accepted %0d cycles after a committing write is the first that the commit marks",
+             commit_delay);
+    foreach (names[k])
+      $display("commit case %s: reached %0d times%s", names[k], case_reached[k],
+               (case_latency[k] > 0) ? $sformatf(", worst latency %0d cycles", case_latency[k]) : "");
+  endfunction
+
+  // commits of every table kind against traffic at full rate, with latency counted for every element
+  task automatic test_commits();
+    int features[$] = '{0, 1, 2, 8, 9};
+    int kinds[3] = '{TABLE_CONFIG, TABLE_SEPARATOR, TABLE_BOUNDARY};
+    int long_features[$] = '{0, 0, 0, 8, 2};
+    int long_tables[$] = '{TABLE_CONFIG, TABLE_SEPARATOR, TABLE_BOUNDARY, TABLE_CONFIG, TABLE_BOUNDARY};
+    int bucket_features[$] = '{0, 1};
+    int hash_features[$] = '{8, 9};
+    int idle_features[$] = '{0, 2, 9, 1, 0, 2, 9, 1, 0, 2, 9, 1};
+    int idle_tables[$] = '{0, 2, 0, 0, 1, 2, 0, 1, 2, 2, 0, 2};
+    int idle_others[$] = '{8, 0, 1, 9, 8, 0, 1, 9, 8, 0, 1, 9};
+    int longest[$] = '{3, 40};
+    int loaded[3];
+    int committed[3];
+
+    cycle_limit = cycle + 60000;
+    axi_delay_max = 0;
+    response_ready_pct = 100;
+    load_features(features, '{0, 0, 1, 2, 3});
+    load_feature(12, limits_row(1));
+    wait_axi_idle();
+    loaded = scoreboard.table_commits;
+    full_rate();
+    latency_every_element = 1;
+    commit_watch = 1;
+    directed_commits(12, 1, 8);
+
+    // a long list open at the committing write
+    foreach (long_features[k])
+      commit_in_long_list(long_features[k], long_tables[k], features);
+
+    // commits back to back
+    foreach (bucket_features[k])
+      back_to_back_commits(bucket_features[k], hash_features[k], features);
+
+    // the first beat after an idle period, 0 to 11 cycles after the committing write
+    foreach (idle_features[offset])
+      commit_after_idle(idle_features[offset], idle_tables[offset], idle_others[offset], offset);
+
+    // Short lists, several starting in every beat, then lists of every length, where now and then two
+    // commits are queued together. Each phase lasts 1,500 cycles.
+    foreach (longest[phase]) begin
+      longint phase_end;
+      length_min = 1 - phase;
+      length_max = longest[phase];
+      empty_pct = 10 - 5 * phase;
+      long_pct = 3 * phase;
+      long_length = 300;
+      batch_min = 1;
+      batch_max = 8 + 16 * phase;
+      start_traffic(features);
+      phase_end = cycle + 1500;
+      while (cycle < phase_end) begin
+        int feature;
+        int table_id;
+        int group;
+        row_t row;
+        feature = features[random_below(features.size())];
+        table_id = config_op(scoreboard.config_row[feature])[1] ? TABLE_CONFIG : random_below(3);
+        write_new_row(feature, table_id, 1, -1, group, row);
+        if (phase == 0 || chance(70))
+          wait_axi_idle();
+        wait_cycles(random_below(24 + 36 * phase));
+      end
+      drain();
+    end
+    wait_axi_idle();
+
+    foreach (kinds[k])
+      committed[k] = scoreboard.table_commits[kinds[k]] - loaded[kinds[k]];
+    $display("commits under traffic: %0d configuration, %0d separator and %0d group rows; %0d indices checked, %0d of them of elements that two rows tell apart",
+             committed[0], committed[1], committed[2], scoreboard.latency_checked_all, scoreboard.telling_checked);
+    $display("commits with a list of %0d open %0d, with the B transfer on a beat of several list starts %0d, back to back %0d (the closest %0d cycles after a B transfer), pending at the first beat after an idle period %0d",
+             LONG_LIST, commits_in_long_list, commits_on_busy_beat, commits_back_to_back, commit_gap_min,
+             commits_at_first_beat);
+    commit_cases_reached();
+    foreach (kinds[k])
+      if (committed[k] == 0)
+        error($sformatf("no row of table %0d was committed under traffic", kinds[k]));
+    if (commits_in_long_list == 0 || commits_on_busy_beat == 0 || commits_back_to_back < 3 ||
+        commits_at_first_beat == 0)
+      error("a case of the commits run was not reached");
   endtask
 
   // the reference model's own case
@@ -2882,6 +3657,25 @@ module ftu_tb;
     end
   endtask
 
+  // The commits and resets runs are started in processes of their own. Verilator inlines every task into the
+  // process that calls it, and with these runs inside, the main process grows past the number of lambdas that
+  // the C++ compiler can name in a coverage build.
+  bit commits_started = 0;
+  bit resets_started = 0;
+  bit apart_done = 0;
+
+  initial begin
+    wait (commits_started);
+    test_commits();
+    apart_done = 1;
+  end
+
+  initial begin
+    wait (resets_started);
+    test_resets();
+    apart_done = 1;
+  end
+
   initial begin
     int seed;
     longint hash;
@@ -2958,8 +3752,14 @@ module ftu_tb;
       "tables": test_tables();
       "axi": test_axi();
       "edges": test_edges();
-      "resets": test_resets();
-      "commit_resets": test_commit_resets();
+      "resets": begin
+        resets_started = 1;
+        wait (apart_done);
+      end
+      "commits": begin
+        commits_started = 1;
+        wait (apart_done);
+      end
       "cases": test_cases();
       "late_descriptors": test_late_descriptors();
       default: error($sformatf("unknown test %s", test_name));
