@@ -105,27 +105,21 @@ proc read_names {file} {
 
 # dont_touch on every cell and signal net but the given ones, and off again
 proc hold_all_but {cells nets} {
-  set count 0
+  set ::held_objects {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $cells [$inst getName]]} {
-      $inst setDoNotTouch 1
-      incr count
+      lappend ::held_objects [$inst getName]
     }
   }
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && ![dict exists $nets [$net getName]]} {
-      $net setDoNotTouch 1
-      incr count
+      lappend ::held_objects [$net getName]
     }
   }
-  return $count
+  set_dont_touch $::held_objects
+  llength $::held_objects
 }
 
 proc release_all {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    $inst setDoNotTouch 0
-  }
-  foreach net [[ord::get_db_block] getNets] {
-    $net setDoNotTouch 0
-  }
+  unset_dont_touch $::held_objects
 }
