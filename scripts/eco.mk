@@ -33,9 +33,11 @@ eco-synth: eco-src
 # Each stage saves its database and the next starts from it: the changed
 # points, the edit of the routed database with its placement, and repair at
 # both corners on the global routes, then detailed routing and the release's
-# own final stages.
+# own final stages. The changed points follow the netlists' content, so a
+# change of the testbench alone stops at synthesis.
 eco-place: eco-synth
-	$(call stage,$(ECO_DIR)/diff.sum,$(ECO_DIR)/synth.sum $(ftu_top_DIR)/synth/ftu_top.v $(ftu_top_DIR)/final/ftu_top.v scripts/eco_diff.py,\
+	$(call stage,$(ECO_DIR)/diff.sum,$(ECO_NETLIST) $(ECO_DIR)/synth/registers.tsv $(ftu_top_DIR)/synth/ftu_top.v \
+	  $(ftu_top_DIR)/synth/registers.tsv $(ftu_top_DIR)/final/ftu_top.v scripts/eco_diff.py,\
 	  mkdir -p $(ECO_DIR)/eco && \
 	  python3 scripts/eco_diff.py --old-netlist $(ftu_top_DIR)/synth/ftu_top.v \
 	    --old-registers $(ftu_top_DIR)/synth/registers.tsv --new-netlist $(ECO_NETLIST) \
