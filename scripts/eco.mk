@@ -33,9 +33,11 @@ eco-synth: eco-src
 # Each stage saves its database and the next starts from it: the changed
 # points, the edit of the routed database with its placement, and repair at
 # both corners on the global routes, then detailed routing and the release's
-# own final stages.
+# own final stages. The changed points follow the netlists' content, so a
+# change of the testbench alone stops at synthesis.
 eco-place: eco-synth
-	$(call stage,$(ECO_DIR)/diff.sum,$(ECO_DIR)/synth.sum $(ftu_top_DIR)/synth/ftu_top.v $(ftu_top_DIR)/final/ftu_top.v scripts/eco_diff.py,\
+	$(call stage,$(ECO_DIR)/diff.sum,$(ECO_NETLIST) $(ECO_DIR)/synth/registers.tsv $(ftu_top_DIR)/synth/ftu_top.v \
+	  $(ftu_top_DIR)/synth/registers.tsv $(ftu_top_DIR)/final/ftu_top.v scripts/eco_diff.py,\
 	  mkdir -p $(ECO_DIR)/eco && \
 	  python3 scripts/eco_diff.py --old-netlist $(ftu_top_DIR)/synth/ftu_top.v \
 	    --old-registers $(ftu_top_DIR)/synth/registers.tsv --new-netlist $(ECO_NETLIST) \
@@ -43,10 +45,12 @@ eco-place: eco-synth
 	    --jobs $(ECO_THREADS) --layout-netlist $(ftu_top_DIR)/final/ftu_top.v \
 	    --report $(ECO_DIR)/eco/changes.rpt --patch $(ECO_DIR)/eco/patch.tcl)
 	$(call stage,$(ECO_DIR)/edit.sum,$(ECO_DIR)/diff.sum $(ECO_START) $(ftu_top_DIR)/ftu_top.scan_chains.tsv \
+	  $(ftu_slice_DIR)/ftu_slice.scan_chains.tsv \
 	  flow/eco/edit.tcl flow/eco/netlist.tcl flow/eco/scan.tcl $(ECO_FLOW_FILES),\
 	  $(call run_eco_script,$(ECO_DIR),$(ECO_NETLIST),flow/eco/edit.tcl,eco_1_edit,\
 	    ECO_START=$(ECO_START) ECO_PATCH=$(ECO_DIR)/eco/patch.tcl \
-	    ECO_CHAINS_IN=$(ftu_top_DIR)/ftu_top.scan_chains.tsv ECO_CHAINS_OUT=$(ECO_CHAINS)) && \
+	    ECO_CHAINS_IN=$(ftu_top_DIR)/ftu_top.scan_chains.tsv ECO_CHAINS_OUT=$(ECO_CHAINS) \
+	    ECO_BLOCK_CHAINS=$(ftu_slice_DIR)/ftu_slice.scan_chains.tsv) && \
 	  grep -h "^eco: " $(ECO_DIR)/logs/asap7/ftu_top/base/eco_1_edit.log)
 	$(call stage,$(ECO_DIR)/repair.sum,$(ECO_DIR)/edit.sum flow/eco/repair.tcl $(ftu_top_SDC) $(ECO_FLOW_FILES),\
 	  $(call run_eco_script,$(ECO_DIR),$(ECO_NETLIST),flow/eco/repair.tcl,eco_2_repair) && \
