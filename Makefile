@@ -196,16 +196,21 @@ ci_report = for list in $(1); do \
   done; \
   for list in $(1); do [ "$$(cat $(BUILD)/ci/$$list.status)" = 0 ] || exit 1; done
 
+# The ECO's function checks read only its patched sources and run in a list
+# of their own. Its layout follows the release top's in the layout list.
 CI_FUNCTION := model-check reset-xcheck slice-function top-function
+CI_ECO_FUNCTION := eco-function
 CI_LAYOUT := slice-check slice-final slice-layout-check slice-equiv slice-early slice-targets \
-  top-check top-final top-layout-check top-equiv top-early top-targets ci-own
+  top-check top-final top-layout-check top-equiv top-early top-targets ci-own \
+  eco-route eco-chains eco-layout-check eco-equiv eco-ci-own
 
 ci:
 	@mkdir -p $(BUILD)/ci && rm -f $(BUILD)/ci/*
 	@( $(call ci_list,function,$(CI_FUNCTION)) ) & \
+	  ( $(call ci_list,eco-function,$(CI_ECO_FUNCTION)) ) & \
 	  ( $(call ci_list,layout,$(CI_LAYOUT)) ); \
 	  wait; \
-	  $(call ci_report,function layout)
+	  $(call ci_report,function eco-function layout)
 
 # The README's pictures, drawn from the routed layouts without signal wires:
 # the top at 0.7 um a pixel with its M7 supply straps, the slice at 0.3 um

@@ -35,7 +35,7 @@ ECO_OWN_CHECKS := eco_floorplan:top-check eco_slvt_share+eco_hold_buffers+eco_ch
   eco_reset_xcheck:reset-xcheck eco_reset_xcheck:reset-xcheck-netlist eco_scan_shift:scan-shift \
   eco_flat_timing:flat-timing eco_ir_drop:ir eco_latency:latency
 
-.PHONY: eco-signoff eco-own-checks
+.PHONY: eco-signoff eco-own-checks eco-function eco-layout-check eco-ci-own
 
 eco-signoff: $(ECO_BUILD_TARGET) slice-final slice-abstract
 	-signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -45,3 +45,16 @@ eco-own-checks: $(ECO_BUILD_TARGET) top-final slice-abstract
 	  test -r $$input || { echo "ERROR eco-own-checks: cannot read $$input"; exit 2; }; \
 	done
 	@$(call run_own_checks,$(ECO_OWN_CHECKS),$(ECO_OWN_DIR),$(ECO_CHECK_VARIABLES))
+
+# the ECO's function checks, and its slack and routing, as CI runs them
+eco-function: eco-src
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ftu_top_eco.function
+
+eco-layout-check: $(ECO_BUILD_TARGET) slice-final slice-abstract
+	signoff run $(ECO_SIGNOFF_CONFIG) --only slack,routing --out build/signoff/ftu_top_eco.layout
+
+# the own checks that CI runs on the ECO layout
+ECO_CI_OWN_CHECKS := eco_latency:latency eco_scan_shift:scan-shift eco_flat_timing:flat-timing
+
+eco-ci-own: $(ECO_BUILD_TARGET) top-final slice-abstract
+	@$(call run_own_checks,$(ECO_CI_OWN_CHECKS),$(ECO_OWN_DIR),$(ECO_CHECK_VARIABLES))

@@ -1,5 +1,5 @@
 include = ["signoff/ftu_top.limits.toml", "signoff/ftu_top.bumps.toml"]
-design = "designs/ftu_top.json"
+design = "designs/ftu_top_eco.json"
 
 [files]
 synth = "build/ftu_top_eco/synth/ftu_top.v"
@@ -113,7 +113,7 @@ reason = "slice scan inputs, not captured while scan_en is low"
 
 # Synthesis moves logic between the entry builder's offset and length
 # registers, whose next states then agree with the RTL only from reset on.
-# The final netlist is proved equal to the RTL from reset (make top-equiv).
+# The final netlist is proved equal to the RTL from reset (make eco-equiv for the ECO).
 [[retimed]]
 registers = ["u_entry_builder.*"]
 reason = "offset and length registers restructured by synthesis, proved from reset by the equivalence check"
