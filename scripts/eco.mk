@@ -26,7 +26,7 @@ eco-src:
 
 # the same synthesis as top-synth, with the release's slice views
 eco-synth: NUM_CORES = $(ECO_THREADS)
-eco-synth: eco-src
+eco-synth: eco-src slice-abstract
 	$(call stage,$(ECO_DIR)/synth.sum,$(ECO_DIR)/src.sum designs/ftu_top.json $(ftu_top_SDC) $(SLICE_VIEWS) tools/synth.tcl tools/flow.mk,\
 	  $(call run_synthesis,ftu_top,$(ECO_DIR)/synth,constraints/ftu_top_func.sdc,$(ECO_RTL),$(SRAM_VIEWS) $(SLICE_VIEWS),ftu_slice))
 
@@ -35,7 +35,7 @@ eco-synth: eco-src
 # both corners on the global routes, then detailed routing and the release's
 # own final stages. The changed points follow the netlists' content, so a
 # change of the testbench alone stops at synthesis.
-eco-place: eco-synth
+eco-place: eco-synth top-final
 	$(call stage,$(ECO_DIR)/diff.sum,$(ECO_NETLIST) $(ECO_DIR)/synth/registers.tsv $(ftu_top_DIR)/synth/ftu_top.v \
 	  $(ftu_top_DIR)/synth/registers.tsv $(ftu_top_DIR)/final/ftu_top.v scripts/eco_diff.py,\
 	  mkdir -p $(ECO_DIR)/eco && \
