@@ -71,7 +71,7 @@
       "+test=axi",
       "+test=edges",
       "+test=resets",
-      "+test=commit_resets",
+      "+test=commits",
       "+test=cases",
       "+test=late_descriptors"
     ]
