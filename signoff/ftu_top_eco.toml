@@ -12,6 +12,14 @@ gds = "build/ftu_top_eco/final/ftu_top.gds"
 start = "build/ftu_top/final/ftu_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
+# The ECO's own targets. Its latency with commits is the locked limit on
+# bench_latency_cycles, which the commits run sets. An ECO stays a small
+# edit of the frozen layout: at most 3% of the release top's 284,855 final
+# instances may be added.
+[[goal]]
+figure = "cells_added"
+max = 8500
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ftu_top_func.sdc"]
