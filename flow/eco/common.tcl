@@ -81,6 +81,52 @@ proc place_cells {movable {spread {}}} {
   check_placement
 }
 
+# Movable cells on paths that miss setup move to the middle of their
+# neighbours on the path, which undoes the detours that placement by wire
+# length alone leaves on the new cones. Returns the number of cells moved.
+proc straighten_late_paths {movable} {
+  set block [ord::get_db_block]
+  set targets {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+    set cells {}
+    foreach point [get_property $end points] {
+      set name [get_full_name [get_property $point pin]]
+      set slash [string last / $name]
+      set object [expr {$slash < 0 ? [$block findBTerm $name] : [$block findInst [string range $name 0 $slash-1]]}]
+      if {$object ne "NULL" && $object ne [lindex $cells end]} {
+        lappend cells $object
+      }
+    }
+    for {set index 1} {$index < [llength $cells] - 1} {incr index} {
+      set inst [lindex $cells $index]
+      if {[dict exists $movable [$inst getName]]} {
+        dict lappend targets $inst [mean [list [center [lindex $cells $index-1]] [center [lindex $cells $index+1]]]]
+      }
+    }
+  }
+  dict for {inst places} $targets {
+    lassign [mean $places] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  }
+  dict size $targets
+}
+
+proc center {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc mean {places} {
+  set x 0
+  set y 0
+  foreach place $places {
+    incr x [lindex $place 0]
+    incr y [lindex $place 1]
+  }
+  list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]
+}
+
 proc violation_count {report} {
   set count 0
   set handle [open $report]

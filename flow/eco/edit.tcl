@@ -32,16 +32,6 @@ foreach name $removed_outputs {
 # from the changed point, or else the place of the point. The others, new
 # registers among them, move in rounds to the mean of the pins that they
 # connect to.
-proc mean {places} {
-  set x 0
-  set y 0
-  foreach place $places {
-    incr x [lindex $place 0]
-    incr y [lindex $place 1]
-  }
-  list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]
-}
-
 set is_new {}
 foreach inst $new_cells {
   dict set is_new $inst 1

@@ -38,6 +38,27 @@ set changed_nets [destroy_changed_wires $nets_before]
 global_route -end_incremental
 puts "eco: repair changed [llength $changed_nets] nets"
 
+# Rounds of moves on the paths that still miss, each legalized, routed
+# globally and repaired again
+set movable [dict merge [read_names $::env(RESULTS_DIR)/eco_1_edit.cells] [changed_cells $masters_before]]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  set nets_round [net_snapshot]
+  set masters_round [master_snapshot]
+  global_route -start_incremental
+  set moved [straighten_late_paths $movable]
+  if {$moved} {
+    place_cells $movable
+    repair_timing_helper
+    place_cells [changed_cells $masters_round]
+    set movable [dict merge $movable [changed_cells $masters_round]]
+  }
+  lappend changed_nets {*}[destroy_changed_wires $nets_round]
+  global_route -end_incremental
+  puts "eco: round $round moved $moved cells on late paths"
+  if {!$moved} break
+}
+
 release_all
 estimate_parasitics -global_routing
 report_modes eco_repair

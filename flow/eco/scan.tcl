@@ -122,11 +122,6 @@ proc phase_of {root} {
   return $phase
 }
 
-proc center {object} {
-  set box [$object getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # where a net's signal starts: its driver or its input port
 proc driver_place {net} {
   set driver [driver_of $net]
