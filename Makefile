@@ -212,21 +212,23 @@ ci:
 	  wait; \
 	  $(call ci_report,function eco-function layout)
 
-# The README's pictures, drawn from the routed layouts without signal wires:
-# the top at 0.7 um a pixel with its M7 supply straps, the slice at 0.3 um
-# with its M5 straps.
+# The README's pictures. The top's is the placement of release 1.1, the ECO
+# of the top, drawn from its final DEF with the slices' placement inside them
+# and the M8 supply straps as centre lines, so that the cells stay visible.
+# The slice's is drawn from its routed layout without signal wires, at 0.3 um
+# a pixel with its M5 straps.
+PYTHON_EXE ?= /opt/eda/bin/python3
+
 .PHONY: picture
-picture: top-final
+picture: eco-route slice-final
 	mkdir -p doc/images
-	IMAGE_DEF=$(ftu_top_DIR)/final/ftu_top.def IMAGE_FILE=$(ftu_top_DIR)/picture.png IMAGE_RESOLUTION=0.7 \
-	  IMAGE_HIDDEN_LAYERS="M2 M3 M4 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
-	  IMAGE_LEFS="$(LAYOUT_LEFS) $(SLICE_LEF)" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit scripts/picture.tcl > $(ftu_top_DIR)/picture.log 2>&1
+	$(PYTHON_EXE) scripts/picture_place.py --def $(ECO_DIR)/final/ftu_top.def \
+	  --block-def $(ftu_slice_DIR)/final/ftu_slice.def --lef $(LAYOUT_LEFS) $(SLICE_LEF) \
+	  --straps M8 --resolution 0.5 --out doc/images/ftu_top_place.png > $(ECO_DIR)/picture.log 2>&1
 	IMAGE_DEF=$(ftu_slice_DIR)/final/ftu_slice.def IMAGE_FILE=$(ftu_slice_DIR)/picture.png IMAGE_RESOLUTION=0.3 \
 	  IMAGE_HIDDEN_LAYERS="M1 M2 M3 M4 V1 V2 V3 V4" \
 	  IMAGE_LEFS="$(LAYOUT_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl > $(ftu_slice_DIR)/picture.log 2>&1
-	cp $(ftu_top_DIR)/picture.png doc/images/ftu_top_route.png
 	cp $(ftu_slice_DIR)/picture.png doc/images/ftu_slice_route.png
 
 # slack in every mode and corner and the router's checks on the final layout
