@@ -7,9 +7,38 @@ clusters, between the cluster's DMA engine and its lookup engine. The unit is
 delivered as a hardened block, ``ftu_top``, which contains four copies of the
 hardened slice ``ftu_slice``. Ports and their behaviour are specified in
 *Brachium-FTU Interface*, and the function and floorplan in *Brachium-FTU
-Specification*. The figures below are those of the release layouts, built
-from a clean checkout and signed off in runs W8 (slice) and W9 (top), with the
-project's own checks in run O3, unless a figure names another run.
+Specification*. The figures below are those of the release 1.0 layouts,
+built from a clean checkout and signed off in runs W8 (slice) and W9 (top),
+with the project's own checks in run O3, unless a figure names another run.
+Release 1.1 changes the top's logic alone, by a functional ECO on that layout
+(section Release 1.1).
+
+
+Release 1.1
+===========
+
+Release 1.1 changes how the top takes a table commit (*Brachium-FTU
+Specification*, section Tables and Commits), by a functional ECO on release
+1.0's routed top. The slices, the outline, every port and pin with its shape,
+layer and order, the supply pins and the scan ports are those of release 1.0,
+which sign-off's frozen check confirms against release 1.0's final layout. At
+the ports the change is seen as follows.
+
+- A table commit no longer lowers ``dma_ready``, and the latency limit of 28
+  cycles holds in commit windows. A commit costs at most three input cycles.
+- The committing write's B response follows about 14 ``clk`` cycles after the
+  core takes the commit, instead of after the lanes have drained. For a
+  configuration row it also waits until every list that started before the
+  commit has its length entry.
+- With both resets in the middle of a configuration commit, the top's copy of
+  the limits and the configuration SRAMs are written together or not at all.
+  Release 1.0 could leave them apart, so software that applies both resets
+  during a commit must write that row again on release 1.0 only.
+
+The scan chains keep their ports and phases. The ECO adds and removes flops,
+so the chain lengths and the chain table differ from release 1.0's (section
+Test gives release 1.0's), and the ECO's chain file is in the build folder
+(``ftu_top_eco/ftu_top.scan_chains.tsv``).
 
 
 Outline and Layers
@@ -435,13 +464,11 @@ The unit is signed off: both levels give SIGNOFF PASS in their whole runs
 from a clean checkout (W8, W9) and under the release bars (V1, V2), every own
 check passes (O3), and ``signoff/pending`` is empty. These stay open:
 
-- Latency during a table commit. A list that would start in a beat accepted
-  while a commit is pending waits until the lanes have drained and the row
-  has been written, so its elements can exceed the 28 cycles of
-  *Brachium-FTU Specification*, section Latency, by about 25 cycles (section
-  Known Limit there). The testbench leaves commit windows out of its latency
-  figure. Software that must hold the limit commits tables only while no
-  lists are sent.
+- Release 1.0 exceeds the latency limit in commit windows: a list that would
+  start in a beat accepted while a commit is pending waits until the lanes
+  have drained, and the testbench's commits run reads 58 cycles. Release 1.1
+  meets the limit there. On release 1.0, software that must hold the limit
+  commits tables only while no lists are sent.
 - The DRC of sign-off samples its windows (448 of 2,236 at the top, 78 of 390
   in the slice). The chip's own DRC of the merged GDS covers the rest.
 - The SRAM views are typical only and the SRAMs have no layout, so their
