@@ -14,82 +14,106 @@ a 530-bit pass-through and the clock and scan logic. The specification is
 [doc/interface.rst](doc/interface.rst), and the chip's side is in
 [doc/integration.rst](doc/integration.rst).
 
-![The routed top level: four slices with their SRAMs, the north band, the centre channels and the south band with the output buffer and queue SRAMs, under the M7 supply straps](doc/images/ftu_top_route.png)
+![The placement of release 1.1's top: the top's own cells in blue in the north band, the centre channels and the south band, the four slices with their cells and twelve SRAMs each, the top's six SRAMs in the south band, and the M8 supply straps as thin red centre lines](doc/images/ftu_top_place.png)
 
-The picture is drawn by `make picture` from the routed top level of the
-release run, with its cells, the slices and the M7 straps of the supply grid
-and without signal wires. The routed slice is in
+The picture is drawn by `make picture` from the final layout of release 1.1,
+without fill, decap and tap cells, at 0.5 um a pixel. The M8 straps of the
+top's grid, 2 um wide on a pitch of about 3.3 um, are drawn as their centre
+lines so that they do not hide the cells. The routed slice is in
 [doc/images/ftu_slice_route.png](doc/images/ftu_slice_route.png).
 
 ## Status
 
-Release **v1.0** is **signed off**. From a clean checkout of commit b35e06f,
-`make signoff` built both levels from synthesis to GDS and ran the sign-off
-command and every own check: the slice and the top both give **SIGNOFF PASS**
-(runs W8 and W9, recorded in [runs/signoff.csv](runs/signoff.csv)), both give
-SIGNOFF PASS again under the release bars (`signoff run --release`, runs V1
-and V2), and every own check passes (run O3). [signoff/pending](signoff/pending)
-is empty. The RTL is frozen (*Brachium-FTU Specification*, section RTL Freeze).
-Later commits change documents and records, the hand-off's IR read-back
-check and the step that prints `make signoff`'s verdict (which stopped on a
-syntax error after every check of the release run had passed; run O3), and
-no input of the layouts; the tag `v1.0` marks the commit that records the
-release. `make handoff` built every hand-off view in the same clone and
-read each back (run F1). The figures below come from those runs, listed in
-[runs/README.rst](runs/README.rst).
+Two releases are kept. Release 1.0 is the design as first signed off, with
+its layouts at commit b35e06f and its records at commit b376dbc. Release 1.1
+changes how the top takes a table commit (*Brachium-FTU Specification*,
+section Tables and Commits) by a functional ECO on release 1.0's routed top:
+the RTL change is the patch `eco/ftu_top_commit.patch`, and a scripted stage
+brings it into the routed database (`make eco-route`, scripts in `flow/eco/`).
+The slices are release 1.0's. The figures of release 1.1 below come from the
+commit that holds this README.
 
-| target (the specification's) | limit | measured | run |
+Release 1.0 is no longer signed off at the top. The testbench's commits run,
+added since, counts the latency of every element with table commits under
+traffic, and reads 58 cycles on release 1.0's RTL against the limit of 28,
+because release 1.0 drains the lanes before every table write. The miss
+stands in [signoff/pending](signoff/pending) (the top's latency goal and the
+`latency` own check). Everything else of release 1.0 is as recorded in runs
+W8, W9, O3, V1, V2 and F1 ([runs/README.rst](runs/README.rst)).
+
+Release 1.1 is not yet signed off, and its latency with commits now meets
+the limit. Its whole sign-off run (W10) was stopped twice by the machine's
+memory, while other runs shared it. The 17 checks that it finished pass,
+among them slack in every mode at SS and FF, frozen (ports, pins, pin order
+and outline as release 1.0), equivalence to the ECO's synthesis, LVS, the
+grid, electrical limits, crossings, corners and coverage. Its bench and
+mutant checks pass in run B6, and its routing check in CI's layout check.
+DRC, IR, power, gatesim and the record of W10 are still to be run. Its own
+checks (run O4) pass except flat timing, 2.4 ps short on two endpoints,
+which stands in the pending list. A clean clone of the current commit builds
+the same ECO layout, byte for byte, as the one these runs read.
+
+| target (the specification's) | limit | release 1.1 | run |
 |---|---|---|---|
-| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +16.5 ps, top +12.2 ps (extracted); flat across the hierarchy +10.2 ps | W8, W9, O3 |
-| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | slice +9.8 ps, top +9.1 ps; flat +12.1 ps | W8, W9, O3 |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at both levels; top worst slew 0.184 ns of 0.32 | W8, W9 |
-| sustained throughput | at least 87.5% | 96.9% (`+test=workload`) | W8, W9 |
-| latency without backpressure | at most 28 cycles | 27, every bench run and the eight one-element batches included (commit windows left out, see below) | W9, O3 |
-| SLVT instances | at most 28% | slice 11.1%, top 6.9%, unit 10.0%, routed | O3 |
-| hold buffers | under 7% of cell area | slice 2.04%, top 4.57%, unit 2.75%, routed | O3 |
-| slice starting utilization | 62% | 62.0% (62.9% routed) | O3, W8 |
-| plain top channels | at most 12 um | 11.88 um | O3 |
-| scan chains | at most 400 flops, within 5% | 88 chains of 280 to 287 flops, the longest 2.5% over the shortest, all flushed on the final netlists | O3 |
-| flops on one shift edge | at most 30% | 29.6% (phase 0) | O3 |
-| static IR drop, slice (sign-off, workload) | 0.6% | VDD 0.423%, VSS 0.423% | W8 |
-| static IR drop, top (sign-off, workload, at the bump sites) | 1.8% | VDD 0.913%, VSS 1.119% | W9 |
-| static IR drop, both levels (own analysis, 1.25 times peak and shift, SS and FF) | 3% a rail | 1.98% VDD, 1.60% VSS at 1.25 times peak (slice 0.73%, top 1.25%); 0.54% in shift | O3 |
-| die area | slice 36,199 um2, top 217,787 um2 | 250.128 x 144.720 um, 512.136 x 425.250 um | W8, W9 |
+| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | top +0.8 ps (sign-off's extraction); flat across the hierarchy -2.4 ps on 2 endpoints (open) | W10, O4 |
+| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | top +8.8 ps; flat +12.1 ps | W10, O4 |
+| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 items pass | W10 |
+| sustained throughput | at least 87.5% | 96.5% (`+test=workload`) | B6 |
+| latency without backpressure | at most 28 cycles | 28 with table commits under traffic (`+test=commits`), 27 in every other run | B5, B6, O4 |
+| SLVT instances | at most 28% | top 9.1%, unit 10.6% | O4 |
+| hold buffers | under 7% of cell area | top 4.41%, unit 2.72% | O4 |
+| plain top channels, slice utilization | 12 um, 62% | unchanged from release 1.0 (11.88 um, 62.0%); floorplan check passes | O4 |
+| scan chains | at most 400 flops, within 5% | 88 chains of 280 to 292 flops, the longest 4.3% over the shortest, all flushed on the final netlists | O4 |
+| flops on one shift edge | at most 30% | 29.6% (phase 0) | O4 |
+| static IR drop, both levels (own analysis, 1.25 times peak and shift) | 3% a rail | at SS: 1.88% VDD, 1.58% VSS at 1.25 times peak (slice 0.71%, top 1.17%), 0.52% in shift; the FF analysis had not finished at this commit | O4 |
+| cells added by the ECO (the ECO's own target) | at most 8,500 | 6,806 added, 4,421 removed, 651 resized, 961 moved, 16,197 nets rerouted | K2 |
+| ports, pins, pin order, outline | as release 1.0 | kept | W10 |
 
-Closed: the specification, the reference model, the RTL (frozen again after
-the batch-end change, which brought the latency of eight one-element batches
-from 38 to 27 cycles), the testbench (16 runs at the top, coverage and
-mutants passing), the constraints of both levels in the three modes,
-synthesis, floorplan, scan, placement, clock trees, routing and GDS of both
-levels, the whole sign-off of both levels, the top's power grid (designed
-from a current budget and fed at its bump sites in both analyses), the
-equivalence proofs of both final netlists, the hand-off views (`make
-handoff`, run F1), and the project's own checks of floorplan, SLVT share,
-hold-buffer share, chains and shift-edge share, reset (four-state, RTL and
-netlists), the scan shift simulation through every chain, flat timing,
-latency and IR drop.
+Closed: the specification with the commit change and its review (G1 to G10
+in [doc/design_review.rst](doc/design_review.rst)), the reference model, the
+RTL of release 1.0 (frozen) and the ECO patch of release 1.1, the testbench
+(12 runs, the commits run and directed commit cases included, coverage and
+mutants passing on both releases), the constraints of both levels in the
+three modes, both levels from synthesis to GDS, the ECO of the top from its
+patch to GDS with ports, pins and outline frozen, the equivalence proofs of
+the final netlists (the ECO's against the patched RTL), and the project's own
+checks of floorplan, SLVT share, hold-buffer share, chains and shift-edge
+share, reset (four-state, RTL and netlists), the scan shift simulation
+through every chain, flat timing, latency and IR drop.
 
-Open, with no row in the pending list because no check of sign-off or of the
-project fails on them:
+Open:
 
-- Latency during a table commit: a list that would start in a beat accepted
-  while a commit is pending waits until the lanes have drained and the row
-  is written, about 25 cycles over the limit (*Brachium-FTU Specification*,
-  section Known Limit; design review D6). The bench's latency figure leaves
-  commit windows out.
+- Flat timing across the hierarchy on release 1.1's layout reads -2.4 ps at
+  SS on two endpoints from `dma_valid` into the distributor (run O4, the
+  flow's SPEF), where sign-off's own extraction reads +0.8 ps on the same
+  path (run K2). It stands in the pending list; the next attempt is a
+  scripted swap to faster cells on those paths after routing.
+- Release 1.0's top misses the latency limit in commit windows (58 cycles)
+  and can leave its limits copy apart from the configuration SRAMs when both
+  resets fall between their writes (design review G10). Both stay in release
+  1.0, whose layout is frozen; release 1.1 fixes both.
+- Release 1.1 has not yet been run under the release bars (`signoff run
+  signoff/ftu_top_eco.toml --release`), and `make handoff` still builds the
+  views of release 1.0's top, not of release 1.1's.
+- Three mutants survive the bench. Mutant 92, in the output buffer, also
+  survives on release 1.0. In release 1.1's RTL the `window > 1` term of the
+  sequencer's `limits_pending` survives, and no test can kill it, because
+  the loader reads that signal only 12 cycles after the commit. So does the
+  reset of the sequencer's count of earlier lists, which needs a test with a
+  core reset while a configuration commit's earlier lists still wait for
+  their entries.
 - Sign-off's DRC samples its windows (448 of 2,236 at the top, 78 of 390 in
-  the slice); 748,314 markers at the top lie in rules that stock blocks break
-  too (mainly the via AUX rules of the grid's via arrays) and are not judged.
+  the slice); 748,314 markers at release 1.0's top lie in rules that stock
+  blocks break too (mainly the via AUX rules of the grid's via arrays) and
+  are not judged.
 - The clock-tree stage's repair still sizes the scan-enable tree down to
   HB1xp67 delay cells that the platform's dont-use pattern bars; the repair
   after routing mends the slews, but the cause is not found.
 - The slice's part of the own IR analysis at 1.25 times the peak (0.73%) is
   over the slice's share at the workload (0.6%); the two levels together are
   within 3%.
-- Phase 0 carries 29.6% of the flops, close to the 30% limit.
-- Synthesis underestimates the input arrival on `dma_len_*`, which sets the
-  top's worst setup path (+12.2 ps from `dma_len_length` into the descriptor
-  queue).
+- Phase 0 carries 29.6% of the flops in both releases, close to the 30%
+  limit.
 
 ## Building and testing
 
@@ -97,18 +121,25 @@ The test command, which CI runs, is
 
     make ci
 
-It checks the reference model, runs the four-state reset check, runs the sign-off
-command's lock, design, bench, mutant and coverage checks at both levels, takes
-both levels at full size from synthesis to GDS, runs the sign-off command's
-slack and routing checks on the final layouts, proves the final netlists equal
-to the RTL, runs the early sign-off on the placed layouts, holds them to the
-floorplan, scan, Vt and hold-buffer targets, and runs the latency check, the
-scan shift simulation and flat timing. The function checks run beside the
-flow and the layout checks. An own check that fails is open only where
-[signoff/pending](signoff/pending) lists it.
+It checks the reference model, runs the four-state reset check, runs the
+sign-off command's lock, design, bench, mutant and coverage checks at both
+levels and on release 1.1's patched sources, takes both levels at full size
+from synthesis to GDS and then the ECO of the top through detailed routing
+to GDS, runs the sign-off command's slack and routing checks on the final
+layouts of both releases, proves the final netlists equal to their RTL, runs
+the early sign-off on the placed layouts, holds them to the floorplan, scan,
+Vt and hold-buffer targets, and runs the latency check, the scan shift
+simulation and flat timing on both releases' tops. The function checks run
+beside the flow and the layout checks. An own check that fails is open only
+where [signoff/pending](signoff/pending) lists it.
 
-A clean-clone run of `.ci/run` at commit b35e06f passed in 41 minutes, with
-the release run beside it on the machine.
+A clean-clone run of `.ci/run` at commit 9844011 took 100 minutes, with
+sign-off runs and the ECO's development sharing the machine. It stopped at
+the ECO's slack check, because that commit's ECO stages predate the path
+moves of run K2, and at the slice's function check, which still named a
+bench run that had been merged into another. Both were fixed. In the same
+clone at commit 9b26fe3 the ECO then rebuilt to the layout of K2 and passed
+its slack check, and the slice's function check passed.
 
 `make signoff` rebuilds both levels (about 15 minutes from an empty build
 folder), runs the whole sign-off of the slice and then of the top, and runs
