@@ -50,8 +50,9 @@ grid, electrical limits, crossings, corners and coverage. Its bench and
 mutant checks pass in run B6, and its routing check in CI's layout check.
 DRC, IR, power, gatesim and the record of W10 are still to be run. Its own
 checks (run O4) pass except flat timing, 2.4 ps short on two endpoints,
-which stands in the pending list. A clean clone of the current commit builds
-the same ECO layout, byte for byte, as the one these runs read.
+which stands in the pending list. A clean clone at commit 9b26fe3, whose ECO
+scripts are this commit's, built the same ECO layout, byte for byte, as the
+one these runs read.
 
 | target (the specification's) | limit | release 1.1 | run |
 |---|---|---|---|
@@ -79,7 +80,8 @@ patch to GDS with ports, pins and outline frozen, the equivalence proofs of
 the final netlists (the ECO's against the patched RTL), and the project's own
 checks of floorplan, SLVT share, hold-buffer share, chains and shift-edge
 share, reset (four-state, RTL and netlists), the scan shift simulation
-through every chain, flat timing, latency and IR drop.
+through every chain, flat timing, latency and IR drop, all passing on
+release 1.0 and all but flat timing on release 1.1.
 
 Open:
 
@@ -155,9 +157,11 @@ takes the ECO's layout from `ECO_LAYOUT_DIR` (default `build/ftu_top_eco`).
 `make signoff SIGNOFF_FLAGS=--record` also writes the runs' figures to
 `runs/signoff.csv`. The release bars are a run of their own, after the record:
 `signoff run signoff/ftu_slice.toml --release`, then the same for
-`signoff/ftu_top.toml` (the command refuses `--record` with `--release`). `make handoff` builds every view that chip
+`signoff/ftu_top.toml` and `signoff/ftu_top_eco.toml` (the command refuses
+`--record` with `--release`). `make handoff` builds every view that chip
 integration takes (GDS, netlists, SPEF, SDC by mode and corner, LEF and
 Liberty of both levels, SCANDEF and chain tables, IR maps) with a manifest,
+from release 1.0's layouts,
 and `make picture` draws the pictures above. Single stages are `make slice-place`,
 `make top-place`, `make slice-equiv` and so on; a stage is redone only when the
 content of its inputs changes. Results go to `build/`.
@@ -172,13 +176,14 @@ and equivalence tools, and which step each runs, are listed in
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file (release 1.0) |
+| `eco/` | release 1.1's change to the RTL and the testbench, as a patch that `make eco-src` applies to a copy |
 | `macros/` | simulation models of the kit's SRAMs (a write replaces the word) and of its clock-gate cell |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | flow configuration and the floorplan, power grid, scan and repair scripts |
-| `scripts/` | the project's own checks |
+| `flow/` | flow configuration and the floorplan, power grid, scan and repair scripts, and the ECO stages (`flow/eco/`) |
+| `scripts/` | the project's own checks, the ECO's netlist comparison and the picture script |
 | `designs/`, `signoff/` | sign-off descriptions, configurations, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
