@@ -460,9 +460,12 @@ Check                       Tool      What it reads back
 Open Items
 ==========
 
-The unit is signed off: both levels give SIGNOFF PASS in their whole runs
-from a clean checkout (W8, W9) and under the release bars (V1, V2), every own
-check passes (O3), and ``signoff/pending`` is empty. These stay open:
+Release 1.0 was signed off at both levels (W8, W9, V1, V2, O3) before the
+testbench's commits run was added, which it fails (below). Release 1.1 is not
+yet signed off: its whole sign-off run (W10) has not finished, and flat
+timing on its layout is 2.4 ps short on two endpoints (O4), which
+``signoff/pending`` lists. ``make handoff`` still builds release 1.0's views.
+These stay open:
 
 - Release 1.0 exceeds the latency limit in commit windows: a list that would
   start in a beat accepted while a commit is pending waits until the lanes
