@@ -66,7 +66,7 @@ one these runs read.
 | plain top channels, slice utilization | 12 um, 62% | unchanged from release 1.0 (11.88 um, 62.0%); floorplan check passes | O4 |
 | scan chains | at most 400 flops, within 5% | 88 chains of 280 to 292 flops, the longest 4.3% over the shortest, all flushed on the final netlists | O4 |
 | flops on one shift edge | at most 30% | 29.6% (phase 0) | O4 |
-| static IR drop, both levels (own analysis, 1.25 times peak and shift) | 3% a rail | at SS: 1.88% VDD, 1.58% VSS at 1.25 times peak (slice 0.71%, top 1.17%), 0.52% in shift; the FF analysis had not finished at this commit | O4 |
+| static IR drop, both levels (own analysis, 1.25 times peak and shift) | 3% a rail | 1.99% VDD, 1.60% VSS at 1.25 times peak at FF (slice 0.74%, top 1.25%); 0.55% in shift | O4 |
 | cells added by the ECO (the ECO's own target) | at most 8,500 | 6,806 added, 4,421 removed, 651 resized, 961 moved, 16,197 nets rerouted | K2 |
 | ports, pins, pin order, outline | as release 1.0 | kept | W10 |
 
