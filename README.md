@@ -77,11 +77,11 @@ RTL of release 1.0 (frozen) and the ECO patch of release 1.1, the testbench
 mutants passing on both releases), the constraints of both levels in the
 three modes, both levels from synthesis to GDS, the ECO of the top from its
 patch to GDS with ports, pins and outline frozen, the equivalence proofs of
-the final netlists (the ECO's against the patched RTL), and the project's own
+release 1.0's final netlists, and the project's own
 checks of floorplan, SLVT share, hold-buffer share, chains and shift-edge
 share, reset (four-state, RTL and netlists), the scan shift simulation
-through every chain, flat timing, latency and IR drop, all passing on
-release 1.0 and all but flat timing on release 1.1.
+through every chain, flat timing, latency and IR drop. Release 1.0 passes
+all of them but latency in commit windows, release 1.1 all but flat timing.
 
 Open:
 
@@ -90,6 +90,12 @@ Open:
   flow's SPEF), where sign-off's own extraction reads +0.8 ps on the same
   path (run K2). It stands in the pending list; the next attempt is a
   scripted swap to faster cells on those paths after routing.
+- The equivalence tool's proof of the ECO's final netlist against the patched
+  RTL (`make eco-equiv`) ends inconclusive at its 900 s budget, because the
+  ECO's own synthesis stages, which it takes as hints, do not describe the
+  layout's unchanged logic. Sign-off's equiv check proves the same netlist
+  equal to the ECO's synthesis netlist (W10). The miss stands in the pending
+  list, and CI reports it as open.
 - Release 1.0's top misses the latency limit in commit windows (58 cycles)
   and can leave its limits copy apart from the configuration SRAMs when both
   resets fall between their writes (design review G10). Both stay in release
@@ -141,7 +147,9 @@ the ECO's slack check, because that commit's ECO stages predate the path
 moves of run K2, and at the slice's function check, which still named a
 bench run that had been merged into another. Both were fixed. In the same
 clone at commit 9b26fe3 the ECO then rebuilt to the layout of K2 and passed
-its slack check, and the slice's function check passed.
+its slack and routing checks, and the slice's function check passed. The
+ECO's equivalence proof ended inconclusive there, and is now reported as open
+(pending list).
 
 `make signoff` rebuilds both levels (about 15 minutes from an empty build
 folder), runs the whole sign-off of the slice and then of the top, and runs
