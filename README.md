@@ -44,12 +44,12 @@ W8, W9, O3, V1, V2 and F1 ([runs/README.rst](runs/README.rst)).
 Release 1.1 is not yet signed off, and its latency with commits now meets
 the limit. Its whole sign-off run (W10) was stopped twice by the machine's
 memory, while other runs shared it. In the third attempt, still running when
-this commit was made, 27 checks have passed, among them slack in every mode
+this commit was made, 28 checks have passed, among them slack in every mode
 at SS and FF, frozen (ports, pins, pin order and outline as release 1.0),
 equiv (final netlist against the ECO's synthesis) and rtl (against the
 patched RTL), gatesim, bench, coverage, LVS, the grid, IR, power, routing,
-electrical limits, crossings, clocks and corners. DRC, mutants (which pass in
-run B6), levels, goals, faults and the record have not finished. Its own
+electrical limits, crossings, clocks, corners and mutants. DRC, levels,
+goals, faults and the record have not finished. Its own
 checks (run O4) pass except flat timing, 2.4 ps short on two endpoints,
 which stands in the pending list. A clean clone at commit 9b26fe3, whose ECO
 scripts are this commit's, built the same ECO layout, byte for byte, as the
