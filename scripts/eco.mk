@@ -68,7 +68,7 @@ eco-route: eco-place
 	  cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final/ftu_top.gds && \
 	  cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/final/ftu_top.v && \
 	  grep -h "^final " $(ECO_DIR)/reports/asap7/ftu_top/base/final_modes.rpt && \
-	  echo "router violations: $$(grep -c "^violation type" $(ECO_DIR)/reports/asap7/ftu_top/base/eco_route_drc.rpt)")
+	  echo "router violations: $$(grep -c "^violation type" $(ECO_DIR)/reports/asap7/ftu_top/base/eco_route_drc.rpt) after routing and $$(grep -c "^violation type" $(ECO_DIR)/reports/asap7/ftu_top/base/5_route_drc.rpt) after the final repair")
 
 # the ECO's chains against the scan targets, with the slices' own chains
 eco-chains: eco-route
