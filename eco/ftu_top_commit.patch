@@ -524,9 +524,18 @@ index cfe0c74..d8f753d 100644
    logic [529:0] pool_middle;
  
 diff --git a/tb/ftu_tb.sv b/tb/ftu_tb.sv
-index 1f634b7..6cd21f6 100644
+index 1f634b7..31fd8a1 100644
 --- a/tb/ftu_tb.sv
 +++ b/tb/ftu_tb.sv
+@@ -624,7 +624,7 @@ module ftu_tb;
+   function automatic void lookup_drive(bit in_reset);
+     if (in_reset) begin
+       lkp_ready = chance(50);
+-      lkp_len_ready = chance(50);
++      lkp_len_ready = chance(50) && entry_stall_left == 0;
+       release_ready = 1;
+       return;
+     end
 @@ -2815,7 +2815,6 @@ module ftu_tb;
      row_t row;
      int group;
@@ -560,3 +569,64 @@ index 1f634b7..6cd21f6 100644
        rows_kept_new++;
      else if (row_known(target, table_id, group))
        rows_kept_old++;
+@@ -2896,6 +2884,60 @@ module ftu_tb;
+           commit_with_reset(targets[t], tables[t], kind, offset);
+     $display("commits with resets from the committing write to the B response: %0d kept the new row, %0d the old row, %0d written again",
+              rows_kept_new, rows_kept_old, rows_written_again);
++
++    for (int axi_first = 0; axi_first < 2; axi_first++)
++      reset_with_earlier_entry(20, axi_first);
++    $display("commit case both resets while an earlier entry waits behind a full length queue: reached %0d times",
++             earlier_resets_reached);
++  endtask
++
++  // A configuration commit is taken while the entry of a list started before it waits for a place in the
++  // full length queue, so the commit waits too, and both resets end it with the row written. Every list
++  // behind the resets must then take its length entry from the new row, like its indices.
++  int earlier_resets_reached = 0;
++
++  task automatic reset_with_earlier_entry(int feature, bit axi_first);
++    row_t row;
++    int first;
++    int generation;
++    row = random_config(2, (config_max_length(scoreboard.config_row[feature]) == 16'd5) ? 9 : 5, 32'd1000);
++    stage_row(TABLE_CONFIG, feature, 0, row);
++    generation = scoreboard.generation[feature];
++
++    // fill the length queue, then start a list
++    entry_stall_left = 4000;
++    for (int k = 0; k < 520; k++)
++      add_list(feature, 0, k == 519);
++    first = lists_added;
++    add_list(feature, 6, 1);
++    while (!scoreboard.lists[first].descriptor_accepted)
++      @(posedge clk);
++    wait_cycles(20);
++    write_word(row_address(TABLE_CONFIG, feature, 0, 7), row[32*7 +: 32], 4'hf);
++    while (!commit_outstanding)
++      @(posedge clk);
++    wait_cycles(40);
++    if (!commit_outstanding || response_seen)
++      error("B response of a configuration commit while the entry of a list started before it is held");
++
++    // entries stay held until the core reset has dropped them
++    if (!axi_first)
++      core_reset_left = CORE_RESET_CYCLES;
++    axi_reset();
++    if (axi_first)
++      core_reset_left = CORE_RESET_CYCLES;
++    while (core_reset_left > 0 || core_reset_now)
++      @(posedge clk);
++    entry_stall_left = 0;
++    wait_axi_idle();
++
++    for (int k = 0; k < 4; k++)
++      add_list(feature, 12, k == 3);
++    add_list(0, random_range(1, 12), 1);
++    quiet(30);
++    scoreboard.commit_settle();
++    if (scoreboard.generation[feature] > generation)
++      earlier_resets_reached++;
+   endtask
+ 
+   // A group row keeps its boundaries between the two separators that select it, so that the feature's
