@@ -22,16 +22,17 @@ top-equiv: top-final
 	  $(call run_equiv,ftu_top,$(ftu_top_RESULTS)/6_final.odb,clk test_clk,ftu_slice))
 
 # The ECO's final netlist against the patched RTL, with the synthesis stages
-# of the ECO's own synthesis. A proof that does not end is open only where
-# signoff/pending lists eco_equiv.
+# of the ECO's own synthesis and of the release's, whose logic the ECO kept.
+# A proof that does not end is open only where signoff/pending lists
+# eco_equiv.
 eco-equiv: eco-route
 	@$(MAKE) --no-print-directory eco-equiv-proof || \
 	  { grep -q "^eco_equiv[[:space:]]" signoff/pending && echo "OPEN  eco-equiv (listed in signoff/pending)"; }
 
 eco-equiv-proof:
 	$(call stage,$(BUILD)/equiv/ftu_top_eco-equiv.sum,designs/ftu_top.json $(ECO_RTL) $(SYNTH_CELL_LIBS) $(SRAM_VIEWS) \
-	  tools/equiv.mk $(wildcard tools/equiv/*) $(ECO_RESULTS)/6_final.odb,\
+	  tools/equiv.mk $(wildcard tools/equiv/*) $(ECO_RESULTS)/6_final.odb $(ftu_top_DIR)/synth.sum,\
 	  EQUIV_TOP=ftu_top EQUIV_DB=$(ECO_RESULTS)/6_final.odb EQUIV_CLOCKS="clk test_clk" EQUIV_BOXES=ftu_slice \
 	  EQUIV_RTL="$(ECO_RTL)" EQUIV_LIBS="$(SYNTH_CELL_LIBS) $(SRAM_VIEWS)" \
-	  EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_WORK=$(BUILD)/equiv/ftu_top_eco \
+	  EQUIV_STAGES="$(ECO_DIR)/synth/stages $(ftu_top_DIR)/synth/stages" EQUIV_WORK=$(BUILD)/equiv/ftu_top_eco \
 	  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv/check.sh)

@@ -35,13 +35,20 @@ EQUIV_DB=$database EQUIV_NETLIST="$work/$top.v" EQUIV_COMPARED="$work/in/net.v" 
   || { tail -20 "$work/netlist.log"; exit 1; }
 grep -h "^equivalence:" "$work/netlist.log"
 
-# synthesis stages guide the search
-cp -rL "${EQUIV_STAGES:?}" "$work/in/stages"
+# Synthesis stages guide the search. An ECO's netlist holds the release's
+# logic beside its own, so it gets the stages of both syntheses.
+hint_list=
+index=0
+for stages in ${EQUIV_STAGES:?}; do
+  cp -rL "$stages" "$work/in/stages$index"
+  hint_list+="${hint_list:+, }'in/stages$index'"
+  index=$((index + 1))
+done
 
 # the stages name hardened blocks without defining them, so each gets the
 # reference's box definitions, or the search cannot read it
 if [ -n "${EQUIV_BOXES:-}" ]; then
-  for stage in "$work"/in/stages/*.v; do
+  for stage in "$work"/in/stages*/*.v; do
     tail -n +2 "$work/in/ref.v.boxes" >> "$stage"
   done
 fi
@@ -69,7 +76,7 @@ coarse_cells: true
 clock: [$clock_list]
 control_rule: $control_rule
 constants: {scan_en: 0}
-hints: ['in/stages']
+hints: [$hint_list]
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: $threads
