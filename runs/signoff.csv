@@ -29,3 +29,18 @@ ftu_top,setup_slack_ns,0.012216
 ftu_top,synth_cells,36397
 ftu_top,timed_endpoints,77876
 ftu_top,wire_length_um,965428
+ftu_top_eco,bench_latency_cycles,28
+ftu_top_eco,bench_sustained_pct,96.5
+ftu_top_eco,cell_area_um2,8398.88
+ftu_top_eco,core_area_um2,217786
+ftu_top_eco,die_area_um2,217786
+ftu_top_eco,excepted_endpoints,2224
+ftu_top_eco,exceptions,10
+ftu_top_eco,hold_slack_ns,0.008828
+ftu_top_eco,multicycles,3
+ftu_top_eco,period_ns,0.7407
+ftu_top_eco,power_mw,420.849
+ftu_top_eco,setup_slack_ns,0.004598
+ftu_top_eco,synth_cells,37608
+ftu_top_eco,timed_endpoints,78104
+ftu_top_eco,wire_length_um,1.02144e+06
