@@ -21,9 +21,9 @@ top-equiv: top-final
 	$(call stage,$(BUILD)/equiv/ftu_top-equiv.sum,$(call equiv_inputs,ftu_top) $(ftu_top_RESULTS)/6_final.odb,\
 	  $(call run_equiv,ftu_top,$(ftu_top_RESULTS)/6_final.odb,clk test_clk,ftu_slice))
 
-# The ECO's final netlist against the patched RTL, with the synthesis stages
-# of the ECO's own synthesis and of the release's, whose logic the ECO kept.
-# A proof that does not end is open only where signoff/pending lists
+# The ECO's final netlist against the patched RTL, in two steps through the
+# ECO's synthesis netlist, with the stages of that synthesis as hints. A
+# proof that does not end is open only where signoff/pending lists
 # eco_equiv.
 eco-equiv: eco-route
 	@$(MAKE) --no-print-directory eco-equiv-proof || \
@@ -31,8 +31,8 @@ eco-equiv: eco-route
 
 eco-equiv-proof:
 	$(call stage,$(BUILD)/equiv/ftu_top_eco-equiv.sum,designs/ftu_top.json $(ECO_RTL) $(SYNTH_CELL_LIBS) $(SRAM_VIEWS) \
-	  tools/equiv.mk $(wildcard tools/equiv/*) $(ECO_RESULTS)/6_final.odb $(ftu_top_DIR)/synth.sum,\
+	  tools/equiv.mk $(wildcard tools/equiv/*) $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/synth.sum,\
 	  EQUIV_TOP=ftu_top EQUIV_DB=$(ECO_RESULTS)/6_final.odb EQUIV_CLOCKS="clk test_clk" EQUIV_BOXES=ftu_slice \
 	  EQUIV_RTL="$(ECO_RTL)" EQUIV_LIBS="$(SYNTH_CELL_LIBS) $(SRAM_VIEWS)" \
-	  EQUIV_STAGES="$(ECO_DIR)/synth/stages $(ftu_top_DIR)/synth/stages" EQUIV_WORK=$(BUILD)/equiv/ftu_top_eco \
+	  EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_SYNTH=$(ECO_NETLIST) EQUIV_WORK=$(BUILD)/equiv/ftu_top_eco \
 	  EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv/check.sh)

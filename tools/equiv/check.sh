@@ -63,32 +63,60 @@ if [ $(wc -w <<< "$EQUIV_CLOCKS") -gt 1 ]; then
   control_rule=off
 fi
 
-cat > "$work/job.yaml" <<JOB
+# One proof of a candidate against a golden, in job files of its own name.
+# Only exit 0 is a proof. A time-out, no answer or a refused input fails.
+# $1 job name, $2 golden, $3 candidate, $4 coarse_cells
+prove() {
+  cat > "$work/$1.yaml" <<JOB
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['$2', 'in/ref.v.boxes']
+  - ['$3', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [$lib_list]
 mode: replace
 golden_x: free
-coarse_cells: true
+coarse_cells: $4
 clock: [$clock_list]
 control_rule: $control_rule
 constants: {scan_en: 0}
 hints: [$hint_list]
-report_json: 'report.json'
-log_file: 'eqcheck.log'
+report_json: '$1.json'
+log_file: '$1.log'
 threads: $threads
 budget_wall_s: $wall
 budget_rss_gb: 8
 JOB
+  local status=0
+  local start=$SECONDS
+  (cd "$work" && timeout $((wall + 120)) eqcheck --config "$1.yaml" > "$1.out" 2>&1) || status=$?
+  grep -h "Verdict\|Found difference\|diagnosis" "$work/$1.out" || true
+  echo "equivalence: $top $1 exit $status after $((SECONDS - start)) s"
+  return $status
+}
 
-# Only exit 0 is a proof. A time-out, no answer or a refused input fails.
-cd "$work"
+# An ECO's final netlist holds the release's logic beside the ECO's cones,
+# and no relation to the patched RTL is found in one step. It is proved in
+# two: its synthesis netlist against the RTL, then the final netlist against
+# that synthesis netlist, whose scan outputs become wires as in the final copy.
+if [ -z "${EQUIV_SYNTH:-}" ]; then
+  prove job in/ref.v in/net.v true
+  exit
+fi
+python3 - "$EQUIV_SYNTH" "$work/in/synth.v" "$top" <<'EDIT'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+header = re.search(r"module\s+%s\s*\((.*?)\);" % re.escape(sys.argv[3]), text, re.S)
+ports = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", header.group(1), count=1)
+text = text[:header.start(1)] + ports + text[header.end(1):]
+text, count = re.subn(r"^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;", r"\1wire\2 scan_out;", text, count=1, flags=re.M)
+if ports == header.group(1) or count != 1:
+    sys.exit("equivalence: no scan_out port in " + sys.argv[1])
+open(sys.argv[2], "w").write(text)
+EDIT
 status=0
-start=$SECONDS
-timeout $((wall + 120)) eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$?
-grep -h "Verdict\|Found difference\|diagnosis" eqcheck.out || true
-echo "equivalence: $top exit $status after $((SECONDS - start)) s"
+prove synthesis in/ref.v in/synth.v true || status=1
+prove final in/synth.v in/net.v false || status=1
 exit $status
