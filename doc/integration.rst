@@ -37,8 +37,8 @@ the ports the change is seen as follows.
 
 The scan chains keep their ports and phases. The ECO adds and removes flops,
 so the chain lengths and the chain table differ from release 1.0's (section
-Test gives release 1.0's), and the ECO's chain file is in the build folder
-(``ftu_top_eco/ftu_top.scan_chains.tsv``).
+Test gives release 1.0's). Release 1.1's hand-off carries its own SCANDEF,
+chain table and flop order (section Hand-Off Views).
 
 
 Outline and Layers
@@ -384,10 +384,13 @@ chain on the final netlists.
 Hand-Off Views
 ==============
 
-``make handoff`` builds every view from the final databases into
-``build/handoff``, writes ``manifest.tsv`` there (file, view, level, corner or
-mode, and the make target that made it), and reads every view back with an
-open tool. A view that can't be made fails its target.
+``make handoff`` builds every view of both releases from their final
+databases, release 1.0's into ``build/handoff`` and release 1.1's into
+``build/handoff-1.1`` (``make eco-handoff`` alone). Release 1.1's folder holds
+the ECO's top and release 1.0's slice, under the same file names. Each folder
+has its ``manifest.tsv`` (file, view, level, corner or mode, and the make
+target that made it), and every view is read back with an open tool. A view
+that can't be made fails its target.
 
 =====================================  ===================================  =======================
 Files                                  View                                 Target

@@ -1,7 +1,12 @@
 include tools/handoff.mk
 
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff-work
+# The hand-off of release 1.0 by default. Release 1.1's (eco-handoff) names
+# its own folders and the ECO's top layout in these variables, and in the
+# own checks' TOP_* variables.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff-work
+HANDOFF_TOP_ODB ?= $(ftu_top_RESULTS)/6_final.odb
+HANDOFF_TOP_GDS ?= $(BUILD)/ftu_top/final/ftu_top.gds
 HANDOFF_PARTS := $(HANDOFF_WORK)/manifest
 HANDOFF_LEVELS := ftu_slice ftu_top
 HANDOFF_MODES := func shift capture
@@ -9,7 +14,7 @@ HANDOFF_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 HANDOFF_THREADS ?= 1
 
 .PHONY: handoff handoff-gds handoff-netlist handoff-spef handoff-sdc handoff-abstract
-.PHONY: handoff-shift-edges handoff-scan handoff-ir handoff-manifest
+.PHONY: handoff-shift-edges handoff-scan handoff-ir handoff-manifest handoff-views
 
 # A view target starts its part of the manifest afresh, and every file that
 # it makes adds a row: file, view, level, corner or mode, and the target.
@@ -22,9 +27,8 @@ manifest_row = { test -s $(HANDOFF_DIR)/$(1) || { echo "ERROR $@: $(1) was not m
 handoff-gds: top-final
 	@$(manifest_start)
 	@mkdir -p $(HANDOFF_DIR)/gds
-	@for level in $(HANDOFF_LEVELS); do \
-	  cp $(BUILD)/$$level/final/$$level.gds $(HANDOFF_DIR)/gds/$$level.gds || exit 1; \
-	done
+	cp $(BUILD)/ftu_slice/final/ftu_slice.gds $(HANDOFF_DIR)/gds/ftu_slice.gds
+	cp $(HANDOFF_TOP_GDS) $(HANDOFF_DIR)/gds/ftu_top.gds
 	@$(call manifest_row,gds/ftu_top.gds,GDS with the slices merged,ftu_top,-)
 	@$(call manifest_row,gds/ftu_slice.gds,GDS,ftu_slice,-)
 
@@ -33,8 +37,9 @@ handoff-gds: top-final
 handoff-netlist: top-final
 	@$(manifest_start)
 	@mkdir -p $(HANDOFF_DIR)/netlist
-	cp $(BUILD)/ftu_slice/final/ftu_slice.v $(BUILD)/ftu_top/final/ftu_top.v $(HANDOFF_DIR)/netlist/
-	cat $(BUILD)/ftu_slice/final/ftu_slice.v $(BUILD)/ftu_top/final/ftu_top.v > $(HANDOFF_DIR)/netlist/ftu_unit.v
+	cp $(BUILD)/ftu_slice/final/ftu_slice.v $(HANDOFF_DIR)/netlist/
+	cp $(TOP_NETLIST) $(HANDOFF_DIR)/netlist/ftu_top.v
+	cat $(BUILD)/ftu_slice/final/ftu_slice.v $(TOP_NETLIST) > $(HANDOFF_DIR)/netlist/ftu_unit.v
 	@$(call manifest_row,netlist/ftu_slice.v,final netlist,ftu_slice,-)
 	@$(call manifest_row,netlist/ftu_top.v,final netlist with the slices as cells,ftu_top,-)
 	@$(call manifest_row,netlist/ftu_unit.v,final netlists of both levels,ftu_top,-)
@@ -43,10 +48,10 @@ handoff-netlist: top-final
 handoff-spef: top-final
 	@$(manifest_start)
 	@mkdir -p $(HANDOFF_DIR)/spef $(HANDOFF_WORK)
-	@for level in $(HANDOFF_LEVELS); do \
-	  $(call write_spef_views,$(HANDOFF_WORK)/$${level}_spef.log,$(BUILD)/$${level}/results/asap7/$${level}/base/6_final.odb,\
-	    $(HANDOFF_DIR)/spef/$${level}_slow.spef $(HANDOFF_DIR)/spef/$${level}_fast.spef) || exit 1; \
-	done
+	@$(call write_spef_views,$(HANDOFF_WORK)/ftu_slice_spef.log,$(ftu_slice_RESULTS)/6_final.odb,\
+	  $(HANDOFF_DIR)/spef/ftu_slice_slow.spef $(HANDOFF_DIR)/spef/ftu_slice_fast.spef)
+	@$(call write_spef_views,$(HANDOFF_WORK)/ftu_top_spef.log,$(HANDOFF_TOP_ODB),\
+	  $(HANDOFF_DIR)/spef/ftu_top_slow.spef $(HANDOFF_DIR)/spef/ftu_top_fast.spef)
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,slow fast,\
 	  $(call manifest_row,spef/$(level)_$(corner).spef,SPEF,$(level),$(corner)) && )) true
 
@@ -60,7 +65,7 @@ HANDOFF_CORNER_LIBS = $(call cell_libs,$(2)) $(SRAM_VIEWS) \
   $(if $(filter ftu_top,$(1)),$(BUILD)/ftu_slice/ftu_slice_$(if $(filter SS,$(2)),slow,fast).lib)
 # $(1) level, $(2) corner (SS or FF), $(3) corner name, $(4) mode
 handoff_sdc = HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(HANDOFF_CORNER_LIBS)" \
-  HANDOFF_DEF=$(BUILD)/$(1)/final/$(1).def HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(1)_$(3).spef \
+  HANDOFF_DEF=$(call final_def,$(1)) HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(1)_$(3).spef \
   HANDOFF_SDC=constraints/$(1)_$(4).sdc HANDOFF_OUT=$(HANDOFF_DIR)/sdc/$(1)_$(4)_$(3).sdc \
   openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
   > $(HANDOFF_WORK)/$(1)_$(4)_$(3)_sdc.log 2>&1
@@ -90,25 +95,23 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 # The slice's views are those that the top was built with. The top's come
 # from its final database, each corner in a session of its own and from
 # its functional constraints without driving cells, as for the slice.
-HANDOFF_TOP_ABSTRACT_SDC := $(HANDOFF_WORK)/ftu_top_abstract.sdc
+HANDOFF_TOP_ABSTRACT_SDC = $(HANDOFF_WORK)/ftu_top_abstract.sdc
+HANDOFF_VIEWS = $(HANDOFF_WORK)/views
 TOP_VIEW_LIBS = $(SRAM_VIEWS) $(BUILD)/ftu_slice/ftu_slice_$(1).lib
 handoff-abstract: top-final slice-abstract
 	@$(manifest_start)
 	@mkdir -p $(HANDOFF_DIR)/lef $(HANDOFF_DIR)/lib $(HANDOFF_WORK)
 	grep -v set_driving_cell constraints/ftu_top_func.sdc > $(HANDOFF_TOP_ABSTRACT_SDC)
-	@rm -f $(BUILD)/ftu_top/ftu_top.lef $(BUILD)/ftu_top/ftu_top_slow.lib $(BUILD)/ftu_top/ftu_top_typical.lib \
-	  $(BUILD)/ftu_top/ftu_top_fast.lib
-	@$(call abstract_corner,ftu_top,SS,$(ftu_top_RESULTS)/6_final.odb,$(HANDOFF_TOP_ABSTRACT_SDC),$(call TOP_VIEW_LIBS,slow),slow,lef) & slow=$$!; \
-	$(call abstract_corner,ftu_top,TT,$(ftu_top_RESULTS)/6_final.odb,$(HANDOFF_TOP_ABSTRACT_SDC),$(call TOP_VIEW_LIBS,typical),typical) & typical=$$!; \
-	$(call abstract_corner,ftu_top,FF,$(ftu_top_RESULTS)/6_final.odb,$(HANDOFF_TOP_ABSTRACT_SDC),$(call TOP_VIEW_LIBS,fast),fast) & fast=$$!; \
+	@rm -rf $(HANDOFF_VIEWS) && mkdir -p $(HANDOFF_VIEWS)
+	@$(call handoff_abstract,SS,$(HANDOFF_TOP_ODB),$(HANDOFF_TOP_ABSTRACT_SDC),$(call TOP_VIEW_LIBS,slow),slow,lef) & slow=$$!; \
+	$(call handoff_abstract,TT,$(HANDOFF_TOP_ODB),$(HANDOFF_TOP_ABSTRACT_SDC),$(call TOP_VIEW_LIBS,typical),typical) & typical=$$!; \
+	$(call handoff_abstract,FF,$(HANDOFF_TOP_ODB),$(HANDOFF_TOP_ABSTRACT_SDC),$(call TOP_VIEW_LIBS,fast),fast) & fast=$$!; \
 	status=0; \
 	for job in $$slow $$typical $$fast; do wait $$job || status=1; done; \
-	[ $$status -eq 0 ] || { grep -h "ERROR\|Error" $(BUILD)/ftu_top/abstract_*.log; exit 1; }
-	@for level in $(HANDOFF_LEVELS); do \
-	  cp $(BUILD)/$$level/$$level.lef $(HANDOFF_DIR)/lef/ && \
-	  cp $(BUILD)/$$level/$${level}_slow.lib $(BUILD)/$$level/$${level}_typical.lib \
-	    $(BUILD)/$$level/$${level}_fast.lib $(HANDOFF_DIR)/lib/ || exit 1; \
-	done
+	[ $$status -eq 0 ] || { grep -h "ERROR\|Error" $(HANDOFF_VIEWS)/abstract_*.log; exit 1; }
+	cp $(BUILD)/ftu_slice/ftu_slice.lef $(HANDOFF_VIEWS)/ftu_top.lef $(HANDOFF_DIR)/lef/
+	cp $(foreach corner,slow typical fast,$(BUILD)/ftu_slice/ftu_slice_$(corner).lib $(HANDOFF_VIEWS)/ftu_top_$(corner).lib) \
+	  $(HANDOFF_DIR)/lib/
 	@$(foreach level,$(HANDOFF_LEVELS),\
 	  $(call manifest_row,lef/$(level).lef,LEF abstract,$(level),-) && \
 	  $(foreach corner,slow typical fast,$(call manifest_row,lib/$(level)_$(corner).lib,Liberty,$(level),func $(corner)) && )) true
@@ -208,7 +211,7 @@ handoff-manifest:
 	  fi
 	@echo "manifest: $$(( $$(wc -l < $(HANDOFF_DIR)/manifest.tsv) - 1 )) files in $(HANDOFF_DIR)"
 
-handoff: $(HANDOFF_VIEW_TARGETS)
+handoff-views: $(HANDOFF_VIEW_TARGETS)
 	@$(MAKE) --no-print-directory handoff-manifest
 	@$(MAKE) --no-print-directory handoff-check
 
@@ -237,7 +240,7 @@ handoff-check-gds:
 	python3 scripts/handoff_check_gds.py --gds $(HANDOFF_DIR)/gds/ftu_slice.gds --top ftu_slice \
 	  --def $(BUILD)/ftu_slice/final/ftu_slice.def || status=1; \
 	python3 scripts/handoff_check_gds.py --gds $(HANDOFF_DIR)/gds/ftu_top.gds --top ftu_top \
-	  --def $(BUILD)/ftu_top/final/ftu_top.def \
+	  --def $(TOP_DEF) \
 	  --block ftu_slice $(words $(HANDOFF_SLICES)) $(HANDOFF_DIR)/gds/ftu_slice.gds $(BUILD)/ftu_slice/final/ftu_slice.def || status=1; \
 	exit $$status
 
@@ -290,7 +293,7 @@ HANDOFF_SLICE_PINS := in_* north M5 - tbl_* north M5 - out_* south M5 - \
 corner_volts = $(shell zcat $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz | sed -n 's/^ *nom_voltage *: *\([0-9.]*\);.*/\1/p' | head -1)
 # $(1) level, $(2) pin rules, $(3) supply layer
 handoff_check_abstract = CHECK_LEVEL=$(1) CHECK_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  CHECK_LEF=$(HANDOFF_DIR)/lef/$(1).lef CHECK_DIE="$(call die_size,$(BUILD)/$(1)/final/$(1).def)" \
+  CHECK_LEF=$(HANDOFF_DIR)/lef/$(1).lef CHECK_DIE="$(call die_size,$(call final_def,$(1)))" \
   CHECK_VIEWS="$(foreach corner,slow typical fast,$(HANDOFF_DIR)/lib/$(1)_$(corner).lib)" \
   CHECK_VOLTAGES="$(1)_slow $(call corner_volts,SS) $(1)_typical $(call corner_volts,TT) $(1)_fast $(call corner_volts,FF)" \
   CHECK_PIN_RULES="$(2)" CHECK_SUPPLY_LAYER=$(3) \
@@ -308,7 +311,7 @@ handoff-check-abstract:
 # layout.
 # $(1) level, $(2) flop table, $(3) LEFs, $(4) block table
 handoff_check_scan = mkdir -p $(HANDOFF_CHECK_DIR) && \
-  sed '/^END DESIGN/d' $(BUILD)/$(1)/final/$(1).def > $(HANDOFF_CHECK_DIR)/$(1)_scan.def && \
+  sed '/^END DESIGN/d' $(call final_def,$(1)) > $(HANDOFF_CHECK_DIR)/$(1)_scan.def && \
   sed -n '/^SCANCHAINS/,/^END SCANCHAINS/p' $(HANDOFF_DIR)/scan/$(1).scandef >> $(HANDOFF_CHECK_DIR)/$(1)_scan.def && \
   echo "END DESIGN" >> $(HANDOFF_CHECK_DIR)/$(1)_scan.def && \
   CHECK_LEVEL=$(1) CHECK_LEFS="$(3)" CHECK_DEF=$(HANDOFF_CHECK_DIR)/$(1)_scan.def CHECK_TABLE=$(2) \
