@@ -115,6 +115,8 @@ Open:
   within 3%.
 - Phase 0 carries 29.6% of the flops in both releases, close to the 30%
   limit.
+- CI takes both releases through their layout stages and took 107 minutes
+  at the last landed commit, well over the aim of 30.
 
 ## Building and testing
 
