@@ -40,8 +40,10 @@ pins, pin order and outline against release 1.0, equiv against the ECO's
 synthesis and rtl against the patched RTL, gate-level simulation, bench,
 coverage, mutants, DRC, LVS, the grid, IR, power, routing and the ECO's
 cells-added goal), and every own check passes on its layout (run O5).
-The run under the release bars (`signoff run signoff/ftu_top_eco.toml
---release`, V3) had not finished when this commit was made.
+Under the release bars (`signoff run signoff/ftu_top_eco.toml --release`,
+run V3, on the committed patch) it says SIGNOFF PASS too, with 31 checks
+passed, the record among them, every mutant of the design caught and 18 of
+20 control mutants.
 
 Release 1.0 is no longer signed off at the top. The testbench's commits run,
 added since, counts the latency of every element with table commits under
