@@ -54,7 +54,7 @@ LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # abstract of a placed level, each corner's view in a session of its own
 # $(1) level, $(2) corner, $(3) database, $(4) constraints, $(5) macro views,
 # $(6) name of the view, $(7) also the LEF when not empty
-abstract_corner = ABSTRACT_LIBS="$(call cell_libs,$(2)) $(5)" ABSTRACT_DB=$(3) ABSTRACT_SDC=$(4) \
+abstract_corner = ABSTRACT_LIBS="$(call cell_libs,$(2)) $(5)" ABSTRACT_DB=$(3) ABSTRACT_SDC=$(4) TIMING_ROLE=$(6) \
   ABSTRACT_VIEW=$(BUILD)/$(1)/$(1)_$(6).lib $(if $(7),ABSTRACT_LEF=$(BUILD)/$(1)/$(1).lef) \
   PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) $(PNR_EXE) -exit -no_splash flow/abstract.tcl > $(BUILD)/$(1)/abstract_$(6).log 2>&1
 # $(1) level, $(2) database, $(3) constraints, $(4) macro views
