@@ -14,11 +14,25 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# on-chip variation, wider on the typical-only SRAM views
+# on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# The SRAM views are typical only. At SS and FF their delays are scaled as
+# the kit's own cells scale from TT (median 1.39 and 0.755, from
+# scripts/sram_derate.py), with 10% either side, and never less than 10%
+# either side of the typical view. A session that holds both corners, as in
+# the flow, takes the early bound of FF and the late bound of SS.
+set sram_corner both
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set sram_corner $::env(SIGNOFF_ROLE)
+} elseif {[info exists ::env(TIMING_ROLE)]} {
+  set sram_corner $::env(TIMING_ROLE)
+}
+set sram_early [dict get {slow 0.90 typical 0.90 fast 0.68 both 0.68} $sram_corner]
+set sram_late [dict get {slow 1.53 typical 1.10 fast 1.10 both 1.53} $sram_corner]
+set_timing_derate -early -cell_delay $sram_early [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay $sram_late [get_lib_cells */fakeram*]
 
 # port budgets
 # the top registers every slice port in a transport flop beside the slice,

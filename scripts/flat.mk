@@ -15,7 +15,8 @@ FLAT_VIEW_FF ?= $(BUILD)/ftu_slice/ftu_slice_fast.lib
 # One mode at one corner, in a session of its own, since the generated
 # clocks' latencies of several corners mix in one session.
 # $(1) mode, $(2) corner (SS or FF)
-flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=ftu_top FLAT_BLOCK=ftu_slice \
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) TIMING_ROLE=$(if $(filter SS,$(2)),slow,fast) \
+  FLAT_TOP=ftu_top FLAT_BLOCK=ftu_slice \
   FLAT_LIBS="$(call cell_libs,$(2)) $(SRAM_VIEWS)" FLAT_BLOCK_VIEW="$(FLAT_VIEW_$(2))" \
   FLAT_TOP_NETLIST="$(FLAT_TOP_NETLIST)" FLAT_BLOCK_NETLIST="$(FLAT_BLOCK_NETLIST)" \
   FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" FLAT_BLOCK_SPEF="$(FLAT_BLOCK_SPEF)" \

@@ -64,7 +64,7 @@ HANDOFF_LEFS = $(LAYOUT_LEFS) $(if $(filter ftu_top,$(1)),$(SLICE_LEF))
 HANDOFF_CORNER_LIBS = $(call cell_libs,$(2)) $(SRAM_VIEWS) \
   $(if $(filter ftu_top,$(1)),$(BUILD)/ftu_slice/ftu_slice_$(if $(filter SS,$(2)),slow,fast).lib)
 # $(1) level, $(2) corner (SS or FF), $(3) corner name, $(4) mode
-handoff_sdc = HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(HANDOFF_CORNER_LIBS)" \
+handoff_sdc = HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_LIBS="$(HANDOFF_CORNER_LIBS)" TIMING_ROLE=$(3) \
   HANDOFF_DEF=$(call final_def,$(1)) HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(1)_$(3).spef \
   HANDOFF_SDC=constraints/$(1)_$(4).sdc HANDOFF_OUT=$(HANDOFF_DIR)/sdc/$(1)_$(4)_$(3).sdc \
   openroad -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
@@ -268,7 +268,7 @@ handoff-check-netlist:
 
 # constraints by the timer on each level's netlist, at their own corner
 # $(1) level, $(2) mode, $(3) corner name, $(4) corner
-handoff_check_sdc = CHECK_LIBS="$(call cell_libs,$(4)) $(SRAM_VIEWS) $(if $(filter ftu_top,$(1)),$(BUILD)/ftu_slice/ftu_slice_$(3).lib)" \
+handoff_check_sdc = TIMING_ROLE=$(3) CHECK_LIBS="$(call cell_libs,$(4)) $(SRAM_VIEWS) $(if $(filter ftu_top,$(1)),$(BUILD)/ftu_slice/ftu_slice_$(3).lib)" \
   CHECK_NETLIST=$(HANDOFF_DIR)/netlist/$(1).v CHECK_TOP=$(1) CHECK_SDC=$(HANDOFF_DIR)/sdc/$(1)_$(2)_$(3).sdc \
   CHECK_SOURCE=constraints/$(1)_$(2).sdc sta -no_splash -exit scripts/handoff_check_sdc.tcl \
   > $(HANDOFF_CHECK_DIR)/$(1)_$(2)_$(3)_sdc.log 2>&1; \
