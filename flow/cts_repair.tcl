@@ -16,10 +16,29 @@ proc clock_source_is {net root} {
   return 1
 }
 
-# Each SRAM clock pin gets a buffer of its own beside it, a copy of the
-# nearest register leaf driver fed from the same net, so that the SRAM is
-# clocked about when the registers around it are.
+# driver instance of a net, or nothing
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the net
+# that feeds the nearest register leaf driver, or from SRAM_CLOCK_AHEAD tree
+# levels above that net. The buffer is a SRAM_CLOCK_BUFFER, or without one a
+# copy of that leaf driver. A level ahead clocks the SRAM about one tree
+# buffer before the registers around it, which the slice's read paths need,
+# because the derated clock-to-output at SS takes 334 ps of the period while
+# the SRAM inputs have time to spare.
 set block [ord::get_db_block]
+set sram_buffer ""
+if {$::env(SRAM_CLOCK_BUFFER) ne ""} {
+  set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+  if {$sram_buffer eq "NULL"} {
+    error "cts: no master $::env(SRAM_CLOCK_BUFFER)"
+  }
+}
 set dbu [$block getDbUnitsPerMicron]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -52,10 +71,20 @@ foreach entry $::detached_clock_pins {
     error "cts: no register leaf of [$root getName] for [$sram getName]"
   }
 
-  set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
+  set source [[$best findITerm A] getNet]
+  for {set level 0} {$level < $::env(SRAM_CLOCK_AHEAD)} {incr level} {
+    set driver [net_driver $source]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+      error "cts: the tree above [$best getName] has fewer than $::env(SRAM_CLOCK_AHEAD) levels"
+    }
+    set source [[$driver findITerm A] getNet]
+  }
+
+  set master [expr {$sram_buffer eq "" ? [$best getMaster] : $sram_buffer}]
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
@@ -63,14 +92,14 @@ foreach entry $::detached_clock_pins {
   set box [$sram getBBox]
   set gap [expr {round(2.0 * $dbu)}]
   if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-    set x [expr {[$box xMin] - $gap - [[$best getMaster] getWidth]}]
+    set x [expr {[$box xMin] - $gap - [$master getWidth]}]
   } else {
     set x [expr {[$box xMax] + $gap}]
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by a copy of %s, %.1f um away" [$sram getName] [$best getName] \
-    [expr {double($distance) / $dbu}]]
+  puts [format "cts: %s clocked from %s, %d levels above %s, %.1f um away" [$sram getName] [$source getName] \
+    $::env(SRAM_CLOCK_AHEAD) [$best getName] [expr {double($distance) / $dbu}]]
   incr index
 }
 detailed_placement

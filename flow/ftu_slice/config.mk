@@ -48,6 +48,11 @@ export LIMIT_SLVT = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+
+# The SRAMs are clocked one tree level ahead of their registers, which the
+# read paths need at SS and the SRAM inputs can give (cts_repair.tcl).
+export SRAM_CLOCK_AHEAD = 1
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
                       BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10

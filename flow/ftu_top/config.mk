@@ -56,6 +56,11 @@ export LIMIT_SLVT = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_repair.tcl
+
+# The top's SRAMs are clocked with the registers around them, by a copy of
+# the nearest leaf driver (cts_repair.tcl).
+export SRAM_CLOCK_AHEAD = 0
+export SRAM_CLOCK_BUFFER =
 export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
                       BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 # The tree builder trades skew for setup slack unless a limit bounds it.
