@@ -51,6 +51,13 @@ set sram_late [dict get {slow 1.53 typical 1.10 fast 1.10 both 1.53} $sram_corne
 set_timing_derate -early -cell_delay $sram_early [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay $sram_late [get_lib_cells */fakeram*]
 
+# The pins' setup and hold constraints scale by the corner's late factor,
+# the pessimistic side for both checks. A session with both corners holds
+# hold to the fast corner's factor.
+set sram_hold [dict get {slow 1.53 typical 1.10 fast 1.10 both 1.10} $sram_corner]
+set_timing_derate -late -cell_check $sram_late [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_check $sram_hold [get_lib_cells */fakeram*]
+
 # DMA stream
 set core [at_mean_arrival clk]
 set dma_inputs [get_ports dma_* -filter "direction == input"]
