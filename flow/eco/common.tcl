@@ -83,8 +83,11 @@ proc place_cells {movable {spread {}}} {
 
 # Movable cells on paths that miss setup move to the middle of their
 # neighbours on the path, which undoes the detours that placement by wire
-# length alone leaves on the new cones. Returns the number of cells moved.
-proc straighten_late_paths {movable} {
+# length alone leaves on the new cones. A register in endpoints that ends
+# such a path moves to the middle of the cell before it and the loads of its
+# output, since its new cone can start far from where the release placed
+# it. Returns the number of cells moved.
+proc straighten_late_paths {movable {endpoints {}}} {
   set block [ord::get_db_block]
   set targets {}
   foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
@@ -101,6 +104,20 @@ proc straighten_late_paths {movable} {
       set inst [lindex $cells $index]
       if {[dict exists $movable [$inst getName]]} {
         dict lappend targets $inst [mean [list [center [lindex $cells $index-1]] [center [lindex $cells $index+1]]]]
+      }
+    }
+    set last [lindex $cells end]
+    if {[llength $cells] > 1 && [$last getObjectType] eq "dbInst" && [dict exists $endpoints [$last getName]]} {
+      set loads {}
+      foreach iterm [$last getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load getInst] ne $last} { lappend loads [center [$load getInst]] }
+        }
+        foreach port [[$iterm getNet] getBTerms] { lappend loads [center $port] }
+      }
+      if {[llength $loads]} {
+        dict lappend targets $last [mean [list [center [lindex $cells end-1]] [mean $loads]]]
       }
     }
   }

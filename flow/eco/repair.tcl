@@ -39,14 +39,28 @@ global_route -end_incremental
 puts "eco: repair changed [llength $changed_nets] nets"
 
 # Rounds of moves on the paths that still miss, each legalized, routed
-# globally and repaired again
+# globally and repaired again. The release's registers whose next state the
+# patch changed may move at the ends of such paths.
 set movable [dict merge [read_names $::env(RESULTS_DIR)/eco_1_edit.cells] [changed_cells $masters_before]]
+set endpoints {}
+foreach name [dict keys $free_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [[$inst getMaster] isSequential] && ![dict exists $movable [$inst getName]]} {
+      dict set endpoints [$inst getName] 1
+    }
+  }
+}
+puts "eco: [dict size $endpoints] changed registers may move at the ends of late paths"
+set movable [dict merge $movable $endpoints]
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
   set nets_round [net_snapshot]
   set masters_round [master_snapshot]
   global_route -start_incremental
-  set moved [straighten_late_paths $movable]
+  set moved [straighten_late_paths $movable $endpoints]
   if {$moved} {
     place_cells $movable
     repair_timing_helper
