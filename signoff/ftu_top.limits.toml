@@ -93,7 +93,7 @@ figure = "bench_sustained_pct"
 min = 87.5
 
 [[goal]]
-figure = "bench_latency_cycles"
+figure = "bench_max_latency_cycles"
 max = 28
 
 [[goal]]

@@ -13,7 +13,8 @@ start = "build/ftu_top/final/ftu_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # The ECO's own targets. Its latency with commits is the locked limit on
-# bench_latency_cycles, which the commits run sets. An ECO stays a small
+# bench_max_latency_cycles, the longest of every run's, which the commits
+# run sets. An ECO stays a small
 # edit of the frozen layout: at most 3% of the release top's 284,855 final
 # instances may be added.
 [[goal]]
