@@ -38,7 +38,7 @@ $(1)_FLOW := flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/plan.tcl flow/
 $(1)_PLACE := flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl flow/image.tcl
 $(1)_CTS := flow/cts_prepare.tcl flow/cts_repair.tcl flow/modes.tcl flow/clock_report.tcl tools/hold_repair.tcl
 $(1)_ROUTE := flow/route_prepare.tcl flow/route_report.tcl flow/modes.tcl flow/clock_report.tcl \
-  flow/test_limits.tcl tools/route_repair.tcl tools/hold_repair.tcl
+  flow/test_limits.tcl flow/route_check.tcl tools/route_repair.tcl tools/hold_repair.tcl
 $(1)_FINAL := flow/final_timing.tcl flow/modes.tcl flow/clock_report.tcl
 endef
 $(eval $(call level_rules,ftu_slice))
