@@ -47,4 +47,6 @@ if {[worst_slack max] < $setup_margin || [worst_slack min] < $hold_margin} {
   # the repair leaves its own working parasitics in the session
   extract_parasitics {*}$rules -for_timing
 }
+source $::env(PROJECT_DIR)/flow/route_check.tcl
+extract_parasitics {*}$rules -for_timing
 report_modes route
