@@ -84,15 +84,17 @@ proc place_cells {movable {spread {}}} {
 # Movable cells on paths that miss setup move to the middle of their
 # neighbours on the path, which undoes the detours that placement by wire
 # length alone leaves on the new cones. A register in endpoints that ends
-# such a path moves to the middle of the cell before it and the loads of its
-# output, since its new cone can start far from where the release placed
-# it. Returns the number of cells moved.
+# such a path, and whose output paths have more than 50 ps of setup slack,
+# moves halfway toward the path's start, since its new cone can start far
+# from where the release placed it. Returns the number of cells moved.
 proc straighten_late_paths {movable {endpoints {}}} {
   set block [ord::get_db_block]
   set targets {}
   foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
     set cells {}
+    set end_pin ""
     foreach point [get_property $end points] {
+      set end_pin [get_property $point pin]
       set name [get_full_name [get_property $point pin]]
       set slash [string last / $name]
       set object [expr {$slash < 0 ? [$block findBTerm $name] : [$block findInst [string range $name 0 $slash-1]]}]
@@ -107,21 +109,20 @@ proc straighten_late_paths {movable {endpoints {}}} {
       }
     }
     set last [lindex $cells end]
-    if {[llength $cells] > 1 && [$last getObjectType] eq "dbInst" && [dict exists $endpoints [$last getName]]} {
-      set loads {}
-      foreach iterm [$last getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-          if {[$load getInst] ne $last} { lappend loads [center [$load getInst]] }
-        }
-        foreach port [[$iterm getNet] getBTerms] { lappend loads [center $port] }
+    if {[llength $cells] > 1 && [$last getTypeName] eq "dbInst" && [dict exists $endpoints [$last getName]]} {
+      set output_slack 1e30
+      foreach pin [get_pins -of_objects [get_cells -of_objects $end_pin] -filter "direction == output"] {
+        set output_slack [expr {min($output_slack, [get_property $pin slack_max])}]
       }
-      if {[llength $loads]} {
-        dict lappend targets $last [mean [list [center [lindex $cells end-1]] [mean $loads]]]
+      if {$output_slack > 50.0} {
+        dict lappend targets $last [mean [list [center [lindex $cells 0]] [center $last]]]
       }
     }
   }
   dict for {inst places} $targets {
+    if {[dict exists $endpoints [$inst getName]]} {
+      puts "eco: register [$inst getName] moves toward the start of its late path"
+    }
     lassign [mean $places] x y
     set master [$inst getMaster]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]

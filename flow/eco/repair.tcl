@@ -55,7 +55,7 @@ foreach name [dict keys $free_nets] {
 }
 puts "eco: [dict size $endpoints] changed registers may move at the ends of late paths"
 set movable [dict merge $movable $endpoints]
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   estimate_parasitics -global_routing
   set nets_round [net_snapshot]
   set masters_round [master_snapshot]
