@@ -86,15 +86,17 @@ proc plan_die_width {slice_width channel grid} {
 # them, so that the pin-side pairs are part of the same pattern.
 set plan_band_strap_pitch 3.6
 
-# Bumps stand 50 um apart on each rail, with the ground bumps half a pitch
-# off the supply bumps in both directions, in an array centred on the die.
-# Each pad is 16 um square and feeds the M9 straps of its rail under it.
+# Both rails share one bump array on a 50 um pitch, centred on the die, with
+# supply and ground bumps alternating in both directions, so that no two
+# bumps stand closer than the pitch. The corner site nearest the origin is a
+# supply bump. Each pad is 16 um square and feeds the M9 straps of its rail
+# under it.
 set plan_bump_pitch 50.0
 set plan_bump_pad 16.0
 
-# first bump site along a die edge of the given length, the array holding
-# two sites (one of each rail) for every whole pitch
+# first bump site along a die edge of the given length, the array holding one
+# site for every whole pitch
 proc plan_bump_first {length pitch} {
-  set sites [expr {2 * int(floor($length / $pitch))}]
-  expr {($length - ($sites - 1) * $pitch / 2.0) / 2.0}
+  set sites [expr {int(floor($length / $pitch))}]
+  expr {($length - ($sites - 1) * $pitch) / 2.0}
 }

@@ -58,8 +58,8 @@ def plan_values(path, names):
 
 def first_site(length, pitch):
     """First bump site along an edge, as plan_bump_first in flow/plan.tcl."""
-    sites = 2 * int(length // pitch)
-    return (length - (sites - 1) * pitch / 2.0) / 2.0
+    sites = int(length // pitch)
+    return (length - (sites - 1) * pitch) / 2.0
 
 
 def straps(text, units, layer):
@@ -111,11 +111,11 @@ def bumps(argv):
     # Each pad feeds the M9 straps of its rail that lie wholly under it, at
     # every crossing with an M8 strap of the rail that also lies under it.
     sites = {"VDD": [], "VSS": []}
-    for net, shift in (("VDD", 0.0), ("VSS", pitch / 2.0)):
-        for column in range(int(width // pitch)):
-            for row in range(int(height // pitch)):
-                sites[net].append((first_site(width, pitch) + shift + column * pitch,
-                                   first_site(height, pitch) + shift + row * pitch))
+    for column in range(int(width // pitch)):
+        for row in range(int(height // pitch)):
+            net = "VDD" if (column + row) % 2 == 0 else "VSS"
+            sites[net].append((first_site(width, pitch) + column * pitch,
+                               first_site(height, pitch) + row * pitch))
     points = {}
     status = 0
     slack = 1e-6
@@ -138,7 +138,7 @@ def bumps(argv):
 
     with open(args.out, "w") as stream:
         stream.write(f"# bump feed points of ftu_top, written by scripts/ir_sources.py bumps: {pad:g} um pads "
-                     f"{pitch:g} um apart on each rail\n")
+                     f"on one {pitch:g} um array, the rails alternating\n")
         stream.write("[power]\n")
         for net in ("VDD", "VSS"):
             stream.write(f"sources.{net} = [\n")
