@@ -6,7 +6,9 @@ include tools/eco.mk
 # patch applied to a copy of the sources, and nothing under build/ftu_top or
 # build/ftu_slice is written.
 ECO_DIR := $(BUILD)/ftu_top_eco
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+# The patches apply in this order, each on the sources that the one before
+# it left.
+ECO_PATCHES ?= eco/ftu_top_commit.patch eco/ftu_top_axi_reset.patch
 ECO_SOURCES := $(sort $(shell find rtl tb tests -type f))
 ECO_RTL := $(addprefix $(ECO_DIR)/src/,$(ftu_top_RTL))
 ECO_NETLIST := $(ECO_DIR)/synth/ftu_top.v
