@@ -127,6 +127,8 @@ place_cells [changed_cells $masters_before] [list -density $::env(PLACE_DENSITY)
 # A new cell that reads a leaf net takes the copy of the signal nearest to
 # it, from the buffers that repair put on that net, so that it loads
 # neither the long wire from a far driver nor the critical branch of a port.
+# The net of an input port itself is never taken where a buffer copies it,
+# because every port that switches must meet a buffer before any logic.
 proc buffer_copies {net} {
   set copies [list $net]
   foreach iterm [$net getITerms] {
@@ -153,6 +155,9 @@ foreach inst $new_cells {
     }
     set best $net
     set distance [distance $place [driver_place $net]]
+    if {[llength [$net getBTerms]] && [llength [dict get $copies $net]] > 1} {
+      set distance 1e30
+    }
     foreach copy [lrange [dict get $copies $net] 1 end] {
       set span [distance $place [driver_place $copy]]
       if {$span < $distance} {
