@@ -28,10 +28,45 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpo
     $name [expr {-[get_property $path_end slack]}] $output_slack]
 }
 
-if {[dict size $registers]} {
+# Every input port that switches must meet a buffer before any logic. Where
+# an edit left logic on a port's own net beside the cell that buffers the
+# port (a buffer or a hold delay cell), that logic moves to the buffer's
+# output.
+set port_loads {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set copy ""
+  set logic {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {$copy eq ""} {
+        set copy [[$inst findITerm Y] getNet]
+        set buffer [$inst getName]
+      }
+    } else {
+      lappend logic $iterm
+    }
+  }
+  if {$copy ne "" && $copy ne "NULL" && [llength $logic]} {
+    dict set port_loads [$bterm getName] [list $copy $buffer $logic]
+  }
+}
+
+if {[dict size $registers] || [dict size $port_loads]} {
   set snapshot [net_snapshot]
   set masters [master_snapshot]
   global_route -start_incremental
+  dict for {port entry} $port_loads {
+    lassign $entry copy buffer logic
+    foreach iterm $logic {
+      $iterm disconnect
+      $iterm connect $copy
+    }
+    puts "eco: [llength $logic] loads of the port $port moved behind its buffer $buffer"
+  }
   set index 0
   dict for {name clock_pin} $registers {
     set inst [$block findInst $name]
@@ -48,4 +83,4 @@ if {[dict size $registers]} {
     -output_drc $::env(REPORTS_DIR)/eco_skew_route.rpt -verbose 0
   source $::env(PROJECT_DIR)/flow/route_check.tcl
 }
-puts "eco: [dict size $registers] registers clocked later by one buffer"
+puts "eco: [dict size $registers] registers clocked later by one buffer, [dict size $port_loads] ports buffered again"
