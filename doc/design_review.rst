@@ -9,7 +9,11 @@ second, and D1 to D6 were found during design. The fix of D5 was specified
 after the RTL freeze and reviewed in the same way before its RTL was written,
 and E1 to E8 come from that review. The fix of D6, which release 1.1 brings
 as a functional ECO, was reviewed in the same way before its RTL was
-finished, and G1 to G9 come from that review. G10 was found by a test written for G5. Every fix is part of
+finished, and G1 to G9 come from that review. G10 was found by a test written for G5.
+H1 to H12 come from the review of four later changes: the AXI response
+valids cleared from the reset pin, the SRAM derates of each corner, the
+slice's SRAMs clocked ahead of their registers, and one bump array shared by
+both rails. Every fix is part of
 *Brachium-FTU Specification*, which also states the findings that are still
 open. Runs named ``+test=`` are runs of the top-level
 testbench, ``make`` targets are the project's own checks, and checks marked as
@@ -436,3 +440,98 @@ planned do not exist yet.
        bench writes such a row again before checking it.
      - the commit-reset sweep of ``+test=resets`` in the ECO's bench, which
        checks every row and fails on release 1.0
+   * - H1 A committing write at the first reset edge
+     - A word-7 write accepted at edge A, the first edge that samples
+       ``s_axi_aresetn`` low, was taken to raise the commit request on that
+       edge, so that the core could take it although the interface says that
+       it has no effect.
+     - high as reported, not a fault
+     - None needed. The request and the staging word follow the write one
+       edge after its acceptance, at A+1, where the registered reset already
+       clears them.
+     - the commit-reset sweep of ``+test=resets``, with AXI resets on every
+       edge from the committing write to the B response
+   * - H2 Readies at edge A+1
+     - The readies clear only from the registered reset, so a master that
+       keeps a valid high into the reset can still complete a request at
+       A+1, which is then dropped.
+     - medium
+     - None. AXI requires a master to drive its valids low in reset
+       (AMBA AXI specification, section Reset), and the interface states that
+       a request accepted at A or A+1 has no effect. Listed as open.
+     - the AXI reset sampler of the testbench, which checks the readies from
+       A+1
+   * - H3 Reset statements out of date
+     - Section Resets still said that every handshake output is cleared by
+       the registered reset, and the interface gave no edges for the end of
+       an AXI reset.
+     - low
+     - Sections Resets and Minimum Lengths give the two valids' edge, and the
+       interface gives the edges A, A+1, R+1 and R+2.
+     - ``+test=resets`` (held responses, first access after the reset)
+   * - H4 SRAM setup and hold not scaled
+     - The kit's own flops' setup grows by 28 to 38% at SS, so a 50 ps SRAM
+       setup at every corner is optimistic by about 20 ps.
+     - medium
+     - The constraints scale both checks by the corner's late derate, to 77
+       ps at SS and 55 ps at FF.
+     - the slice's and the top's sign-off slack (runs W12 and W13)
+   * - H5 Lane pipeline sized on 240 ps
+     - Section Lane Pipeline sized the SRAM read stages on a clock-to-output
+       of 240 ps, where the SS derate gives 334 ps.
+     - medium
+     - The section names the derated figure and the SRAMs' early clock.
+     - run L4, sign-off slack of run W12
+   * - H6 Estimates not marked everywhere
+     - The integration notes give sign-off's IR figures, which rest on the
+       specified SRAM power, without saying that they are estimates.
+     - low
+     - The notes mark every figure with an SRAM as an estimate.
+     - none, a wording fix
+   * - H7 Boundary SRAMs between two paths
+     - The boundary SRAMs launch the boundary read and capture the boundary
+       address, so a clock lead moves slack from one to the other. With the
+       figures before the change (-77 and +75 ps) no lead closes both.
+     - high as reported
+     - The lead is small (26 to 33 ps), and the flow's repair at the new
+       derates sped up both paths: +34 ps on the read and +99 ps on the
+       address at SS.
+     - run L4, sign-off slack of run W12
+   * - H8 SRAM clocking not stated closely
+     - The paragraph did not say which net feeds the SRAM buffer, how the
+       tree builder is kept from balancing it, or what lead results.
+     - high as reported
+     - Section Slice gives the construction (pins off the clock net during
+       tree building, one BUFx12f on the net above the nearest leaf driver)
+       and the lead and slacks of the present layout.
+     - run L4
+   * - H9 Port-register window and early SRAMs
+     - ``tbl_data`` reaches the SRAM data pins unregistered, so an early SRAM
+       clock could leave the window that sign-off holds port registers to.
+     - medium as reported, not a fault
+     - None needed. The sign-off clocks check passes on the slice.
+     - the clocks check of run W12
+   * - H10 Drop allowances and the wider bump spacing
+     - Same-rail bumps now stand 70.7 um apart on the diagonal and each
+       carries twice the current, which the one-dimensional rule of section
+       Drop Allowances does not show.
+     - medium
+     - The bump term is taken from the own analysis on the new array, and
+       the section gives it.
+     - ``make eco-own-checks`` (IR at 1.25 times the peak and in shift), the
+       ir check of run W13
+   * - H11 Die corners far from a same-rail bump
+     - With 10 x 8 sites each rail lacks bumps at two die corners, 89 um from
+       the nearest bump of that rail, where the pass-through stages stand.
+     - medium
+     - The own analysis reports the worst node of each rail with its place.
+     - ``make eco-own-checks`` (IR)
+   * - H12 Feed points per pad
+     - The M9 pitch of 6 um against the 50 um array leaves two or three
+       straps of a rail under a pad, so the feed points per rail are not
+       fixed by the plan.
+     - low
+     - The counts come from the layout (229 for VDD and 196 for VSS) and are
+       given in the integration notes.
+     - ``make bumps`` and the IR cases, which check the list against the
+       layout

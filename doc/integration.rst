@@ -193,8 +193,9 @@ The table SRAMs keep their contents through both resets and are unknown after
 power-up. Software must load every table row of the features it uses before
 their first element is sent. The top keeps its own copy of every feature's
 max_length and ``table_size != 0``, which has no reset and which a scan test
-overwrites while the SRAMs keep their rows. After a test both resets must
-therefore be applied and every configuration row must be written again. A row
+overwrites. The SRAMs keep their rows through a test that is left as
+described under Test. After a test both resets must therefore be applied and
+every configuration row must be written again. A row
 whose commit met an AXI reset must also be written again.
 
 
@@ -203,10 +204,11 @@ Streams
 
 The unit holds two beats of ``dma_*`` and up to 32 descriptors of
 ``dma_len_*`` whose length entries have not been made, of which up to 16 may
-be lists with elements not yet started. The DMA engine may send each
-descriptor ahead of its list's elements or drive the two streams
-independently, but it must not hold a descriptor back until elements of its
-own list or of later lists have been accepted. The latency limit of
+be lists with elements not yet started. The DMA engine may drive the two
+streams independently. It may hold a beat back until the descriptors of its
+lists have been accepted, but it must then offer the beat in every cycle in
+which ``dma_len_ready`` is low. It must not hold a descriptor back until
+elements of its own list or of later lists have been accepted. The latency limit of
 *Brachium-FTU Specification*, section Latency, counts from the later of an
 element's transfer and the first cycle in which its list's descriptor is
 offered, so a descriptor offered after its elements delays them
@@ -250,11 +252,13 @@ each slice takes its supply at its own M5 straps.
 Bump Sites
 ----------
 
-Each rail has 10 x 8 bumps, 50 um apart, in an array centred on the die. The
-first VDD bump stands at (18.568, 25.125) um, and the VSS array is offset by
-25 um in x and y. Each pad is 16 um square and feeds the three M9 straps of its
-rail under it (2.0 um straps, one a rail every 6.0 um) at their crossings with
-the rail's M8 straps, 459 feed points a rail. The grid is that of
+The bumps stand on one array of 10 x 8 sites, 50 um apart in both directions
+and centred on the die, with VDD and VSS alternating along every row and
+column, 40 bumps a rail. No two bumps stand closer than 50 um. The site
+nearest the origin, at (31.068, 37.625) um, is a VDD bump. Each pad is 16 um
+square and feeds the two or three M9 straps of its rail under it (2.0 um
+straps, one a rail every 6.0 um) at their crossings with the rail's M8
+straps, 229 feed points for VDD and 196 for VSS. The grid is that of
 ``flow/ftu_top/pdn.tcl`` (*Brachium-FTU Specification*, section Current
 Budget). The feed points are listed in ``signoff/ftu_top.bumps.toml``, written
 by ``make bumps`` from the placed top, and the hand-off carries that file as
@@ -349,8 +353,13 @@ Because ``test_clk`` always runs in whole frames, every frame starts on phase
 0. Chain i samples ``scan_in[i]`` and changes ``scan_out[i]`` at the rising edge
 of its phase's pulse. The SRAMs are held idle while ``test_mode`` is 1 and their
 outputs keep their last values, so pattern generation must treat the SRAM
-outputs as unknown. To leave test, stop both clocks low, set ``test_mode`` to
-0, and reset the unit as described under Resets.
+outputs as unknown. To leave test, hold ``rst_n`` and ``s_axi_aresetn`` low for
+at least four capture frames, then stop both clocks low, set ``test_mode`` to
+0, and reset the unit as described under Resets. The table loader's write
+strobe and the slices' registered ``tbl_write`` are scanned flops, and the
+reset reaches them only two and three ``clk`` edges after the pin, so without
+the four frames a table write left in flight by the test can overwrite any
+row when ``test_mode`` falls.
 
 Chains
 ------

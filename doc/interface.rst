@@ -127,9 +127,11 @@ Port               Dir    Width   Description
 ``out_index``      out    32L     bucket or hashed index
 ``tbl_write``      in     1       one-cycle table write strobe, registered in the slice
 ``tbl_table``      in     2       0 configuration, 1 first-level separators,
-                                  2 second-level groups, 3 none
-``tbl_feature``    in     6       row feature
-``tbl_group``      in     3       boundary group, table 2 only
+                                  2 second-level groups, 3 none, registered
+                                  with ``tbl_write``
+``tbl_feature``    in     6       row feature, registered with ``tbl_write``
+``tbl_group``      in     3       boundary group, table 2 only, registered
+                                  with ``tbl_write``
 ``tbl_data``       in     256     row data, not registered in the slice
 ``test_mode``      in     1       test mode, holds the SRAMs idle
 ``scan_en``        in     1       shift
@@ -174,9 +176,11 @@ have not yet been made, of which up to 16 may be lists with elements that have
 not yet started, and takes no further beat while one waits for a descriptor.
 Outside a core reset, ``dma_len_ready`` is high in every cycle in which the
 unit holds fewer than 32 such descriptors and fewer than 16 such lists. An
-engine may send each descriptor before the elements of its list, or drive the
-two streams independently. It must not hold a descriptor back until elements
-of its own list or of later lists have been accepted. The latency limit counts
+engine may drive the two streams independently. It may also hold a beat back
+until the descriptors of its lists have been accepted, but it must then offer
+the beat in every cycle in which ``dma_len_ready`` is low. It must not hold a
+descriptor back until elements of its own list or of later lists have been
+accepted. The latency limit counts
 from the later of an element's transfer and the first cycle in which its
 list's descriptor is offered (*Brachium-FTU Specification*, section Latency),
 so a descriptor that the engine offers after its elements delays them.
@@ -256,8 +260,9 @@ addr[15:14]     Region                         addr[13:11]     addr[10:5]    add
 
 Tables are written one 32-bit word at a time into a 256-bit staging register.
 Word w is row bits [32w+31:32w], and the bytes whose ``s_axi_wstrb`` bit is set
-replace those of the staging word. A write of word 7 also commits the staged
-row, whatever its strobes, to the table, feature and group of its own address.
+replace those of the staging word. A write of word 7 is first applied to the
+staging word and then commits the staged row, whatever its strobes, to the
+table, feature and group of its own address.
 The staging words carry no address of their own, and the staging register
 keeps its contents after a commit. The committing write's B response is sent
 after the row is in effect in every lane, and for a configuration row also in
@@ -339,7 +344,7 @@ first element. An empty list has length 0 under either row.
 List accepted                                                 Row seen
 ============================================================  ==================
 before the committing write is accepted                       old row
-after the committing write, before its B transfer             old or new row
+on or after the committing write, before its B transfer       old or new row
 on or after the B transfer                                    new row
 ============================================================  ==================
 
@@ -349,11 +354,13 @@ list in a beat accepted before the request reached the core has started. The
 open list is completed with whatever beats it needs. The cycle in which the
 commit is taken issues no element, and the row is written in every lane when
 that empty slot passes the stage that reads it, so the commit costs at most
-three cycles of input and adds at most one cycle to the latency of the
-elements behind it (*Brachium-FTU Specification*, sections Latency and Tables and
+three cycles of input and keeps every element within the latency limit of 28
+cycles (*Brachium-FTU Specification*, sections Latency and Tables and
 Commits). The B response follows about 14 ``clk`` cycles after the commit is
 taken. While the DMA engine leaves a list unfinished, the commit and its B
-response wait for it. The B response of a configuration row also waits until
+response wait for it. While the output buffer is full and ``lkp_ready`` is
+low, the unit takes no beat of the open list, so the open list, and with it
+the commit and its B response, waits for the lookup engine. The B response of a configuration row also waits until
 every list that started before the commit has its length entry, so while the
 length and offset queue is full and ``lkp_len_ready`` is low, it waits for the
 lookup engine to take entries.
@@ -406,12 +413,14 @@ E+1 until the reset ends, ``dma_ready``, ``dma_len_ready``, ``lkp_valid`` and
 ``lkp_len_valid`` are 0, and a beat or an entry that was offered and not taken
 is withdrawn. Transfers at E and E+1 still complete at the ports, but
 everything held in the core after E+1 is dropped, so no index and no entry of
-an element or a descriptor accepted before the reset appears after it. STATUS bit
-1 reads 1 while the core is in reset. The tables and the pass-through are not
+an element or a descriptor accepted before the reset appears after it. A STATUS read
+accepted at a ``clk`` edge from E-1 to R-2 returns bit 1 as 1, and one accepted
+at any other edge returns 0. The tables and the pass-through are not
 affected.
 
 Let R be the first edge at which ``rst_n`` is sampled high. The ready outputs
-rise after edge R+1 at the earliest, so the first transfer can complete at R+2.
+follow their usual rules from edge R+1, where the core reset ends for the
+rules of section Streams, so the first transfer can complete at R+2.
 A valid offered from the cycle after R waits for ready and is then handled
 normally.
 
@@ -422,11 +431,18 @@ accepted after it, and that list begins a batch, so its entry has offset 0.
 AXI4-Lite Reset
 ---------------
 
-The same rule holds on ``axi_clk``. From the edge after the one at which
-``s_axi_aresetn`` is first sampled low, ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0, and no response
-is sent for a request accepted before the reset. The staging register is
-cleared and COMMITS returns to 0. The core keeps running.
+Let A be the ``axi_clk`` edge at which ``s_axi_aresetn`` is first sampled
+low. From edge A until the reset ends, ``s_axi_bvalid`` and ``s_axi_rvalid``
+are 0, as AXI requires of a slave in reset. From edge A+1, ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` are 0 as well. A B or R response that
+is offered before edge A still completes at A if its ready is high there, but
+no response is sent after A for a request accepted before the reset. A
+request accepted at edge A or A+1 has no effect and gets no response. The
+staging register is cleared and COMMITS returns to 0. The core keeps running.
+
+Let R be the first ``axi_clk`` edge at which ``s_axi_aresetn`` is sampled
+high. The readies follow their usual rules from edge R+1, so the first
+transfer can complete at R+2.
 
 Reset During a Commit
 ---------------------

@@ -16,8 +16,9 @@ copies of it (``u_slice0`` to ``u_slice3``) and contains the shared logic: the
 input buffer and distributor, the transport stages, the packer, the output
 elastic buffer, the length and offset queue, the AXI4-Lite table loader, the
 pass-through bus, and the clock and scan logic. The number of lanes in a slice
-is the package parameter ``LANES_PER_SLICE``, which may be 1 or 2. It is set
-to 2, which gives eight lanes.
+is the package parameter ``LANES_PER_SLICE``. The top is built for
+``LANES_PER_SLICE`` = 2, which gives eight lanes, and the slice's ``LANES``
+parameter may be 1 or 2.
 
 =====================  ===============================  =============  ======  ==========  =========================
 Level                  Contents                         Cells          Flops   Area (um2)  SRAMs
@@ -209,8 +210,9 @@ that the separators and the clamped value meet at L5. The four 256x128 SRAMs
 (B0 to B3) hold two groups in each row. They are addressed together at
 ``{feature, k[2:1]}``, and only the pair that k[0] selects is enabled, ``{B1,
 B0}`` for an even group and ``{B3, B2}`` for an odd one. No SRAM output feeds
-more logic in its cycle than the period leaves after its 240 ps
-clock-to-output.
+more logic in its cycle than the period leaves after its derated
+clock-to-output of 334 ps at SS (section SRAM Models), with the SRAM clocked
+ahead of its registers (section Slice).
 
 
 Top Function
@@ -284,20 +286,18 @@ as fresh.
 A beat is accepted only when it can be issued in the cycle after its
 acceptance, because the latency limit leaves an element three cycles of issue
 delay and a beat that is issued over four cycles needs all three for itself
-(section Latency). ``dma_ready`` is registered, so it is set for the next
-cycle only when the buffer will then be empty, or will hold exactly one fresh
-beat that is known to leave in one issued cycle. The fresh beat is counted as
-eight elements. It is known to leave in one cycle when one of these lists
+(section Latency). ``dma_ready`` is registered. It is set for the next
+cycle exactly when issue has beat credits and is not paused by the output
+buffer, the core is not in reset, and the buffer will then be empty or hold
+exactly one fresh beat that is known to leave in one issued cycle. The fresh
+beat is counted as eight elements. It is known to leave in one cycle when one of these lists
 continues past the rest of the current head and the eight slots after it:
 
 - the open list
 - the first list in the list queue
 - the second list in the list queue.
 
-Otherwise ``dma_ready`` is low in the cycle in which the fresh beat is issued.
-It is also low while issue lacks beat credits or is paused by the output
-buffer, and while the core is in reset. A table commit lowers it only through
-these rules. The count of the buffer after the cycle includes a head that a
+A table commit lowers ``dma_ready`` only through these rules. The count of the buffer after the cycle includes a head that a
 waiting commit holds, so a fresh beat accepted behind a head that is then
 held waits in the second entry, and no further beat is accepted until the
 head leaves. Assertions check that the buffer never takes a third beat, and
@@ -365,7 +365,7 @@ every other credit as soon as it has merged the issued cycle that brought it
 (section Packer). An entry credit comes back when an entry leaves on
 ``lkp_len_*``. Takes reach a counter one cycle after the register that spends
 them, so the tracker and the sequencer each need at least four credits in
-hand. Assertions check that no credit counter underflows and that neither
+hand, and each therefore stops with up to three credits unused. Assertions check that no credit counter underflows and that neither
 queue overflows.
 
 Transport
@@ -471,16 +471,17 @@ Stall (cycles)        Output cycles lost
 300                   301
 ====================  ====================
 
-A stall of up to 64 cycles costs about 23 cycles more than its length, because
+A stall of S cycles, up to 64, costs at most S + 23 output cycles, because
 the beats still in flight take the SRAM port from the reads, and full rate
-returns 26 cycles after the stall ends. A stall long enough to use up the beat
-credits stops issue during the stall itself and then costs only one cycle more
-than its length.
+returns within 26 cycles of the stall's end. A stall long enough to use up the
+beat credits stops issue during the stall itself and then costs at most S + 1
+output cycles.
 
 Frequent short stalls are a known weakness of the single-port buffer with
-write priority. With ``lkp_ready`` high in a random 90% of cycles, only about
-55% of the cycles with ``lkp_ready`` high carry a beat, because after every
-stall the arriving beats keep taking the port from the reads.
+write priority. With ``lkp_ready`` high in a random 90% of cycles, at least
+half of the cycles with ``lkp_ready`` high carry a beat. Far fewer than all of
+them do, because after every stall the arriving beats keep taking the port
+from the reads.
 
 Length and Offset Queue
 -----------------------
@@ -502,7 +503,11 @@ counted. A cycle without writes therefore reads two entries. This keeps the
 queue at one entry a cycle when the sequencer makes its entries in pairs every
 second cycle, as it does for a stream of beats that each hold a one-element
 and a seven-element list. One read a cycle would serve only every second
-cycle there, and the queue would fill and hold back the descriptors. An entry
+cycle there, and the queue would fill and hold back the descriptors. Once
+``lkp_len_ready`` has been low long enough to fill the queue, the sequencer
+makes one entry in every cycle as credits return, so every cycle writes a
+bank, and the queue then serves about 0.79 entries a cycle until the
+sequencer pauses. An entry
 is stored as feature in bits [5:0], length in [21:6],
 offset in [53:22] and last in bit 54.
 
@@ -579,8 +584,8 @@ one element of a list whose descriptor is first     1        d+21 (24)    24, co
 offered in cycle d, three or more cycles after a                          from d
 ==================================================  =======  ===========  ===========
 
-A table commit adds at most one cycle to these figures (section Tables and
-Commits). The decision that takes the commit issues nothing and moves every
+A table commit adds at most one cycle to the longest latency (section Tables
+and Commits). The decision that takes the commit issues nothing and moves every
 later decision by one cycle. A list that a marked head holds back starts two
 decisions after the end of the open list. That end lies in a head decided in
 the cycle after its acceptance, because a beat accepted behind a fresh head
@@ -632,8 +637,8 @@ Event                                      Cost
 =========================================  =============================================
 beat with more than two list starts        1 input cycle for every further two starts
 fresh beat not known to issue at once      1 input cycle
-stall of S cycles, up to 64                about S + 23 output cycles
-stall that uses up the beat credits        about S + 1 output cycles
+stall of S cycles, up to 64                at most S + 23 output cycles
+stall that uses up the beat credits        at most S + 1 output cycles
 table row commit                           at most 3 input cycles
 =========================================  =============================================
 
@@ -646,8 +651,14 @@ not yet in the list queue. A beat needs a second issued cycle only when three
 lists start within its eight slots. At 20 elements per list both are rare, so
 the workload loses mainly its backpressure episode. The workload run of the
 testbench measures the sustained rate as ``sustained_pct`` (input elements per
-lane per cycle, in percent) with one backpressure episode included, and the
-target is 87.5.
+lane per cycle, in percent), and the target is 87.5. Its lists are these:
+
+- lengths uniform from 1 to 40, and 3% of the lists empty
+- batches of 16 to 48 lists
+- eight features, two bucketized, two log-bucketized and four hashed
+- every descriptor sent ahead of its list's elements
+- one backpressure episode, a stall of ``lkp_ready`` for 48 cycles, within
+  the 3,000-cycle measuring window.
 
 
 Tables and Commits
@@ -818,7 +829,9 @@ Resets
 active low and synchronous to their clock at the pins, since the chip's reset
 controller synchronizes them, and both are timed inputs. Each is registered
 once at the pin, and the registered reset clears the handshake outputs of its
-ports in the next cycle. The core reset is then registered once more in each
+ports in the next cycle. The exception is ``s_axi_bvalid`` and
+``s_axi_rvalid``, which are also cleared by the pin itself on the edge that
+first samples it low, as AXI requires of a slave in reset. The core reset is then registered once more in each
 top group and once more in each slice. Every flop has a synchronous reset or
 none, so every flop is a plain scan flop. SRAM contents survive both resets.
 
@@ -855,9 +868,9 @@ cycles is the least that holds every stage in reset together. The required 16
 cycles leave room for further distribution stages, should the reset tree of a
 slice need them.
 
-The AXI reset clears the handshakes, the staging register and the commit
-request one ``axi_clk`` cycle after its pin register, so two ``axi_clk``
-cycles are the least. A commit that the core has already taken finishes its
+The AXI reset clears the readies, the staging register and the commit
+request one ``axi_clk`` cycle after its pin register, and the response valids
+on the pin register's own edge, so two ``axi_clk`` cycles are the least. A commit that the core has already taken finishes its
 row write within 12 ``clk`` cycles, and the AXI4-Lite slave accepts no write
 until the table loader is idle again. No new request can therefore be answered
 by the old commit's completion, whatever the length of the reset. The required
@@ -956,7 +969,7 @@ queue and ``lkp_*`` below the buffer.
 
 Slices route on M1 to M5 and bring their supply out as M5 straps. The top
 routes on M1 to M7, with M6 and M7 over the slices, and M8 and M9 carry the
-supply from the bumps, on a 50 um pitch for each rail.
+supply from the bumps, which stand on one 50 um array shared by both rails.
 
 Slice
 -----
@@ -994,6 +1007,29 @@ its pins toward the second-level channels and the configuration SRAM with its
 pins toward the lane logic in the middle. The channels are 300 sites wide, so
 that their rows, less the halos, stay over the 14 um that taps need. Macros
 use only R0, MX, MY and R180.
+
+The SRAM clock pins are taken off the clock net before the tree is built
+and joined to it afterwards, each through a BUFx12f of its own beside the
+pin. The buffer hangs on the net that feeds the tree buffer above the
+nearest register leaf driver, so one buffer stands between that net and the
+SRAM where two stand before the registers. At SS the derated
+clock-to-output of 334 ps (section SRAM Models) leaves the compares behind
+the separator and boundary reads little of the period, while the SRAM inputs
+have time to spare. With the SRAMs clocked like their registers, through a
+copy of the leaf driver, the reads missed setup by 77 ps, with 196 ps of
+slack on the separator address and 75 ps on the boundary address. The
+top's SRAMs keep that copy.
+
+=============================  ===========  ===========  =============
+Figure at SS (run L4)          Separator    Boundary     Configuration
+=============================  ===========  ===========  =============
+clock ahead of the registers   24 to 25 ps  26 to 33 ps  22 ps
+read slack                     +53 ps       +34 ps       +68 ps
+address slack                  +142 ps      +99 ps       +130 ps
+=============================  ===========  ===========  =============
+
+The clock lead is measured against the mean clock arrival of the slice's
+3,371 registers, and the slacks include the scaled SRAM setup of 77 ps.
 
 Die
 ---
@@ -1101,25 +1137,29 @@ whole top             305.9 mW   485.6 mA   217,786 um2
 The north band's densest 20 x 10 um spots draw 9.5 mA per 1,000 um2, 3.2
 times its mean, under the input registers of the lanes.
 
-Each rail has 10 x 8 bumps, 50 um apart, in an array centred on the die.
-The first supply bump stands at (18.568, 25.125) um and the ground array is
-offset by 25 um in both directions. Each pad is 16 um square and feeds the
-three M9 straps of its rail that lie under it, at their crossings with the
-rail's M8 straps under the pad, 459 points a rail in all. The points are the
-power sources of both the sign-off configuration and the project's own
-analysis (``signoff/ftu_top.bumps.toml``, written by ``make bumps``).
+The bumps stand on one array of 10 x 8 sites, 50 um apart in both
+directions and centred on the die, with supply and ground alternating along
+every row and column, so that no two bumps stand closer than 50 um. Each
+rail has 40 bumps, and the nearest bump of the same rail stands 70.7 um away
+on the diagonal. The corner site nearest the origin, at (31.068, 37.625) um,
+is a supply bump. Each pad is 16 um square and feeds the two or three M9
+straps of its rail that lie wholly under it, at their crossings with the
+rail's M8 straps under the pad: 229 points for VDD and 196 for VSS, since
+the 6 um M9 pitch does not divide the 50 um array. The points are the power
+sources of both the sign-off configuration and the project's own analysis
+(``signoff/ftu_top.bumps.toml``, written by ``make bumps``).
 
 ====================================  ==========
-Bump current                          1.25 x peak
+Bump current, 40 bumps a rail         1.25 x peak
 ====================================  ==========
-mean over the die                     6.1 mA
-over a slice                          6.5 mA
-over the north band                   7.4 mA
+mean over the die                     12.1 mA
+over a slice                          13.0 mA
+over the north band                   14.8 mA
 ====================================  ==========
 
 Sign-off takes the workload's power at the typical corner (0.7 V) with its
 own power figures, and read 424.3 mW for the unit in run W5 (123.4 mA a
-slice, 606 mA in all, 7.6 mA a bump). That is more current than the 1.25
+slice, 606 mA in all, 15.2 mA a bump). That is more current than the 1.25
 times case, against a limit of 12.6 mV, so the grid is checked against both.
 
 Drop Allowances
@@ -1166,13 +1206,18 @@ a load of q a um, fed at points L apart, drops q r L^2 / 8 between them.
 - M7. The crossing's current rises to the M8 pair that straddles the middle,
   whose edges lie 0.62 um from it, over about 0.9 um of M7. At 0.544 um (0.74
   ohm a um) that is 1.25 mV, and at 0.288 um it would be 2.4 mV.
-- M8, M9 and bumps. The slice's line current spreads to the rail's bump
-  rows, at worst 22.8 and 27.2 um away (ground, under the upper slices).
-  M9 of 2.0 um every 6.0 um a rail (1.2 ohm a square along it) and M7 (3.7
-  ohm a square) carry it in parallel, 0.9 ohm a square, and a line current q
-  between rows d1 and d2 away drops about q r d1 d2 / (d1 + d2), 4.2 mV. M8 of
-  2.0 um every 6.48 um a rail carries it across to the M9 straps, 3 um away
-  at most (0.34 mV).
+- M8, M9 and bumps. M9 of 2.0 um every 6.0 um a rail (1.2 ohm a square
+  along it) and M7 (3.7 ohm a square) carry the slice's line current in
+  parallel, 0.9 ohm a square, and M8 of 2.0 um every 6.48 um a rail carries
+  it across to the M9 straps, 3 um away at most (0.34 mV). Each rail's bumps
+  stand in rows 50 um apart, but 100 um apart along a row, with the other
+  rail's bumps between them, so the current also spreads along the rows,
+  and each bump carries twice the current of an array of 80 bumps a rail.
+  The one-dimensional estimate of a line current between rows, q r d1 d2 /
+  (d1 + d2), gives 3.5 to 4.1 mV and does not show that spread. The term is
+  therefore taken from the own analysis, whose top level reads 8.2 mV on VDD
+  and 8.5 mV on VSS at SS at 1.25 times the peak (run O6), against 7.9 and
+  5.9 mV on the earlier array.
 - North band. Its densest spots (9.5 mA per 1,000 um2) load each 0.12 um M5
   strap with 34 uA a um over 3.6 um of width. Between the pin-side M6 pairs,
   10.8 um apart, that drops 1.9 mV. The M2 to M5 via stack at each rail
@@ -1294,8 +1339,29 @@ the read data at the clock edge. With the chip enable low the read data keeps
 its value.
 
 The kit gives only a typical timing view (218 ps clock-to-output, 50 ps setup
-and hold), which sign-off derates by 10% to 240 ps. Every timing and power
-figure that involves an SRAM is therefore an estimate.
+and hold). At SS and FF the constraints scale the SRAMs' cell delays as the
+kit's own cells scale from TT. ``scripts/sram_derate.py`` reads the TT, SS and
+FF views of every combinational cell of the three flavours that the design
+uses (LVT, RVT and SLVT) and takes the ratio of each delay-table entry of 5 ps
+or more at TT. The median ratio is 1.393 at SS and 0.755 at FF, and the middle
+90% of the entries lie from 1.252 to 1.552 and from 0.682 to 0.835. Each
+corner's derates are its median with 10% either side, and never less than
+the 10% either side of the typical view that sign-off asks of a typical-only
+view:
+
+======  ============  ===========  ====================
+Corner  Early         Late         Clock-to-output
+======  ============  ===========  ====================
+SS      0.90          1.53         196 to 334 ps
+FF      0.68          1.10         148 to 240 ps
+======  ============  ===========  ====================
+
+The setup and hold constraints of the SRAM pins (50 ps in the typical view)
+are scaled by the corner's late derate, the pessimistic side for both checks,
+to 77 ps at SS and 55 ps at FF. The flow times both corners in one session and
+takes 0.68 and 1.53 for the delays there, 1.53 for setup and 1.10 for hold.
+Every timing and power figure that involves an SRAM is therefore an
+estimate.
 
 
 RTL Freeze
