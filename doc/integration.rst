@@ -47,8 +47,8 @@ Outline and Layers
 ==============  ==========================  =============  ==========================
 Level           Outline (um)                Signal layers  Supply pins
 ==============  ==========================  =============  ==========================
-``ftu_top``     512.136 x 425.250           M1 to M7       VDD and VSS straps on M9
-``ftu_slice``   250.128 x 144.720           M1 to M5       VDD and VSS straps on M5
+``ftu_top``     511.272 x 425.250           M1 to M7       VDD and VSS straps on M9
+``ftu_slice``   249.696 x 144.720           M1 to M5       VDD and VSS straps on M5
 ==============  ==========================  =============  ==========================
 
 The outline is the boundary layer (100/0) of the GDS and the size of the LEF
@@ -255,7 +255,7 @@ Bump Sites
 The bumps stand on one array of 10 x 8 sites, 50 um apart in both directions
 and centred on the die, with VDD and VSS alternating along every row and
 column, 40 bumps a rail. No two bumps stand closer than 50 um. The site
-nearest the origin, at (31.068, 37.625) um, is a VDD bump. Each pad is 16 um
+nearest the origin, at (30.636, 37.625) um, is a VDD bump. Each pad is 16 um
 square and feeds the two or three M9 straps of its rail under it (2.0 um
 straps, one a rail every 6.0 um) at their crossings with the rail's M8
 straps, 229 feed points for VDD and 196 for VSS. The grid is that of
@@ -275,15 +275,16 @@ powers that *Brachium-FTU Specification*, section Power and IR Drop, gives.
 =====================================  ======  ========  ================  ==============
 Workload                               Corner  Power     Current per rail  Mean per bump
 =====================================  ======  ========  ================  ==============
-1.25 times the peak functional power   SS      293.5 mW  466 mA            5.8 mA
-1.25 times the peak functional power   FF      389.4 mW  506 mA            6.3 mA
-shift, from the scan shift simulation  SS      42.8 mW   68 mA             0.85 mA
-shift, from the scan shift simulation  FF      62.6 mW   81 mA             1.02 mA
+1.25 times the peak functional power   SS      293.5 mW  466 mA            11.7 mA
+1.25 times the peak functional power   FF      389.4 mW  506 mA            12.7 mA
+shift, from the scan shift simulation  SS      42.8 mW   68 mA             1.7 mA
+shift, from the scan shift simulation  FF      62.6 mW   81 mA             2.0 mA
 =====================================  ======  ========  ================  ==============
 
-The currents are taken at 0.63 V (SS) and 0.77 V (FF). The solver does not
-report the current of each bump, so the table gives the mean over the 80 bumps
-of a rail.
+The powers and currents are those of run O3 and are estimates, since the
+SRAMs are counted at their specified power. The currents are taken at 0.63 V
+(SS) and 0.77 V (FF). The solver does not report the current of each bump, so
+the table gives the mean over the 40 bumps of a rail.
 
 IR Drop
 -------
@@ -300,25 +301,27 @@ Level           Share at the        At 0.63 V    Measured from
 ``ftu_top``     1.8%                11.3 mV      the bumps
 ==============  ==================  ===========  ==========================
 
-Sign-off at the workload reads 0.423% on VDD and 0.423% on VSS in the slice
-(run W8) and 0.91% and 1.12% at the top (run W9). The project's own analysis
-(run O3, worse of SS and FF) reads:
+Every drop figure below is an estimate, because the SRAMs are counted at
+their specified power. Sign-off at the workload reads 0.540% in the slice
+(run W12) and 1.47% at the top (run W13). The project's own analysis (run
+O6, worse of SS and FF) reads:
 
 =============  ===================  =======  =======  ====================
 Level          Workload             VDD      VSS      Limit
 =============  ===================  =======  =======  ====================
-``ftu_slice``  1.25 times the peak  0.728%   0.694%   share 0.6%
-``ftu_top``    1.25 times the peak  1.252%   0.932%   share 1.8%
-both levels    1.25 times the peak  1.980%   1.601%   3%
-``ftu_slice``  shift                0.131%   0.115%   share 0.6%
-``ftu_top``    shift                0.404%   0.401%   share 1.8%
-both levels    shift                0.535%   0.515%   3%
+``ftu_slice``  1.25 times the peak  0.819%   0.805%   share 0.6%
+``ftu_top``    1.25 times the peak  1.368%   1.421%   share 1.8%
+both levels    1.25 times the peak  2.187%   2.222%   3%
+``ftu_slice``  shift                0.124%   0.140%   share 0.6%
+``ftu_top``    shift                0.434%   0.445%   share 1.8%
+both levels    shift                0.558%   0.573%   3%
 =============  ===================  =======  =======  ====================
 
 The slice's part at 1.25 times the peak exceeds its share, which is the
 sign-off limit at the workload, while both levels together stay within 3%.
-The top's worst node at 1.25 times the peak lies under a north pin row, in
-the input registers of the lanes.
+The top's worst node at 1.25 times the peak lies in the north band under
+the pin row, at (355.8, 414.7) um at SS, which the bump array's first row
+leaves 37.6 um from the north edge.
 
 The drop of the chip's package and bumps comes on top of these figures.
 

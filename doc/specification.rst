@@ -982,10 +982,10 @@ netlist at every run, with these figures for the present one:
 =====================  ================
 Item                   Area
 =====================  ================
-standard cells         4,876 um2
+standard cells         4,825 um2
 twelve SRAMs           17,460 um2
 taps                   0.6% of the core
-core for 62%           36,380 um2
+core for 62%           36,295 um2
 =====================  ================
 
 The standard cells are those of the synthesized netlist, with every flop
@@ -993,7 +993,7 @@ counted as the scan flop that replaces it. The SRAMs are counted by their LEF
 outlines, four 64x256 of 33.25 x 46.8 um and eight 256x128 of 16.72 x 84 um,
 which are larger than the 17,077 um2 of Liberty area that synthesis reports.
 Taps stand every 25 um along each row and at each end of a row. The core is
-therefore (4,876 + 17,460) / (0.62 - 0.006) = 36,380 um2. The slice's shape
+therefore (4,825 + 17,460) / (0.62 - 0.006) = 36,295 um2. The slice's shape
 follows from the die ratio below, and the result is rounded to a grid of
 0.432 um across and 2.16 um up, which holds whole sites, rows and M4 and M5
 tracks at both levels.
@@ -1046,27 +1046,27 @@ The die is derived from the bottom up and is 1.2 times wider than tall.
 
 With slice width w and height h, the die is ``W = 2w + 12`` wide and
 ``H = 30 + 2h + 12 + 94`` tall, and ``W = 1.2 H`` gives ``w = 1.2 h + 75.6``.
-With the slice core ``w h = 36,380 um2`` this gives ``w = 250.1 um`` and
-``h = 145.4 um``, and after rounding to the grid:
+With the slice core ``w h = 36,295 um2`` this gives ``w = 249.9 um`` and
+``h = 145.3 um``, and after rounding to the grid:
 
 ====================  ========================  ============
 Item                  Size                      Area
 ====================  ========================  ============
-slice                 250.128 x 144.720 um      36,199 um2
-die                   512.136 x 425.250 um      0.218 mm2
+slice                 249.696 x 144.720 um      36,136 um2
+die                   511.272 x 425.250 um      0.217 mm2
 ====================  ========================  ============
 
 The slice's utilization comes to 62.3%. The die's edges are rounded down to
 the site and row grid, which leaves a centre channel of 11.88 um, a channel of
 11.88 um between the rows, a north band of 29.97 um and a south band of
-93.96 um. The die is 1.204 times wider than tall. The core of each level fills
+93.96 um. The die is 1.202 times wider than tall. The core of each level fills
 its die:
 
 =============  ==============================  ==============================
 Level          Die                             Core
 =============  ==============================  ==============================
-``ftu_slice``  (0, 0) to (250.128, 144.720)    (0, 0) to (250.128, 144.720)
-``ftu_top``    (0, 0) to (512.136, 425.250)    (0, 0) to (512.136, 425.250)
+``ftu_slice``  (0, 0) to (249.696, 144.720)    (0, 0) to (249.696, 144.720)
+``ftu_top``    (0, 0) to (511.272, 425.250)    (0, 0) to (511.272, 425.250)
 =============  ==============================  ==============================
 
 Slices route on M1 to M5 and bring their supply out as M5 straps. The
@@ -1141,7 +1141,7 @@ The bumps stand on one array of 10 x 8 sites, 50 um apart in both
 directions and centred on the die, with supply and ground alternating along
 every row and column, so that no two bumps stand closer than 50 um. Each
 rail has 40 bumps, and the nearest bump of the same rail stands 70.7 um away
-on the diagonal. The corner site nearest the origin, at (31.068, 37.625) um,
+on the diagonal. The corner site nearest the origin, at (30.636, 37.625) um,
 is a supply bump. Each pad is 16 um square and feeds the two or three M9
 straps of its rail that lie wholly under it, at their crossings with the
 rail's M8 straps under the pad: 229 points for VDD and 196 for VSS, since
