@@ -1,19 +1,19 @@
 name,figure,value
 ftu_slice,bench_latency_cycles,27
 ftu_slice,bench_sustained_pct,96.9
-ftu_slice,cell_area_um2,5177.66
-ftu_slice,core_area_um2,36198.5
-ftu_slice,die_area_um2,36198.5
+ftu_slice,cell_area_um2,5041.03
+ftu_slice,core_area_um2,36136
+ftu_slice,die_area_um2,36136
 ftu_slice,excepted_endpoints,4120
 ftu_slice,exceptions,10
-ftu_slice,hold_slack_ns,0.00975
+ftu_slice,hold_slack_ns,0.011494
 ftu_slice,multicycles,3
 ftu_slice,period_ns,0.7407
-ftu_slice,power_mw,85.6591
-ftu_slice,setup_slack_ns,0.016521
-ftu_slice,synth_cells,34282
+ftu_slice,power_mw,85.4409
+ftu_slice,setup_slack_ns,0.028681
+ftu_slice,synth_cells,34066
 ftu_slice,timed_endpoints,26898
-ftu_slice,wire_length_um,346273
+ftu_slice,wire_length_um,340585
 ftu_top,bench_latency_cycles,27
 ftu_top,bench_sustained_pct,96.9
 ftu_top,cell_area_um2,8111.7
@@ -31,16 +31,16 @@ ftu_top,timed_endpoints,77876
 ftu_top,wire_length_um,965428
 ftu_top_eco,bench_latency_cycles,28
 ftu_top_eco,bench_sustained_pct,96.5
-ftu_top_eco,cell_area_um2,8398.88
-ftu_top_eco,core_area_um2,217786
-ftu_top_eco,die_area_um2,217786
+ftu_top_eco,cell_area_um2,8434.25
+ftu_top_eco,core_area_um2,217418
+ftu_top_eco,die_area_um2,217418
 ftu_top_eco,excepted_endpoints,2224
 ftu_top_eco,exceptions,10
-ftu_top_eco,hold_slack_ns,0.008828
+ftu_top_eco,hold_slack_ns,0.008124
 ftu_top_eco,multicycles,3
 ftu_top_eco,period_ns,0.7407
-ftu_top_eco,power_mw,420.849
-ftu_top_eco,setup_slack_ns,0.004598
-ftu_top_eco,synth_cells,37608
+ftu_top_eco,power_mw,421.472
+ftu_top_eco,setup_slack_ns,0.005007
+ftu_top_eco,synth_cells,37310
 ftu_top_eco,timed_endpoints,78104
-ftu_top_eco,wire_length_um,1.02144e+06
+ftu_top_eco,wire_length_um,1.01358e+06

@@ -14,9 +14,9 @@ a 530-bit pass-through and the clock and scan logic. The specification is
 [doc/interface.rst](doc/interface.rst), and the chip's side is in
 [doc/integration.rst](doc/integration.rst).
 
-![The placement of release 1.1's top: the top's own cells in blue in the north band, the centre channels and the south band, the four slices with their cells and twelve SRAMs each, the top's six SRAMs in the south band, and the M8 supply straps as thin red centre lines](doc/images/ftu_top_place.png)
+![The placement of release 1.2's top: the top's own cells in blue in the north band, the centre channels and the south band, the four slices with their cells and twelve SRAMs each, the top's six SRAMs in the south band, and the M8 supply straps as thin red centre lines](doc/images/ftu_top_place.png)
 
-The picture is drawn by `make picture` from the final layout of release 1.1,
+The picture is drawn by `make picture` from the final layout of release 1.2,
 without fill, decap and tap cells, at 0.5 um a pixel. The M8 straps of the
 top's grid, 2 um wide on a pitch of about 3.3 um, are drawn as their centre
 lines so that they do not hide the cells. The routed slice is in
@@ -24,101 +24,117 @@ lines so that they do not hide the cells. The routed slice is in
 
 ## Status
 
-Two releases are kept. Release 1.0 is the design as first signed off, with
-its layouts at commit b35e06f and its records at commit b376dbc. Release 1.1
-changes how the top takes a table commit (*Brachium-FTU Specification*,
-section Tables and Commits) by a functional ECO on release 1.0's routed top:
-the RTL change is the patch `eco/ftu_top_commit.patch`, and a scripted stage
-brings it into the routed database (`make eco-route`, scripts in `flow/eco/`).
-The slices are release 1.0's. The figures of release 1.1 below come from the
-commit that holds this README, and the runs that made them are named in the
-table ([runs/README.rst](runs/README.rst)).
+Three releases are kept. Release 1.0 is the design as first signed off, with
+its RTL frozen. Release 1.1 changes how the top takes a table commit
+(*Brachium-FTU Specification*, section Tables and Commits) by a functional ECO
+on release 1.0's routed top, with the RTL change as the patch
+`eco/ftu_top_commit.patch`; it was signed off at commit 6595ade, whose
+layouts used the earlier SRAM derates and bump array. Release 1.2 is the
+design that this commit builds and signs off. It brings four changes:
 
-Release 1.1 is signed off. Its whole sign-off run W11 says SIGNOFF PASS
-(30 checks, among them slack in every mode at SS, TT and FF, frozen ports,
-pins, pin order and outline against release 1.0, equiv against the ECO's
-synthesis and rtl against the patched RTL, gate-level simulation, bench,
-coverage, mutants, DRC, LVS, the grid, IR, power, routing and the ECO's
-cells-added goal), and every own check passes on its layout (run O5).
-Under the release bars (`signoff run signoff/ftu_top_eco.toml --release`,
-run V3, on the committed patch) it says SIGNOFF PASS too, with 31 checks
-passed, the record among them, every mutant of the design caught and 18 of
-20 control mutants.
+- `s_axi_bvalid` and `s_axi_rvalid` are low from the first `axi_clk` edge
+  that samples `s_axi_aresetn` low, as AXI requires of a slave in reset
+  (*Brachium-FTU Interface*, section AXI4-Lite Reset), by the patch
+  `eco/ftu_top_axi_reset.patch`, applied after release 1.1's.
+- The constraints of every mode at both levels derate the typical-only SRAM
+  views by the kit's own scaling of its cells between TT and each corner
+  (SS 0.90 and 1.53, FF 0.68 and 1.10, section SRAM Models), and scale the
+  SRAM pins' setup and hold constraints with the late derate.
+- The IR analyses feed the top from one bump array on a 50 um pitch, shared
+  by both rails (section Current Budget).
+- The rtl check's waiver of registers restructured by synthesis names the
+  91 registers that the check reports, not the whole entry builder.
 
-Release 1.0 is no longer signed off at the top. The testbench's commits run,
-added since, counts the latency of every element with table commits under
-traffic, and reads 58 cycles on release 1.0's RTL against the limit of 28,
-because release 1.0 drains the lanes before every table write. The miss
-stands in [signoff/pending](signoff/pending) (the top's latency goal and the
-`latency` own check). Everything else of release 1.0 is as recorded in runs
-W8, W9, O3, V1, V2 and F1.
+The new derates change both levels' constraints, so both are laid out again
+from synthesis with release 1.0's RTL and scripts (`make top-final`), and the
+ECO of the top (`make eco-route`, scripts in `flow/eco/`) brings both patches
+into the new routed top. The slice clocks its SRAMs one tree level ahead of
+their registers, and the ECO gives two port registers a clock buffer each, to
+meet setup at SS with the new derates (runs L4 and K4 in
+[runs/README.rst](runs/README.rst)). The figures below come from the commit
+that holds this README and name their runs.
 
-| target (the specification's) | limit | release 1.1 | run |
+Release 1.2 is not signed off. The slice's whole sign-off run W12 says
+SIGNOFF PASS. The ECO top's run W13 (`--record`) passes every check but
+clocks: two port registers lie outside the port-skew window of 37 ps about
+the mean clock arrival (the worst 85 ps after it at SS), and one clock pin
+has a slew of 61.6 ps at TT (limit 60 ps), all from the ECO's final stage
+(run W13 in [runs/README.rst](runs/README.rst)). Both items stand in
+[signoff/pending](signoff/pending). Every own check passes on the layout
+(run O6). Every figure with an SRAM in it rests on the kit's typical-only
+SRAM views, derated as above, and is an estimate: setup and hold at SS and
+FF, power and IR drop.
+
+| target (the specification's) | limit | release 1.2 | run |
 |---|---|---|---|
-| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | top +4.6 ps (sign-off); flat across the hierarchy +0.5 ps | W11, O5 |
-| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | top +8.8 ps; flat +12.1 ps | W11, O5 |
-| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 items pass | W11 |
-| sustained throughput | at least 87.5% | 96.5% (`+test=workload`) | W11 |
-| latency without backpressure | at most 28 cycles | 28 with table commits under traffic (`+test=commits`), 27 in every other run | W11, O5 |
-| SLVT instances | at most 28% | top 9.1%, unit 10.6% | O5 |
-| hold buffers | under 7% of cell area | top 4.41%, unit 2.72% | O5 |
-| plain top channels, slice utilization | 12 um, 62% | unchanged from release 1.0 (11.88 um, 62.0%); floorplan check passes | O5 |
-| scan chains | at most 400 flops, within 5% | 88 chains of 280 to 292 flops, the longest 4.3% over the shortest, all flushed on the final netlists | O5 |
-| flops on one shift edge | at most 30% | 29.6% (phase 0) | O5 |
-| static IR drop, both levels (own analysis, 1.25 times peak and shift) | 3% a rail | 1.99% VDD, 1.60% VSS at 1.25 times peak at FF (slice 0.74%, top 1.25%); 0.55% in shift | O5 |
-| cells added by the ECO (the ECO's own target) | at most 8,500 | 6,809 added, 4,421 removed, 655 resized, 961 moved, 16,202 nets rerouted | W11 |
-| ports, pins, pin order, outline | as release 1.0 | kept | W11 |
+| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +28.7 ps, top +5.0 ps (sign-off, estimates); flat across the hierarchy +21.1 ps | W12, W13, O6 |
+| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | slice +11.5 ps, top +8.1 ps (estimates); flat +12.1 ps | W12, W13, O6 |
+| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 items pass at both levels | W12, W13 |
+| sustained throughput | at least 87.5% | 96.5% (`+test=workload`) | W13 |
+| latency without backpressure | at most 28 cycles | 28 with table commits under traffic (`+test=commits`), the longest of every run | W13 |
+| SLVT instances | at most 28% | unit 26.0%, top 11.2%; the slice alone 31.5% | O6, W12 |
+| hold buffers | under 7% of cell area | top 4.67%, unit 2.58% | O6 |
+| plain top channels, slice utilization | 12 um, 62% | 11.88 um, 62.0% at the start of placement; floorplan checks pass | O6 |
+| scan chains | at most 400 flops, within 5% | 88 chains of 279 to 292 flops, the longest 4.7% over the shortest, all flushed on the final netlists | O6 |
+| flops on one shift edge | at most 30% | 29.6% (phase 0) | O6 |
+| static IR drop, both levels (own analysis, 1.25 times peak and shift) | 3% a rail | 2.19% VDD, 2.22% VSS at 1.25 times peak at FF (slice 0.82%, top 1.42%); 0.57% in shift (estimates) | O6 |
+| cells added by the ECO (the ECO's own target) | at most 8,500 | 6,976 added, 4,552 removed, 524 resized, 941 moved, 16,337 nets rerouted | W13 |
+| ports, pins, pin order, outline | as release 1.0 | kept | W13 |
 
-Closed: the specification with the commit change and its review (G1 to G10
-in [doc/design_review.rst](doc/design_review.rst)), the reference model, the
-RTL of release 1.0 (frozen) and the ECO patch of release 1.1, the testbench
-(12 runs, the commits run and directed commit cases included, coverage and
-mutants passing on both releases), the constraints of both levels in the
-three modes, both levels from synthesis to GDS, the ECO of the top from its
-patch to GDS with ports, pins and outline frozen, the equivalence proofs of
-both releases' final netlists (release 1.1's in two steps through the ECO's
-synthesis netlist, run K3), the hand-off views of both releases, and the
-project's own checks of floorplan, SLVT share, hold-buffer share, chains and
-shift-edge share, reset (four-state, RTL and netlists), the scan shift
-simulation through every chain, flat timing, latency and IR drop. Release
-1.1 passes all of them; release 1.0 all but latency in commit windows.
+Closed: the specification with its reviews (H1 to H12 in
+[doc/design_review.rst](doc/design_review.rst) for this release's changes),
+the reference model, the RTL of release 1.0 (frozen) and the ECO patches of
+releases 1.1 and 1.2, the testbench (its resets run now holds a B and an R
+response waiting as an AXI reset starts), the constraints of both levels in
+the three modes, both levels from synthesis to GDS, the ECO of the top from
+its patches to GDS with ports, pins and outline frozen, the equivalence
+proofs of the final netlists, the project's own checks of floorplan, SLVT
+share, hold-buffer share, chains and shift-edge share, reset (four-state,
+RTL and netlists), the scan shift simulation through every chain, flat
+timing, latency and IR drop.
 
 Open:
 
-- Release 1.0's top misses the latency limit in commit windows (58 cycles)
-  and can leave its limits copy apart from the configuration SRAMs when both
-  resets fall between their writes (design review G10). Both stay in release
-  1.0, whose layout is frozen; release 1.1 fixes both.
-- Flat timing of release 1.1 holds only 0.5 ps at SS, on `dma_valid` into
-  the distributor, whose input budget follows the clock tree; sign-off's own
-  extraction reads +4.6 ps on the top.
-- Two mutants survive the bench. Mutant 92 (the output buffer's `read_go`
-  in `sram_busy_next`, also on release 1.0) was not caught by 405 placements
-  of a short stall after a long one; the RTL pauses issue once more where
-  the mutant does not, and the specification does not state that pause
-  closely enough for a test to require it. Mutant 97 (`window > 1` in the
-  sequencer's `limits_pending`) cannot be caught at the ports, because the
-  loader reads that signal 12 or more cycles after the commit, when `window`
-  is 0.
-- The same probe found that a stall of 10 cycles followed closely by one of
-  a single cycle can cost up to 67 input cycles, more than the sum of the
-  specification's per-stall figure (about S + 23 each). Section Output
-  Elastic Buffer calls frequent short stalls a known weakness, but does not
-  give this case.
-- Sign-off's DRC samples its windows (448 of 2,236 at the top, 78 of 390 in
-  the slice); 757,321 markers at release 1.1's top lie in rules that stock
-  blocks break too (mainly the via AUX rules of the grid's via arrays) and
-  are not judged.
+- Release 1.2's top fails sign-off's clocks check: `u_list_queue.first_data[18]`
+  is clocked 85 ps after the mean arrival of the port registers at SS
+  (window 37 ps), because the ECO's final stage gave it and `dma_len_ready`
+  a clock buffer each to meet setup on the `dma_len_*` inputs, and the clock
+  pin of `u_distributor.head_avail[1]`, which the ECO moved toward its new
+  cone, has a slew of 61.6 ps at TT (limit 60 ps). Without the buffers the
+  two registers miss setup by 8.4 and 16.7 ps (run K4). The release's new
+  placement puts the descriptor and list queues in the centre channel, far
+  from the north edge where release 1.1's new inputs of them arrive.
+- Release 1.0's top misses the latency limit in commit windows (58 cycles,
+  now the locked `bench_max_latency_cycles`) and keeps G10. Its rebuilt
+  layout passes sign-off's slack check; its whole sign-off run was not
+  repeated on this layout.
+- The slice's own SLVT share is 31.5%, over 28%: the repair after the clock
+  tree needed its SLVT pass at the new derates. The unit's share is 26.0%.
+- The readies of the AXI4-Lite port clear one edge after the response valids,
+  so a master that keeps a valid high into a reset can complete a request at
+  the second reset edge, which is then dropped (design review H2).
+- Release 1.2's release-bar run (`--release`) and its hand-off views were not
+  made at this commit.
+- Two mutants survive the bench: mutant 92 (the output buffer's `read_go` in
+  `sram_busy_next`), whose extra pause the specification does not state
+  closely enough for a test, and mutant 97 (`window > 1` in the sequencer's
+  `limits_pending`), which cannot be caught at the ports.
+- A stall of 10 cycles followed closely by one of a single cycle can cost up
+  to 67 input cycles, more than the specification's per-stall bounds add up
+  to (S + 23 each, 57 cycles); section Output Elastic Buffer gives bounds for
+  a single stall only.
+- Sign-off's DRC samples its windows; markers in rules that stock blocks
+  break too (mainly the via AUX rules of the grid's via arrays) are not
+  judged.
 - The clock-tree stage's repair still sizes the scan-enable tree down to
   HB1xp67 delay cells that the platform's dont-use pattern bars; the repair
   after routing mends the slews, but the cause is not found.
-- The slice's part of the own IR analysis at 1.25 times the peak (0.74%) is
+- The slice's part of the own IR analysis at 1.25 times the peak (0.82%) is
   over the slice's share at the workload (0.6%); the two levels together are
-  within 3%.
-- Phase 0 carries 29.6% of the flops in both releases, close to the 30%
-  limit.
-- CI takes both releases through their layout stages and took 107 minutes
-  at the last landed commit, well over the aim of 30.
+  within 3% (2.22%).
+- Phase 0 carries 29.6% of the flops, close to the 30% limit.
+- CI takes both levels and the ECO through their layout stages and took
+  3,872 s at the last landed commit, over the aim of 30 minutes.
 
 ## Building and testing
 
@@ -128,25 +144,24 @@ The test command, which CI runs, is
 
 It checks the reference model, runs the four-state reset check, runs the
 sign-off command's lock, design, bench, mutant and coverage checks at both
-levels and on release 1.1's patched sources, takes both levels at full size
+levels and on release 1.2's patched sources, takes both levels at full size
 from synthesis to GDS and then the ECO of the top through detailed routing
 to GDS, runs the sign-off command's slack and routing checks on the final
-layouts of both releases, proves the final netlists equal to their RTL, runs
+layouts of the release 1.0 top and the ECO, proves the final netlists equal to their RTL, runs
 the early sign-off on the placed layouts, holds them to the floorplan, scan,
 Vt and hold-buffer targets, and runs the latency check, the scan shift
-simulation and flat timing on both releases' tops. The function checks run
+simulation and flat timing on both tops. The function checks run
 beside the flow and the layout checks. An own check that fails is open only
 where [signoff/pending](signoff/pending) lists it.
 
 CI's run of `.ci/run` in a clean clone at the last landed commit before
-this one (e04a0ef) passed in 6,446 s. The ECO's equivalence proof is
-reported there as open (pending list).
+this one (6595ade) passed in 3,872 s.
 
 `make signoff` rebuilds both levels (about 15 minutes from an empty build
 folder), runs the whole sign-off of the slice and then of the top, and runs
 every own check on the final layouts (about two hours on 15 cores, most of it
 the top's DRC and the IR analysis; the top's run takes up to 22 GB).
-It then builds release 1.1, the ECO of the top (`make eco-route`), runs its
+It then builds release 1.2, the ECO of the top (`make eco-route`), runs its
 sign-off (`make eco-signoff`, configuration `signoff/ftu_top_eco.toml`) and the
 top's own checks on its layout (`make eco-own-checks`, results in
 `build/checks_eco`), and prints one verdict for the three reports and both
@@ -160,7 +175,7 @@ takes the ECO's layout from `ECO_LAYOUT_DIR` (default `build/ftu_top_eco`).
 `--record` with `--release`). `make handoff` builds every view that chip
 integration takes (GDS, netlists, SPEF, SDC by mode and corner, LEF and
 Liberty of both levels, SCANDEF and chain tables, IR maps) with a manifest,
-for release 1.0 in `build/handoff` and for release 1.1 in `build/handoff-1.1`
+for release 1.0 in `build/handoff` and for the ECO's release in `build/handoff-1.1`
 (`make eco-handoff` alone), and `make picture` draws the pictures above. Single stages are `make slice-place`,
 `make top-place`, `make slice-equiv` and so on; a stage is redone only when the
 content of its inputs changes. Results go to `build/`.
@@ -176,7 +191,7 @@ and equivalence tools, and which step each runs, are listed in
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file (release 1.0) |
-| `eco/` | release 1.1's change to the RTL and the testbench, as a patch that `make eco-src` applies to a copy |
+| `eco/` | the changes of releases 1.1 and 1.2 to the RTL and the testbench, as patches that `make eco-src` applies in order to a copy |
 | `macros/` | simulation models of the kit's SRAMs (a write replaces the word) and of its clock-gate cell |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking top-level testbench |
