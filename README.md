@@ -30,7 +30,8 @@ its RTL frozen. Release 1.1 changes how the top takes a table commit
 on release 1.0's routed top, with the RTL change as the patch
 `eco/ftu_top_commit.patch`; it was signed off at commit 6595ade, whose
 layouts used the earlier SRAM derates and bump array. Release 1.2 is the
-design that this commit builds and signs off. It brings four changes:
+design that this commit builds and takes through sign-off. It brings four
+changes:
 
 - `s_axi_bvalid` and `s_axi_rvalid` are low from the first `axi_clk` edge
   that samples `s_axi_aresetn` low, as AXI requires of a slave in reset
@@ -46,7 +47,7 @@ design that this commit builds and signs off. It brings four changes:
   91 registers that the check reports, not the whole entry builder.
 
 The new derates change both levels' constraints, so both are laid out again
-from synthesis with release 1.0's RTL and scripts (`make top-final`), and the
+from synthesis with release 1.0's RTL (`make top-final`), and the
 ECO of the top (`make eco-route`, scripts in `flow/eco/`) brings both patches
 into the new routed top. The slice clocks its SRAMs one tree level ahead of
 their registers, and the ECO gives two port registers a clock buffer each, to
