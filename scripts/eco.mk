@@ -62,7 +62,7 @@ eco-route: eco-place
 	$(call stage,$(ECO_DIR)/droute.sum,$(ECO_DIR)/repair.sum flow/eco/route.tcl $(ECO_FLOW_FILES),\
 	  $(call run_eco_script,$(ECO_DIR),$(ECO_NETLIST),flow/eco/route.tcl,eco_3_route) && \
 	  grep -h "^eco: " $(ECO_DIR)/logs/asap7/ftu_top/base/eco_3_route.log)
-	$(call stage,$(ECO_DIR)/final.sum,$(ECO_DIR)/droute.sum $(ftu_top_ROUTE) $(ftu_top_FINAL) $(SLICE_GDS) tools/eco_route_repair.tcl flow/eco/skew.tcl,\
+	$(call stage,$(ECO_DIR)/final.sum,$(ECO_DIR)/droute.sum $(ftu_top_ROUTE) $(ftu_top_FINAL) $(SLICE_GDS) tools/eco_route_repair.tcl flow/eco/ports.tcl,\
 	  $(call run_eco_flow,$(ECO_DIR),$(ECO_NETLIST),do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds) > $(ECO_DIR)/final.log 2>&1 && \
 	  mkdir -p $(ECO_DIR)/final && \
 	  cp $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/final/ftu_top.odb && \

@@ -85,8 +85,13 @@ proc place_cells {movable {spread {}}} {
 # neighbours on the path, which undoes the detours that placement by wire
 # length alone leaves on the new cones. A register in endpoints that ends
 # such a path, and whose output paths have more than 50 ps of setup slack,
-# moves halfway toward the path's start, since its new cone can start far
-# from where the release placed it. Returns the number of cells moved.
+# moves halfway toward the late signal's source, since its new cone can lie
+# far from where the release placed it: toward the input port that starts
+# the path, or toward the cell that drives its input where the path starts
+# at a register or the register takes the port's signal through a Shannon
+# expansion (::shannon_registers), which leaves the port one gate before it.
+# Registers moved are named in ::moved_registers. Returns the number of
+# cells moved.
 proc straighten_late_paths {movable {endpoints {}}} {
   set block [ord::get_db_block]
   set targets {}
@@ -115,7 +120,15 @@ proc straighten_late_paths {movable {endpoints {}}} {
         set output_slack [expr {min($output_slack, [get_property $pin slack_max])}]
       }
       if {$output_slack > 50.0} {
-        dict lappend targets $last [mean [list [center [lindex $cells 0]] [center $last]]]
+        # toward the port that starts the path, unless the register takes
+        # that port through a Shannon expansion; toward the cell that drives
+        # its input otherwise
+        set toward [lindex $cells end-1]
+        if {[[lindex $cells 0] getTypeName] eq "dbBTerm" && ![dict exists $::shannon_registers [$last getName]]} {
+          set toward [lindex $cells 0]
+        }
+        dict lappend targets $last [mean [list [center $toward] [center $last]]]
+        dict set ::moved_registers [$last getName] 1
       }
     }
   }
@@ -186,4 +199,85 @@ proc hold_all_but {cells nets} {
 
 proc release_all {} {
   unset_dont_touch $::held_objects
+}
+
+# The instance that drives a net, or NULL.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The clock net above a chain of buffers: the root of a leaf's tree.
+proc clock_root {net} {
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# A register that a repair moved hangs on the nearest leaf buffer of its own
+# tree (the same net above the buffers, so the same group clock), so that its
+# clock wire stays as short as the tree builder's. A leaf here is a buffer
+# that clocks four registers or more.
+proc rehang_clocks {names} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+        incr registers
+      }
+    }
+    if {$registers >= 4} {
+      dict lappend leaves [clock_root $net] [list $net [center $driver]]
+    }
+  }
+  set rehung 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    set root [clock_root $net]
+    if {![dict exists $leaves $root]} continue
+    lassign [center $inst] x y
+    set best $net
+    set best_distance 1e30
+    foreach leaf [dict get $leaves $root] {
+      lassign $leaf leaf_net place
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      # the repair holds the clock nets; both are freed for the move
+      set held {}
+      foreach object [list $net $best $inst] {
+        if {[$object isDoNotTouch]} {
+          lappend held $object
+          $object setDoNotTouch 0
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best
+      foreach object $held {
+        $object setDoNotTouch 1
+      }
+      puts [format "eco: register %s moves its clock from %s to %s, %.1f um from its buffer" \
+        $name [$net getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+      incr rehung
+    }
+  }
+  return $rehung
 }

@@ -40,7 +40,8 @@ puts "eco: repair changed [llength $changed_nets] nets"
 
 # Rounds of moves on the paths that still miss, each legalized, routed
 # globally and repaired again. The release's registers whose next state the
-# patch changed may move at the ends of such paths.
+# patch changed may move at the ends of such paths, and a register that
+# moves hangs on the nearest leaf of its own clock tree.
 set movable [dict merge [read_names $::env(RESULTS_DIR)/eco_1_edit.cells] [changed_cells $masters_before]]
 set endpoints {}
 foreach name [dict keys $free_nets] {
@@ -55,6 +56,33 @@ foreach name [dict keys $free_nets] {
 }
 puts "eco: [dict size $endpoints] changed registers may move at the ends of late paths"
 set movable [dict merge $movable $endpoints]
+
+# Changed registers that end paths from input ports through two gates or
+# more, with less setup slack than the margin by which the flow's timing has
+# read such paths above sign-off's, take their port's signal through a copy
+# of their cone for each of its values (flow/eco/shannon.tcl). A second and
+# third pass take a register's next port, such as dma_len_length after
+# dma_len_valid.
+source $::env(PROJECT_DIR)/flow/eco/shannon.tcl
+set shannon_margin 15.0
+set ::shannon_registers {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -global_routing
+  set nets_pass [net_snapshot]
+  set masters_pass [master_snapshot]
+  global_route -start_incremental
+  set new [shannon_late_ports $shannon_margin 8 $endpoints]
+  if {[llength $new]} {
+    place_cells [changed_cells $masters_pass]
+    set movable [dict merge $movable [changed_cells $masters_pass]]
+  }
+  lappend changed_nets {*}[destroy_changed_wires $nets_pass]
+  global_route -end_incremental
+  puts "eco: Shannon pass $pass added [llength $new] cells"
+  if {![llength $new]} break
+}
+
+set ::moved_registers {}
 for {set round 1} {$round <= 5} {incr round} {
   estimate_parasitics -global_routing
   set nets_round [net_snapshot]
@@ -63,6 +91,7 @@ for {set round 1} {$round <= 5} {incr round} {
   set moved [straighten_late_paths $movable $endpoints]
   if {$moved} {
     place_cells $movable
+    rehang_clocks [dict keys $::moved_registers]
     repair_timing_helper
     place_cells [changed_cells $masters_round]
     set movable [dict merge $movable [changed_cells $masters_round]]
