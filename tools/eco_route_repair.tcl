@@ -47,8 +47,8 @@ report_modes eco_vt
 # the swap took shift hold at the fast corner from 14.0 to 7.5 ps. Hold is
 # repaired again to the route stage's margin, with setup held at what the
 # swap left, and the router's checker reports on the new wires.
-source $::env(PROJECT_DIR)/flow/eco/skew.tcl
-if {[dict size $swapped] + [dict size $registers] && [worst_slack min] < $hold_margin} {
+source $::env(PROJECT_DIR)/flow/eco/ports.tcl
+if {[dict size $swapped] + [dict size $port_loads] + [llength $shannon_cells] && [worst_slack min] < $hold_margin} {
   repair_routed_timing -setup_margin 0 -hold_margin $hold_margin -hold_args -hold_missed_only \
     -extract_args $rules
   detailed_route -check_only -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
