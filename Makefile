@@ -212,7 +212,7 @@ ci:
 	  wait; \
 	  $(call ci_report,function eco-function layout)
 
-# The README's pictures. The top's is the placement of release 1.1, the ECO
+# The README's pictures. The top's is the placement of release 1.2, the ECO
 # of the top, drawn from its final DEF with the slices' placement inside them
 # and the M8 supply straps as centre lines, so that the cells stay visible.
 # The slice's is drawn from its routed layout without signal wires, at 0.3 um

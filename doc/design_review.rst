@@ -475,7 +475,7 @@ planned do not exist yet.
      - medium
      - The constraints scale both checks by the corner's late derate, to 77
        ps at SS and 55 ps at FF.
-     - the slice's and the top's sign-off slack (runs W12 and W13)
+     - the slice's and the top's sign-off slack (runs W12 and W16)
    * - H5 Lane pipeline sized on 240 ps
      - Section Lane Pipeline sized the SRAM read stages on a clock-to-output
        of 240 ps, where the SS derate gives 334 ps.
@@ -519,7 +519,7 @@ planned do not exist yet.
      - The bump term is taken from the own analysis on the new array, and
        the section gives it.
      - ``make eco-own-checks`` (IR at 1.25 times the peak and in shift), the
-       ir check of run W13
+       ir check of run W16
    * - H11 Die corners far from a same-rail bump
      - With 10 x 8 sites each rail lacks bumps at two die corners, 89 um from
        the nearest bump of that rail, where the pass-through stages stand.

@@ -7,11 +7,13 @@ clusters, between the cluster's DMA engine and its lookup engine. The unit is
 delivered as a hardened block, ``ftu_top``, which contains four copies of the
 hardened slice ``ftu_slice``. Ports and their behaviour are specified in
 *Brachium-FTU Interface*, and the function and floorplan in *Brachium-FTU
-Specification*. The figures below are those of the release 1.0 layouts,
-built from a clean checkout and signed off in runs W8 (slice) and W9 (top),
-with the project's own checks in run O3, unless a figure names another run.
-Release 1.1 changes the top's logic alone, by a functional ECO on that layout
-(section Release 1.1).
+Specification*. These notes describe release 1.2, the release that ``make``
+builds at the commit that holds them: release 1.0's slice and the top of
+release 1.0 changed by a functional ECO (sections Release 1.1 and Release
+1.2). The figures below are those of release 1.2's layouts, built from a clean
+checkout and signed off in runs W12 (slice) and W16 (top), with the project's
+own checks in run O7, unless a figure names another run. The run records are
+in ``runs/README.rst``.
 
 
 Release 1.1
@@ -37,8 +39,38 @@ the ports the change is seen as follows.
 
 The scan chains keep their ports and phases. The ECO adds and removes flops,
 so the chain lengths and the chain table differ from release 1.0's (section
-Test gives release 1.0's). Release 1.1's hand-off carries its own SCANDEF,
-chain table and flop order (section Hand-Off Views).
+Test gives release 1.0's, section Release 1.2 the lengths of release 1.2).
+The ECO's hand-off carries its own SCANDEF, chain table and flop order
+(section Hand-Off Views).
+
+
+Release 1.2
+===========
+
+Release 1.2 adds to release 1.1 a change of the AXI4-Lite port's reset, by
+the same functional ECO of the top. For the SRAM derates of *Brachium-FTU
+Specification*, section SRAM Models, both levels of release 1.0 are laid out
+again from synthesis, and the ECO is made on that top. The ECO keeps the
+slices, the supply pins, the scan ports and the top's outline and every port
+and pin with its layer and order; sign-off's frozen check confirms the
+outline, ports, pins and pin order against release 1.0's final layout. At the
+ports and in the views the change is seen as follows.
+
+- ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 from the first ``axi_clk`` edge
+  that samples ``s_axi_aresetn`` low, and ``s_axi_awready``, ``s_axi_wready``
+  and ``s_axi_arready`` from the edge after it (*Brachium-FTU Interface*,
+  section AXI4-Lite Reset). No B or R response is sent during the reset for a
+  request accepted before it.
+- The outlines are 511.272 x 425.250 um for ``ftu_top`` and 249.696 x
+  144.720 um for ``ftu_slice`` (section Outline and Layers), against 512.136
+  and 250.128 um wide in the first layouts of release 1.0.
+- The bumps stand on one array of 10 x 8 sites on a 50 um pitch, shared by
+  both rails (section Bump Sites), and the IR figures and maps of the
+  hand-off rest on that array.
+- The 88 scan chains hold 279 to 292 flops, 24,933 flops in all: the top's
+  groups 0 to 3 hold 281 to 292, 279 to 286, 285 or 286, and 287 to 292
+  flops a chain, and the slices' chains are as in section Test. The longest
+  chain loads in 292 frames (1.17 us). Phase 0 carries 29.6% of the flops.
 
 
 Outline and Layers
@@ -269,19 +301,19 @@ Current per Rail
 ----------------
 
 The currents follow from the unit's power in the project's own IR analysis
-(``make ir``) on the layouts of runs W8 and W9 (run O3), with the SRAMs at the
-powers that *Brachium-FTU Specification*, section Power and IR Drop, gives.
+of release 1.2's layouts (run O7), with the SRAMs at the powers that
+*Brachium-FTU Specification*, section Power and IR Drop, gives.
 
 =====================================  ======  ========  ================  ==============
 Workload                               Corner  Power     Current per rail  Mean per bump
 =====================================  ======  ========  ================  ==============
-1.25 times the peak functional power   SS      293.5 mW  466 mA            11.7 mA
-1.25 times the peak functional power   FF      389.4 mW  506 mA            12.7 mA
-shift, from the scan shift simulation  SS      42.8 mW   68 mA             1.7 mA
-shift, from the scan shift simulation  FF      62.6 mW   81 mA             2.0 mA
+1.25 times the peak functional power   SS      298.8 mW  474 mA            11.9 mA
+1.25 times the peak functional power   FF      390.9 mW  508 mA            12.7 mA
+shift, from the scan shift simulation  SS      45.1 mW   72 mA             1.8 mA
+shift, from the scan shift simulation  FF      63.0 mW   82 mA             2.0 mA
 =====================================  ======  ========  ================  ==============
 
-The powers and currents are those of run O3 and are estimates, since the
+The powers and currents are those of run O7 and are estimates, since the
 SRAMs are counted at their specified power. The currents are taken at 0.63 V
 (SS) and 0.77 V (FF). The solver does not report the current of each bump, so
 the table gives the mean over the 40 bumps of a rail.
@@ -303,8 +335,8 @@ Level           Share at the        At 0.63 V    Measured from
 
 Every drop figure below is an estimate, because the SRAMs are counted at
 their specified power. Sign-off at the workload reads 0.540% in the slice
-(run W12) and 1.47% at the top (run W13). The project's own analysis (run
-O6, worse of SS and FF) reads:
+(run W12) and 1.47% at the top (run W16). The project's own analysis (run
+O7, worse of SS and FF) reads:
 
 =============  ===================  =======  =======  ====================
 Level          Workload             VDD      VSS      Limit
@@ -313,8 +345,8 @@ Level          Workload             VDD      VSS      Limit
 ``ftu_top``    1.25 times the peak  1.368%   1.421%   share 1.8%
 both levels    1.25 times the peak  2.187%   2.222%   3%
 ``ftu_slice``  shift                0.124%   0.140%   share 0.6%
-``ftu_top``    shift                0.434%   0.445%   share 1.8%
-both levels    shift                0.558%   0.573%   3%
+``ftu_top``    shift                0.436%   0.451%   share 1.8%
+both levels    shift                0.560%   0.579%   3%
 =============  ===================  =======  =======  ====================
 
 The slice's part at 1.25 times the peak exceeds its share, which is the
@@ -397,8 +429,8 @@ Hand-Off Views
 ==============
 
 ``make handoff`` builds every view of both releases from their final
-databases, release 1.0's into ``build/handoff`` and release 1.1's into
-``build/handoff-1.1`` (``make eco-handoff`` alone). Release 1.1's folder holds
+databases, release 1.0's into ``build/handoff`` and release 1.2's into
+``build/handoff-1.2`` (``make eco-handoff`` alone). Release 1.2's folder holds
 the ECO's top and release 1.0's slice, under the same file names. Each folder
 has its ``manifest.tsv`` (file, view, level, corner or mode, and the make
 target that made it), and every view is read back with an open tool. A view
@@ -475,20 +507,33 @@ Check                       Tool      What it reads back
 Open Items
 ==========
 
-Release 1.0 was signed off at both levels (W8, W9, V1, V2, O3) before the
-testbench's commits run was added, which it fails (below). Release 1.1 is not
-yet signed off: its whole sign-off run (W10) has not finished, and flat
-timing on its layout is 2.4 ps short on two endpoints (O4), which
-``signoff/pending`` lists. ``make handoff`` still builds release 1.0's views.
-These stay open:
+Release 1.2, which these notes describe, is signed off: the slice's sign-off
+run W12 and the top's run W16 say SIGNOFF PASS, and every own check of the
+project passes on its layouts (run O7). Release 1.0's top at this commit
+passes every sign-off check but its latency goal (run W14), which
+``signoff/pending`` lists. ``make handoff`` builds the views of both. These
+stay open:
 
 - Release 1.0 exceeds the latency limit in commit windows: a list that would
   start in a beat accepted while a commit is pending waits until the lanes
-  have drained, and the testbench's commits run reads 58 cycles. Release 1.1
-  meets the limit there. On release 1.0, software that must hold the limit
-  commits tables only while no lists are sent.
-- The DRC of sign-off samples its windows (448 of 2,236 at the top, 78 of 390
-  in the slice). The chip's own DRC of the merged GDS covers the rest.
+  have drained, and the testbench's commits run reads 58 cycles. Releases
+  1.1 and 1.2 meet the limit there. On release 1.0, software that must hold
+  the limit commits tables only while no lists are sent.
+- The readies of the AXI4-Lite port clear one edge after the response
+  valids, so a master that keeps a valid high into a reset can complete a
+  request at the second reset edge, which is then dropped (*Brachium-FTU
+  Interface*, section AXI4-Lite Reset). AXI requires the master to drive
+  its valids low in reset.
+- A stall of 10 cycles followed closely by one of a single cycle can cost up
+  to 67 input cycles, more than the per-stall bounds of *Brachium-FTU
+  Specification*, section Output Elastic Buffer, add up to.
+- The DRC of sign-off samples its windows (448 of 2,236 at the top in run
+  W16). The chip's own DRC of the merged GDS covers the rest.
+- The slice's own SLVT share is 31.5%, over the specification's 28%; the
+  unit's is 26.0%. The slice's part of the IR drop at 1.25 times the peak
+  (0.82%) is over its share of 0.6%, while both levels together stay within
+  3% (section IR Drop).
+- Phase 0 shifts 29.6% of the flops, close to the 30% limit.
 - The SRAM views are typical only and the SRAMs have no layout, so their
   timing and power are estimates (section Outline and Layers).
 

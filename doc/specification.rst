@@ -1216,7 +1216,7 @@ a load of q a um, fed at points L apart, drops q r L^2 / 8 between them.
   The one-dimensional estimate of a line current between rows, q r d1 d2 /
   (d1 + d2), gives 3.5 to 4.1 mV and does not show that spread. The term is
   therefore taken from the own analysis, whose top level reads 8.2 mV on VDD
-  and 8.5 mV on VSS at SS at 1.25 times the peak (run O6), against 7.9 and
+  and 8.5 mV on VSS at SS at 1.25 times the peak (run O7), against 7.9 and
   5.9 mV on the earlier array.
 - North band. Its densest spots (9.5 mA per 1,000 um2) load each 0.12 um M5
   strap with 34 uA a um over 3.6 um of width. Between the pin-side M6 pairs,

@@ -1,4 +1,4 @@
-# Release 1.1 changes the top alone, by an ECO on the release's routed top.
+# Release 1.2 changes the top alone, by an ECO on release 1.0's routed top.
 # Its sign-off and own checks read the layout and the patched sources that
 # the ECO stages write under ECO_LAYOUT_DIR, with the release's slices, and
 # keep their results under ECO_CHECK_DIR.
@@ -59,10 +59,10 @@ ECO_CI_OWN_CHECKS := eco_latency:latency eco_scan_shift:scan-shift eco_flat_timi
 eco-ci-own: $(ECO_BUILD_TARGET) top-final slice-abstract
 	@$(call run_own_checks,$(ECO_CI_OWN_CHECKS),$(ECO_OWN_DIR),$(ECO_CHECK_VARIABLES))
 
-# Release 1.1's hand-off holds the release's slice and the ECO's top, in a
+# Release 1.2's hand-off holds release 1.0's slice and the ECO's top, in a
 # folder of its own beside release 1.0's, with its own manifest.
-ECO_HANDOFF_VARIABLES = $(ECO_CHECK_VARIABLES) HANDOFF_DIR=$(BUILD)/handoff-1.1 \
-  HANDOFF_WORK=$(BUILD)/handoff-1.1-work HANDOFF_TOP_ODB=$(ECO_LAYOUT_DIR)/final/ftu_top.odb \
+ECO_HANDOFF_VARIABLES = $(ECO_CHECK_VARIABLES) HANDOFF_DIR=$(BUILD)/handoff-1.2 \
+  HANDOFF_WORK=$(BUILD)/handoff-1.2-work HANDOFF_TOP_ODB=$(ECO_LAYOUT_DIR)/final/ftu_top.odb \
   HANDOFF_TOP_GDS=$(ECO_LAYOUT_DIR)/final/ftu_top.gds
 
 .PHONY: handoff eco-handoff

@@ -1,6 +1,6 @@
 include tools/handoff.mk
 
-# The hand-off of release 1.0 by default. Release 1.1's (eco-handoff) names
+# The hand-off of release 1.0 by default. Release 1.2's (eco-handoff) names
 # its own folders and the ECO's top layout in these variables, and in the
 # own checks' TOP_* variables.
 HANDOFF_DIR ?= $(BUILD)/handoff

@@ -52,7 +52,7 @@ ci-own: top-final slice-abstract
 	@$(call run_own_checks,$(CI_OWN_CHECKS),$(OWN_DIR))
 
 # Release 1.0 is signed off when both levels say SIGNOFF PASS and every own
-# check passes, and release 1.1 when its ECO of the top does too. The ECO's
+# check passes, and release 1.2 when its ECO of the top does too. The ECO's
 # report of an earlier run is removed first, so that a build that fails
 # leaves none for the verdict.
 signoff: slice-signoff top-signoff

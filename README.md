@@ -30,8 +30,7 @@ its RTL frozen. Release 1.1 changes how the top takes a table commit
 on release 1.0's routed top, with the RTL change as the patch
 `eco/ftu_top_commit.patch`; it was signed off at commit 6595ade, whose
 layouts used the earlier SRAM derates and bump array. Release 1.2 is the
-design that this commit builds and takes through sign-off. It brings four
-changes:
+design that this commit builds and signs off. It brings four changes:
 
 - `s_axi_bvalid` and `s_axi_rvalid` are low from the first `axi_clk` edge
   that samples `s_axi_aresetn` low, as AXI requires of a slave in reset
@@ -50,37 +49,37 @@ The new derates change both levels' constraints, so both are laid out again
 from synthesis with release 1.0's RTL (`make top-final`), and the
 ECO of the top (`make eco-route`, scripts in `flow/eco/`) brings both patches
 into the new routed top. The slice clocks its SRAMs one tree level ahead of
-their registers, and the ECO gives two port registers a clock buffer each, to
-meet setup at SS with the new derates (runs L4 and K4 in
-[runs/README.rst](runs/README.rst)). The figures below come from the commit
-that holds this README and name their runs.
+their registers, and the ECO's repair gives the registers behind late port
+inputs a Shannon expansion (the cone copied for each value of the port's
+signal, with a mux beside the register), to meet setup at SS with the new
+derates without taking those registers off their clock leaves (runs L4, K4
+and K5 in [runs/README.rst](runs/README.rst)). The figures below come from
+layouts built at commit 33d2eb9, whose flow, constraints and RTL this commit
+keeps, and name their runs.
 
-Release 1.2 is not signed off. The slice's whole sign-off run W12 says
-SIGNOFF PASS. The ECO top's run W13 (`--record`) passes every check but
-clocks: two port registers lie outside the port-skew window of 37 ps about
-the mean clock arrival (the worst 85 ps after it at SS), and one clock pin
-has a slew of 61.6 ps at TT (limit 60 ps), all from the ECO's final stage
-(run W13 in [runs/README.rst](runs/README.rst)). Both items stand in
-[signoff/pending](signoff/pending). Every own check passes on the layout
-(run O6). Every figure with an SRAM in it rests on the kit's typical-only
-SRAM views, derated as above, and is an estimate: setup and hold at SS and
-FF, power and IR drop.
+Release 1.2 is signed off. The slice's whole sign-off run W12 and the ECO
+top's run W16 (`--record`) say SIGNOFF PASS, and every own check
+passes on the layout (run O7). Release 1.0's top at this commit (run W14)
+passes every sign-off check but its latency goal, which stays in
+[signoff/pending](signoff/pending) (below). Every figure with an SRAM in it
+rests on the kit's typical-only SRAM views, derated as above, and is an
+estimate: setup and hold at SS and FF, power and IR drop.
 
 | target (the specification's) | limit | release 1.2 | run |
 |---|---|---|---|
-| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +28.7 ps, top +5.0 ps (sign-off, estimates); flat across the hierarchy +21.1 ps | W12, W13, O6 |
-| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | slice +11.5 ps, top +8.1 ps (estimates); flat +12.1 ps | W12, W13, O6 |
-| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 items pass at both levels | W12, W13 |
-| sustained throughput | at least 87.5% | 96.5% (`+test=workload`) | W13 |
-| latency without backpressure | at most 28 cycles | 28 with table commits under traffic (`+test=commits`), the longest of every run | W13 |
-| SLVT instances | at most 28% | unit 26.0%, top 11.2%; the slice alone 31.5% | O6, W12 |
-| hold buffers | under 7% of cell area | top 4.67%, unit 2.58% | O6 |
-| plain top channels, slice utilization | 12 um, 62% | 11.88 um, 62.0% at the start of placement; floorplan checks pass | O6 |
-| scan chains | at most 400 flops, within 5% | 88 chains of 279 to 292 flops, the longest 4.7% over the shortest, all flushed on the final netlists | O6 |
-| flops on one shift edge | at most 30% | 29.6% (phase 0) | O6 |
-| static IR drop, both levels (own analysis, 1.25 times peak and shift) | 3% a rail | 2.19% VDD, 2.22% VSS at 1.25 times peak at FF (slice 0.82%, top 1.42%); 0.57% in shift (estimates) | O6 |
-| cells added by the ECO (the ECO's own target) | at most 8,500 | 6,976 added, 4,552 removed, 524 resized, 941 moved, 16,337 nets rerouted | W13 |
-| ports, pins, pin order, outline | as release 1.0 | kept | W13 |
+| setup at SS, every mode | WNS >= 0 with 22 ps uncertainty | slice +28.7 ps, top +6.8 ps (sign-off, estimates); flat across the hierarchy +16.3 ps | W12, W16, O7 |
+| hold at FF, every mode | WNS >= 0 with 10 ps uncertainty | slice +11.5 ps, top +9.1 ps (estimates); flat +12.1 ps | W12, W16, O7 |
+| slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 items pass at both levels | W12, W16 |
+| sustained throughput | at least 87.5% | 96.5% (`+test=workload`) | W16 |
+| latency without backpressure | at most 28 cycles | 28 with table commits under traffic (`+test=commits`), the longest of every run | W16 |
+| SLVT instances | at most 28% | unit 26.0%, top 11.4%; the slice alone 31.5% | O7, W12 |
+| hold buffers | under 7% of cell area | top 4.66%, unit 2.58% | O7 |
+| plain top channels, slice utilization | 12 um, 62% | 11.88 um, 62.0% at the start of placement; floorplan checks pass | O7 |
+| scan chains | at most 400 flops, within 5% | 88 chains of 279 to 292 flops, the longest 4.7% over the shortest, all flushed on the final netlists | O7 |
+| flops on one shift edge | at most 30% | 29.6% (phase 0) | O7 |
+| static IR drop, both levels (own analysis, 1.25 times peak and shift) | 3% a rail | 2.19% VDD, 2.22% VSS at 1.25 times peak at FF (slice 0.82%, top 1.42%); 0.58% in shift (estimates) | O7 |
+| cells added by the ECO (the ECO's own target) | at most 8,500 | 7,243 added, 4,561 removed, 520 resized, 1,011 moved, 16,686 nets rerouted | W16 |
+| ports, pins, pin order, outline | as release 1.0 | kept | W16 |
 
 Closed: the specification with its reviews (H1 to H12 in
 [doc/design_review.rst](doc/design_review.rst) for this release's changes),
@@ -96,29 +95,20 @@ timing, latency and IR drop.
 
 Open:
 
-- Release 1.2's top fails sign-off's clocks check: `u_list_queue.first_data[18]`
-  is clocked 85 ps after the mean arrival of the port registers at SS
-  (window 37 ps), because the ECO's final stage gave it and `dma_len_ready`
-  a clock buffer each to meet setup on the `dma_len_*` inputs, and the clock
-  pin of `u_distributor.head_avail[1]`, which the ECO moved toward its new
-  cone, has a slew of 61.6 ps at TT (limit 60 ps). Without the buffers the
-  two registers miss setup by 8.4 and 16.7 ps (run K4). The release's new
-  placement puts the descriptor and list queues in the centre channel, far
-  from the north edge where release 1.1's new inputs of them arrive.
 - Release 1.0's top misses the latency limit in commit windows (58 cycles,
-  now the locked `bench_max_latency_cycles`) and keeps G10. Its rebuilt
-  layout passes sign-off's slack check; its whole sign-off run was not
-  repeated on this layout.
+  now the locked `bench_max_latency_cycles`) and keeps G10; its whole
+  sign-off run W14 on this commit's layout says SIGNOFF OPEN on that goal
+  alone.
 - The slice's own SLVT share is 31.5%, over 28%: the repair after the clock
   tree needed its SLVT pass at the new derates. The unit's share is 26.0%.
 - The readies of the AXI4-Lite port clear one edge after the response valids,
   so a master that keeps a valid high into a reset can complete a request at
   the second reset edge, which is then dropped (design review H2).
-- Release 1.2's release-bar run (`--release`) and its hand-off views were not
+- Release 1.2's release-bar runs (`--release`) and its hand-off views were not
   made at this commit.
-- Two mutants survive the bench: mutant 92 (the output buffer's `read_go` in
+- Two mutants survive the bench: mutant 93 (the output buffer's `read_go` in
   `sram_busy_next`), whose extra pause the specification does not state
-  closely enough for a test, and mutant 97 (`window > 1` in the sequencer's
+  closely enough for a test, and mutant 98 (`window > 1` in the sequencer's
   `limits_pending`), which cannot be caught at the ports.
 - A stall of 10 cycles followed closely by one of a single cycle can cost up
   to 67 input cycles, more than the specification's per-stall bounds add up
@@ -135,7 +125,10 @@ Open:
   within 3% (2.22%).
 - Phase 0 carries 29.6% of the flops, close to the 30% limit.
 - CI takes both levels and the ECO through their layout stages and took
-  3,872 s at the last landed commit, over the aim of 30 minutes.
+  4,327 s at the last landed commit, over the aim of 30 minutes.
+- The ECO's log still says that a moved register "moves toward the start of
+  its late path" where an expanded register moves toward the cell before it;
+  the log line was left as it is to keep the signed-off layout's inputs.
 
 ## Building and testing
 
@@ -156,7 +149,7 @@ beside the flow and the layout checks. An own check that fails is open only
 where [signoff/pending](signoff/pending) lists it.
 
 CI's run of `.ci/run` in a clean clone at the last landed commit before
-this one (6595ade) passed in 3,872 s.
+this one (33d2eb9) passed in 4,327 s.
 
 `make signoff` rebuilds both levels (about 15 minutes from an empty build
 folder), runs the whole sign-off of the slice and then of the top, and runs
@@ -176,7 +169,7 @@ takes the ECO's layout from `ECO_LAYOUT_DIR` (default `build/ftu_top_eco`).
 `--record` with `--release`). `make handoff` builds every view that chip
 integration takes (GDS, netlists, SPEF, SDC by mode and corner, LEF and
 Liberty of both levels, SCANDEF and chain tables, IR maps) with a manifest,
-for release 1.0 in `build/handoff` and for the ECO's release in `build/handoff-1.1`
+for release 1.0 in `build/handoff` and for release 1.2 in `build/handoff-1.2`
 (`make eco-handoff` alone), and `make picture` draws the pictures above. Single stages are `make slice-place`,
 `make top-place`, `make slice-equiv` and so on; a stage is redone only when the
 content of its inputs changes. Results go to `build/`.
