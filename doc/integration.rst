@@ -508,8 +508,10 @@ Open Items
 ==========
 
 Release 1.2, which these notes describe, is signed off: the slice's sign-off
-run W12 and the top's run W16 say SIGNOFF PASS, and every own check of the
-project passes on its layouts (run O7). Release 1.0's top at this commit
+run W12 and the top's run W16 say SIGNOFF PASS, as do the runs under the
+release bars (V5 and V4), and every own check of the project passes on its
+layouts (run O7). The views of section Hand-Off Views were built from these
+layouts and read back (run F3). Release 1.0's top at this commit
 passes every sign-off check but its latency goal (run W14), which
 ``signoff/pending`` lists. ``make handoff`` builds the views of both. These
 stay open:

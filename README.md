@@ -58,8 +58,10 @@ layouts built at commit 33d2eb9, whose flow, constraints and RTL this commit
 keeps, and name their runs.
 
 Release 1.2 is signed off. The slice's whole sign-off run W12 and the ECO
-top's run W16 (`--record`) say SIGNOFF PASS, and every own check
-passes on the layout (run O7). Release 1.0's top at this commit (run W14)
+top's run W16 (`--record`) say SIGNOFF PASS, as do the release-bar runs
+V5 (slice) and V4 (top), and every own check passes on the layout (run O7).
+`make eco-handoff` has built the release's views, and every read-back check
+passes (run F3). Release 1.0's top at this commit (run W14)
 passes every sign-off check but its latency goal, which stays in
 [signoff/pending](signoff/pending) (below). Every figure with an SRAM in it
 rests on the kit's typical-only SRAM views, derated as above, and is an
@@ -104,8 +106,6 @@ Open:
 - The readies of the AXI4-Lite port clear one edge after the response valids,
   so a master that keeps a valid high into a reset can complete a request at
   the second reset edge, which is then dropped (design review H2).
-- Release 1.2's release-bar runs (`--release`) and its hand-off views were not
-  made at this commit.
 - Two mutants survive the bench: mutant 93 (the output buffer's `read_go` in
   `sram_busy_next`), whose extra pause the specification does not state
   closely enough for a test, and mutant 98 (`window > 1` in the sequencer's
